@@ -1,0 +1,484 @@
+.. ============================================================================
+.. plan.rst : Caulk-ZF specification and implementation plan
+.. ============================================================================
+
+==========================================
+Caulk-ZF Hough z-finder: specification
+==========================================
+
+1 Design
+========
+
+Caulk-ZF finds the z position and polar angle of a track for the Level-1
+track trigger of a drift chamber. It takes a 2D track from the 2D finder
+(azimuth, curvature and track ID) with its stereo hits, transforms every hit
+into two z candidates, votes each candidate into a Hough histogram of z0
+against cot θ, finds the histogram peak, refits a straight line through the
+candidates nearest the peak and returns z0 and cot θ. The chip carries four
+copies, one for each azimuthal quadrant.
+
+The block is hardened flat on IHP SG13G2 as the level ``caulk_zf``. It runs
+at 137 MHz (7.30 ns) on ``clk`` and holds its histogram in eight two-port
+256 x 16 SRAMs. The register port runs on its own clock ``cfg_clk``.
+
+The main figures are given in the table below.
+
+===================================  ======================================
+Item                                 Value
+===================================  ======================================
+Compute clock ``clk``                7.30 ns at slow, 1.08 V, 125 C
+Configuration clock ``cfg_clk``      20.0 ns, asynchronous to ``clk``
+Track interval, eight hits           at most 192 ``clk`` cycles
+Latency, last hit to result          at most 288 ``clk`` cycles, lone track
+Vote lanes (``LANES``)               8 (4 is the lowest accepted size)
+Track slots                          4
+Histogram                            32 cot θ columns x 64 z0 bins
+Memories                             8 x ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+===================================  ======================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+Every register of the block runs on the rising edge of ``clk``, except the
+register port front end, which runs on ``cfg_clk``. The two clocks have no
+phase relation. Only the register port crosses between them (section 7).
+
+2.2 Resets
+----------
+
+``rst_n`` and ``cfg_rst_n`` are active low. Each is asserted asynchronously
+and released through one two-stage synchronizer on its own clock.
+
+The ``clk`` reset is released by one synchronizer at the west entry. Two
+registered distribution stages carry it to each of the four zones (west,
+bank columns 0 and 1, centre, bank columns 2 and 3). Every path has the same
+depth, so every zone leaves reset on the same ``clk`` edge. The raw reset
+also clears the synchronizer and the distribution stages, so assertion
+reaches every zone at once. The ``clk`` domain leaves reset four ``clk``
+edges after ``rst_n`` rises (two synchronizer stages and two distribution
+stages).
+
+In test mode (``test_mode`` = 1) each zone's reset is taken from the reset
+pin directly, after the last distribution stage, so the reset pins control
+every asynchronous reset and no scan flip-flop drives a reset.
+
+The minimum reset lengths are given in the table below. Each length covers
+the asynchronous clear of every register of its domain and the
+synchronizer of the other side's handshake.
+
+=============  ==========================  ====================================
+Reset          Minimum length              Clears
+=============  ==========================  ====================================
+``rst_n``      8 ``clk`` cycles            every ``clk`` register, including
+                                           the layer table, the control and
+                                           status registers and the clk side
+                                           of the register port handshake
+``cfg_rst_n``  8 ``cfg_clk`` cycles        the register port front end and
+                                           ``cfg_ack``
+=============  ==========================  ====================================
+
+2.3 Reset of one domain alone
+-----------------------------
+
+``rst_n`` alone (``cfg_rst_n`` high):
+
+* ``trk_ready`` and ``res_valid`` fall at once. A result that has not been
+  taken is lost. Every slot is freed.
+* The 2D finder must be reset with ``rst_n``. The first beat offered after
+  the reset is taken as a header. A beat of a track that was cut by the
+  reset must not be offered again.
+* After release the memories are cleared (256 cycles). ``trk_ready`` stays
+  low until the clear has finished and ``CONTROL.enable`` has been set
+  again. The layer table and ``CONTROL`` are zero after the reset and must
+  be loaded again.
+* A register request that has not been acknowledged is held and performed
+  after the ``clk`` domain has left reset. An acknowledge that was already
+  given stays high until ``cfg_req`` falls. ``cfg_ack`` is never withdrawn
+  by ``rst_n``.
+
+``cfg_rst_n`` alone (``rst_n`` high):
+
+* ``cfg_ack`` falls at once and the front end returns to idle. A transfer
+  cut by the reset is never acknowledged.
+* A write that had already crossed to ``clk`` is either performed
+  completely or not at all. The ``clk`` side of the handshake is not reset
+  and finishes its own cycle.
+* A request that is still high after the reset ends is performed once.
+  Registers have no side effects, so a repeated write is harmless.
+* Tracks and results are not affected.
+
+2.4 Modes
+---------
+
+The modes are given in the table below.
+
+=========  ===============  =============  ==================================
+Mode       ``test_mode``    ``scan_en``    Use
+=========  ===============  =============  ==================================
+``func``   0                0              normal operation
+``shift``  1                1              scan shift, both clocks at 25 MHz
+=========  ===============  =============  ==================================
+
+3 Ports
+=======
+
+Every output of the streams and the register port is driven by a
+flip-flop, and every input is captured in one. The one exception is
+``res_ready``, which enables the hold of the ``res_valid`` and ``res_data``
+flip-flops directly. The ports are listed in the table below.
+
+==================  =====  =====  =========  ===================================
+Port                Dir    Width  Clock      Function
+==================  =====  =====  =========  ===================================
+``clk``             in     1                 compute clock
+``rst_n``           in     1                 compute reset, active low
+``cfg_clk``         in     1                 configuration clock
+``cfg_rst_n``       in     1                 configuration reset, active low
+``trk_valid``       in     1      ``clk``    track beat valid
+``trk_ready``       out    1      ``clk``    track beat accepted
+``trk_last``        in     1      ``clk``    last beat of a track
+``trk_data``        in     32     ``clk``    track beat (3.1, 3.2)
+``res_valid``       out    1      ``clk``    result valid
+``res_ready``       in     1      ``clk``    result accepted
+``res_data``        out    64     ``clk``    result word (3.3)
+``cfg_req``         in     1      cfg_clk    register request
+``cfg_we``          in     1      cfg_clk    1 for a write
+``cfg_addr``        in     12     cfg_clk    register address
+``cfg_wdata``       in     32     cfg_clk    write data
+``cfg_ack``         out    1      cfg_clk    acknowledge
+``cfg_rdata``       out    32     cfg_clk    read data, valid with ``cfg_ack``
+``test_mode``       in     1                 test mode
+``scan_en``         in     1                 scan shift enable
+``scan_in``         in     16                scan chain inputs
+``scan_out``        out    16                scan chain outputs
+==================  =====  =====  =========  ===================================
+
+Both streams follow the usual valid/ready rule. A beat is transferred on a
+rising edge of ``clk`` where valid and ready are both high. Once valid is
+high, the sender holds the beat and valid until the transfer.
+
+3.1 Track header
+----------------
+
+A track is one header beat followed by zero to eight hit beats, and
+``trk_last`` marks its final beat. The header fields are given in the table
+below.
+
+=======  ============  =======================================================
+Bits     Field         Format
+=======  ============  =======================================================
+7:0      ``id``        track ID, unsigned
+19:8     ``phi0``      azimuth at the origin, unsigned, 2π/4096 rad
+31:20    ``curv``      signed curvature, in units set by the layer constants
+=======  ============  =======================================================
+
+3.2 Hit beat
+------------
+
+The hit fields are given in the table below. Bits 31 to 23 are ignored.
+
+=======  ============  =======================================================
+Bits     Field         Format
+=======  ============  =======================================================
+3:0      ``layer``     stereo layer, superlayer ``sl`` in bits 3:2
+13:4     ``wire``      wire number in the layer, unsigned
+22:14    ``drift``     drift distance, unsigned, 1/256 cm
+=======  ============  =======================================================
+
+A hit beyond the eighth of a track, and a third hit in one superlayer, is
+dropped and counted in ``DROP_COUNT``. Dropped hits take no further part.
+The accepted hits of a track are numbered 0 to 7 in arrival order.
+
+3.3 Result word
+---------------
+
+One result leaves for each track, in the order the headers arrived. The
+fields are given in the table below.
+
+=======  ============  =======================================================
+Bits     Field         Format
+=======  ============  =======================================================
+7:0      ``id``        track ID of the header
+23:8     ``z0``        signed, 1/64 cm
+39:24    ``cot``       cot θ, signed Q2.13
+42:40    ``count``     superlayer count of the peak cell, 0 to 4
+46:43    ``mask``      superlayers with a selected candidate (5.4)
+47       ``fit_ok``    1 when ``z0`` and ``cot`` come from the refit
+63:48    reserved      zero
+=======  ============  =======================================================
+
+4 Number formats and hit transform
+==================================
+
+4.1 Formats
+-----------
+
+z, z0 and s are signed 16-bit numbers at 1/64 cm. cot θ is a signed Q2.13
+number. Every product is truncated toward minus infinity, written
+``floor`` below and equal to an arithmetic right shift. Every quotient of
+the centroid and the refit rounds to nearest, with ties away from zero,
+written ``round``. ``sat16`` limits a value to -32768 to 32767.
+Results are bit-exact against the reference model.
+
+4.2 Layer constants
+-------------------
+
+Each of the 16 layers has seven constants in the layer table (7.3). The
+constants are given in the table below.
+
+=========  ========  ==========================================================
+Constant   Format    Meaning
+=========  ========  ==========================================================
+``S0``     signed    arc length at zero curvature, 1/64 cm
+``KS``     signed    arc length change with squared curvature
+``W0``     unsigned  azimuth of wire 0, 2π/65536 rad
+``WP``     unsigned  wire pitch, 2π/1048576 rad
+``KP``     signed    azimuth change with curvature
+``KZ``     signed    z change with azimuth difference
+``KD``     signed    z change with drift distance
+=========  ========  ==========================================================
+
+All constants are 16 bits wide.
+
+4.3 Transform
+-------------
+
+Each accepted hit of layer L gives its arc length s and its two z
+candidates. ``zL`` is the left candidate and ``zR`` the right one.
+
+::
+
+    phi_w = (W0 + floor(wire * WP / 16)) mod 65536
+    phi_t = (16 * phi0 - floor(curv * KP / 4096)) mod 65536
+    dphi  = phi_t - phi_w, taken mod 65536 as a signed 16-bit number
+    zc    = floor(dphi * KZ / 256)
+    dz    = floor(drift * KD / 4096)
+    zL    = sat16(zc - dz)
+    zR    = sat16(zc + dz)
+    csq   = floor(curv * curv / 2048)
+    s     = sat16(S0 + floor(csq * KS / 4096))
+
+All intermediate values are exact integers.
+
+5 Histogram, peak, centroid and refit
+=====================================
+
+5.1 Votes
+---------
+
+The histogram has 32 columns c (0 to 31) over cot θ and 64 bins b (0 to
+63) over z0. Column c stands for cot θ = 256 (2c - 31) in Q2.13. Each cell
+holds a 4-bit superlayer mask, and its count is the number of set bits.
+
+Each candidate z of a hit with arc length s and superlayer sl votes once
+in every column:
+
+::
+
+    z0   = z - floor(s * (2c - 31) / 32)
+    b    = floor((z0 + 4096) / 128)
+    vote only when 0 <= z0 + 4096 < 8192
+
+A vote sets bit sl of cell (c, b). Left and right candidates, and the two
+hits of one superlayer, therefore count once.
+
+5.2 Peak
+--------
+
+The peak is the cell with the highest count. A tie goes to the lowest
+column, and then to the lowest bin. When every cell of the track is zero,
+the histogram is empty and the result is fixed (5.5).
+
+5.3 Centroid
+------------
+
+The centroid is the count-weighted mean of the 3 x 3 neighbourhood of the
+peak. A neighbour outside the histogram has count zero. With n(c, b) the
+count of cell (c, b) and the sums over the nine cells:
+
+::
+
+    W     = sum n
+    cot_c = round(sum n * 256 * (2c - 31) / W)
+    z0_c  = round(sum n * (128 b - 4032) / W)
+
+The bin centre is at z0 = 128 b - 4032.
+
+5.4 Refit
+---------
+
+For each superlayer with at least one accepted hit, the refit keeps the one
+candidate nearest the centroid line:
+
+::
+
+    r = z - (z0_c + floor(s * cot_c / 8192))
+
+The candidate with the smallest |r| is kept. A tie goes to the lower hit
+number, and then to the left candidate. ``mask`` has a bit for each
+superlayer that gave a candidate, and n is the number of those bits. With
+the sums over the kept candidates (s, z):
+
+::
+
+    Ss  = sum s          Sz  = sum z
+    Sss = sum s * s      Ssz = sum s * z
+    D   = n * Sss - Ss * Ss
+    cot = round(8192 * (n * Ssz - Ss * Sz) / D)
+    z0  = round((Sss * Sz - Ss * Ssz) / D)
+
+The fit is valid (``fit_ok`` = 1) when n is at least 2, D is not zero and
+both quotients lie in -32768 to 32767. Otherwise the result carries
+``z0_c`` and ``cot_c`` with ``fit_ok`` = 0. No division is started with a
+zero divisor.
+
+5.5 Result
+----------
+
+A track whose peak count is zero gives the fixed result: ``count`` 0,
+``mask`` 0, ``fit_ok`` 0, ``z0`` 0 and ``cot`` 0. This covers a track
+with no hits and a track whose candidates all fall outside the histogram.
+Otherwise ``count`` is the peak count and the other fields follow 5.3 and
+5.4.
+
+6 Memories, slots and pipeline
+==============================
+
+6.1 Histogram memories
+----------------------
+
+The histogram of each of the four slots is held in eight banks, one
+``RM_IHPSG13_2P_256x16_c2_bm_bist`` each, behind the wrapper
+``czf_sram_2p256x16``. The mapping is given in the table below.
+
+==================  ==========================================================
+Item                Mapping
+==================  ==========================================================
+Bank of column c    c mod 8
+Word address        {slot[1:0], b[5:0]}
+Cell in word        j = c div 8, at bits 4j + 3 to 4j
+Port B              reads (votes, scan)
+Port A              writes (vote write-back, scan clear, initial clear)
+==================  ==========================================================
+
+The macros power up with unknown contents. After the ``clk`` domain leaves
+reset, every word of every bank is written to zero (256 cycles) before
+``trk_ready`` can rise.
+
+6.2 Slot life cycle
+-------------------
+
+A slot holds one track from its header to its result. Slots are taken in
+turn (0, 1, 2, 3, 0, ...) and every stage serves them in that order. A
+slot passes these states:
+
+1. Free. The header is accepted only when the next slot is free.
+2. Filling. Hits are captured, transformed and voted as they come.
+3. Voted. The last hit has been transformed and its last vote written.
+4. Scanning. The peak search reads the slot's 64 rows in all banks and
+   writes each row to zero one cycle after reading it.
+5. Fitting. The centroid and the refit run on the slot's hit context.
+6. The result is handed to the output register, and the slot is free.
+
+A slot's scan starts only after its last vote has been written, and the
+slot is clear when its scan ends. The scan owns every bank for 64 cycles,
+and votes wait while it runs.
+
+6.3 Throughput and latency
+--------------------------
+
+Each vote lane read-modify-writes one word of its bank per cycle. A
+candidate votes in 32 columns, which is 32/``LANES`` cycles in each bank.
+The bank time for a track of eight hits (16 candidates) is given in the
+table below.
+
+==============================================  ==========  ==========
+Phase                                           8 lanes     4 lanes
+==============================================  ==========  ==========
+16 candidates x 32/``LANES`` cycles per bank    64          128
+Scan with trailing clear                        64          64
+Turnarounds between vote and scan               8           8
+Total                                           136         200
+Target (128 + 16 x 32/``LANES``)                192         256
+==============================================  ==========  ==========
+
+The latency of a lone track, from the transfer of its last hit to
+``res_valid``, is budgeted in the table below.
+
+===============================================  ==========  ==========
+Step                                             8 lanes     4 lanes
+===============================================  ==========  ==========
+Remaining transforms and votes                   72          136
+Drain and scan start                             6           6
+Scan and gather pipeline                         70          70
+Centroid                                         8           8
+Residuals, selection, sums                       12          12
+Numerators and divisions                         20          20
+Output                                           2           2
+Total, against 288                               190         254
+===============================================  ==========  ==========
+
+7 Configuration
+===============
+
+7.1 Register port
+-----------------
+
+The register port is a four-phase handshake on ``cfg_clk``. The requester
+raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable.
+The block raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. The
+requester then drops ``cfg_req`` and the block drops ``cfg_ack``. The
+requester may hold ``cfg_req`` high after ``cfg_ack`` for any time.
+Addresses count 32-bit registers.
+
+The front end registers the request and passes it to ``clk`` with its own
+four-phase handshake through a two-stage synchronizer in each direction.
+Address, write data and read data cross as held words that have no reset,
+qualified by the synchronized handshake. The internal request is dropped
+as soon as its acknowledge has crossed back, so a reset of ``clk`` after
+``cfg_ack`` cannot start the transfer again. The front end starts a new
+transfer only when the internal acknowledge is low. A transfer takes
+about 3 ``clk`` and 6 ``cfg_clk`` cycles.
+
+7.2 Register map
+----------------
+
+The registers are given in the table below. An address that is not listed
+reads as zero and ignores writes, and is acknowledged as usual.
+
+=========  ================  ====  =========  =====================================
+Address    Name              Type  Reset      Function
+=========  ================  ====  =========  =====================================
+0x000      ``ID``            RO    0x435A0100 block identifier and version
+0x001      ``CONTROL``       RW    0          bit 0 ``enable``, bit 1 ``clear``
+0x002      ``STATUS``        RO    0          bit 0 ``init_done``, bit 1 ``busy``,
+                                              bits 7:4 ``slot_busy``
+0x003      ``TRACK_COUNT``   RO    0          headers accepted
+0x004      ``RESULT_COUNT``  RO    0          results transferred
+0x005      ``DROP_COUNT``    RO    0          hits dropped
+0x100+4L   ``LAYER_L_W0``    RW    0          bits 15:0 ``S0``, 31:16 ``KS``
+0x101+4L   ``LAYER_L_W1``    RW    0          bits 15:0 ``W0``, 31:16 ``WP``
+0x102+4L   ``LAYER_L_W2``    RW    0          bits 15:0 ``KP``, 31:16 ``KZ``
+0x103+4L   ``LAYER_L_W3``    RW    0          bits 15:0 ``KD``, 31:16 read zero
+=========  ================  ====  =========  =====================================
+
+``enable`` lets ``trk_ready`` rise. While ``clear`` is 1 the three counters
+are held at zero. The counters are 32 bits and wrap. ``init_done`` is 1
+once the initial memory clear has finished. ``busy`` is 1 while any slot
+is in use or a beat waits in the input buffer. ``slot_busy`` has a bit for
+each slot that is not free. Unused bits of the listed registers read as
+zero. A read returns the register as it stands on the ``clk`` edge on
+which the request is performed.
+
+7.3 Layer table writes
+----------------------
+
+The layer table should be written while ``STATUS.busy`` is 0. A write
+takes effect on the ``clk`` edge on which it is performed. A hit whose
+transform ends before that edge uses the old constants, and a hit whose
+transform starts after it uses the new ones. A hit whose transform spans
+the edge may use old and new constants in any mix. The track still gives
+exactly one result with its own ID, and later tracks are not affected.
