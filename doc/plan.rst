@@ -172,7 +172,7 @@ Bits     Field         Format
 =======  ============  =======================================================
 7:0      ``id``        track ID, unsigned
 19:8     ``phi0``      azimuth at the origin, unsigned, 2π/4096 rad
-31:20    ``curv``      signed curvature, in units set by the layer constants
+31:20    ``curv``      signed curvature; its unit is set by the layer table
 =======  ============  =======================================================
 
 3.2 Hit beat
@@ -188,8 +188,8 @@ Bits     Field         Format
 22:14    ``drift``     drift distance, unsigned, 1/256 cm
 =======  ============  =======================================================
 
-A hit beyond the eighth of a track, and a third hit in one superlayer, is
-dropped and counted in ``DROP_COUNT``. Dropped hits take no further part.
+A hit beat after the eighth hit beat of a track, and a third hit in one
+superlayer, is dropped and counted once in ``DROP_COUNT``. Dropped hits take no further part.
 The accepted hits of a track are numbered 0 to 7 in arrival order.
 
 3.3 Result word
@@ -218,7 +218,9 @@ Bits     Field         Format
 
 z, z0 and s are signed 16-bit numbers at 1/64 cm. cot θ is a signed Q2.13
 number. Every product is truncated toward minus infinity, written
-``floor`` below and equal to an arithmetic right shift. Every quotient of
+``floor`` below and equal to an arithmetic right shift. Every
+intermediate value in sections 4 and 5 is an exact integer, with no wrap
+or saturation except where ``mod`` or ``sat16`` is written. Every quotient of
 the centroid and the refit rounds to nearest, with ties away from zero,
 written ``round``. ``sat16`` limits a value to -32768 to 32767.
 Results are bit-exact against the reference model.
@@ -260,8 +262,6 @@ candidates. ``zL`` is the left candidate and ``zR`` the right one.
     zR    = sat16(zc + dz)
     csq   = floor(curv * curv / 2048)
     s     = sat16(S0 + floor(csq * KS / 4096))
-
-All intermediate values are exact integers.
 
 5 Histogram, peak, centroid and refit
 =====================================
@@ -311,7 +311,9 @@ The bin centre is at z0 = 128 b - 4032.
 ---------
 
 For each superlayer with at least one accepted hit, the refit keeps the one
-candidate nearest the centroid line:
+candidate nearest the centroid line. Every candidate of an accepted hit
+takes part, including one outside the histogram or saturated, and there
+is no distance window:
 
 ::
 
@@ -319,7 +321,8 @@ candidate nearest the centroid line:
 
 The candidate with the smallest |r| is kept. A tie goes to the lower hit
 number, and then to the left candidate. ``mask`` has a bit for each
-superlayer that gave a candidate, and n is the number of those bits. With
+superlayer with an accepted hit, and n is the number of those bits.
+``mask`` is reported whether or not the fit is valid. With
 the sums over the kept candidates (s, z):
 
 ::
@@ -331,7 +334,7 @@ the sums over the kept candidates (s, z):
     z0  = round((Sss * Sz - Ss * Ssz) / D)
 
 The fit is valid (``fit_ok`` = 1) when n is at least 2, D is not zero and
-both quotients lie in -32768 to 32767. Otherwise the result carries
+both quotients, after rounding, lie in -32768 to 32767. Otherwise the result carries
 ``z0_c`` and ``cot_c`` with ``fit_ok`` = 0. No division is started with a
 zero divisor.
 
