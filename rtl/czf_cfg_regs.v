@@ -1,0 +1,147 @@
+// ============================================================================
+// czf_cfg_regs.v : register decode, control, status and counters
+// ============================================================================
+
+module czf_cfg_regs (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        port_req,
+    input  wire        port_we,
+    input  wire [11:0] port_addr,
+    input  wire [31:0] port_wdata,
+    output reg         port_ack,
+    output reg  [31:0] port_rdata,
+
+    input  wire        init_done,
+    input  wire        busy,
+    input  wire [3:0]  slot_busy,
+    input  wire        hdr_we,
+    input  wire        res_pulse,
+    input  wire        drop_pulse,
+    output reg         ctl_enable,
+
+    output wire        lt_we,
+    output wire [5:0]  lt_addr,
+    output wire [31:0] lt_wdata,
+    input  wire [31:0] lt_rdata
+);
+
+    localparam [31:0] BLOCK_ID = 32'h435A0100;
+
+    localparam [11:0] ADDR_ID           = 12'h000;
+    localparam [11:0] ADDR_CONTROL      = 12'h001;
+    localparam [11:0] ADDR_STATUS       = 12'h002;
+    localparam [11:0] ADDR_TRACK_COUNT  = 12'h003;
+    localparam [11:0] ADDR_RESULT_COUNT = 12'h004;
+    localparam [11:0] ADDR_DROP_COUNT   = 12'h005;
+    localparam [5:0]  PAGE_LAYER        = 6'h04;
+
+    wire        req_sync;
+    wire        perform;
+    wire        layer_hit;
+    wire        write;
+    reg         ctl_clear;
+    reg  [31:0] track_count;
+    reg  [31:0] result_count;
+    reg  [31:0] drop_count;
+    reg  [31:0] read_value;
+
+    // request from cfg_clk
+    czf_sync #(
+        .RESET_VALUE (1'b0)
+    ) req_sync_inst (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .data_in  (port_req),
+        .data_out (req_sync)
+    );
+
+    // handshake
+    // The request words are stable from port_req rising until port_ack has
+    // crossed back, so they are used here without a clk-side copy.
+    assign perform = req_sync & ~port_ack;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_ack <= 1'b0;
+        end else begin
+            port_ack <= req_sync;
+        end
+    end
+
+    // decode
+    assign layer_hit = (port_addr[11:6] == PAGE_LAYER);
+    assign write     = perform & port_we;
+
+    assign lt_we    = write & layer_hit;
+    assign lt_addr  = port_addr[5:0];
+    assign lt_wdata = port_wdata;
+
+    // read data
+    always @(*) begin
+        if (layer_hit) begin
+            read_value = lt_rdata;
+        end else begin
+            case (port_addr)
+                ADDR_ID:           read_value = BLOCK_ID;
+                ADDR_CONTROL:      read_value = {30'd0, ctl_clear, ctl_enable};
+                ADDR_STATUS:       read_value = {24'd0, slot_busy, 2'd0, busy, init_done};
+                ADDR_TRACK_COUNT:  read_value = track_count;
+                ADDR_RESULT_COUNT: read_value = result_count;
+                ADDR_DROP_COUNT:   read_value = drop_count;
+                default:           read_value = 32'd0;
+            endcase
+        end
+    end
+
+    // read data word, no reset
+    always @(posedge clk) begin
+        if (perform) begin
+            port_rdata <= read_value;
+        end
+    end
+
+    // control
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ctl_enable <= 1'b0;
+            ctl_clear  <= 1'b0;
+        end else if (write && port_addr == ADDR_CONTROL) begin
+            ctl_enable <= port_wdata[0];
+            ctl_clear  <= port_wdata[1];
+        end
+    end
+
+    // counters
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            track_count <= 32'd0;
+        end else if (ctl_clear) begin
+            track_count <= 32'd0;
+        end else if (hdr_we) begin
+            track_count <= track_count + 32'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_count <= 32'd0;
+        end else if (ctl_clear) begin
+            result_count <= 32'd0;
+        end else if (res_pulse) begin
+            result_count <= result_count + 32'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_count <= 32'd0;
+        end else if (ctl_clear) begin
+            drop_count <= 32'd0;
+        end else if (drop_pulse) begin
+            drop_count <= drop_count + 32'd1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,19 @@
+// ============================================================================
+// czf_clock_gate.v : integrated clock gate wrapper
+// ============================================================================
+
+module czf_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire scan_en,
+    output wire gclk
+);
+
+    sg13g2_slgcp_1 gate_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_en),
+        .GCLK (gclk)
+    );
+
+endmodule
