@@ -1,126 +1,109 @@
 // ============================================================================
-// czf_divider.v : radix-4 signed divider, rounded quotient
+// czf_divider.v : sequential numerator and rounded quotient unit
 // ============================================================================
 
 module czf_divider #(
-    parameter NUM_WIDTH = 52,
-    parameter DEN_WIDTH = 36,
-    parameter QUO_BITS  = 18,
-    parameter OUT_WIDTH = 16
+    parameter BASE = 14
 ) (
-    input  wire                 clk,
-    input  wire                 rst_n,
+    input  wire        clk,
+    input  wire        rst_n,
 
-    input  wire                 start,
-    input  wire [NUM_WIDTH-1:0] numerator,
-    input  wire [DEN_WIDTH-1:0] denominator,
+    input  wire [2:0]  op,
+    input  wire        digit_one,
+    input  wire        digit_two,
+    input  wire        digit_neg,
+    input  wire [33:0] multiplicand,
+    input  wire [33:0] divisor,
 
-    output wire                 busy,
-    output reg                  done,
-    output reg  [OUT_WIDTH-1:0] quotient,
-    output reg                  overflow
+    output wire [53:0] accumulator,
+    output wire [15:0] quotient,
+    output wire        overflow
 );
 
-    // QUO_BITS counts the half bit, must be even and must exceed OUT_WIDTH.
-    // The leading dividend bits start in the remainder register, so
-    // NUM_WIDTH - QUO_BITS + 1 must not exceed DEN_WIDTH. When they are not
-    // below the divisor the first digit is 3 and the rounded quotient is out
-    // of range, so overflow needs no separate compare.
-    localparam STEPS      = QUO_BITS / 2;
-    localparam LEAD_WIDTH = NUM_WIDTH - QUO_BITS + 1;
-    localparam TRY_WIDTH  = DEN_WIDTH + 3;
-    localparam PHASE_PREP = 1;
-    localparam PHASE_LAST = STEPS + 1;
-    localparam PHASE_DONE = STEPS + 2;
+    // Multiply steps add the Booth multiple at bit BASE and leave the
+    // numerator times 2^BASE, which is twice the dividend. The division
+    // keeps the signed remainder in bits 53:18 and shifts quotient bits
+    // into 17:0, giving floor(2 N / D) as an 18-bit signed number.
+    localparam OP_FIRST = 3'd1;
+    localparam OP_MAC   = 3'd2;
+    localparam OP_ADD   = 3'd3;
+    localparam OP_DIV   = 3'd5;
 
-    reg  [4:0]              phase;
-    reg                     negative;
-    reg  [DEN_WIDTH-1:0]    remainder;
-    reg  [QUO_BITS-1:0]     bits;
-    reg  [DEN_WIDTH-1:0]    den_mag;
-    reg  [DEN_WIDTH+1:0]    den_x3;
+    localparam WIDTH = 54;
+    localparam SPAN  = WIDTH - BASE;
+    localparam GAP   = 18 - BASE;
 
-    // magnitudes at start
-    wire                    num_neg = numerator[NUM_WIDTH-1];
-    wire                    den_neg = denominator[DEN_WIDTH-1];
-    wire [NUM_WIDTH-1:0]    num_abs = num_neg ? (~numerator + 1'b1) : numerator;
-    wire [DEN_WIDTH-1:0]    den_abs = den_neg ? (~denominator + 1'b1) : denominator;
-    wire [DEN_WIDTH-1:0]    lead;
-    wire [QUO_BITS-1:0]     tail    = {num_abs[QUO_BITS-2:0], 1'b0};
+    reg  [WIDTH-1:0] acc;
+    reg              negative;
+    reg              subtract;
 
-    generate
-        if (DEN_WIDTH > LEAD_WIDTH) begin : g_lead_pad
-            assign lead = {{(DEN_WIDTH-LEAD_WIDTH){1'b0}}, num_abs[NUM_WIDTH-1:QUO_BITS-1]};
-        end else begin : g_lead_fit
-            assign lead = num_abs[NUM_WIDTH-1:QUO_BITS-1];
-        end
-    endgenerate
+    // bits below BASE are zero while multiplying
+    wire [SPAN-1:0]  acc_x2 = acc[WIDTH-2:BASE-1];
+    wire [SPAN-1:0]  acc_x4 = {acc[WIDTH-3:BASE-1], 1'b0};
 
-    // radix-4 step
-    wire [TRY_WIDTH-1:0]    partial = {1'b0, remainder, bits[QUO_BITS-1:QUO_BITS-2]};
-    wire [TRY_WIDTH-1:0]    try1    = partial - {3'b000, den_mag};
-    wire [TRY_WIDTH-1:0]    try2    = partial - {2'b00, den_mag, 1'b0};
-    wire [TRY_WIDTH-1:0]    try3    = partial - {1'b0, den_x3};
-    wire                    fit1    = ~try1[TRY_WIDTH-1];
-    wire                    fit2    = ~try2[TRY_WIDTH-1];
-    wire                    fit3    = ~try3[TRY_WIDTH-1];
-    wire [1:0]              digit   = fit3 ? 2'd3 : (fit2 ? 2'd2 : (fit1 ? 2'd1 : 2'd0));
-    wire [DEN_WIDTH-1:0]    next    = fit3 ? try3[DEN_WIDTH-1:0] : (fit2 ? try2[DEN_WIDTH-1:0] : (fit1 ? try1[DEN_WIDTH-1:0] : partial[DEN_WIDTH-1:0]));
+    // Booth multiple and divisor, aligned to the adder
+    wire [34:0]      multiple = digit_two ? {multiplicand, 1'b0} : (digit_one ? {multiplicand[33], multiplicand} : 35'd0);
+    wire [SPAN-1:0]  term     = {{(SPAN-35){multiple[34]}}, multiple};
+    wire [SPAN-1:0]  shifted  = {{(SPAN-34-GAP){1'b0}}, divisor, {GAP{1'b0}}};
+    wire             dividing = (op == OP_DIV);
+    wire             invert   = dividing ? subtract : digit_neg;
 
-    // rounding and range
-    wire [QUO_BITS-1:0]     rounded = {1'b0, bits[QUO_BITS-1:1]} + {{(QUO_BITS-1){1'b0}}, bits[0]};
-    wire [QUO_BITS-1:0]     limit   = {{(QUO_BITS-OUT_WIDTH){1'b0}}, negative, {(OUT_WIDTH-1){~negative}}};
-    wire                    beyond  = rounded > limit;
-    wire [OUT_WIDTH-1:0]    signed_q = negative ? (~rounded[OUT_WIDTH-1:0] + 1'b1) : rounded[OUT_WIDTH-1:0];
+    reg  [SPAN-1:0]  x_in;
 
-    assign busy = (phase != 5'd0);
+    always @(*) begin
+        case (op)
+            OP_FIRST: x_in = {SPAN{1'b0}};
+            OP_MAC:   x_in = acc_x4;
+            OP_DIV:   x_in = acc_x2;
+            default:  x_in = acc[WIDTH-1:BASE];
+        endcase
+    end
 
+    wire [SPAN-1:0]  y_in  = (dividing ? shifted : term) ^ {SPAN{invert}};
+    // carry in through an extra low bit keeps a single two-input adder
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [SPAN:0]    total = {x_in, invert} + {y_in, invert};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [SPAN-1:0]  sum   = total[SPAN:1];
+    wire             digit = ~sum[SPAN-1];
+
+    // Non-restoring steps give the restoring quotient bits, so the sign of
+    // the sum goes straight to the register without a select. A negative
+    // dividend starts with an add and yields the floor quotient directly.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase     <= 5'd0;
-            negative  <= 1'b0;
-            remainder <= {DEN_WIDTH{1'b0}};
-            bits      <= {QUO_BITS{1'b0}};
-            den_mag   <= {DEN_WIDTH{1'b0}};
-            den_x3    <= {(DEN_WIDTH+2){1'b0}};
-            done      <= 1'b0;
-            quotient  <= {OUT_WIDTH{1'b0}};
-            overflow  <= 1'b0;
+            acc      <= {WIDTH{1'b0}};
+            negative <= 1'b0;
+            subtract <= 1'b0;
         end else begin
-            done <= 1'b0;
-
-            // capture magnitudes
-            if (phase == 5'd0) begin
-                if (start) begin
-                    phase     <= PHASE_PREP;
-                    negative  <= num_neg ^ den_neg;
-                    remainder <= lead;
-                    bits      <= tail;
-                    den_mag   <= den_abs;
+            case (op)
+                OP_FIRST, OP_MAC, OP_ADD: begin
+                    acc      <= {sum, {BASE{1'b0}}};
+                    negative <= sum[SPAN-1];
+                    subtract <= digit;
                 end
-            end
-
-            // triple divisor
-            if (phase == PHASE_PREP) begin
-                phase  <= phase + 5'd1;
-                den_x3 <= {2'b00, den_mag} + {1'b0, den_mag, 1'b0};
-            end
-
-            // quotient digits
-            if ((phase > PHASE_PREP) && (phase <= PHASE_LAST)) begin
-                phase     <= phase + 5'd1;
-                remainder <= next;
-                bits      <= {bits[QUO_BITS-3:0], digit};
-            end
-
-            // round half away from zero, apply sign
-            if (phase == PHASE_DONE) begin
-                phase    <= 5'd0;
-                done     <= 1'b1;
-                quotient <= signed_q;
-                overflow <= beyond;
-            end
+                OP_DIV: begin
+                    acc      <= {sum[SPAN-1:GAP], acc[16:0], digit};
+                    subtract <= digit;
+                end
+                default: begin
+                    acc <= acc;
+                end
+            endcase
         end
     end
+
+    assign accumulator = acc;
+
+    // Round half away from zero. An odd floor(2 N / D) rounds up unless N is
+    // negative and the half is exact.
+    wire        exact   = ~|acc[WIDTH-1:18];
+    wire        bump    = acc[0] & ~(negative & exact);
+    wire        top     = &acc[15:1];
+    wire        in_pos  = ~acc[17] & ~acc[16] & ~(top & bump);
+    wire        in_neg  = acc[17] & (acc[16] | (top & bump));
+
+    assign quotient = acc[16:1] + {15'd0, bump};
+    assign overflow = negative ? ~in_neg : ~in_pos;
 
 endmodule

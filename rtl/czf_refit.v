@@ -24,29 +24,39 @@ module czf_refit (
 
     output reg          rs_valid,
     input  wire         rs_ready,
-    output reg  [63:0]  rs_word
+    output wire [63:0]  rs_word
 );
 
-    // Schedule, in cycles after the centroid is taken. Each superlayer lane
-    // carries its first hit, then its second hit, then the kept candidate
-    // twice (s * s, s * z) through one multiplier.
-    localparam STEP_FIRST  = 5'd1;
-    localparam STEP_SECOND = 5'd2;
-    localparam STEP_M2_A   = 5'd3;
-    localparam STEP_M2_B   = 5'd4;
-    localparam STEP_R_A    = 5'd4;
-    localparam STEP_R_B    = 5'd5;
-    localparam STEP_KEEP_A = 5'd5;
-    localparam STEP_KEEP_B = 5'd6;
-    localparam STEP_SQUARE = 5'd7;
-    localparam STEP_CROSS  = 5'd8;
-    localparam STEP_SSS    = 5'd10;
-    localparam STEP_SSZ    = 5'd11;
-    localparam STEP_MUL0   = 5'd12;
-    localparam STEP_MUL9   = 5'd21;
-    localparam STEP_SOLVE  = 5'd22;
+    // ------------------------------------------------------------------------
+    // Schedule, edges after the centroid is taken
+    // ------------------------------------------------------------------------
 
-    localparam ACC_WIDTH   = 38;
+    // Hit k of the walk (superlayer k/2, its first or second hit) is read
+    // on edge k+1, multiplied on k+2 and k+3, gives residuals on k+4, the
+    // nearer candidate on k+5 and the kept candidate on k+6. The products
+    // of the kept candidates follow on the free edges of the pipeline.
+    localparam [5:0] STEP_WALK_END = 6'd8;
+    localparam [5:0] STEP_Z_END    = 6'd10;
+    localparam [5:0] STEP_D_FIRST  = 6'd17;
+    localparam [5:0] STEP_D_LAST   = 6'd25;
+    localparam [5:0] STEP_D_TWICE  = 6'd26;
+    localparam [5:0] STEP_D_REST   = 6'd27;
+    localparam [5:0] STEP_C_FIRST  = 6'd28;
+    localparam [5:0] STEP_C_LAST   = 6'd36;
+    localparam [5:0] STEP_C_TWICE  = 6'd37;
+    localparam [5:0] STEP_C_REST   = 6'd38;
+    localparam [5:0] STEP_Z_FIRST  = 6'd20;
+    localparam [5:0] STEP_Z_LAST   = 6'd37;
+    localparam [5:0] STEP_DIV      = 6'd39;
+    localparam [5:0] STEP_DIV_LAST = 6'd56;
+    localparam [5:0] STEP_ZERO_D   = 6'd29;
+    localparam [5:0] STEP_RESULT   = 6'd57;
+
+    localparam [2:0] OP_HOLD  = 3'd0;
+    localparam [2:0] OP_FIRST = 3'd1;
+    localparam [2:0] OP_MAC   = 3'd2;
+    localparam [2:0] OP_ADD   = 3'd3;
+    localparam [2:0] OP_DIV   = 3'd5;
 
     function [2:0] lowest_index;
         input [7:0] match;
@@ -74,27 +84,28 @@ module czf_refit (
         end
     endfunction
 
+    // one, two, negative of a radix-4 Booth digit
+    function [2:0] booth;
+        input [2:0] bits;
+        begin
+            booth[0] = bits[0] ^ bits[1];
+            booth[1] = (bits == 3'b011) | (bits == 3'b100);
+            booth[2] = bits[2];
+        end
+    endfunction
+
     wire        gclk;
     reg         busy;
-    reg  [4:0]  step;
-    reg         empty;
-    reg  [2:0]  count;
-    reg  [15:0] z0_c;
-    reg  [15:0] cot_c;
+    reg  [5:0]  step;
+    reg  [47:0] word;
+    wire        running = busy & ~rs_valid;
 
-    wire        cot_busy;
-    wire        z0_busy;
-    wire        cot_done;
-    wire        z0_done;
-    wire [15:0] cot_fit;
-    wire [15:0] z0_fit;
-    wire        cot_over;
-    wire        z0_over;
-    wire        div_done = cot_done & z0_done;
-    wire        waiting  = cot_busy | z0_busy | div_done;
-    wire        counting = busy & ~rs_valid & ~waiting;
+    wire [15:0] z0_c   = word[23:8];
+    wire [15:0] cot_c  = word[39:24];
+    wire        empty  = (word[42:40] == 3'd0);
 
     assign ct_ready = ~busy;
+    assign rs_word  = {16'd0, word};
 
     czf_clock_gate gate (
         .clk     (clk),
@@ -104,431 +115,528 @@ module czf_refit (
     );
 
     // ------------------------------------------------------------------------
-    // Superlayer lanes
+    // Superlayers and walk order
     // ------------------------------------------------------------------------
 
-    wire [3:0]   has_hit;
-    wire [63:0]  lane_s;
-    wire [63:0]  lane_z;
-    wire [127:0] lane_prod;
+    wire [31:0] match;
+    wire [3:0]  has;
 
-    wire         load_first  = counting & (step == STEP_FIRST);
-    wire         load_second = counting & (step == STEP_SECOND);
-    wire         load_square = counting & (step == STEP_SQUARE);
-    wire         load_cross  = counting & (step == STEP_CROSS);
-    wire         keep_first  = counting & (step == STEP_KEEP_A);
-    wire         keep_second = counting & (step == STEP_KEEP_B);
-    wire         add_z0      = (step == STEP_M2_A) | (step == STEP_M2_B);
-
-    genvar lane;
-    genvar pp;
+    genvar j;
+    genvar h;
 
     generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-
-            localparam [1:0] SL = lane;
-
-            reg         has_first;
-            reg         has_second;
-            reg  [2:0]  idx_first;
-            reg  [2:0]  idx_second;
-            reg  [15:0] op_s;
-            reg  [15:0] op_b;
-            reg  [31:0] row_sum;
-            reg  [31:0] row_carry;
-            reg  [31:0] prod;
-            reg  [19:0] dist_l;
-            reg  [19:0] dist_r;
-            reg  [19:0] best_dist;
-            reg         best_right;
-            reg  [2:0]  best_idx;
-
-            // residual operands are selected a cycle ahead to keep the
-            // select off the subtractor path
-            wire [2:0]  idx_resid_next = (step == STEP_R_A - 5'd1) ? idx_first : ((step == STEP_R_B - 5'd1) ? idx_second : best_idx);
-
-            // hits of this superlayer
-            wire [7:0]  match;
-            wire [2:0]  first_now  = lowest_index(match);
-            wire [2:0]  second_now = highest_index(match);
-            wire        two_now    = |(match & (match - 8'd1));
-
-            assign match[0] = rf_valid[0] & (rf_sl[1:0] == SL);
-            assign match[1] = rf_valid[1] & (rf_sl[3:2] == SL);
-            assign match[2] = rf_valid[2] & (rf_sl[5:4] == SL);
-            assign match[3] = rf_valid[3] & (rf_sl[7:6] == SL);
-            assign match[4] = rf_valid[4] & (rf_sl[9:8] == SL);
-            assign match[5] = rf_valid[5] & (rf_sl[11:10] == SL);
-            assign match[6] = rf_valid[6] & (rf_sl[13:12] == SL);
-            assign match[7] = rf_valid[7] & (rf_sl[15:14] == SL);
-
-            // operand gather
-            wire [2:0]  idx_gather = load_first ? first_now : (load_second ? idx_second : best_idx);
-            wire [15:0] s_gather   = rf_s[16*idx_gather +: 16];
-            reg  [2:0]  idx_resid;
-            wire [15:0] zl_gather  = rf_zl[16*idx_resid +: 16];
-            wire [15:0] zr_gather  = rf_zr[16*idx_resid +: 16];
-            wire [15:0] z_kept     = best_right ? zr_gather : zl_gather;
-
-            // Booth partial products of op_s * op_b. Each row keeps 18 bits
-            // with its sign bit inverted, and one constant row restores the
-            // sign extension, so the tree carries no copies of sign bits.
-            wire [16:0] a_ext = {op_s, 1'b0};
-            wire [17:0] b_one = {{2{op_b[15]}}, op_b};
-            wire [17:0] b_two = {op_b[15], op_b, 1'b0};
-            wire [31:0] part [0:7];
-            wire [7:0]  part_neg;
-
-            for (pp = 0; pp < 8; pp = pp + 1) begin : g_part
-                wire [2:0]  code = a_ext[2*pp+2:2*pp];
-                wire        one  = code[0] ^ code[1];
-                wire        two  = (code == 3'b011) | (code == 3'b100);
-                wire [17:0] mag  = one ? b_one : (two ? b_two : 18'd0);
-                wire [17:0] sel  = code[2] ? ~mag : mag;
-                wire [31:0] wide = {14'd0, ~sel[17], sel[16:0]};
-                assign part[pp]     = wide << (2 * pp);
-                assign part_neg[pp] = code[2];
+        for (j = 0; j < 4; j = j + 1) begin : g_superlayer
+            for (h = 0; h < 8; h = h + 1) begin : g_hit
+                assign match[8*j+h] = rf_valid[h] & (rf_sl[2*h+1:2*h] == j);
             end
-
-            wire [31:0] part_fix = {16'h5556, 1'b0, part_neg[7], 1'b0, part_neg[6], 1'b0, part_neg[5], 1'b0, part_neg[4], 1'b0, part_neg[3], 1'b0, part_neg[2], 1'b0, part_neg[1], 1'b0, part_neg[0]};
-
-            // carry-save tree, nine rows to two
-            wire [31:0] l1a_s = part[0] ^ part[1] ^ part[2];
-            wire [31:0] l1a_c = ((part[0] & part[1]) | (part[0] & part[2]) | (part[1] & part[2])) << 1;
-            wire [31:0] l1b_s = part[3] ^ part[4] ^ part[5];
-            wire [31:0] l1b_c = ((part[3] & part[4]) | (part[3] & part[5]) | (part[4] & part[5])) << 1;
-            wire [31:0] l1c_s = part[6] ^ part[7] ^ part_fix;
-            wire [31:0] l1c_c = ((part[6] & part[7]) | (part[6] & part_fix) | (part[7] & part_fix)) << 1;
-
-            wire [31:0] l2a_s = l1a_s ^ l1a_c ^ l1b_s;
-            wire [31:0] l2a_c = ((l1a_s & l1a_c) | (l1a_s & l1b_s) | (l1a_c & l1b_s)) << 1;
-            wire [31:0] l2b_s = l1b_c ^ l1c_s ^ l1c_c;
-            wire [31:0] l2b_c = ((l1b_c & l1c_s) | (l1b_c & l1c_c) | (l1c_s & l1c_c)) << 1;
-
-            wire [31:0] l3_s  = l2a_s ^ l2a_c ^ l2b_s;
-            wire [31:0] l3_c  = ((l2a_s & l2a_c) | (l2a_s & l2b_s) | (l2a_c & l2b_s)) << 1;
-
-            wire [31:0] l4_s  = l3_s ^ l3_c ^ l2b_c;
-            wire [31:0] l4_c  = ((l3_s & l3_c) | (l3_s & l2b_c) | (l3_c & l2b_c)) << 1;
-
-            // final add, centroid z0 joins in the residual passes
-            wire [31:0] z0_row = add_z0 ? {{3{z0_c[15]}}, z0_c, 13'd0} : 32'd0;
-            wire [31:0] m2_s   = row_sum ^ row_carry ^ z0_row;
-            wire [31:0] m2_c   = ((row_sum & row_carry) | (row_sum & z0_row) | (row_carry & z0_row)) << 1;
-            wire [31:0] m2_sum = m2_s + m2_c;
-
-            // residuals of both candidates, line z0_c + floor(s cot_c / 8192)
-            wire [19:0] line    = {prod[31], prod[31:13]};
-            wire [19:0] resid_l = {{4{zl_gather[15]}}, zl_gather} - line;
-            wire [19:0] resid_r = {{4{zr_gather[15]}}, zr_gather} - line;
-            wire [19:0] negat_l = line - {{4{zl_gather[15]}}, zl_gather};
-            wire [19:0] negat_r = line - {{4{zr_gather[15]}}, zr_gather};
-
-            // nearer candidate, ties to the earlier hit and then to the left
-            wire        pick_r  = dist_r < dist_l;
-            wire [19:0] pick    = pick_r ? dist_r : dist_l;
-            wire        beats_l = dist_l < best_dist;
-            wire        beats_r = dist_r < best_dist;
-            wire        beats   = pick_r ? beats_r : beats_l;
-
-            always @(posedge gclk or negedge rst_n) begin
-                if (!rst_n) begin
-                    has_first  <= 1'b0;
-                    has_second <= 1'b0;
-                    idx_first  <= 3'd0;
-                    idx_second <= 3'd0;
-                    op_s       <= 16'd0;
-                    op_b       <= 16'd0;
-                    row_sum    <= 32'd0;
-                    row_carry  <= 32'd0;
-                    prod       <= 32'd0;
-                    dist_l     <= 20'd0;
-                    dist_r     <= 20'd0;
-                    best_dist  <= 20'd0;
-                    best_right <= 1'b0;
-                    best_idx   <= 3'd0;
-                    idx_resid  <= 3'd0;
-                end else begin
-                    idx_resid <= idx_resid_next;
-
-                    if (load_first) begin
-                        has_first  <= |match;
-                        has_second <= two_now;
-                        idx_first  <= first_now;
-                        idx_second <= second_now;
-                    end
-
-                    if (load_first | load_second) begin
-                        op_s <= s_gather;
-                        op_b <= cot_c;
-                    end
-
-                    if (load_square) begin
-                        op_s <= s_gather;
-                        op_b <= s_gather;
-                    end
-
-                    if (load_cross) begin
-                        op_b <= z_kept;
-                    end
-
-                    row_sum   <= l4_s;
-                    row_carry <= l4_c;
-                    prod      <= m2_sum;
-                    dist_l    <= resid_l[19] ? negat_l : resid_l;
-                    dist_r    <= resid_r[19] ? negat_r : resid_r;
-
-                    if (keep_first & has_first) begin
-                        best_dist  <= pick;
-                        best_right <= pick_r;
-                        best_idx   <= idx_first;
-                    end
-
-                    if (keep_second & has_second & beats) begin
-                        best_dist  <= pick;
-                        best_right <= pick_r;
-                        best_idx   <= idx_second;
-                    end
-                end
-            end
-
-            assign has_hit[lane]           = has_first;
-            assign lane_s[16*lane +: 16]   = op_s;
-            assign lane_z[16*lane +: 16]   = z_kept;
-            assign lane_prod[32*lane +: 32] = prod;
+            assign has[j] = |match[8*j +: 8];
         end
     endgenerate
 
+    reg  [3:0]  mask;
+    reg         n_three;
+    wire [2:0]  n_sum  = {2'b00, has[0]} + {2'b00, has[1]} + {2'b00, has[2]} + {2'b00, has[3]};
+    wire        n_low  = (n_sum < 3'd2);
+
+    // walk slot of the read stage
+    wire [2:0]  walk_k     = step[2:0] - 3'd1;
+    wire [7:0]  walk_match = match[8*walk_k[2:1] +: 8];
+    wire        walk_two   = |(walk_match & (walk_match - 8'd1));
+    wire [2:0]  walk_index = walk_k[0] ? highest_index(walk_match) : lowest_index(walk_match);
+    wire        walk_valid = walk_k[0] ? walk_two : |walk_match;
+    wire        walk_load  = running & (step >= 6'd1) & (step <= STEP_WALK_END);
+
     // ------------------------------------------------------------------------
-    // Sums over the kept candidates
+    // Sums schedule: squares and cross products of the kept candidates
     // ------------------------------------------------------------------------
 
-    reg  [2:0]  n_kept;
-    reg  [18:0] sum_s;
-    reg  [18:0] sum_z;
-    reg  [33:0] sum_ss;
+    reg         load_square;
+    reg         load_cross;
+    reg  [1:0]  load_sl;
+    reg         add_s;
+    reg         add_z;
+    reg  [1:0]  add_small_sl;
+    reg         add_ss;
+    reg         add_sz;
+    reg  [1:0]  add_large_sl;
+
+    always @(*) begin
+        load_square = 1'b0;
+        load_cross  = 1'b0;
+        load_sl     = 2'd0;
+        case (step)
+            6'd9:  begin load_square = 1'b1; load_sl = 2'd0; end
+            6'd10: begin load_square = 1'b1; load_sl = 2'd1; end
+            6'd12: begin load_square = 1'b1; load_sl = 2'd2; end
+            6'd13: begin load_cross  = 1'b1; load_sl = 2'd0; end
+            6'd14: begin load_square = 1'b1; load_sl = 2'd3; end
+            6'd15: begin load_cross  = 1'b1; load_sl = 2'd1; end
+            6'd16: begin load_cross  = 1'b1; load_sl = 2'd2; end
+            6'd17: begin load_cross  = 1'b1; load_sl = 2'd3; end
+            default: ;
+        endcase
+    end
+
+    always @(*) begin
+        add_s        = 1'b0;
+        add_z        = 1'b0;
+        add_small_sl = 2'd0;
+        case (step)
+            6'd10: begin add_s = 1'b1; add_small_sl = 2'd0; end
+            6'd11: begin add_s = 1'b1; add_small_sl = 2'd1; end
+            6'd13: begin add_s = 1'b1; add_small_sl = 2'd2; end
+            6'd14: begin add_z = 1'b1; add_small_sl = 2'd0; end
+            6'd15: begin add_s = 1'b1; add_small_sl = 2'd3; end
+            6'd16: begin add_z = 1'b1; add_small_sl = 2'd1; end
+            6'd17: begin add_z = 1'b1; add_small_sl = 2'd2; end
+            6'd18: begin add_z = 1'b1; add_small_sl = 2'd3; end
+            default: ;
+        endcase
+    end
+
+    always @(*) begin
+        add_ss       = 1'b0;
+        add_sz       = 1'b0;
+        add_large_sl = 2'd0;
+        case (step)
+            6'd12: begin add_ss = 1'b1; add_large_sl = 2'd0; end
+            6'd13: begin add_ss = 1'b1; add_large_sl = 2'd1; end
+            6'd15: begin add_ss = 1'b1; add_large_sl = 2'd2; end
+            6'd16: begin add_sz = 1'b1; add_large_sl = 2'd0; end
+            6'd17: begin add_ss = 1'b1; add_large_sl = 2'd3; end
+            6'd18: begin add_sz = 1'b1; add_large_sl = 2'd1; end
+            6'd19: begin add_sz = 1'b1; add_large_sl = 2'd2; end
+            6'd20: begin add_sz = 1'b1; add_large_sl = 2'd3; end
+            default: ;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Hit reads, one 8:1 selection per field
+    // ------------------------------------------------------------------------
+
+    reg  [2:0]  idx_a;
+    reg  [2:0]  idx_b;
+    reg  [2:0]  idx_c;
+    reg  [2:0]  idx_d;
+    reg  [2:0]  idx_e;
+    reg  [4:0]  valid_pipe;
+    reg  [11:0] kept_idx;
+    reg  [3:0]  kept_side;
+
+    wire [2:0]  load_kept  = kept_idx[3*load_sl +: 3];
+    wire [2:0]  s_index    = walk_load ? walk_index : load_kept;
+    wire [2:0]  z_index    = (step <= STEP_Z_END) ? idx_b : load_kept;
+    wire [15:0] s_read     = rf_s[16*s_index +: 16];
+    wire [15:0] zl_read    = rf_zl[16*z_index +: 16];
+    wire [15:0] zr_read    = rf_zr[16*z_index +: 16];
+    wire [15:0] z_kept     = kept_side[load_sl] ? zr_read : zl_read;
+
+    // ------------------------------------------------------------------------
+    // Multiplier, radix-4 Booth, carry-save register then final add
+    // ------------------------------------------------------------------------
+
+    reg  [15:0] s_q;
+    reg  [15:0] b_q;
+    reg  [31:0] cs_sum;
+    reg  [31:0] cs_carry;
+    reg  [31:0] prod;
+
+    wire [16:0] a_ext = {s_q, 1'b0};
+    wire [16:0] b_one = {b_q[15], b_q};
+    wire [16:0] b_two = {b_q, 1'b0};
+    wire [31:0] part [0:7];
+    wire [7:0]  part_neg;
+
+    genvar pp;
+
+    generate
+        for (pp = 0; pp < 8; pp = pp + 1) begin : g_part
+            wire [2:0]  code = booth(a_ext[2*pp+2:2*pp]);
+            wire [16:0] mag  = code[1] ? b_two : (code[0] ? b_one : 17'd0);
+            wire [16:0] sel  = code[2] ? ~mag : mag;
+            wire [31:0] row  = {15'd0, ~sel[16], sel[15:0]};
+            assign part[pp]     = row << (2 * pp);
+            assign part_neg[pp] = code[2];
+        end
+    endgenerate
+
+    // Each row carries its sign bit inverted, and the constant restores the
+    // sign extension of all eight rows.
+    wire [31:0] part_fix = {16'hAAAB, 1'b0, part_neg[7], 1'b0, part_neg[6], 1'b0, part_neg[5], 1'b0, part_neg[4], 1'b0, part_neg[3], 1'b0, part_neg[2], 1'b0, part_neg[1], 1'b0, part_neg[0]};
+
+    // centroid z0 enters the walk products, so the high half is the line
+    wire        walk_mult = (step >= 6'd2) & (step <= 6'd9);
+    wire [31:0] z0_row    = walk_mult ? {{3{z0_c[15]}}, z0_c, 13'd0} : 32'd0;
+
+    wire [31:0] l1a_s = part[0] ^ part[1] ^ part[2];
+    wire [31:0] l1a_c = ((part[0] & part[1]) | (part[0] & part[2]) | (part[1] & part[2])) << 1;
+    wire [31:0] l1b_s = part[3] ^ part[4] ^ part[5];
+    wire [31:0] l1b_c = ((part[3] & part[4]) | (part[3] & part[5]) | (part[4] & part[5])) << 1;
+    wire [31:0] l1c_s = part[6] ^ part[7] ^ part_fix;
+    wire [31:0] l1c_c = ((part[6] & part[7]) | (part[6] & part_fix) | (part[7] & part_fix)) << 1;
+
+    wire [31:0] l2a_s = l1a_s ^ l1a_c ^ l1b_s;
+    wire [31:0] l2a_c = ((l1a_s & l1a_c) | (l1a_s & l1b_s) | (l1a_c & l1b_s)) << 1;
+    wire [31:0] l2b_s = l1b_c ^ l1c_s ^ l1c_c;
+    wire [31:0] l2b_c = ((l1b_c & l1c_s) | (l1b_c & l1c_c) | (l1c_s & l1c_c)) << 1;
+
+    wire [31:0] l3_s  = l2a_s ^ l2a_c ^ l2b_s;
+    wire [31:0] l3_c  = ((l2a_s & l2a_c) | (l2a_s & l2b_s) | (l2a_c & l2b_s)) << 1;
+
+    wire [31:0] l4_s  = l3_s ^ l3_c ^ l2b_c;
+    wire [31:0] l4_c  = ((l3_s & l3_c) | (l3_s & l2b_c) | (l3_c & l2b_c)) << 1;
+
+    wire [31:0] l5_s  = l4_s ^ l4_c ^ z0_row;
+    wire [31:0] l5_c  = ((l4_s & l4_c) | (l4_s & z0_row) | (l4_c & z0_row)) << 1;
+
+    // ------------------------------------------------------------------------
+    // Residuals and kept candidates
+    // ------------------------------------------------------------------------
+
+    reg  [15:0] zl_q;
+    reg  [15:0] zr_q;
+    reg  [18:0] resid_l;
+    reg  [18:0] resid_r;
+    reg  [17:0] near_dist;
+    reg         near_right;
+    reg  [17:0] best;
+
+    wire [18:0] line     = prod[31:13];
+    wire [18:0] diff_l   = {{3{zl_q[15]}}, zl_q} - line;
+    wire [18:0] diff_r   = {{3{zr_q[15]}}, zr_q} - line;
+    wire [17:0] abs_l    = resid_l[18] ? (~resid_l[17:0] + 18'd1) : resid_l[17:0];
+    wire [17:0] abs_r    = resid_r[18] ? (~resid_r[17:0] + 18'd1) : resid_r[17:0];
+    wire        right    = abs_r < abs_l;
+
+    // kept stage, hit k = step - 6, ties keep the earlier choice
+    wire [2:0]  keep_k   = step[2:0] - 3'd6;
+    wire        keep_run = running & (step >= 6'd6) & (step <= 6'd13);
+    wire        keep_new = keep_run & valid_pipe[4] & (~keep_k[0] | (near_dist < best));
+
+    // ------------------------------------------------------------------------
+    // Sums
+    // ------------------------------------------------------------------------
+
+    reg  [17:0] sum_s;
+    reg  [17:0] sum_z;
+    reg  [32:0] sum_ss;
     reg  [33:0] sum_sz;
 
-    wire [18:0] term_s0  = has_hit[0] ? {{3{lane_s[15]}}, lane_s[15:0]} : 19'd0;
-    wire [18:0] term_s1  = has_hit[1] ? {{3{lane_s[31]}}, lane_s[31:16]} : 19'd0;
-    wire [18:0] term_s2  = has_hit[2] ? {{3{lane_s[47]}}, lane_s[47:32]} : 19'd0;
-    wire [18:0] term_s3  = has_hit[3] ? {{3{lane_s[63]}}, lane_s[63:48]} : 19'd0;
-    wire [18:0] term_z0  = has_hit[0] ? {{3{lane_z[15]}}, lane_z[15:0]} : 19'd0;
-    wire [18:0] term_z1  = has_hit[1] ? {{3{lane_z[31]}}, lane_z[31:16]} : 19'd0;
-    wire [18:0] term_z2  = has_hit[2] ? {{3{lane_z[47]}}, lane_z[47:32]} : 19'd0;
-    wire [18:0] term_z3  = has_hit[3] ? {{3{lane_z[63]}}, lane_z[63:48]} : 19'd0;
-    wire [33:0] term_p0  = has_hit[0] ? {{2{lane_prod[31]}}, lane_prod[31:0]} : 34'd0;
-    wire [33:0] term_p1  = has_hit[1] ? {{2{lane_prod[63]}}, lane_prod[63:32]} : 34'd0;
-    wire [33:0] term_p2  = has_hit[2] ? {{2{lane_prod[95]}}, lane_prod[95:64]} : 34'd0;
-    wire [33:0] term_p3  = has_hit[3] ? {{2{lane_prod[127]}}, lane_prod[127:96]} : 34'd0;
-    wire [33:0] sum_prod = term_p0 + term_p1 + term_p2 + term_p3;
-    wire [2:0]  n_now    = {2'b00, has_hit[0]} + {2'b00, has_hit[1]} + {2'b00, has_hit[2]} + {2'b00, has_hit[3]};
+    wire        small_on   = mask[add_small_sl];
+    wire [17:0] small_base = (add_small_sl == 2'd0) ? 18'd0 : (add_z ? sum_z : sum_s);
+    wire [15:0] small_pick = add_z ? b_q : s_q;
+    wire [17:0] small_term = small_on ? {{2{small_pick[15]}}, small_pick} : 18'd0;
+    wire [17:0] small_next = small_base + small_term;
+
+    wire        large_on   = mask[add_large_sl];
+    wire [33:0] large_base = (add_large_sl == 2'd0) ? 34'd0 : (add_sz ? sum_sz : {1'b0, sum_ss});
+    wire [33:0] large_term = large_on ? {{2{prod[31]}}, prod} : 34'd0;
+    wire [33:0] large_next = large_base + large_term;
 
     // ------------------------------------------------------------------------
-    // Numerators, radix-4 Booth over Ss and Sz, low bits first
+    // Numerators and quotients
     // ------------------------------------------------------------------------
 
-    // D   = n Sss - Ss Ss
-    // C   = n Ssz - Ss Sz
-    // Z   = Sz Sss - Ss Ssz
-    reg  [20:0]          booth_s;
-    reg  [20:0]          booth_z;
-    reg  [ACC_WIDTH-1:0] acc_d;
-    reg  [ACC_WIDTH-1:0] acc_c;
-    reg  [ACC_WIDTH-1:0] acc_z;
-    reg  [19:0]          low_d;
-    reg  [19:0]          low_c;
-    reg  [19:0]          low_z;
+    // D and then C = n Ssz - Ss Sz run in the cot unit, Z = Sss Sz - Ss Ssz
+    // in the z0 unit. Both units divide by D on the same edges.
+    reg  [2:0]  cot_op;
+    reg  [2:0]  cot_digit;
+    reg  [1:0]  cot_pick;
+    reg  [2:0]  z0_op;
+    reg  [2:0]  z0_digit;
+    reg         z0_pick;
+    reg  [33:0] det;
 
-    wire                 mul_first = (step == STEP_MUL0);
-    wire                 mul_run   = counting & (step >= STEP_MUL0) & (step <= STEP_MUL9);
+    reg  [2:0]  cot_op_next;
+    reg  [2:0]  cot_digit_next;
+    reg  [1:0]  cot_pick_next;
+    reg  [2:0]  z0_op_next;
+    reg  [2:0]  z0_digit_next;
+    reg         z0_pick_next;
 
-    // digits of Ss, applied with inverted sign
-    wire                 ds_one = booth_s[0] ^ booth_s[1];
-    wire                 ds_two = (booth_s[2:0] == 3'b011) | (booth_s[2:0] == 3'b100);
-    wire                 ds_neg = ~booth_s[2];
-    wire                 dz_one = booth_z[0] ^ booth_z[1];
-    wire                 dz_two = (booth_z[2:0] == 3'b011) | (booth_z[2:0] == 3'b100);
-    wire                 dz_neg = booth_z[2];
+    wire [5:0]  next_step = step + 6'd1;
+    wire [3:0]  cot_d_j   = STEP_D_LAST[3:0] - next_step[3:0];
+    wire [3:0]  cot_c_j   = STEP_C_LAST[3:0] - next_step[3:0];
+    wire [3:0]  cot_j     = (next_step <= STEP_D_LAST) ? cot_d_j : cot_c_j;
+    wire [4:0]  z0_pair   = next_step[4:0] - STEP_Z_FIRST[4:0];
+    wire [3:0]  z0_j      = 4'd8 - z0_pair[4:1];
+    wire [34:0] s_bits    = {{16{sum_s[17]}}, sum_s, 1'b0};
+    wire [34:0] z_bits    = {{16{sum_z[17]}}, sum_z, 1'b0};
+    wire [2:0]  cot_s_dig = booth(s_bits[2*cot_j +: 3]);
+    wire [2:0]  z0_s_dig  = booth(s_bits[2*z0_j +: 3]);
+    wire [2:0]  z0_z_dig  = booth(z_bits[2*z0_j +: 3]);
+    wire [2:0]  n_rest    = {1'b0, &mask, n_three};
 
-    wire [ACC_WIDTH-1:0] ext_ss  = {{(ACC_WIDTH-34){sum_ss[33]}}, sum_ss};
-    wire [ACC_WIDTH-1:0] ext_sz  = {{(ACC_WIDTH-34){sum_sz[33]}}, sum_sz};
-    wire [ACC_WIDTH-1:0] ext_s   = {{(ACC_WIDTH-19){sum_s[18]}}, sum_s};
-    wire [ACC_WIDTH-1:0] ext_z   = {{(ACC_WIDTH-19){sum_z[18]}}, sum_z};
+    always @(*) begin
+        cot_op_next    = OP_HOLD;
+        cot_digit_next = 3'd0;
+        cot_pick_next  = 2'd0;
+        if ((next_step >= STEP_D_FIRST) && (next_step <= STEP_D_LAST)) begin
+            cot_op_next    = (next_step == STEP_D_FIRST) ? OP_FIRST : OP_MAC;
+            cot_digit_next = {~cot_s_dig[2], cot_s_dig[1:0]};
+            cot_pick_next  = 2'd0;
+        end else if (next_step == STEP_D_TWICE) begin
+            cot_op_next    = OP_ADD;
+            cot_digit_next = 3'b010;
+            cot_pick_next  = 2'd2;
+        end else if (next_step == STEP_D_REST) begin
+            cot_op_next    = OP_ADD;
+            cot_digit_next = n_rest;
+            cot_pick_next  = 2'd2;
+        end else if ((next_step >= STEP_C_FIRST) && (next_step <= STEP_C_LAST)) begin
+            cot_op_next    = (next_step == STEP_C_FIRST) ? OP_FIRST : OP_MAC;
+            cot_digit_next = {~cot_s_dig[2], cot_s_dig[1:0]};
+            cot_pick_next  = 2'd1;
+        end else if (next_step == STEP_C_TWICE) begin
+            cot_op_next    = OP_ADD;
+            cot_digit_next = 3'b010;
+            cot_pick_next  = 2'd3;
+        end else if (next_step == STEP_C_REST) begin
+            cot_op_next    = OP_ADD;
+            cot_digit_next = n_rest;
+            cot_pick_next  = 2'd3;
+        end else if ((next_step >= STEP_DIV) && (next_step <= STEP_DIV_LAST)) begin
+            cot_op_next    = OP_DIV;
+        end
+    end
 
-    wire [ACC_WIDTH-1:0] mag_ds  = ds_one ? ext_s  : (ds_two ? {ext_s[ACC_WIDTH-2:0], 1'b0}  : {ACC_WIDTH{1'b0}});
-    wire [ACC_WIDTH-1:0] mag_dc  = ds_one ? ext_z  : (ds_two ? {ext_z[ACC_WIDTH-2:0], 1'b0}  : {ACC_WIDTH{1'b0}});
-    wire [ACC_WIDTH-1:0] mag_zs  = dz_one ? ext_ss : (dz_two ? {ext_ss[ACC_WIDTH-2:0], 1'b0} : {ACC_WIDTH{1'b0}});
-    wire [ACC_WIDTH-1:0] mag_zz  = ds_one ? ext_sz : (ds_two ? {ext_sz[ACC_WIDTH-2:0], 1'b0} : {ACC_WIDTH{1'b0}});
-    wire [ACC_WIDTH-1:0] term_d  = ds_neg ? ~mag_ds : mag_ds;
-    wire [ACC_WIDTH-1:0] term_c  = ds_neg ? ~mag_dc : mag_dc;
-    wire [ACC_WIDTH-1:0] term_zs = dz_neg ? ~mag_zs : mag_zs;
-    wire [ACC_WIDTH-1:0] term_zz = ds_neg ? ~mag_zz : mag_zz;
+    always @(*) begin
+        z0_op_next    = OP_HOLD;
+        z0_digit_next = 3'd0;
+        z0_pick_next  = 1'b0;
+        if ((next_step >= STEP_Z_FIRST) && (next_step <= STEP_Z_LAST)) begin
+            if (z0_pair[0]) begin
+                z0_op_next    = OP_ADD;
+                z0_digit_next = {~z0_s_dig[2], z0_s_dig[1:0]};
+                z0_pick_next  = 1'b1;
+            end else begin
+                z0_op_next    = (next_step == STEP_Z_FIRST) ? OP_FIRST : OP_MAC;
+                z0_digit_next = z0_z_dig;
+                z0_pick_next  = 1'b0;
+            end
+        end else if ((next_step >= STEP_DIV) && (next_step <= STEP_DIV_LAST)) begin
+            z0_op_next    = OP_DIV;
+        end
+    end
 
-    // n Sss and n Ssz enter on the first step as 2x plus x or 2x
-    wire [ACC_WIDTH-1:0] base_d  = mul_first ? {ext_ss[ACC_WIDTH-2:0], 1'b0} : acc_d;
-    wire [ACC_WIDTH-1:0] base_c  = mul_first ? {ext_sz[ACC_WIDTH-2:0], 1'b0} : acc_c;
-    wire [ACC_WIDTH-1:0] base_z  = mul_first ? {ACC_WIDTH{1'b0}} : acc_z;
-    wire [ACC_WIDTH-1:0] more_d  = ~mul_first ? {ACC_WIDTH{1'b0}} : ((n_kept == 3'd3) ? ext_ss : ((n_kept == 3'd4) ? {ext_ss[ACC_WIDTH-2:0], 1'b0} : {ACC_WIDTH{1'b0}}));
-    wire [ACC_WIDTH-1:0] more_c  = ~mul_first ? {ACC_WIDTH{1'b0}} : ((n_kept == 3'd3) ? ext_sz : ((n_kept == 3'd4) ? {ext_sz[ACC_WIDTH-2:0], 1'b0} : {ACC_WIDTH{1'b0}}));
+    reg  [33:0] cot_mult;
 
-    wire [ACC_WIDTH-1:0] d_s     = base_d ^ more_d ^ term_d;
-    wire [ACC_WIDTH-2:0] d_c     = ((base_d[ACC_WIDTH-2:0] & more_d[ACC_WIDTH-2:0]) | (base_d[ACC_WIDTH-2:0] & term_d[ACC_WIDTH-2:0]) | (more_d[ACC_WIDTH-2:0] & term_d[ACC_WIDTH-2:0]));
-    wire [ACC_WIDTH-1:0] d_sum   = d_s + {d_c, ds_neg};
+    always @(*) begin
+        case (cot_pick)
+            2'd0:    cot_mult = {{16{sum_s[17]}}, sum_s};
+            2'd1:    cot_mult = {{16{sum_z[17]}}, sum_z};
+            2'd2:    cot_mult = {1'b0, sum_ss};
+            default: cot_mult = sum_sz;
+        endcase
+    end
 
-    wire [ACC_WIDTH-1:0] c_s     = base_c ^ more_c ^ term_c;
-    wire [ACC_WIDTH-2:0] c_c     = ((base_c[ACC_WIDTH-2:0] & more_c[ACC_WIDTH-2:0]) | (base_c[ACC_WIDTH-2:0] & term_c[ACC_WIDTH-2:0]) | (more_c[ACC_WIDTH-2:0] & term_c[ACC_WIDTH-2:0]));
-    wire [ACC_WIDTH-1:0] c_sum   = c_s + {c_c, ds_neg};
+    wire [33:0] z0_mult = z0_pick ? sum_sz : {1'b0, sum_ss};
 
-    wire [ACC_WIDTH-1:0] z_s     = base_z ^ term_zs ^ term_zz;
-    wire [ACC_WIDTH-2:0] z_c     = ((base_z[ACC_WIDTH-2:0] & term_zs[ACC_WIDTH-2:0]) | (base_z[ACC_WIDTH-2:0] & term_zz[ACC_WIDTH-2:0]) | (term_zs[ACC_WIDTH-2:0] & term_zz[ACC_WIDTH-2:0]));
-    wire [ACC_WIDTH-1:0] z_sum   = z_s + {z_c, dz_neg} + {{(ACC_WIDTH-1){1'b0}}, ds_neg};
-
-    wire [35:0]          det      = {acc_d[15:0], low_d};
-    wire [35:0]          cot_num  = {acc_c[15:0], low_c};
-    wire [51:0]          z0_num   = {acc_z[31:0], low_z};
-    wire                 solvable = (n_kept >= 3'd2) & (det != 36'd0);
-    wire                 div_start = counting & (step == STEP_SOLVE) & solvable;
-
-    // ------------------------------------------------------------------------
-    // Solution, guard bits flag a quotient outside 16 bits
-    // ------------------------------------------------------------------------
+    // the cot unit holds 2^14 D after its first numerator
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [53:0] cot_acc;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:0] cot_fit;
+    wire        cot_over;
+    wire [15:0] z0_fit;
+    wire        z0_over;
 
     czf_divider #(
-        .NUM_WIDTH (49),
-        .DEN_WIDTH (36),
-        .QUO_BITS  (18),
-        .OUT_WIDTH (16)
-    ) cot_divider (
-        .clk         (gclk),
-        .rst_n       (rst_n),
-        .start       (div_start),
-        .numerator   ({cot_num, 13'd0}),
-        .denominator (det),
-        .busy        (cot_busy),
-        .done        (cot_done),
-        .quotient    (cot_fit),
-        .overflow    (cot_over)
+        .BASE (14)
+    ) cot_unit (
+        .clk          (gclk),
+        .rst_n        (rst_n),
+        .op           (cot_op),
+        .digit_one    (cot_digit[0]),
+        .digit_two    (cot_digit[1]),
+        .digit_neg    (cot_digit[2]),
+        .multiplicand (cot_mult),
+        .divisor      (det),
+        .accumulator  (cot_acc),
+        .quotient     (cot_fit),
+        .overflow     (cot_over)
     );
 
+    /* verilator lint_off PINCONNECTEMPTY */
     czf_divider #(
-        .NUM_WIDTH (52),
-        .DEN_WIDTH (36),
-        .QUO_BITS  (18),
-        .OUT_WIDTH (16)
-    ) z0_divider (
-        .clk         (gclk),
-        .rst_n       (rst_n),
-        .start       (div_start),
-        .numerator   (z0_num),
-        .denominator (det),
-        .busy        (z0_busy),
-        .done        (z0_done),
-        .quotient    (z0_fit),
-        .overflow    (z0_over)
+        .BASE (1)
+    ) z0_unit (
+        .clk          (gclk),
+        .rst_n        (rst_n),
+        .op           (z0_op),
+        .digit_one    (z0_digit[0]),
+        .digit_two    (z0_digit[1]),
+        .digit_neg    (z0_digit[2]),
+        .multiplicand (z0_mult),
+        .divisor      (det),
+        .accumulator  (),
+        .quotient     (z0_fit),
+        .overflow     (z0_over)
     );
-
-    wire        fit_ok   = ~cot_over & ~z0_over;
-    wire [63:0] word_fit = {16'd0, 1'b1, has_hit, count, cot_fit, z0_fit, rf_id};
-    wire [63:0] word_ctr = {16'd0, 1'b0, has_hit, count, cot_c, z0_c, rf_id};
-    wire [63:0] word_nil = {56'd0, rf_id};
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // ------------------------------------------------------------------------
     // Control and result
     // ------------------------------------------------------------------------
 
+    wire        finish_early = (step == 6'd1) & (empty | n_low);
+    wire        finish_zero  = (step == STEP_ZERO_D) & (det == 34'd0);
+    wire        finish_fit   = (step == STEP_RESULT);
+    wire        finish       = running & (finish_early | finish_zero | finish_fit);
+    wire        fit_ok       = finish_fit & ~cot_over & ~z0_over;
+    wire        take         = ct_valid & ~busy;
+
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            busy     <= 1'b0;
-            step     <= 5'd0;
-            empty    <= 1'b0;
-            count    <= 3'd0;
-            z0_c     <= 16'd0;
-            cot_c    <= 16'd0;
-            rf_slot  <= 2'd0;
-            n_kept   <= 3'd0;
-            sum_s    <= 19'd0;
-            sum_z    <= 19'd0;
-            sum_ss   <= 34'd0;
-            sum_sz   <= 34'd0;
-            booth_s  <= 21'd0;
-            booth_z  <= 21'd0;
-            acc_d    <= {ACC_WIDTH{1'b0}};
-            acc_c    <= {ACC_WIDTH{1'b0}};
-            acc_z    <= {ACC_WIDTH{1'b0}};
-            low_d    <= 20'd0;
-            low_c    <= 20'd0;
-            low_z    <= 20'd0;
-            rs_valid <= 1'b0;
-            rs_word  <= 64'd0;
+            busy       <= 1'b0;
+            step       <= 6'd0;
+            rf_slot    <= 2'd0;
+            rs_valid   <= 1'b0;
+            word       <= 48'd0;
         end else begin
 
-            // take the centroid
-            if (ct_valid & ~busy) begin
-                busy    <= 1'b1;
-                step    <= STEP_FIRST;
-                empty   <= (ct_count == 3'd0);
-                count   <= ct_count;
-                z0_c    <= ct_z0;
-                cot_c   <= ct_cot;
-                rf_slot <= ct_slot;
+            // take the centroid, an empty peak carries zeros
+            if (take) begin
+                busy         <= 1'b1;
+                step         <= 6'd1;
+                rf_slot      <= ct_slot;
+                word[23:8]   <= ct_z0 & {16{|ct_count}};
+                word[39:24]  <= ct_cot & {16{|ct_count}};
+                word[42:40]  <= ct_count;
+                word[47:43]  <= 5'd0;
             end
 
-            // sequence
-            if (counting) begin
-                if (empty) begin
-                    rs_valid <= 1'b1;
-                    rs_word  <= word_nil;
-                end else if (step == STEP_SOLVE) begin
-                    if (!solvable) begin
-                        rs_valid <= 1'b1;
-                        rs_word  <= word_ctr;
-                    end
-                end else begin
-                    step <= step + 5'd1;
-                end
+            if (running) begin
+                step <= next_step;
             end
 
-            // sums
-            if (counting & (step == STEP_CROSS)) begin
-                n_kept <= n_now;
-                sum_s  <= term_s0 + term_s1 + term_s2 + term_s3;
-                sum_z  <= term_z0 + term_z1 + term_z2 + term_z3;
+            if (finish) begin
+                rs_valid     <= 1'b1;
+                word[7:0]    <= rf_id;
+                word[46:43]  <= empty ? 4'd0 : has;
+                word[47]     <= fit_ok;
             end
 
-            if (counting & (step == STEP_SSS)) begin
-                sum_ss <= sum_prod;
-            end
-
-            if (counting & (step == STEP_SSZ)) begin
-                sum_sz  <= sum_prod;
-                booth_s <= {sum_s[18], sum_s, 1'b0};
-                booth_z <= {sum_z[18], sum_z, 1'b0};
-            end
-
-            // numerator steps
-            if (mul_run) begin
-                booth_s <= {{2{booth_s[20]}}, booth_s[20:2]};
-                booth_z <= {{2{booth_z[20]}}, booth_z[20:2]};
-                acc_d   <= {{2{d_sum[ACC_WIDTH-1]}}, d_sum[ACC_WIDTH-1:2]};
-                acc_c   <= {{2{c_sum[ACC_WIDTH-1]}}, c_sum[ACC_WIDTH-1:2]};
-                acc_z   <= {{2{z_sum[ACC_WIDTH-1]}}, z_sum[ACC_WIDTH-1:2]};
-                low_d   <= {d_sum[1:0], low_d[19:2]};
-                low_c   <= {c_sum[1:0], low_c[19:2]};
-                low_z   <= {z_sum[1:0], low_z[19:2]};
-            end
-
-            // fitted result
-            if (div_done) begin
-                rs_valid <= 1'b1;
-                rs_word  <= fit_ok ? word_fit : word_ctr;
+            if (fit_ok) begin
+                word[23:8]   <= z0_fit;
+                word[39:24]  <= cot_fit;
             end
 
             if (rs_valid & rs_ready) begin
                 rs_valid <= 1'b0;
                 busy     <= 1'b0;
-                step     <= 5'd0;
             end
+        end
+    end
+
+    // datapath registers
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            idx_a      <= 3'd0;
+            idx_b      <= 3'd0;
+            idx_c      <= 3'd0;
+            idx_d      <= 3'd0;
+            idx_e      <= 3'd0;
+            valid_pipe <= 5'd0;
+            kept_idx   <= 12'd0;
+            kept_side  <= 4'd0;
+            s_q        <= 16'd0;
+            b_q        <= 16'd0;
+            cs_sum     <= 32'd0;
+            cs_carry   <= 32'd0;
+            prod       <= 32'd0;
+            zl_q       <= 16'd0;
+            zr_q       <= 16'd0;
+            mask       <= 4'd0;
+            n_three    <= 1'b0;
+            resid_l    <= 19'd0;
+            resid_r    <= 19'd0;
+            near_dist       <= 18'd0;
+            near_right <= 1'b0;
+            best       <= 18'd0;
+            sum_s      <= 18'd0;
+            sum_z      <= 18'd0;
+            sum_ss     <= 33'd0;
+            sum_sz     <= 34'd0;
+            det        <= 34'd0;
+            cot_op     <= OP_HOLD;
+            cot_digit  <= 3'd0;
+            cot_pick   <= 2'd0;
+            z0_op      <= OP_HOLD;
+            z0_digit   <= 3'd0;
+            z0_pick    <= 1'b0;
+        end else begin
+
+            // operand read
+            if (walk_load) begin
+                s_q   <= s_read;
+                b_q   <= cot_c;
+            end else if (load_square) begin
+                s_q   <= s_read;
+                b_q   <= s_read;
+            end else if (load_cross) begin
+                s_q   <= s_read;
+                b_q   <= z_kept;
+            end
+
+            // walk pipeline
+            idx_a      <= walk_index;
+            idx_b      <= idx_a;
+            idx_c      <= idx_b;
+            idx_d      <= idx_c;
+            idx_e      <= idx_d;
+            valid_pipe <= {valid_pipe[3:0], walk_valid & walk_load};
+
+            cs_sum     <= l5_s;
+            cs_carry   <= l5_c;
+            prod       <= cs_sum + cs_carry;
+            zl_q       <= zl_read;
+            zr_q       <= zr_read;
+            resid_l    <= diff_l;
+            resid_r    <= diff_r;
+            near_dist       <= right ? abs_r : abs_l;
+            near_right <= right;
+
+            if (keep_new) begin
+                best                     <= near_dist;
+                kept_idx[3*keep_k[2:1] +: 3] <= idx_e;
+                kept_side[keep_k[2:1]]   <= near_right;
+            end
+
+            // sums
+            if (running & (step == 6'd1)) begin
+                mask    <= has;
+                n_three <= (n_sum == 3'd3);
+            end
+
+            if (running & add_s) begin
+                sum_s <= small_next;
+            end
+
+            if (running & add_z) begin
+                sum_z <= small_next;
+            end
+
+            if (running & add_ss) begin
+                sum_ss <= large_next[32:0];
+            end
+
+            if (running & add_sz) begin
+                sum_sz <= large_next;
+            end
+
+            if (running & (step == STEP_C_FIRST)) begin
+                det <= cot_acc[47:14];
+            end
+
+            // unit controls, one edge ahead
+            cot_op    <= running ? cot_op_next : OP_HOLD;
+            cot_digit <= cot_digit_next;
+            cot_pick  <= cot_pick_next;
+            z0_op     <= running ? z0_op_next : OP_HOLD;
+            z0_digit  <= z0_digit_next;
+            z0_pick   <= z0_pick_next;
         end
     end
 
