@@ -95,7 +95,10 @@ Reset          Minimum length              Clears
   again. The layer table and ``CONTROL`` are zero after the reset and must
   be loaded again.
 * A register request that has not been acknowledged is held and performed
-  after the ``clk`` domain has left reset. An acknowledge that was already
+  after the ``clk`` domain has left reset. This holds also for a request
+  that the ``clk`` side had performed just before the reset, whose
+  acknowledge had not yet crossed back. No acknowledge rises while
+  ``rst_n`` is asserted. An acknowledge that was already
   given stays high until ``cfg_req`` falls. ``cfg_ack`` is never withdrawn
   by ``rst_n``.
 
@@ -418,10 +421,10 @@ Remaining transforms and votes                   72          136
 Drain and scan start                             6           6
 Scan and gather pipeline                         70          70
 Centroid                                         8           8
-Residuals, selection, sums                       12          12
-Numerators and divisions                         20          20
+Residuals, selection, sums                       20          20
+Numerators and divisions                         37          37
 Output                                           2           2
-Total, against 288                               190         254
+Total, against 288                               215         279
 ===============================================  ==========  ==========
 
 7 Configuration
@@ -443,7 +446,9 @@ Address, write data and read data cross as held words that have no reset,
 qualified by the synchronized handshake. The internal request is dropped
 as soon as its acknowledge has crossed back, so a reset of ``clk`` after
 ``cfg_ack`` cannot start the transfer again. The front end starts a new
-transfer only when the internal acknowledge is low. A transfer takes
+transfer only when the internal acknowledge is low. It takes an internal
+acknowledge only while a second synchronizer on ``cfg_clk``, cleared
+asynchronously by ``rst_n``, shows the ``clk`` domain out of reset. A transfer takes
 about 3 ``clk`` and 6 ``cfg_clk`` cycles.
 
 7.2 Register map

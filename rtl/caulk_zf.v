@@ -132,6 +132,7 @@ module caulk_zf #(
     czf_cfg_port cfg_port (
         .cfg_clk    (cfg_clk),
         .cfg_rst_n  (rst_cfg_n),
+        .clk_rst_n  (rst_n),
         .cfg_req    (cfg_req),
         .cfg_we     (cfg_we),
         .cfg_addr   (cfg_addr),

@@ -5,6 +5,7 @@
 module czf_cfg_port (
     input  wire        cfg_clk,
     input  wire        cfg_rst_n,
+    input  wire        clk_rst_n,
 
     input  wire        cfg_req,
     input  wire        cfg_we,
@@ -23,6 +24,7 @@ module czf_cfg_port (
 
     reg  request;
     wire ack_sync;
+    wire clk_ready;
     wire start;
     wire done;
 
@@ -38,6 +40,16 @@ module czf_cfg_port (
         .data_out (ack_sync)
     );
 
+    // clk domain out of reset
+    // An acknowledge is taken only while this is high. A transfer that the
+    // clk side finished just before rst_n is then performed again after the
+    // reset, so no acknowledge rises while the clk domain is in reset.
+    czf_reset_sync clk_ready_sync (
+        .clk        (cfg_clk),
+        .rst_n      (clk_rst_n),
+        .sync_rst_n (clk_ready)
+    );
+
     // request capture
     always @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
@@ -48,7 +60,7 @@ module czf_cfg_port (
     end
 
     assign start = request & ~cfg_ack & ~port_req & ~ack_sync;
-    assign done  = port_req & ack_sync;
+    assign done  = port_req & ack_sync & clk_ready;
 
     // held request words
     // No reset, so cfg_rst_n cannot change them under the clk side.

@@ -1,0 +1,172 @@
+.. ============================================================================
+.. verification.rst : Caulk-ZF testbench and test plan
+.. ============================================================================
+
+==========================================
+Caulk-ZF verification
+==========================================
+
+1 Testbench
+===========
+
+The self-checking testbench ``czf_tb`` (tb/czf_tb.sv) instantiates
+``caulk_zf`` once, as ``dut``, with its default parameters. It was written
+from the specification alone and reaches the design only through its ports.
+It runs in Verilator (``--binary --timing``), and each run is selected with
+``+test=NAME``. A run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the
+first failed check. Every failed check prints one line with the expected and
+the actual fields, and a watchdog ends a run that hangs.
+
+``clk`` takes its period from ``+period_ns``. ``cfg_clk`` runs at 20 ns from
+a start offset that is not a multiple of the ``clk`` period, so the phase
+between the clocks drifts through the run. ``+seed`` (default 1) sets the
+start offsets of both clocks, the reset release phases, the gaps in the
+track stream and the ``res_ready`` pattern.
+
+Inputs change on falling clock edges and outputs are sampled on falling
+edges, so the testbench has no race with a zero-delay netlist. Resets are
+asserted and released at least 0.25 ns away from every edge of both clocks.
+Both resets are high for the first 120 ns and then fall together, so that
+in a netlist started from a random state every flip-flop sees a falling
+reset edge, even one behind a stopped clock gate. The output checks start
+once each reset has been low for 8 cycles of its clock, so such a netlist
+is judged only after reset has acted.
+
+Test inputs come from the case sets in tests/cases/, which the reference
+model writes (layer table, track beats and expected result words). Results
+are compared with the expected words exactly, in header order.
+
+2 Checks in every run
+=====================
+
+The monitors below run in every test. Sections refer to the
+specification and findings to the design review.
+
+=========  =======  ============================================================
+Section    Finding  Check
+=========  =======  ============================================================
+3.3, 5     R1, R3   every result equals its expected word, once, in header
+                    order
+3          R6       ``res_valid`` and ``res_data`` hold while ``res_ready`` is
+                    low
+2.3        R4       ``trk_ready`` and ``res_valid`` are low while ``rst_n`` is
+                    low, and fall at once when it is asserted
+2.3, 6.1   R8       ``trk_ready`` stays low for 256 cycles after ``rst_n``
+                    release and until ``CONTROL.enable`` has been written
+2.3, 7.1   R4       ``cfg_ack`` rises only while ``cfg_req`` and ``rst_n`` are
+                    high
+2.3, 7.1   R4       ``cfg_ack`` never falls while ``cfg_req`` is high, except
+                    by ``cfg_rst_n``, and falls at once with ``cfg_rst_n``
+7.1                 ``cfg_rdata`` is stable while ``cfg_ack`` is high after a
+                    read
+7.2                 unmapped addresses read zero, unused bits of ``CONTROL``,
+                    ``STATUS`` and layer word 3 read zero, ``ID`` reads
+                    0x435A0100
+6.1        R8       ``STATUS.init_done`` is not set before 256 cycles after
+                    ``rst_n`` release, and is set within 400
+=========  =======  ============================================================
+
+3 Runs
+======
+
+The runs are listed in the table below. Each releases both resets at
+seeded phases, waits for ``STATUS.init_done``, loads the layer table of its
+case set and sets ``CONTROL.enable``.
+
+==================  ==========================================================  =========  ========
+Run                 Stimulus and checks                                         Section    Finding
+==================  ==========================================================  =========  ========
+``workload``        48 tracks back to back with ``trk_valid`` always high and   6.3
+                    ``res_ready`` always high. Prints ``FIGURE
+                    track_interval_cycles N`` (mean cycles between results
+                    after the first, rounded up) and fails above 192. The
+                    counters and ``STATUS`` are read at the end. This run
+                    gives the switching activity for power.
+``lone``            Each lone track is sent alone once ``STATUS`` shows the     6.3        R2
+                    block idle. Prints ``FIGURE idle_latency_cycles N``, the
+                    worst number of ``clk`` cycles from the transfer of the
+                    last beat to ``res_valid``, and fails above 288.
+``backpressure``    The workload set with random gaps in the track stream and   3, 6.2     R6
+                    random ``res_ready``, including stalls of up to 2,000
+                    cycles, then a full stall with every slot taken.
+``registers``       Every register of the map: reset values, read-only          7.1, 7.2
+                    registers ignoring writes, ``CONTROL`` bits, every layer
+                    table bit written both ways and read back, 23 unmapped
+                    addresses, ``cfg_req`` held 300 cycles after ``cfg_ack``.
+                    ``STATUS`` reads 0xE3 with four tracks in and the first
+                    result waiting, then 0xF3 with a fifth. The counters are
+                    read while counting and must lie between the counts at
+                    request and acknowledge, ``busy`` and ``slot_busy`` are
+                    checked against the tracks in flight, ``clear`` holds the
+                    counters at zero, and ``DROP_COUNT`` is checked with the
+                    malformed set.
+``resets``          Start-up with a read issued in the first ``cfg_clk`` cycle  2.2, 2.3,  R4, R8
+                    after ``cfg_rst_n`` ends and a header offered in the first  7.1
+                    ``clk`` cycle after ``rst_n`` ends. ``rst_n`` alone in
+                    mid-traffic, with the track sender reset with it, a
+                    header offered and a layer word written in the first
+                    cycle after it, and every register read back.
+                    ``cfg_rst_n`` alone cutting six register transfers, both
+                    with the requester reset and with ``cfg_req`` held,
+                    while tracks flow and every result is checked. Both
+                    resets together in mid-traffic and mid-transfer.
+                    ``cfg_req`` held across an ``rst_n`` pulse after
+                    ``cfg_ack``, for a read and a write, followed by an
+                    access to another register. ``rst_n`` during the memory
+                    clear, followed at once by ``CONTROL.enable`` and a
+                    header-only track, which must wait for the clear and give
+                    the fixed result of 5.5. Every pulse is exactly the
+                    minimum length (8 ``clk`` or 8 ``cfg_clk`` cycles).
+``reset_sweep``     A register read or write is cut by a reset at every         2.3, 7.1   R4
+                    ``clk`` cycle from ``cfg_req`` rising to ``cfg_ack``
+                    falling, for ``rst_n`` alone, ``cfg_rst_n`` alone with the
+                    requester reset or holding ``cfg_req``, and both together.
+                    The read data and the written word must follow the
+                    outcome rules of 2.3 (table below).
+``malformed``       Zero-hit tracks, a ninth hit, a third hit in one            3.2, 5.4,  R3
+                    superlayer, an empty histogram, one superlayer only and     5.5
+                    D = 0. Sent back to back, then again with gaps and
+                    back-pressure.
+``range``           Refit quotients just outside and just inside the 16-bit     5.4        R5
+                    range, two passes as above.
+``reuse``           Slot reuse with zero-hit tracks between and votes back to   6.2        R1
+                    back into one word. Back to back, then each track alone.
+``random``          64 tracks with random fields and table, two passes as       4, 5
+                    above.
+``swap``            Table A and its tracks, then table B written while one      7.3
+                    track is in flight (only its ID and a single result are
+                    checked), then the table B tracks exactly.
+==================  ==========================================================  =========  ========
+
+The outcome rules that ``reset_sweep`` applies to a transfer cut at a given
+phase are listed below. "Acknowledged" means ``cfg_ack`` was high when the
+reset was asserted.
+
+====================================  ================================  ================================
+Reset and phase                       Read returns                      Written word afterwards
+====================================  ================================  ================================
+``rst_n``, not yet acknowledged       value after reset (zero)          the new value
+``rst_n``, acknowledged or finished   value before reset                zero (cleared by the reset)
+``cfg_rst_n``, requester reset        no acknowledge for the cut read   old or new (new if acknowledged)
+``cfg_rst_n``, ``cfg_req`` held       value before reset                the new value
+both, requester reset                 no acknowledge for the cut read   zero or the new value
+both, ``cfg_req`` held                value after reset (zero)          the new value
+====================================  ================================  ================================
+
+4 Figures
+=========
+
+Only ``workload`` prints ``FIGURE track_interval_cycles``, and only
+``lone`` prints ``FIGURE idle_latency_cycles``. The limits are the
+specification's, 192 and 288 ``clk`` cycles at 8 vote lanes.
+
+5 Limits of the testbench
+=========================
+
+The testbench runs in functional mode only, with ``test_mode``,
+``scan_en`` and ``scan_in`` held at zero, so scan shift is not exercised
+here. The 32-bit counters are not run to their wrap. For the track in
+flight during a layer table write, only its ID and the single result are
+checked, because 7.3 allows any mix of old and new constants. Random start
+states of flip-flops and memories are not made by the testbench itself,
+and come from the gate-level runs of sign-off.
