@@ -27,13 +27,13 @@ Module                  Function
 ``czf_peak_search``     initial clear, row scan, count tree, best, 3 x 3
 ``czf_centroid``        count-weighted 3 x 3 centroid
 ``czf_refit``           nearest candidates, sums, least-squares solution
-``czf_divider``         radix-4 signed divider with rounding
+``czf_divider``         sequential numerator and rounded quotient
 ``czf_res_out``         result register and stream
 ``czf_cfg_regs``        decode, control, status, counters, table access
 ``czf_cfg_port``        four-phase front end on ``cfg_clk``
 ``czf_clock_gate``      wrapper of ``sg13g2_slgcp_1``, test pin on scan_en
 ``czf_sync``            two-stage synchronizer
-``czf_reset_sync``      reset synchronizer with test bypass
+``czf_reset_sync``      reset synchronizer
 ======================  ======================================================
 
 2 Internal interfaces
@@ -125,6 +125,9 @@ and offers the peak to the centroid.
 ================  =====  =============================================
 Signal            Width  Meaning
 ================  =====  =============================================
+``scan_req``      1      from the peak search, banks wanted for a clear
+                         or a scan
+``scan_grant``    1      from the vote sequencer, no vote left in flight
 ``voted_we``      1      pulse, every vote of ``voted_slot`` written
 ``voted_slot``    2      its slot
 ``init_done``     1      initial clear of all memories finished
@@ -136,6 +139,9 @@ Signal            Width  Meaning
 ``pk_bin``        6      peak bin
 ``pk_nbr``        27     nine counts of 3 bits, index 3 (db + 1) + (dc + 1)
 ================  =====  =============================================
+
+The peak search drops ``scan_req`` four rows before the end of a scan, so
+the first vote after it reaches port B right after the last scan read.
 
 2.5 Centroid to refit
 ---------------------
@@ -168,6 +174,11 @@ Signal            Width  Meaning
 2.7 Register access
 -------------------
 
+``czf_cfg_port`` passes each request to ``czf_cfg_regs`` as ``port_req``
+with the held words ``port_we``, ``port_addr`` and ``port_wdata``, and
+takes ``port_ack`` and the held word ``port_rdata`` back. The table below
+lists the signals between ``czf_cfg_regs`` and the other units.
+
 ================  =====  =============================================
 Signal            Width  Meaning
 ================  =====  =============================================
@@ -177,3 +188,31 @@ Signal            Width  Meaning
 ``lt_rdata``      32     read data at ``lt_addr``
 ``ctl_enable``    1      ``CONTROL.enable``
 ================  =====  =============================================
+
+2.8 Added signals
+-----------------
+
+The units use the further signals below.
+
+================  =====  =============================================
+Signal            Width  Meaning
+================  =====  =============================================
+``ctx_phi0``      12     header of ``raw_slot``, slot context to
+                         transform
+``ctx_curv``      12     as above
+``lc_*``          7x16   constants of the hit in the transform, layer
+                         table to transform, held until the next hit
+``busy``          1      from the parser, ``STATUS.busy``
+================  =====  =============================================
+
+3 Fit unit
+==========
+
+The refit walks the eight hits of the slot one per cycle through one
+pipelined 16 x 16 multiplier, which forms ``s * cot_c`` and both residuals,
+and keeps the nearest candidate of each superlayer with strict comparisons.
+The same multiplier then forms ``s * s`` and ``s * z`` of the kept
+candidates for the sums. Two ``czf_divider`` instances each build a
+numerator with radix-4 Booth steps on one adder and then divide it by D in
+place, radix-2 and non-restoring, for 18 quotient bits. A solved fit takes
+58 cycles from the centroid, and an empty result 2.

@@ -1,0 +1,206 @@
+.. ============================================================================
+.. floorplan.rst : Caulk-ZF outline, zones, pins, grid and clock
+.. ============================================================================
+
+==========================================
+Caulk-ZF floorplan
+==========================================
+
+1 Size
+======
+
+The floorplan is derived from the first synthesis of the complete RTL with
+``LANES`` = 8 (ORFS, ABC area script, mapped at the slow corner against
+7.30 ns). The figures are given in the table below. Areas are LEF areas, as
+the utilization uses them.
+
+=======================================  ==============================
+Item                                     Value
+=======================================  ==============================
+Standard cells after synthesis           42,575 (703,398 um²)
+Buffers inserted by ABC, removed         2,859
+Tie cells, one for each load             1,271
+Standard cells at the floorplan          40,956 (671,620 um²)
+Flip-flops                               7,596 (84 on ``cfg_clk``)
+Clock gates                              111
+SRAM macros                              8 (460,164 um²)
+=======================================  ==============================
+
+The cells come out 20% above the plan's estimate of 560,000 um², mostly in
+the slot contexts and the layer table (1,800 and 1,904 flip-flops). Scan
+replacement adds about 110,000 um² after the floorplan, because every
+flip-flop grows from 12.96 to 16.80 um. The starting utilization counts
+the cells before scan, as synthesis gives them.
+
+2 Outline
+=========
+
+At 52% utilization the cells and macros need a core of 2,176,500 um². With
+an outline of 4:1 and margins of 11.52 um (24 sites) in x and 11.34 um
+(3 rows) in y, the outline is given in the table below. Both margins keep
+the rows and sites on the routing tracks, which run at 0.48 um in x and
+0.42 um in y on Metal1 to Metal5.
+
+=======================================  ==============================
+Item                                     Value
+=======================================  ==============================
+Die                                      3,008.64 x 752.22 um (4.000:1)
+Core                                     2,985.60 x 729.54 um, 193 rows
+Utilization at the floorplan             52.0%
+=======================================  ==============================
+
+3 Macro rows
+============
+
+The macros stand in two rows along the long edges, four in each. Bank 2i
+stands in the north row (R0) and bank 2i+1 below it in the south row (MX),
+so all pins of both rows face the band between them. Bank column i holds
+banks 2i and 2i+1, and the columns run west to east in bank order. Each
+pin edge lies on a row boundary, 37 rows from the core edge.
+
+The keep-outs are two rows (7.56 um) in front of each pin edge, for the
+escape of the Metal2 pins, and 10 um at the sides. Rows are cut under the
+macros and their keep-outs, and a row segment shorter than 40 um is
+removed, because it would lie between two TopMetal1 stripes of one net.
+The band between the keep-outs holds 115 rows (434.70 um).
+
+The macro rows are given in the table below.
+
+==========  ============  ============================  ===========
+Row         Orientation   y (um)                        Pin edge
+==========  ============  ============================  ===========
+North       R0            601.02 to 737.99              601.02
+South       MX            14.23 to 151.20               151.20
+==========  ============  ============================  ===========
+
+4 Zones
+=======
+
+The zones along x are given in the table below, with the units that each
+holds and the density of those units at the floorplan. A zone's density
+counts its free rows only.
+
+==============  =================  ==========================================  =========
+Zone            x (um)             Units                                       Density
+==============  =================  ==========================================  =========
+West            0 to 100.32        register port, reset synchronizers and      33%
+                                   distribution, clock and test entry
+Columns 0, 1    100.32 to 960.43   banks 0 to 3, their lanes                   18%
+Centre          960.43 to 2107.20  track input, slot contexts, layer table,    63%
+                                   transform, vote sequencer, peak search,
+                                   centroid, refit, result output
+Columns 2, 3    2107.20 to 2967.31 banks 4 to 7, their lanes                   18%
+East            2967.31 to 3008.64 fill and repair buffers                     0%
+==============  =================  ==========================================  =========
+
+The units of the centre take 514,538 um². At 60% the centre holds 493,200
+um², so about 21,300 um² of its logic (part of the slot contexts or of the
+layer table) is placed in the bands of columns 1 and 2. Each of those
+bands has room for 80,000 um² beyond its lanes and bank control at 60%. The
+global placer's target density of 0.60 enforces the limit.
+
+The two columns of a pair stand 20.16 um apart (their side keep-outs),
+and not 140 um apart as first planned, because the centre needs the
+width. The west zone keeps 100 um for the 117 pins of its edge and the
+register port.
+
+5 Pins
+======
+
+The pins are placed by the floorplan script from queries on the port
+names, on the routing tracks, in groups centred as the table below gives.
+Within a group the ports follow the order of the table, and bus bits run
+in ascending order, west to east or south to north.
+
+=========================================  =====  ======  =====  ===========
+Ports                                      Edge   Layer   Pitch  Centre
+=========================================  =====  ======  =====  ===========
+``trk_valid``, ``trk_last``,               north  Metal4  4.80   x 1,533.82
+``trk_ready``, ``trk_data``
+``res_valid``, ``res_ready``,              south  Metal4  4.80   x 1,533.82
+``res_data``
+``rst_n``, ``clk``, ``cfg_clk``,           west   Metal3  10.08  y 376.11
+``cfg_rst_n``
+``cfg_req``, ``cfg_we``, ``cfg_ack``,      west   Metal3  3.36   y 566.11
+``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
+``test_mode``, ``scan_en``, ``scan_in``,   west   Metal3  5.04   y 226.11
+``scan_out``
+=========================================  =====  ======  =====  ===========
+
+The stream pins lie in the middle of the centre zone, where no macro
+blocks Metal1 to Metal4. The clock pin lies at the middle of the west
+edge, on the axis of the band.
+
+6 Power grid
+============
+
+The grid is given in the table below. It is built on the floorplan, after
+scan replacement, and checked with check_power_grid on VDD and VSS there
+and again after placement.
+
+==========  ==========  =======  =================================  ==============================
+Layer       Direction   Width    Pitch                              Use
+==========  ==========  =======  =================================  ==============================
+Metal1      horizontal  0.44 um  one rail a row                     cell rails
+Metal5      horizontal  2.00 um  30.24 um, VDD and VSS 15.12 apart  whole core, macro supply pins
+TopMetal1   vertical    2.20 um  75.60 um, VDD and VSS 37.80 apart  block supply pins
+==========  ==========  =======  =================================  ==============================
+
+The rails join TopMetal1 by via stacks, and Metal5 joins TopMetal1 where
+they cross. The SRAM's supply pins stand upright on Metal4: ``VDD!`` over
+47 um from the pin edge, ``VDDARRAY!`` over the 83.56 um beyond it and
+``VSS!`` over the full height. A pitch of 30.24 um puts at least one
+stripe of each net across every pin, and a macro grid joins them by
+Metal4 to Metal5 vias. ``VDD!`` and ``VDDARRAY!`` both join VDD. Nothing is
+drawn on TopMetal2. Signals use Metal2 to Metal5.
+
+7 Clock structure
+=================
+
+The clock sinks of the first synthesis are given in the table below, by
+zone.
+
+==============  ==================  ===========  ============
+Zone            ``clk`` flip-flops  Clock gates  SRAM clocks
+==============  ==================  ===========  ============
+West            143                 0            0
+Columns 0, 1    756                 4            8
+Centre          5,857               103          0
+Columns 2, 3    756                 4            8
+==============  ==================  ===========  ============
+
+The 84 ``cfg_clk`` flip-flops all lie in the west zone, next to the
+``cfg_clk`` pin. ``clk`` enters at the middle of the west edge and runs as
+a trunk along the middle of the band, with a tap for columns 0 and 1, one
+for the centre and one for columns 2 and 3. Each bank's ``A_CLK`` and
+``B_CLK`` pins (195 and 225 um from the macro's west edge) stand in front
+of its address slice, so the bank's clock pins and its slice registers
+share one branch. The library's fanout limit of 8 also binds the tree.
+
+8 Bank slices
+=============
+
+Each bank's read, forwarding and write-back registers are placed as bit
+slices in the first rows in front of its pins, by a script that finds them
+by name, and are left FIRM. Bit i takes the four rows in front of its
+``B_DOUT`` and ``A_DIN`` pins, in the order ``rd_q``, ``fwd_q``,
+``wr_mask_q`` and ``wb1_data``, nearest the pins first. A scan flip-flop
+is 16.80 um wide, and a bit's pins repeat every 17.68 um.
+
+The address and control registers (32 of the bank control and the 13 of
+its lane's address stage) fill seven rows of seven in front of the address
+pins, between bits 7 and 8, in pipeline order. The eight banks hold 872
+sliced registers.
+
+9 Scan chains
+=============
+
+Every flip-flop is replaced by its scan twin after the floorplan, and
+every scan enable and clock gate test pin is driven by ``scan_en``. Sixteen
+chains are stitched by location after global placement. Chain 0 holds the
+84 ``cfg_clk`` flip-flops. Chains 1 to 15 split the ``clk`` flip-flops
+into bands of equal count along y, about 500 each, and each runs east along
+the lower half of its band and back west along the upper half, so both
+ends lie near the scan pins. A synchronizer's first stage is always
+followed by its second stage, so no chain ends on a first stage. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``.
