@@ -1,0 +1,62 @@
+# ==============================================================================
+# caulk_zf.sdc : caulk_zf clocks, port electricals and interfaces
+# ==============================================================================
+
+# func.sdc or shift.sdc, read first, set the mode and its case analysis. Read
+# alone, as the flow reads it, the file leaves test_mode and scan_en free at
+# the functional clock periods, so that repair sees the shift paths too.
+if {![info exists czf_mode]} {
+    set czf_mode flow
+}
+if {$czf_mode ni {flow func shift}} {
+    error "caulk_zf.sdc: unknown mode $czf_mode"
+}
+set czf_constraints [file dirname [file normalize [info script]]]
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+set clk_period     7.30
+set cfg_clk_period 20.0
+if {$czf_mode eq "shift"} {
+    set clk_period     40.0
+    set cfg_clk_period 40.0
+}
+
+create_clock -name clk     -period $clk_period     [get_ports clk]
+create_clock -name cfg_clk -period $cfg_clk_period [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.60 [get_clocks cfg_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks cfg_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Port drivers and loads
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Interfaces
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, which is
+# the ideal clock edge until the clock tree is built.
+source /opt/signoff/sdc.tcl
+set clk_edge     [at_mean_arrival clk]
+set cfg_clk_edge [at_mean_arrival cfg_clk]
+
+source [file join $czf_constraints track_stream.sdc]
+source [file join $czf_constraints result_stream.sdc]
+source [file join $czf_constraints register_port.sdc]
+source [file join $czf_constraints resets.sdc]
+source [file join $czf_constraints scan.sdc]

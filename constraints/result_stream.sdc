@@ -1,0 +1,19 @@
+# ==============================================================================
+# result_stream.sdc : result output stream to the decision block
+# ==============================================================================
+
+# budgets against clk
+set result_input_max 2.9
+set result_output_max 2.9
+if {$czf_mode eq "shift"} {
+    set result_input_max 10.0
+    set result_output_max 10.0
+}
+
+set result_inputs [get_ports res_ready]
+set result_outputs [get_ports {res_valid res_data[*]}]
+
+set_input_delay  {*}$clk_edge -max $result_input_max  $result_inputs
+set_input_delay  {*}$clk_edge -min 0.1                $result_inputs
+set_output_delay {*}$clk_edge -max $result_output_max $result_outputs
+set_output_delay {*}$clk_edge -min 0.0                $result_outputs

@@ -1,0 +1,19 @@
+# ==============================================================================
+# track_stream.sdc : track input stream from the 2D finder
+# ==============================================================================
+
+# budgets against clk
+set track_input_max 2.9
+set track_output_max 2.9
+if {$czf_mode eq "shift"} {
+    set track_input_max 10.0
+    set track_output_max 10.0
+}
+
+set track_inputs [get_ports {trk_valid trk_last trk_data[*]}]
+set track_outputs [get_ports trk_ready]
+
+set_input_delay  {*}$clk_edge -max $track_input_max  $track_inputs
+set_input_delay  {*}$clk_edge -min 0.1               $track_inputs
+set_output_delay {*}$clk_edge -max $track_output_max $track_outputs
+set_output_delay {*}$clk_edge -min 0.0               $track_outputs

@@ -1,0 +1,60 @@
+{
+  "top": "caulk_zf",
+  "files": [
+    "rtl/czf_sync.v",
+    "rtl/czf_reset_sync.v",
+    "rtl/czf_clock_gate.v",
+    "rtl/czf_sram_2p256x16.v",
+    "rtl/czf_divider.v",
+    "rtl/czf_cfg_port.v",
+    "rtl/czf_cfg_regs.v",
+    "rtl/czf_trk_in.v",
+    "rtl/czf_slot_ctx.v",
+    "rtl/czf_layer_table.v",
+    "rtl/czf_hit_xform.v",
+    "rtl/czf_vote_seq.v",
+    "rtl/czf_vote_lane.v",
+    "rtl/czf_bank_ctrl.v",
+    "rtl/czf_peak_search.v",
+    "rtl/czf_centroid.v",
+    "rtl/czf_refit.v",
+    "rtl/czf_res_out.v",
+    "rtl/caulk_zf.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.3, "target_ns": 7.3},
+    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "cfg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "czf_tb",
+    "files": ["tb/czf_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=lone",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=malformed",
+      "+test=range",
+      "+test=reuse",
+      "+test=random",
+      "+test=swap"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/czf_model.tcl",
+  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/caulk_zf.sdc"]},
+  "goal": {"figure": "bench_track_interval_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
