@@ -314,6 +314,11 @@ module czf_refit (
     wire        keep_run = running & (step >= 6'd6) & (step <= 6'd13);
     wire        keep_new = keep_run & valid_pipe[4] & (~keep_k[0] | (near_dist < best));
 
+    // Each superlayer's entry is written at a constant index. A variable
+    // part-select on the left is emitted by Yosys as a shift from a negative
+    // offset, which Verilator misreads in the emitted model.
+    wire [3:0]  keep_sl  = {4{keep_new}} & (4'd1 << keep_k[2:1]);
+
     // ------------------------------------------------------------------------
     // Sums
     // ------------------------------------------------------------------------
@@ -531,6 +536,8 @@ module czf_refit (
     end
 
     // datapath registers
+    integer sl;
+
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             idx_a      <= 3'd0;
@@ -599,9 +606,14 @@ module czf_refit (
             near_right <= right;
 
             if (keep_new) begin
-                best                     <= near_dist;
-                kept_idx[3*keep_k[2:1] +: 3] <= idx_e;
-                kept_side[keep_k[2:1]]   <= near_right;
+                best <= near_dist;
+            end
+
+            for (sl = 0; sl < 4; sl = sl + 1) begin
+                if (keep_sl[sl]) begin
+                    kept_idx[3*sl +: 3] <= idx_e;
+                    kept_side[sl]       <= near_right;
+                end
             end
 
             // sums
