@@ -112,7 +112,7 @@ check-targets: $(PNR)/3_place.odb
 	$(OPENROAD) -log $(PNR)/check_targets.log flow/check_targets.tcl
 
 ci:
-	signoff run signoff/caulk_zf.toml --only lock,design,bench
+	signoff run signoff/caulk_zf.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) place
 	signoff run signoff/caulk_zf.toml --early $(PNR)/3_place.odb
 	$(MAKE) check-targets

@@ -214,5 +214,7 @@ and keeps the nearest candidate of each superlayer with strict comparisons.
 The same multiplier then forms ``s * s`` and ``s * z`` of the kept
 candidates for the sums. Two ``czf_divider`` instances each build a
 numerator with radix-4 Booth steps on one adder and then divide it by D in
-place, radix-2 and non-restoring, for 18 quotient bits. A solved fit takes
-58 cycles from the centroid, and an empty result 2.
+place, radix-2 and non-restoring, for 18 quotient bits. The hit index and the
+selected hit's fields are registered before the multiplier, so the slot
+context read has a cycle of its own. A solved fit takes 60 cycles from the
+centroid, and an empty result 2.

@@ -155,7 +155,7 @@ module czf_hit_xform (
     // constant SIGN_FIX removes the offset this adds. Row 15 carries the
     // negative weight of the operand_b sign bit as its one's complement plus
     // one. S0 enters as an extra row at 2^12 in step 4.
-    function [32:0] csa_sum;
+    function automatic [32:0] csa_sum;
         input [32:0] x;
         input [32:0] y;
         input [32:0] z;
@@ -164,7 +164,7 @@ module czf_hit_xform (
         end
     endfunction
 
-    function [32:0] csa_carry;
+    function automatic [32:0] csa_carry;
         input [31:0] x;
         input [31:0] y;
         input [31:0] z;
@@ -311,7 +311,7 @@ module czf_hit_xform (
     // Results
     // ------------------------------------------------------------------------
 
-    function [15:0] sat16_21;
+    function automatic [15:0] sat16_21;
         input [20:0] value;
         begin
             if (value[20:15] == {6{value[20]}}) begin
@@ -324,7 +324,7 @@ module czf_hit_xform (
         end
     endfunction
 
-    function [15:0] sat16_18;
+    function automatic [15:0] sat16_18;
         input [17:0] value;
         begin
             if (value[17:15] == {3{value[17]}}) begin

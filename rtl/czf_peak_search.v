@@ -42,7 +42,7 @@ module czf_peak_search (
     localparam RELEASE = 8'd4;
 
     // count window of a row, neighbours outside the histogram read zero
-    function [8:0] window;
+    function automatic [8:0] window;
         input [95:0] row;
         input [4:0]  col;
         reg   [101:0] padded;
@@ -53,7 +53,7 @@ module czf_peak_search (
     endfunction
 
     // index of the lowest set bit
-    function [2:0] lowest;
+    function automatic [2:0] lowest;
         input [7:0] bits;
         integer     n;
         begin

@@ -31,26 +31,28 @@ module czf_refit (
     // Schedule, edges after the centroid is taken
     // ------------------------------------------------------------------------
 
-    // Hit k of the walk (superlayer k/2, its first or second hit) is read
-    // on edge k+1, multiplied on k+2 and k+3, gives residuals on k+4, the
-    // nearer candidate on k+5 and the kept candidate on k+6. The products
-    // of the kept candidates follow on the free edges of the pipeline.
-    localparam [5:0] STEP_WALK_END = 6'd8;
-    localparam [5:0] STEP_Z_END    = 6'd10;
-    localparam [5:0] STEP_D_FIRST  = 6'd17;
-    localparam [5:0] STEP_D_LAST   = 6'd25;
-    localparam [5:0] STEP_D_TWICE  = 6'd26;
-    localparam [5:0] STEP_D_REST   = 6'd27;
-    localparam [5:0] STEP_C_FIRST  = 6'd28;
-    localparam [5:0] STEP_C_LAST   = 6'd36;
-    localparam [5:0] STEP_C_TWICE  = 6'd37;
-    localparam [5:0] STEP_C_REST   = 6'd38;
-    localparam [5:0] STEP_Z_FIRST  = 6'd20;
-    localparam [5:0] STEP_Z_LAST   = 6'd37;
-    localparam [5:0] STEP_DIV      = 6'd39;
-    localparam [5:0] STEP_DIV_LAST = 6'd56;
-    localparam [5:0] STEP_ZERO_D   = 6'd29;
-    localparam [5:0] STEP_RESULT   = 6'd57;
+    // Hit k of the walk (superlayer k/2, its first or second hit) has its
+    // index found on edge k+1, is read on k+2, multiplied on k+3 and k+4,
+    // gives residuals on k+5, the nearer candidate on k+6 and the kept
+    // candidate on k+7. The products of the kept candidates follow on the
+    // free edges of the pipeline.
+    localparam [5:0] STEP_WALK_END = 6'd9;
+    localparam [5:0] STEP_Z_END    = 6'd11;
+    localparam [5:0] STEP_D_FIRST  = 6'd18;
+    localparam [5:0] STEP_D_LAST   = 6'd26;
+    localparam [5:0] STEP_D_TWICE  = 6'd27;
+    localparam [5:0] STEP_D_REST   = 6'd28;
+    localparam [5:0] STEP_C_FIRST  = 6'd29;
+    localparam [5:0] STEP_C_LAST   = 6'd37;
+    localparam [5:0] STEP_C_TWICE  = 6'd38;
+    localparam [5:0] STEP_C_REST   = 6'd39;
+    localparam [5:0] STEP_Z_FIRST  = 6'd21;
+    localparam [5:0] STEP_Z_LAST   = 6'd38;
+    localparam [5:0] STEP_DIV      = 6'd40;
+    localparam [5:0] STEP_DIV_LAST = 6'd57;
+    localparam [5:0] STEP_ZERO_D   = 6'd30;
+    localparam [5:0] STEP_RANGE    = 6'd58;
+    localparam [5:0] STEP_RESULT   = 6'd59;
 
     localparam [2:0] OP_HOLD  = 3'd0;
     localparam [2:0] OP_FIRST = 3'd1;
@@ -58,7 +60,7 @@ module czf_refit (
     localparam [2:0] OP_ADD   = 3'd3;
     localparam [2:0] OP_DIV   = 3'd5;
 
-    function [2:0] lowest_index;
+    function automatic [2:0] lowest_index;
         input [7:0] match;
         integer i;
         begin
@@ -71,7 +73,7 @@ module czf_refit (
         end
     endfunction
 
-    function [2:0] highest_index;
+    function automatic [2:0] highest_index;
         input [7:0] match;
         integer i;
         begin
@@ -85,7 +87,7 @@ module czf_refit (
     endfunction
 
     // one, two, negative of a radix-4 Booth digit
-    function [2:0] booth;
+    function automatic [2:0] booth;
         input [2:0] bits;
         begin
             booth[0] = bits[0] ^ bits[1];
@@ -138,13 +140,14 @@ module czf_refit (
     wire [2:0]  n_sum  = {2'b00, has[0]} + {2'b00, has[1]} + {2'b00, has[2]} + {2'b00, has[3]};
     wire        n_low  = (n_sum < 3'd2);
 
-    // walk slot of the read stage
+    // walk slot of the index stage
     wire [2:0]  walk_k     = step[2:0] - 3'd1;
     wire [7:0]  walk_match = match[8*walk_k[2:1] +: 8];
     wire        walk_two   = |(walk_match & (walk_match - 8'd1));
     wire [2:0]  walk_index = walk_k[0] ? highest_index(walk_match) : lowest_index(walk_match);
     wire        walk_valid = walk_k[0] ? walk_two : |walk_match;
-    wire        walk_load  = running & (step >= 6'd1) & (step <= STEP_WALK_END);
+    wire        walk_find  = running & (step >= 6'd1) & (step <= 6'd8);
+    wire        walk_load  = running & (step >= 6'd2) & (step <= STEP_WALK_END);
 
     // ------------------------------------------------------------------------
     // Sums schedule: squares and cross products of the kept candidates
@@ -165,14 +168,14 @@ module czf_refit (
         load_cross  = 1'b0;
         load_sl     = 2'd0;
         case (step)
-            6'd9:  begin load_square = 1'b1; load_sl = 2'd0; end
-            6'd10: begin load_square = 1'b1; load_sl = 2'd1; end
-            6'd12: begin load_square = 1'b1; load_sl = 2'd2; end
-            6'd13: begin load_cross  = 1'b1; load_sl = 2'd0; end
-            6'd14: begin load_square = 1'b1; load_sl = 2'd3; end
-            6'd15: begin load_cross  = 1'b1; load_sl = 2'd1; end
-            6'd16: begin load_cross  = 1'b1; load_sl = 2'd2; end
-            6'd17: begin load_cross  = 1'b1; load_sl = 2'd3; end
+            6'd10: begin load_square = 1'b1; load_sl = 2'd0; end
+            6'd11: begin load_square = 1'b1; load_sl = 2'd1; end
+            6'd13: begin load_square = 1'b1; load_sl = 2'd2; end
+            6'd14: begin load_cross  = 1'b1; load_sl = 2'd0; end
+            6'd15: begin load_square = 1'b1; load_sl = 2'd3; end
+            6'd16: begin load_cross  = 1'b1; load_sl = 2'd1; end
+            6'd17: begin load_cross  = 1'b1; load_sl = 2'd2; end
+            6'd18: begin load_cross  = 1'b1; load_sl = 2'd3; end
             default: ;
         endcase
     end
@@ -182,14 +185,14 @@ module czf_refit (
         add_z        = 1'b0;
         add_small_sl = 2'd0;
         case (step)
-            6'd10: begin add_s = 1'b1; add_small_sl = 2'd0; end
-            6'd11: begin add_s = 1'b1; add_small_sl = 2'd1; end
-            6'd13: begin add_s = 1'b1; add_small_sl = 2'd2; end
-            6'd14: begin add_z = 1'b1; add_small_sl = 2'd0; end
-            6'd15: begin add_s = 1'b1; add_small_sl = 2'd3; end
-            6'd16: begin add_z = 1'b1; add_small_sl = 2'd1; end
-            6'd17: begin add_z = 1'b1; add_small_sl = 2'd2; end
-            6'd18: begin add_z = 1'b1; add_small_sl = 2'd3; end
+            6'd11: begin add_s = 1'b1; add_small_sl = 2'd0; end
+            6'd12: begin add_s = 1'b1; add_small_sl = 2'd1; end
+            6'd14: begin add_s = 1'b1; add_small_sl = 2'd2; end
+            6'd15: begin add_z = 1'b1; add_small_sl = 2'd0; end
+            6'd16: begin add_s = 1'b1; add_small_sl = 2'd3; end
+            6'd17: begin add_z = 1'b1; add_small_sl = 2'd1; end
+            6'd18: begin add_z = 1'b1; add_small_sl = 2'd2; end
+            6'd19: begin add_z = 1'b1; add_small_sl = 2'd3; end
             default: ;
         endcase
     end
@@ -199,14 +202,14 @@ module czf_refit (
         add_sz       = 1'b0;
         add_large_sl = 2'd0;
         case (step)
-            6'd12: begin add_ss = 1'b1; add_large_sl = 2'd0; end
-            6'd13: begin add_ss = 1'b1; add_large_sl = 2'd1; end
-            6'd15: begin add_ss = 1'b1; add_large_sl = 2'd2; end
-            6'd16: begin add_sz = 1'b1; add_large_sl = 2'd0; end
-            6'd17: begin add_ss = 1'b1; add_large_sl = 2'd3; end
-            6'd18: begin add_sz = 1'b1; add_large_sl = 2'd1; end
-            6'd19: begin add_sz = 1'b1; add_large_sl = 2'd2; end
-            6'd20: begin add_sz = 1'b1; add_large_sl = 2'd3; end
+            6'd13: begin add_ss = 1'b1; add_large_sl = 2'd0; end
+            6'd14: begin add_ss = 1'b1; add_large_sl = 2'd1; end
+            6'd16: begin add_ss = 1'b1; add_large_sl = 2'd2; end
+            6'd17: begin add_sz = 1'b1; add_large_sl = 2'd0; end
+            6'd18: begin add_ss = 1'b1; add_large_sl = 2'd3; end
+            6'd19: begin add_sz = 1'b1; add_large_sl = 2'd1; end
+            6'd20: begin add_sz = 1'b1; add_large_sl = 2'd2; end
+            6'd21: begin add_sz = 1'b1; add_large_sl = 2'd3; end
             default: ;
         endcase
     end
@@ -215,6 +218,11 @@ module czf_refit (
     // Hit reads, one 8:1 selection per field
     // ------------------------------------------------------------------------
 
+    // The walk index is registered before the read, and every field read
+    // goes straight into a register, because the slot context read and its
+    // select fanout leave no room for logic after the selection.
+    reg  [2:0]  walk_idx;
+    reg         walk_hit;
     reg  [2:0]  idx_a;
     reg  [2:0]  idx_b;
     reg  [2:0]  idx_c;
@@ -225,22 +233,30 @@ module czf_refit (
     reg  [3:0]  kept_side;
 
     wire [2:0]  load_kept  = kept_idx[3*load_sl +: 3];
-    wire [2:0]  s_index    = walk_load ? walk_index : load_kept;
+    wire [2:0]  s_index    = walk_load ? walk_idx : load_kept;
     wire [2:0]  z_index    = (step <= STEP_Z_END) ? idx_b : load_kept;
     wire [15:0] s_read     = rf_s[16*s_index +: 16];
     wire [15:0] zl_read    = rf_zl[16*z_index +: 16];
     wire [15:0] zr_read    = rf_zr[16*z_index +: 16];
-    wire [15:0] z_kept     = kept_side[load_sl] ? zr_read : zl_read;
 
     // ------------------------------------------------------------------------
     // Multiplier, radix-4 Booth, carry-save register then final add
     // ------------------------------------------------------------------------
 
     reg  [15:0] s_q;
-    reg  [15:0] b_q;
+    reg         b_square;
+    reg         b_cross;
+    reg         b_right;
     reg  [31:0] cs_sum;
     reg  [31:0] cs_carry;
     reg  [31:0] prod;
+
+    reg  [15:0] zl_q;
+    reg  [15:0] zr_q;
+
+    // second operand, the centroid cot during the walk
+    wire [15:0] z_kept = b_right ? zr_q : zl_q;
+    wire [15:0] b_q    = b_cross ? z_kept : (b_square ? s_q : cot_c);
 
     wire [16:0] a_ext = {s_q, 1'b0};
     wire [16:0] b_one = {b_q[15], b_q};
@@ -266,7 +282,7 @@ module czf_refit (
     wire [31:0] part_fix = {16'hAAAB, 1'b0, part_neg[7], 1'b0, part_neg[6], 1'b0, part_neg[5], 1'b0, part_neg[4], 1'b0, part_neg[3], 1'b0, part_neg[2], 1'b0, part_neg[1], 1'b0, part_neg[0]};
 
     // centroid z0 enters the walk products, so the high half is the line
-    wire        walk_mult = (step >= 6'd2) & (step <= 6'd9);
+    wire        walk_mult = (step >= 6'd3) & (step <= 6'd10);
     wire [31:0] z0_row    = walk_mult ? {{3{z0_c[15]}}, z0_c, 13'd0} : 32'd0;
 
     wire [31:0] l1a_s = part[0] ^ part[1] ^ part[2];
@@ -294,8 +310,6 @@ module czf_refit (
     // Residuals and kept candidates
     // ------------------------------------------------------------------------
 
-    reg  [15:0] zl_q;
-    reg  [15:0] zr_q;
     reg  [18:0] resid_l;
     reg  [18:0] resid_r;
     reg  [17:0] near_dist;
@@ -309,9 +323,9 @@ module czf_refit (
     wire [17:0] abs_r    = resid_r[18] ? (~resid_r[17:0] + 18'd1) : resid_r[17:0];
     wire        right    = abs_r < abs_l;
 
-    // kept stage, hit k = step - 6, ties keep the earlier choice
-    wire [2:0]  keep_k   = step[2:0] - 3'd6;
-    wire        keep_run = running & (step >= 6'd6) & (step <= 6'd13);
+    // kept stage, hit k = step - 7, ties keep the earlier choice
+    wire [2:0]  keep_k   = step[2:0] - 3'd7;
+    wire        keep_run = running & (step >= 6'd7) & (step <= 6'd14);
     wire        keep_new = keep_run & valid_pipe[4] & (~keep_k[0] | (near_dist < best));
 
     // Each superlayer's entry is written at a constant index. A variable
@@ -330,7 +344,7 @@ module czf_refit (
 
     wire        small_on   = mask[add_small_sl];
     wire [17:0] small_base = (add_small_sl == 2'd0) ? 18'd0 : (add_z ? sum_z : sum_s);
-    wire [15:0] small_pick = add_z ? b_q : s_q;
+    wire [15:0] small_pick = add_z ? z_kept : s_q;
     wire [17:0] small_term = small_on ? {{2{small_pick[15]}}, small_pick} : 18'd0;
     wire [17:0] small_next = small_base + small_term;
 
@@ -487,9 +501,14 @@ module czf_refit (
 
     wire        finish_early = (step == 6'd1) & (empty | n_low);
     wire        finish_zero  = (step == STEP_ZERO_D) & (det == 34'd0);
+    // The range check is registered a cycle before the result, because the
+    // rounding in the dividers leaves no room for the word select. Both
+    // units hold their quotients over the two edges.
+    reg         in_range;
+
     wire        finish_fit   = (step == STEP_RESULT);
     wire        finish       = running & (finish_early | finish_zero | finish_fit);
-    wire        fit_ok       = finish_fit & ~cot_over & ~z0_over;
+    wire        fit_ok       = finish_fit & in_range;
     wire        take         = ct_valid & ~busy;
 
     always @(posedge gclk or negedge rst_n) begin
@@ -536,10 +555,10 @@ module czf_refit (
     end
 
     // datapath registers
-    integer sl;
-
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
+            walk_idx   <= 3'd0;
+            walk_hit   <= 1'b0;
             idx_a      <= 3'd0;
             idx_b      <= 3'd0;
             idx_c      <= 3'd0;
@@ -549,7 +568,9 @@ module czf_refit (
             kept_idx   <= 12'd0;
             kept_side  <= 4'd0;
             s_q        <= 16'd0;
-            b_q        <= 16'd0;
+            b_square   <= 1'b0;
+            b_cross    <= 1'b0;
+            b_right    <= 1'b0;
             cs_sum     <= 32'd0;
             cs_carry   <= 32'd0;
             prod       <= 32'd0;
@@ -559,7 +580,7 @@ module czf_refit (
             n_three    <= 1'b0;
             resid_l    <= 19'd0;
             resid_r    <= 19'd0;
-            near_dist       <= 18'd0;
+            near_dist  <= 18'd0;
             near_right <= 1'b0;
             best       <= 18'd0;
             sum_s      <= 18'd0;
@@ -573,27 +594,28 @@ module czf_refit (
             z0_op      <= OP_HOLD;
             z0_digit   <= 3'd0;
             z0_pick    <= 1'b0;
+            in_range   <= 1'b0;
         end else begin
 
+            // walk index
+            walk_idx   <= walk_index;
+            walk_hit   <= walk_valid & walk_find;
+
             // operand read
-            if (walk_load) begin
-                s_q   <= s_read;
-                b_q   <= cot_c;
-            end else if (load_square) begin
-                s_q   <= s_read;
-                b_q   <= s_read;
-            end else if (load_cross) begin
-                s_q   <= s_read;
-                b_q   <= z_kept;
+            if (walk_load | load_square | load_cross) begin
+                s_q      <= s_read;
+                b_square <= load_square;
+                b_cross  <= load_cross;
+                b_right  <= kept_side[load_sl];
             end
 
             // walk pipeline
-            idx_a      <= walk_index;
+            idx_a      <= walk_idx;
             idx_b      <= idx_a;
             idx_c      <= idx_b;
             idx_d      <= idx_c;
             idx_e      <= idx_d;
-            valid_pipe <= {valid_pipe[3:0], walk_valid & walk_load};
+            valid_pipe <= {valid_pipe[3:0], walk_hit & walk_load};
 
             cs_sum     <= l5_s;
             cs_carry   <= l5_c;
@@ -602,18 +624,31 @@ module czf_refit (
             zr_q       <= zr_read;
             resid_l    <= diff_l;
             resid_r    <= diff_r;
-            near_dist       <= right ? abs_r : abs_l;
+            near_dist  <= right ? abs_r : abs_l;
             near_right <= right;
 
             if (keep_new) begin
                 best <= near_dist;
             end
 
-            for (sl = 0; sl < 4; sl = sl + 1) begin
-                if (keep_sl[sl]) begin
-                    kept_idx[3*sl +: 3] <= idx_e;
-                    kept_side[sl]       <= near_right;
-                end
+            if (keep_sl[0]) begin
+                kept_idx[2:0]   <= idx_e;
+                kept_side[0]    <= near_right;
+            end
+
+            if (keep_sl[1]) begin
+                kept_idx[5:3]   <= idx_e;
+                kept_side[1]    <= near_right;
+            end
+
+            if (keep_sl[2]) begin
+                kept_idx[8:6]   <= idx_e;
+                kept_side[2]    <= near_right;
+            end
+
+            if (keep_sl[3]) begin
+                kept_idx[11:9]  <= idx_e;
+                kept_side[3]    <= near_right;
             end
 
             // sums
@@ -640,6 +675,10 @@ module czf_refit (
 
             if (running & (step == STEP_C_FIRST)) begin
                 det <= cot_acc[47:14];
+            end
+
+            if (step == STEP_RANGE) begin
+                in_range <= ~cot_over & ~z0_over;
             end
 
             // unit controls, one edge ahead
