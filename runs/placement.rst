@@ -72,5 +72,5 @@ Hold is repaired with ideal clocks, and no clock tree, routing or
 extraction has run. The global placer's congestion of 1.04 is above 1.0,
 so the channels at the macro rows and the centre must be read in the
 global routing map before detailed routing. The zone densities after
-placement were 46% (west), 57% (columns 0 and 1), 49% (centre) and 49%
+placement in r04 were 47% (west), 57% (columns 0 and 1), 49% (centre) and 49%
 (columns 2 and 3).
