@@ -71,25 +71,55 @@ S4    Reset distribution stages in scan chains    high      The test-mode bypass
                                                             reset pin drives every zone in test mode
 ====  ==========================================  ========  ==========================================  ==============================
 
-3 State
+3 Findings during the work
+==========================
+
+The cases below were found while the design was built and tested.
+
+====  ==========================================  ========  ==========================================  ==============================
+No    Failing case                                Severity  Fix                                         Test or run
+====  ==========================================  ========  ==========================================  ==============================
+W1    A read or write that the clk side had       high      The front end takes an internal             ``reset_sweep``
+      performed just before ``rst_n`` was                   acknowledge only while a synchronizer of
+      acknowledged during the reset, with data              ``rst_n`` on ``cfg_clk`` shows ``clk`` out
+      from before it, and a write was lost.                 of reset, so the transfer is performed
+                                                            again after the reset
+W2    The refit was 17,000 cells against an       medium    One pipelined multiplier walks the hits,    ``lone`` (220 cycles),
+      estimate of 5,200, which put the block                and two sequential dividers share one       run r01
+      far over its size.                                    adder each. The solved fit takes 60
+                                                            cycles, and the lone-track latency budget
+                                                            still holds at 8 lanes (215 planned) and
+                                                            at 4 lanes (279 planned, 282 measured)
+====  ==========================================  ========  ==========================================  ==============================
+
+4 State
 =======
 
-The state of each row is given in the table below.
+The state of each row is given in the table below. Bench runs are those
+of the sign-off command on the RTL at commit aa3fd16 or later.
 
 ====  ==============================================================================
 No    State
 ====  ==============================================================================
-R1    run planned
-R2    run planned
-R3    run planned
-R4    run planned
-R5    run planned
-R6    run planned
-R7    run planned
-R8    run planned
-R9    not built (the design has 8 lanes); the slice check runs after routing
-S1    run planned
-S2    run planned
-S3    run planned
-S4    run planned
+R1    ``reuse`` and ``workload`` pass, every result exact
+R2    ``lone`` passes at 220 cycles (8 lanes). At 4 lanes, 282 cycles in a scratch
+      build, which the bench cannot select (run r02)
+R3    ``malformed`` passes, including the zero-hit and all-outside tracks
+R4    ``resets`` and ``reset_sweep`` pass
+R5    ``range`` passes, quotients just inside and outside the range
+R6    ``backpressure`` passes, each result checked once
+R7    placed run r04: zone densities 47% to 57%. The global routing map of the
+      centre is not read yet
+R8    ``resets`` passes on RTL. The gate-level runs from random start states
+      belong to the full sign-off run, which has not run yet
+R9    not built (the block has 8 lanes). Each bank keeps its own write-back
+      registers at both lane counts. The slice check after routing is open
+S1    ``reset_sweep`` passes, with ``cfg_rst_n`` in every phase of a write
+S2    ``resets`` and ``reset_sweep`` pass, ``cfg_req`` held across ``rst_n``
+S3    ``resets`` passes with the sender reset and a header first. The rule is in
+      the integration notes
+S4    fixed in the RTL (bypass after the last distribution stage). The scan shift
+      simulation that shows it is not written yet
+W1    ``reset_sweep`` passes. It failed before the fix
+W2    run r01 and ``lone``
 ====  ==============================================================================
