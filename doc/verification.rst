@@ -93,6 +93,11 @@ Run                 Stimulus and checks                                         
                     registers ignoring writes, ``CONTROL`` bits, every layer
                     table bit written both ways and read back, 23 unmapped
                     addresses, ``cfg_req`` held 300 cycles after ``cfg_ack``.
+                    A requester at full speed makes 192 layer table
+                    transfers, raising each request as soon as it sees
+                    ``cfg_ack`` low. The first 96 react on falling edges, the
+                    others within 0.5 ns of each ``cfg_ack`` change. Every
+                    read must return the last word written.
                     ``STATUS`` reads 0xE3 with four tracks in and the first
                     result waiting, then 0xF3 with a fifth. The counters are
                     read while counting and must lie between the counts at
@@ -106,6 +111,9 @@ Run                 Stimulus and checks                                         
                     mid-traffic, with the track sender reset with it, a
                     header offered and a layer word written in the first
                     cycle after it, and every register read back.
+                    ``rst_n`` at six stepped points of a track, from its
+                    first votes to its scan, each followed by a header in
+                    the first cycle after it and checked results.
                     ``cfg_rst_n`` alone cutting six register transfers, both
                     with the requester reset and with ``cfg_req`` held,
                     while tracks flow and every result is checked. Both
@@ -170,3 +178,49 @@ flight during a layer table write, only its ID and the single result are
 checked, because 7.3 allows any mix of old and new constants. Random start
 states of flip-flops and memories are not made by the testbench itself,
 and come from the gate-level runs of sign-off.
+
+6 Known mutant survivors
+========================
+
+The sign-off mutant check leaves the mutants below alive. Each one was
+applied by hand and run with every test, and the port traces matched the
+unchanged design in every cycle, apart from the timing noted for the
+register port.
+
+=====================================  =========================================================
+Mutant                                 Reason no legal input shows it
+=====================================  =========================================================
+``czf_cfg_port``: a new transfer       The internal acknowledge falls at most 3 ``clk`` edges
+starts without the synchronized        (21.9 ns) after the internal request, and its
+acknowledge being low                  synchronizer shows it within 2 more ``cfg_clk`` edges.
+                                       The fastest requester cannot start the next internal
+                                       request before the fourth ``cfg_clk`` edge after the
+                                       one that raised ``cfg_ack``, and by then the
+                                       synchronizer shows the acknowledge low.
+                                       After ``cfg_rst_n`` the synchronizer starts at 1, but
+                                       the internal acknowledge has long been low, because the
+                                       reset lasts 8 ``cfg_clk`` cycles. The only change is that
+                                       a request held through ``cfg_rst_n`` is acknowledged
+                                       one ``cfg_clk`` cycle earlier, which the specification
+                                       leaves free. With ``clk`` at 30 ns, outside the
+                                       specification, the requester at full speed of
+                                       ``registers`` catches it.
+``czf_vote_lane``: ``vt_valid`` of     Its input comes from V2, which ``rst_n`` clears, and the
+one lane without reset                 lane clock stays enabled while ``vt_valid`` is high, so
+                                       the first ``clk`` edge of the reset clears it. Until then
+                                       it can only start a port B read, and every register that
+                                       takes the read data is held in reset.
+``czf_vote_seq``: ``scan_grant``       Its input is ``scan_req`` and the vote flight bits, both
+without reset                          cleared by ``rst_n``, so the first ``clk`` edge of the
+                                       reset clears it. The units that read it are held in
+                                       reset until then.
+``czf_peak_search``: a scan start      The start differs only when the slot under the scan
+without the idle state                 pointer is marked voted outside the idle state. That
+                                       bit is cleared when its scan starts, the pointer moves
+                                       on only when the scan ends, and the slot cannot be voted
+                                       again before its result has freed it.
+``czf_refit``: the operand registers   The extra loads fall in cycles whose products and
+of the multiplier loaded in every      operands are not used (idle, step 0, step 11 and from
+step                                   step 18 on), and every step that uses them is preceded
+                                       by its own scheduled load.
+=====================================  =========================================================

@@ -970,6 +970,45 @@ module czf_tb;
     if (port_status != ACC_ACKED) fail({what, ": read not acknowledged"});
   endtask
 
+  // Requester at full speed, on the layer table
+  // Mode 0 answers on the first falling edge that shows the new cfg_ack,
+  // mode 1 within 0.5 ns of its change. Either raises the next request as
+  // soon as cfg_ack is seen low, while the previous internal acknowledge
+  // may still be on its way back.
+  logic [31:0] fast_shadow [0:63];
+
+  task automatic full_speed_transfers(int mode, int count);
+    int  word;
+    bit  write;
+    @(negedge cfg_clk);
+    for (int n = 0; n < count; n++) begin
+      word      = rand_below(64);
+      write     = rand_below(2) == 1;
+      cfg_we    = write;
+      cfg_addr  = ADDR_LAYER + 12'(word);
+      cfg_wdata = rand32();
+      cfg_req   = 1'b1;
+
+      if (mode == 0) while (!cfg_ack) @(negedge cfg_clk);
+      else begin
+        wait (cfg_ack);
+        #0.5;
+      end
+      if (!write && cfg_rdata !== fast_shadow[word])
+        fail($sformatf("requester at full speed (mode %0d), transfer %0d: layer word %0d read 0x%08h, expected 0x%08h",
+                       mode, n, word, cfg_rdata, fast_shadow[word]));
+      if (write) fast_shadow[word] = layer_value(cfg_wdata, word);
+      cfg_req = 1'b0;
+
+      if (mode == 0) while (cfg_ack) @(negedge cfg_clk);
+      else begin
+        wait (!cfg_ack);
+        #0.5;
+      end
+    end
+    idle_bus();
+  endtask
+
   function automatic logic [31:0] layer_value(logic [31:0] word, int index);
     return index % 4 == 3 ? {16'h0, word[15:0]} : word;
   endfunction
@@ -1163,6 +1202,14 @@ module czf_tb;
     reg_write(ADDR_LAYER + 12'd5, 32'h1234_5678, 300);
     reg_check(ADDR_LAYER + 12'd5, 32'h1234_5678, "write with cfg_req held");
     reg_check(ADDR_LAYER + 12'd6, layer_value(shadow[6], 6), "read after a held write");
+
+    // Requester at full speed
+    for (int i = 0; i < 64; i++) fast_shadow[i] = layer_value(shadow[i], i);
+    fast_shadow[5] = 32'h1234_5678;
+    full_speed_transfers(0, 96);
+    full_speed_transfers(1, 96);
+    for (int i = 0; i < 64; i++)
+      reg_check(ADDR_LAYER + 12'(i), fast_shadow[i], "layer table after transfers at full speed");
 
     // Slots fill while res_ready is low
     load_layers();
@@ -1364,6 +1411,28 @@ module czf_tb;
     wait_sender(8000, "resets, after rst_n alone");
     wait_results(8000, "resets, after rst_n alone");
     check_counters("after rst_n alone");
+
+    // rst_n at stepped points of a track, votes or a scan in flight
+    for (int k = 0; k < 6; k++) begin
+      ready_mode = READY_RANDOM;
+      send_background(next_track, 4, GAP_NONE);
+      next_track += 4;
+      wait_headers(headers_taken + 1, 4000, "resets, before a stepped rst_n");
+      wait_cycles(k * 31 + rand_below(8));
+      pulse_send       = 1'b1;
+      pulse_send_first = next_track;
+      pulse_send_count = 3;
+      next_track      += 3;
+      reset_pulse(1'b1, 1'b0, reset_time($realtime, 1'b1, 1'b0));
+      wait_init_done();
+      load_layers();
+      enable_block();
+      wait_sender(8000, "resets, after a stepped rst_n");
+      wait_results(8000, "resets, after a stepped rst_n");
+    end
+    ready_mode = READY_ALWAYS;
+    wait_cycles(300);
+    check_counters("after stepped rst_n pulses");
 
     // cfg_rst_n alone in mid-transfer, traffic goes on
     send_background(next_track, 10, GAP_RANDOM);
