@@ -80,18 +80,18 @@ The zones along x are given in the table below, with the units that each
 holds and the density of those units at the floorplan. A zone's density
 counts its free rows only.
 
-==============  =================  ==========================================  =========
-Zone            x (um)             Units                                       Density
-==============  =================  ==========================================  =========
-West            0 to 100.32        register port, reset synchronizers and      33%
-                                   distribution, clock and test entry
-Columns 0, 1    100.32 to 960.43   banks 0 to 3, their lanes                   18%
-Centre          960.43 to 2107.20  track input, slot contexts, layer table,    63%
-                                   transform, vote sequencer, peak search,
-                                   centroid, refit, result output
-Columns 2, 3    2107.20 to 2967.31 banks 4 to 7, their lanes                   18%
-East            2967.31 to 3008.64 fill and repair buffers                     0%
-==============  =================  ==========================================  =========
+==============  ==================  ==========================================  =========
+Zone            x (um)              Units                                       Density
+==============  ==================  ==========================================  =========
+West            0 to 100.32         register port, reset synchronizers and      33%
+                                    distribution, clock and test entry
+Columns 0, 1    100.32 to 960.43    banks 0 to 3, their lanes                   18%
+Centre          960.43 to 2107.20   track input, slot contexts, layer table,    63%
+                                    transform, vote sequencer, peak search,
+                                    centroid, refit, result output
+Columns 2, 3    2107.20 to 2967.31  banks 4 to 7, their lanes                   18%
+East            2967.31 to 3008.64  fill and repair buffers                     0%
+==============  ==================  ==========================================  =========
 
 The units of the centre take 514,538 um². At 60% the centre holds 493,200
 um², so about 21,300 um² of its logic (part of the slot contexts or of the
@@ -112,20 +112,20 @@ names, on the routing tracks, in groups centred as the table below gives.
 Within a group the ports follow the order of the table, and bus bits run
 in ascending order, west to east or south to north.
 
-=========================================  =====  ======  =====  ===========
-Ports                                      Edge   Layer   Pitch  Centre
-=========================================  =====  ======  =====  ===========
-``trk_valid``, ``trk_last``,               north  Metal4  4.80   x 1,533.82
+===========================================  =====  ======  =====  ===========
+Ports                                        Edge   Layer   Pitch  Centre
+===========================================  =====  ======  =====  ===========
+``trk_valid``, ``trk_last``,                 north  Metal4  4.80   x 1,533.82
 ``trk_ready``, ``trk_data``
-``res_valid``, ``res_ready``,              south  Metal4  4.80   x 1,533.82
+``res_valid``, ``res_ready``,                south  Metal4  4.80   x 1,533.82
 ``res_data``
-``rst_n``, ``clk``, ``cfg_clk``,           west   Metal3  10.08  y 376.11
+``rst_n``, ``clk``, ``cfg_clk``,             west   Metal3  10.08  y 376.11
 ``cfg_rst_n``
-``cfg_req``, ``cfg_we``, ``cfg_ack``,      west   Metal3  3.36   y 566.11
+``cfg_req``, ``cfg_we``, ``cfg_ack``,        west   Metal3  3.36   y 566.11
 ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
-``test_mode``, ``scan_en``, ``scan_in``,   west   Metal3  5.04   y 226.11
+``test_mode``, ``scan_en``, ``scan_in``,     west   Metal3  5.04   y 226.11
 ``scan_out``
-=========================================  =====  ======  =====  ===========
+===========================================  =====  ======  =====  ===========
 
 The stream pins lie in the middle of the centre zone, where no macro
 blocks Metal1 to Metal4. The clock pin lies at the middle of the west

@@ -25,7 +25,7 @@ its TopMetal1 stripes. TopMetal2 is left free for the chip.
 ``clk`` and ``cfg_clk`` have no phase relation and may come from
 independent sources. Both resets may be asserted at any time, with no
 relation to either clock, and must be held for the minimum lengths of the
-specification (section 2.2).
+interface specification (section 6.1).
 
 The 2D finder must be reset together with ``rst_n``. The block takes the
 first beat after its reset as a header, so a sender that kept a hit beat

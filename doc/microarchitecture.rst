@@ -165,7 +165,7 @@ Signal            Width  Meaning
 ================  =====  =============================================
 ``rs_valid``      1      result word ready
 ``rs_ready``      1      from the output register
-``rs_word``       64     result word (plan 3.3)
+``rs_word``       64     result word (interface 4.1)
 ``free_we``       1      pulse, result taken, slot ``free_slot`` free
 ``free_slot``     2      slot
 ``res_pulse``     1      from the output, one result transferred

@@ -65,53 +65,14 @@ In test mode (``test_mode`` = 1) each zone's reset is taken from the reset
 pin directly, after the last distribution stage, so the reset pins control
 every asynchronous reset and no scan flip-flop drives a reset.
 
-The minimum reset lengths are given in the table below. Each length covers
-the asynchronous clear of every register of its domain and the
-synchronizer of the other side's handshake.
-
-=============  ==========================  ====================================
-Reset          Minimum length              Clears
-=============  ==========================  ====================================
-``rst_n``      8 ``clk`` cycles            every ``clk`` register, including
-                                           the layer table, the control and
-                                           status registers and the clk side
-                                           of the register port handshake
-``cfg_rst_n``  8 ``cfg_clk`` cycles        the register port front end and
-                                           ``cfg_ack``
-=============  ==========================  ====================================
+The minimum length of each reset is given in the interface specification
+(section 6.1).
 
 2.3 Reset of one domain alone
 -----------------------------
 
-``rst_n`` alone (``cfg_rst_n`` high):
-
-* ``trk_ready`` and ``res_valid`` fall at once. A result that has not been
-  taken is lost. Every slot is freed.
-* The 2D finder must be reset with ``rst_n``. The first beat offered after
-  the reset is taken as a header. A beat of a track that was cut by the
-  reset must not be offered again.
-* After release the memories are cleared (256 cycles). ``trk_ready`` stays
-  low until the clear has finished and ``CONTROL.enable`` has been set
-  again. The layer table and ``CONTROL`` are zero after the reset and must
-  be loaded again.
-* A register request that has not been acknowledged is held and performed
-  after the ``clk`` domain has left reset. This holds also for a request
-  that the ``clk`` side had performed just before the reset, whose
-  acknowledge had not yet crossed back. No acknowledge rises while
-  ``rst_n`` is asserted. An acknowledge that was already
-  given stays high until ``cfg_req`` falls. ``cfg_ack`` is never withdrawn
-  by ``rst_n``.
-
-``cfg_rst_n`` alone (``rst_n`` high):
-
-* ``cfg_ack`` falls at once and the front end returns to idle. A transfer
-  cut by the reset is never acknowledged.
-* A write that had already crossed to ``clk`` is either performed
-  completely or not at all. The ``clk`` side of the handshake is not reset
-  and finishes its own cycle.
-* A request that is still high after the reset ends is performed once.
-  Registers have no side effects, so a repeated write is harmless.
-* Tracks and results are not affected.
+What a reset of one domain alone does at the ports is given in the
+interface specification (section 6.2).
 
 2.4 Modes
 ---------
@@ -128,90 +89,9 @@ Mode       ``test_mode``    ``scan_en``    Use
 3 Ports
 =======
 
-Every output of the streams and the register port is driven by a
-flip-flop, and every input is captured in one. The one exception is
-``res_ready``, which enables the hold of the ``res_valid`` and ``res_data``
-flip-flops directly. The ports are listed in the table below.
-
-==================  =====  =====  =========  ===================================
-Port                Dir    Width  Clock      Function
-==================  =====  =====  =========  ===================================
-``clk``             in     1                 compute clock
-``rst_n``           in     1                 compute reset, active low
-``cfg_clk``         in     1                 configuration clock
-``cfg_rst_n``       in     1                 configuration reset, active low
-``trk_valid``       in     1      ``clk``    track beat valid
-``trk_ready``       out    1      ``clk``    track beat accepted
-``trk_last``        in     1      ``clk``    last beat of a track
-``trk_data``        in     32     ``clk``    track beat (3.1, 3.2)
-``res_valid``       out    1      ``clk``    result valid
-``res_ready``       in     1      ``clk``    result accepted
-``res_data``        out    64     ``clk``    result word (3.3)
-``cfg_req``         in     1      cfg_clk    register request
-``cfg_we``          in     1      cfg_clk    1 for a write
-``cfg_addr``        in     12     cfg_clk    register address
-``cfg_wdata``       in     32     cfg_clk    write data
-``cfg_ack``         out    1      cfg_clk    acknowledge
-``cfg_rdata``       out    32     cfg_clk    read data, valid with ``cfg_ack``
-``test_mode``       in     1                 test mode
-``scan_en``         in     1                 scan shift enable
-``scan_in``         in     16                scan chain inputs
-``scan_out``        out    16                scan chain outputs
-==================  =====  =====  =========  ===================================
-
-Both streams follow the usual valid/ready rule. A beat is transferred on a
-rising edge of ``clk`` where valid and ready are both high. Once valid is
-high, the sender holds the beat and valid until the transfer.
-
-3.1 Track header
-----------------
-
-A track is one header beat followed by zero to eight hit beats, and
-``trk_last`` marks its final beat. The header fields are given in the table
-below.
-
-=======  ============  =======================================================
-Bits     Field         Format
-=======  ============  =======================================================
-7:0      ``id``        track ID, unsigned
-19:8     ``phi0``      azimuth at the origin, unsigned, 2π/4096 rad
-31:20    ``curv``      signed curvature; its unit is set by the layer table
-=======  ============  =======================================================
-
-3.2 Hit beat
-------------
-
-The hit fields are given in the table below. Bits 31 to 23 are ignored.
-
-=======  ============  =======================================================
-Bits     Field         Format
-=======  ============  =======================================================
-3:0      ``layer``     stereo layer, superlayer ``sl`` in bits 3:2
-13:4     ``wire``      wire number in the layer, unsigned
-22:14    ``drift``     drift distance, unsigned, 1/256 cm
-=======  ============  =======================================================
-
-A hit beat after the eighth hit beat of a track, and a third hit in one
-superlayer, is dropped and counted once in ``DROP_COUNT``. Dropped hits take no further part.
-The accepted hits of a track are numbered 0 to 7 in arrival order.
-
-3.3 Result word
----------------
-
-One result leaves for each track, in the order the headers arrived. The
-fields are given in the table below.
-
-=======  ============  =======================================================
-Bits     Field         Format
-=======  ============  =======================================================
-7:0      ``id``        track ID of the header
-23:8     ``z0``        signed, 1/64 cm
-39:24    ``cot``       cot θ, signed Q2.13
-42:40    ``count``     superlayer count of the peak cell, 0 to 4
-46:43    ``mask``      superlayers with a selected candidate (5.4)
-47       ``fit_ok``    1 when ``z0`` and ``cot`` come from the refit
-63:48    reserved      zero
-=======  ============  =======================================================
+The ports, the track and hit beats, the result word and the flow control
+of both streams are given in the interface specification (sections 2 to
+4).
 
 4 Number formats and hit transform
 ==================================
@@ -231,7 +111,8 @@ Results are bit-exact against the reference model.
 4.2 Layer constants
 -------------------
 
-Each of the 16 layers has seven constants in the layer table (7.3). The
+Each of the 16 layers has seven constants in the layer table
+(interface specification, section 5.2). The
 constants are given in the table below.
 
 =========  ========  ==========================================================
@@ -322,7 +203,7 @@ is no distance window:
 
     r = z - (z0_c + floor(s * cot_c / 8192))
 
-The candidate with the smallest |r| is kept. A tie goes to the lower hit
+The candidate with the smallest ``|r|`` is kept. A tie goes to the lower hit
 number, and then to the left candidate. ``mask`` has a bit for each
 superlayer with an accepted hit, and n is the number of those bits.
 ``mask`` is reported whether or not the fit is valid. With
@@ -430,63 +311,7 @@ Total, against 288                               215         279
 7 Configuration
 ===============
 
-7.1 Register port
------------------
-
-The register port is a four-phase handshake on ``cfg_clk``. The requester
-raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable.
-The block raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. The
-requester then drops ``cfg_req`` and the block drops ``cfg_ack``. The
-requester may hold ``cfg_req`` high after ``cfg_ack`` for any time.
-Addresses count 32-bit registers.
-
-The front end registers the request and passes it to ``clk`` with its own
-four-phase handshake through a two-stage synchronizer in each direction.
-Address, write data and read data cross as held words that have no reset,
-qualified by the synchronized handshake. The internal request is dropped
-as soon as its acknowledge has crossed back, so a reset of ``clk`` after
-``cfg_ack`` cannot start the transfer again. The front end starts a new
-transfer only when the internal acknowledge is low. It takes an internal
-acknowledge only while a second synchronizer on ``cfg_clk``, cleared
-asynchronously by ``rst_n``, shows the ``clk`` domain out of reset. A transfer takes
-about 3 ``clk`` and 6 ``cfg_clk`` cycles.
-
-7.2 Register map
-----------------
-
-The registers are given in the table below. An address that is not listed
-reads as zero and ignores writes, and is acknowledged as usual.
-
-=========  ================  ====  =========  =====================================
-Address    Name              Type  Reset      Function
-=========  ================  ====  =========  =====================================
-0x000      ``ID``            RO    0x435A0100 block identifier and version
-0x001      ``CONTROL``       RW    0          bit 0 ``enable``, bit 1 ``clear``
-0x002      ``STATUS``        RO    0          bit 0 ``init_done``, bit 1 ``busy``,
-                                              bits 7:4 ``slot_busy``
-0x003      ``TRACK_COUNT``   RO    0          headers accepted
-0x004      ``RESULT_COUNT``  RO    0          results transferred
-0x005      ``DROP_COUNT``    RO    0          hits dropped
-0x100+4L   ``LAYER_L_W0``    RW    0          bits 15:0 ``S0``, 31:16 ``KS``
-0x101+4L   ``LAYER_L_W1``    RW    0          bits 15:0 ``W0``, 31:16 ``WP``
-0x102+4L   ``LAYER_L_W2``    RW    0          bits 15:0 ``KP``, 31:16 ``KZ``
-0x103+4L   ``LAYER_L_W3``    RW    0          bits 15:0 ``KD``, 31:16 read zero
-=========  ================  ====  =========  =====================================
-
-``enable`` lets ``trk_ready`` rise. While ``clear`` is 1 the three counters
-are held at zero. The counters are 32 bits and wrap. ``init_done`` is 1
-once the initial memory clear has finished. ``busy`` is 1 while any slot
-is in use or a beat waits in the input buffer. ``slot_busy`` has a bit for
-each slot that is not free. Unused bits of the listed registers read as
-zero. A read returns the register as it stands on the ``clk`` edge on
-which the request is performed.
-
-7.3 Layer table writes
-----------------------
-
-The layer table should be written while ``STATUS.busy`` is 0. A write
-takes effect on the ``clk`` edge on which it is performed. A hit whose
-transform ends before that edge uses the old constants, and a hit whose
-transform starts after it uses the new ones. A hit whose transform spans
-the edge may use old and new constants in any mix. The track still gives
-exactly one result with its own ID, and later tracks are not affected.
+The register port is a four-phase handshake on ``cfg_clk``, passed to
+``clk`` through one synchronizer in each direction, with the address and
+data as held words. Its handshake, the register map and the rules for
+layer table writes are given in the interface specification (section 5).

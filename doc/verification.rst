@@ -39,32 +39,33 @@ are compared with the expected words exactly, in header order.
 2 Checks in every run
 =====================
 
-The monitors below run in every test. Sections refer to the
-specification and findings to the design review.
+The monitors below run in every test. Sections marked I refer to the
+interface specification, the others to the specification, and findings to
+the design review.
 
-=========  =======  ============================================================
-Section    Finding  Check
-=========  =======  ============================================================
-3.3, 5     R1, R3   every result equals its expected word, once, in header
-                    order
-3          R6       ``res_valid`` and ``res_data`` hold while ``res_ready`` is
-                    low
-2.3        R4       ``trk_ready`` and ``res_valid`` are low while ``rst_n`` is
-                    low, and fall at once when it is asserted
-2.3, 6.1   R8       ``trk_ready`` stays low for 256 cycles after ``rst_n``
-                    release and until ``CONTROL.enable`` has been written
-2.3, 7.1   R4       ``cfg_ack`` rises only while ``cfg_req`` and ``rst_n`` are
-                    high
-2.3, 7.1   R4       ``cfg_ack`` never falls while ``cfg_req`` is high, except
-                    by ``cfg_rst_n``, and falls at once with ``cfg_rst_n``
-7.1                 ``cfg_rdata`` is stable while ``cfg_ack`` is high after a
-                    read
-7.2                 unmapped addresses read zero, unused bits of ``CONTROL``,
-                    ``STATUS`` and layer word 3 read zero, ``ID`` reads
-                    0x435A0100
-6.1        R8       ``STATUS.init_done`` is not set before 256 cycles after
-                    ``rst_n`` release, and is set within 400
-=========  =======  ============================================================
+===========  =======  ============================================================
+Section      Finding  Check
+===========  =======  ============================================================
+I4.1, 5      R1, R3   every result equals its expected word, once, in header
+                      order
+I4.2         R6       ``res_valid`` and ``res_data`` hold while ``res_ready`` is
+                      low
+I6.2         R4       ``trk_ready`` and ``res_valid`` are low while ``rst_n`` is
+                      low, and fall at once when it is asserted
+I6.2, 6.1    R8       ``trk_ready`` stays low for 256 cycles after ``rst_n``
+                      release and until ``CONTROL.enable`` has been written
+I6.2, I5.1   R4       ``cfg_ack`` rises only while ``cfg_req`` and ``rst_n`` are
+                      high
+I6.2, I5.1   R4       ``cfg_ack`` never falls while ``cfg_req`` is high, except
+                      by ``cfg_rst_n``, and falls at once with ``cfg_rst_n``
+I5.1                  ``cfg_rdata`` is stable while ``cfg_ack`` is high after a
+                      read
+I5.2                  unmapped addresses read zero, unused bits of ``CONTROL``,
+                      ``STATUS`` and layer word 3 read zero, ``ID`` reads
+                      0x435A0100
+6.1          R8       ``STATUS.init_done`` is not set before 256 cycles after
+                      ``rst_n`` release, and is set within 400
+===========  =======  ============================================================
 
 3 Runs
 ======
@@ -86,11 +87,11 @@ Run                 Stimulus and checks                                         
                     block idle. Prints ``FIGURE idle_latency_cycles N``, the
                     worst number of ``clk`` cycles from the transfer of the
                     last beat to ``res_valid``, and fails above 288.
-``backpressure``    The workload set with random gaps in the track stream and   3, 6.2     R6
+``backpressure``    The workload set with random gaps in the track stream and   I4, 6.2    R6
                     random ``res_ready``, including stalls of up to 2,000
                     cycles, then a full stall with every slot taken.
-``registers``       Every register of the map: reset values, read-only          7.1, 7.2
-                    registers ignoring writes, ``CONTROL`` bits, every layer
+``registers``       Every register of the map: reset values, read-only          I5.1,
+                    registers ignoring writes, ``CONTROL`` bits, every layer    I5.2
                     table bit written both ways and read back, 23 unmapped
                     addresses, ``cfg_req`` held 300 cycles after ``cfg_ack``.
                     A requester at full speed makes 192 layer table
@@ -105,9 +106,9 @@ Run                 Stimulus and checks                                         
                     checked against the tracks in flight, ``clear`` holds the
                     counters at zero, and ``DROP_COUNT`` is checked with the
                     malformed set.
-``resets``          Start-up with a read issued in the first ``cfg_clk`` cycle  2.2, 2.3,  R4, R8
-                    after ``cfg_rst_n`` ends and a header offered in the first  7.1
-                    ``clk`` cycle after ``rst_n`` ends. ``rst_n`` alone in
+``resets``          Start-up with a read issued in the first ``cfg_clk`` cycle  I6.1,      R4, R8
+                    after ``cfg_rst_n`` ends and a header offered in the first  I6.2,
+                    ``clk`` cycle after ``rst_n`` ends. ``rst_n`` alone in      I5.1
                     mid-traffic, with the track sender reset with it, a
                     header offered and a layer word written in the first
                     cycle after it, and every register read back.
@@ -125,14 +126,14 @@ Run                 Stimulus and checks                                         
                     header-only track, which must wait for the clear and give
                     the fixed result of 5.5. Every pulse is exactly the
                     minimum length (8 ``clk`` or 8 ``cfg_clk`` cycles).
-``reset_sweep``     A register read or write is cut by a reset at every         2.3, 7.1   R4
-                    ``clk`` cycle from ``cfg_req`` rising to ``cfg_ack``
+``reset_sweep``     A register read or write is cut by a reset at every         I6.2,      R4
+                    ``clk`` cycle from ``cfg_req`` rising to ``cfg_ack``        I5.1
                     falling, for ``rst_n`` alone, ``cfg_rst_n`` alone with the
                     requester reset or holding ``cfg_req``, and both together.
                     The read data and the written word must follow the
-                    outcome rules of 2.3 (table below).
-``malformed``       Zero-hit tracks, a ninth hit, a third hit in one            3.2, 5.4,  R3
-                    superlayer, an empty histogram, one superlayer only and     5.5
+                    outcome rules of I6.2 (table below).
+``malformed``       Zero-hit tracks, a ninth hit, a third hit in one            I3.2,      R3
+                    superlayer, an empty histogram, one superlayer only and     5.4, 5.5
                     D = 0. Sent back to back, then again with gaps and
                     back-pressure.
 ``range``           Refit quotients just outside and just inside the 16-bit     5.4        R5
@@ -141,7 +142,7 @@ Run                 Stimulus and checks                                         
                     back into one word. Back to back, then each track alone.
 ``random``          64 tracks with random fields and table, two passes as       4, 5
                     above.
-``swap``            Table A and its tracks, then table B written while one      7.3
+``swap``            Table A and its tracks, then table B written while one      I5.3
                     track is in flight (only its ID and a single result are
                     checked), then the table B tracks exactly.
 ==================  ==========================================================  =========  ========
@@ -175,7 +176,7 @@ The testbench runs in functional mode only, with ``test_mode``,
 ``scan_en`` and ``scan_in`` held at zero, so scan shift is not exercised
 here. The 32-bit counters are not run to their wrap. For the track in
 flight during a layer table write, only its ID and the single result are
-checked, because 7.3 allows any mix of old and new constants. Random start
+checked, because section 5.3 of the interface specification allows any mix of old and new constants. Random start
 states of flip-flops and memories are not made by the testbench itself,
 and come from the gate-level runs of sign-off.
 
