@@ -9,25 +9,41 @@ with the compute clock `clk` at 137 MHz and the register port on its own
 clock `cfg_clk`. The chip carries four copies, one for each azimuthal
 quadrant.
 
-The design is not signed off yet. The layout picture is added with the
-first routed build.
+![Placed block, run r04](runs/place_r04_small.png)
+
+The picture shows the placed block of run r04: the SRAM rows along the
+long edges, the bit-sliced bank registers (green) in front of their pins,
+and the logic in the band between.
+
+The design is not signed off. It is placed at the real clock, and the
+clock tree, routing, GDS and the full sign-off run are still to come.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-in the table below. The cycle counts come from the testbench on the RTL.
+in the table below. Cycle counts come from the testbench on the RTL,
+timing from the flow's report after placement (ideal clocks, placement
+parasitics, 5% derates).
 
-| Target                          | Specification       | Measured          |
-|---------------------------------|---------------------|-------------------|
-| `clk` period, slow corner       | 7.30 ns             | not yet measured  |
-| `cfg_clk` period                | 20.0 ns             | not yet measured  |
-| Track interval, eight hits      | 192 cycles at most  | 136 cycles (RTL)  |
-| Latency of a lone track         | 288 cycles at most  | 218 cycles (RTL)  |
-| Cells as placed                 | about 31,000        | not yet measured  |
-| Outline                         | 4:1                 | not yet measured  |
-| Static IR drop per rail         | 2% at most          | not yet measured  |
-| Sliced register to its site     | 5 um at most        | not yet measured  |
-| Sign-off                        | SIGNOFF PASS        | not yet run       |
+| Target                          | Specification       | Measured                          | Run, commit      |
+|---------------------------------|---------------------|-----------------------------------|------------------|
+| Track interval, eight hits      | 192 cycles at most  | 136 cycles (RTL)                  | bench, aa3fd16   |
+| Latency of a lone track         | 288 cycles at most  | 220 cycles (RTL)                  | bench, aa3fd16   |
+| `clk` setup at 7.30 ns, slow    | slack 0 or more     | +0.185 ns placed, not routed      | r04, aa3fd16     |
+| Hold, fast corner               | slack 0 or more     | +0.040 ns placed, ideal clocks    | r04, aa3fd16     |
+| Cells                           | about 31,000        | 42,581 synthesized (39,716 without ABC buffers), 46,993 placed | r02, r04 |
+| Vote lanes                      | 8 planned, 4 lowest | 8                                 | r02              |
+| Outline                         | 4:1, 52% start      | 3008.64 x 752.22 um, 52.0%        | r04, aa3fd16     |
+| Mutants caught                  | 85% and 70%         | 30 of 30, 17 of 20                | CI run of the landed commit |
+| Coverage, lines and branches    | 90%                 | 99.7% and 98.6%                   | CI               |
+| Static IR drop per rail         | 2% at most          | not yet measured                  |                  |
+| Sliced register to its site     | 5 um at most        | 0 um after placement, not routed  | r04              |
+| Sign-off                        | SIGNOFF PASS        | not yet run in full               |                  |
+
+The cell count stands well above the 31,000 of the specification at
+either lane count (runs/lane_count.rst). Four lanes would come nearer,
+but cannot meet the track interval of 192 cycles (200 measured), so the
+block keeps eight.
 
 ## Tools
 
@@ -35,7 +51,10 @@ The build uses the tools of the chip machine as installed: Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Tcl 8.6 and the IHP SG13G2
 PDK (`$PDK_ROOT/ihp-sg13g2`). Sign-off is the installed command
-`signoff`, configured in `signoff/caulk_zf.toml`.
+`signoff`, a tool the project needs, configured in
+`signoff/caulk_zf.toml` with the locked limits in
+`signoff/caulk_zf.limits.toml`. Only its verdict SIGNOFF PASS counts as
+signed off.
 
 ## Build and test
 
@@ -43,13 +62,40 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the locked limits, the design description and every testbench
-run with `signoff run signoff/caulk_zf.toml --only lock,design,bench`,
-runs the flow through global placement, holds the placed design to its
-constraints with `signoff run --early` and checks the floorplan and scan
-targets.
+It runs `signoff run signoff/caulk_zf.toml --only
+lock,design,bench,coverage,mutants`, the flow from synthesis through
+placement (`make place`), `signoff run --early` on the placed database and
+the floorplan and scan target check (`make check-targets`). It takes about
+9 minutes on 8 threads.
 
-The constraints are in `constraints/`, by clock and interface.
-`constraints/func.sdc` and `constraints/shift.sdc` give the two modes, and
-the flow reads `constraints/caulk_zf.sdc`, which leaves `scan_en` and
-`test_mode` free.
+Each stage of the flow saves a database under `build/pnr/` and is redone
+only when the content of its inputs changes. The stages are `synth`,
+`floorplan`, `scan`, `pdn`, `slices`, `gpl` and `place`.
+
+## Layout
+
+| Path                  | Contents                                              |
+|-----------------------|-------------------------------------------------------|
+| `rtl/`                | RTL, one module per file, top `caulk_zf`              |
+| `tb/`                 | self-checking testbench                               |
+| `model/`              | bit-exact reference model and case generator (Tcl)    |
+| `tests/cases/`        | test inputs and expected results, written by the model |
+| `constraints/`        | SDC by clock and interface, modes `func` and `shift`  |
+| `flow/`               | ORFS synthesis settings and the project's stages       |
+| `flow/slices.tcl`     | slice placement script of the bank registers          |
+| `signoff/`            | sign-off configuration and locked limits              |
+| `doc/`                | specification, interface, floorplan, review, verification, integration |
+| `runs/`               | run table and records                                 |
+
+## State
+
+Closed: the specification, interface and review documents, the reference
+model and its cases, the full RTL, the testbench with every run passing,
+mutants and coverage, the constraints, and the flow through placement at
+the real clock.
+
+Open: the clock tree, routing, GDS, the hand-off views (LEF, Liberty,
+SPEF), the full sign-off run in both modes with gate-level simulation,
+the scan shift simulation and the four-state simulation, the slice check
+after routing, and the IR drop. The design review table
+(doc/design_review.rst) gives the state of each finding.
