@@ -315,3 +315,40 @@ The register port is a four-phase handshake on ``cfg_clk``, passed to
 ``clk`` through one synchronizer in each direction, with the address and
 data as held words. Its handshake, the register map and the rules for
 layer table writes are given in the interface specification (section 5).
+
+8 Floorplan and clocking
+========================
+
+The outline, macro rows, zones, pins, power grid, clock structure, bank
+slices and scan chains are derived in the floorplan document (Caulk-ZF
+floorplan, sections 1 to 9) from the first synthesis.
+
+9 Timing budget
+===============
+
+The paths expected to bind at the slow corner are given in the table
+below, with the plan for each. No multicycle path is used. Crossings and
+raw resets are bounded by ``set_max_delay`` of 7.3 ns.
+
+==============================  ===============================================
+Path                            Budget and plan
+==============================  ===============================================
+SRAM read to ``rd_q``           clock to DOUT is 5.07 to 5.39 ns, which leaves
+                                about 1.3 ns after derate, setup and
+                                uncertainty, so ``rd_q`` follows DOUT with no
+                                logic and stands within a few um of it
+Write-back to port A            DIN and BM setup is large, so the cycle holds
+                                one mux and one OR after ``rd_q``. Hold at the
+                                macro inputs is 0.73 to 0.81 ns slow and 0.27
+                                to 0.32 ns fast, so every input needs delay
+Broadcast to the lanes          one register stage per bank column, at most
+                                about 1,100 um per cycle
+Gather to the centre            registered at the bank column and again at the
+                                centre
+Reset release                   one synchronizer at the west, then two
+                                registered stages of equal depth per zone
+Layer table read                registered before the transform multiplier
+Refit hit walk                  the slot context read and the hit selection
+                                have a cycle of their own before the
+                                multiplier
+==============================  ===============================================
