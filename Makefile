@@ -27,7 +27,7 @@ export SYNTH_NETLIST := $(abspath $(NETLIST))
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 TIMED     = /usr/bin/time -f "%e s, %M kB" -o $(PNR)/$(1).time
 
-.PHONY: all synth floorplan scan pdn slices gpl place check-targets ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn slices gpl place cts grt route final check-targets ci clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -51,6 +51,10 @@ $(eval $(call stamp,pdn,flow/common.tcl flow/pdn.tcl $(STAMPS)/scan.sha256,$(PNR
 $(eval $(call stamp,slices,flow/common.tcl flow/slices.tcl $(STAMPS)/pdn.sha256,$(PNR)/2_3_pdn.odb))
 $(eval $(call stamp,gpl,flow/common.tcl flow/global_place.tcl flow/chains.tcl $(STAMPS)/slices.sha256,$(PNR)/3_1_slices.odb))
 $(eval $(call stamp,place,flow/common.tcl flow/detail_place.tcl flow/report.tcl flow/image.tcl $(STAMPS)/gpl.sha256,$(PNR)/3_2_gpl.odb))
+$(eval $(call stamp,cts,flow/common.tcl flow/cts.tcl flow/clock_report.tcl $(STAMPS)/place.sha256,$(PNR)/3_place.odb))
+$(eval $(call stamp,grt,flow/common.tcl flow/global_route.tcl $(STAMPS)/cts.sha256,$(PNR)/4_cts.odb))
+$(eval $(call stamp,route,flow/common.tcl flow/detail_route.tcl $(STAMPS)/grt.sha256,$(PNR)/5_1_grt.odb))
+$(eval $(call stamp,final,flow/common.tcl flow/final.tcl flow/clock_report.tcl $(STAMPS)/route.sha256,$(PNR)/5_2_route.odb))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -105,6 +109,54 @@ $(PNR)/3_place.odb: $(STAMPS)/place.sha256
 	    > $(PNR)/3_place_image.log 2>&1
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and layout
+# ------------------------------------------------------------------------------
+
+# Stages after placement run on cores of their own, so their run times
+# compare between runs.
+CPUS          ?= 0-7
+OPENROAD_PINNED = taskset -c $(CPUS) $(OPENROAD)
+
+cts: $(PNR)/4_cts.odb
+grt: $(PNR)/5_1_grt.odb
+route: $(PNR)/5_2_route.odb
+final: $(PNR)/6_final.gds
+
+$(PNR)/4_cts.odb: $(STAMPS)/cts.sha256
+	$(call TIMED,4_cts) $(OPENROAD_PINNED) -log $(PNR)/4_cts.log flow/cts.tcl
+	REPORT_STAGE=4_cts $(OPENROAD_PINNED) -log $(PNR)/4_cts_clocks.log flow/clock_report.tcl
+
+$(PNR)/5_1_grt.odb: $(STAMPS)/grt.sha256
+	$(call TIMED,5_1_grt) $(OPENROAD_PINNED) -log $(PNR)/5_1_grt.log flow/global_route.tcl
+
+$(PNR)/5_2_route.odb: $(STAMPS)/route.sha256
+	$(call TIMED,5_2_route) $(OPENROAD_PINNED) -log $(PNR)/5_2_route.log flow/detail_route.tcl
+
+$(PNR)/6_final.odb: $(STAMPS)/final.sha256
+	$(call TIMED,6_final) $(OPENROAD_PINNED) -log $(PNR)/6_final.log flow/final.tcl
+	REPORT_STAGE=6_final $(OPENROAD_PINNED) -log $(PNR)/6_final_clocks.log flow/clock_report.tcl
+
+# The platform's layer technology, with LEF paths counted from the folder of
+# the DEF, as KLayout reads them
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+GDS_CELLS    := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
+
+$(PNR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(GDS_LEFS) --reference-dir $(PNR) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
+	$(call TIMED,6_gds) taskset -c $(CPUS) klayout -zz -rd design_name=caulk_zf \
+	    -rd in_def=$(PNR)/6_final.def -rd out_file=$@ -rd seal_file= \
+	    -rd tech_file=$(PNR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd in_files="$(GDS_CELLS)" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(PNR)/6_gds.log 2>&1
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -119,3 +171,18 @@ ci:
 
 clean-flow:
 	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(ORFS)
+
+# ------------------------------------------------------------------------------
+# Netlist simulations
+# ------------------------------------------------------------------------------
+
+SIM_ODB   ?= $(PNR)/3_place.odb
+SIM_STAGE := $(basename $(notdir $(SIM_ODB)))
+
+.PHONY: scan-sim xcheck-sim
+
+scan-sim: $(SIM_ODB)
+	tclsh tests/scan/scan_sim.tcl $(SIM_ODB) $(BUILD)/sims/scan_$(SIM_STAGE)
+
+xcheck-sim: $(SIM_ODB)
+	tclsh tests/xcheck/xcheck_sim.tcl $(SIM_ODB) $(BUILD)/sims/xcheck_$(SIM_STAGE)

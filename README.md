@@ -34,8 +34,8 @@ parasitics, 5% derates).
 | Cells                           | about 31,000        | 42,581 synthesized (39,716 without ABC buffers), 46,993 placed | r02, r04 |
 | Vote lanes                      | 8 planned, 4 lowest | 8                                 | r02              |
 | Outline                         | 4:1, 52% start      | 3008.64 x 752.22 um, 52.0%        | r04, aa3fd16     |
-| Mutants caught                  | 85% and 70%         | 30 of 30, 17 of 20                | CI run of the landed commit |
-| Coverage, lines and branches    | 90%                 | 99.7% and 98.6%                   | CI               |
+| Mutants caught                  | 85% and 70%         | 30 of 30, 17 of 20 (3 survivors listed in doc/verification.rst) | CI, fd763c6 |
+| Coverage, lines and branches    | 90%                 | 99.7% and 98.6%                   | CI, fd763c6      |
 | Static IR drop per rail         | 2% at most          | not yet measured                  |                  |
 | Sliced register to its site     | 5 um at most        | 0 um after placement, not routed  | r04              |
 | Sign-off                        | SIGNOFF PASS        | not yet run in full               |                  |
@@ -66,7 +66,7 @@ It runs `signoff run signoff/caulk_zf.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through
 placement (`make place`), `signoff run --early` on the placed database and
 the floorplan and scan target check (`make check-targets`). It takes about
-9 minutes on 8 threads.
+7 minutes on 8 threads.
 
 Each stage of the flow saves a database under `build/pnr/` and is redone
 only when the content of its inputs changes. The stages are `synth`,
