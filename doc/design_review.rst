@@ -119,7 +119,8 @@ S2    ``resets`` and ``reset_sweep`` pass, ``cfg_req`` held across ``rst_n``
 S3    ``resets`` passes with the sender reset and a header first. The rule is in
       the integration notes
 S4    fixed in the RTL (bypass after the last distribution stage). The scan shift
-      simulation that shows it is not written yet
+      simulation (``make scan-sim``) passes on the placed netlist of r04 and fails
+      on a copy whose column 0/1 zone takes its reset from a distribution stage
 W1    ``reset_sweep`` passes. It failed before the fix
 W2    run r01 and ``lone``
 ====  ==============================================================================
