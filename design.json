@@ -23,18 +23,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.3, "target_ns": 7.3},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "czf_tb",
-    "files": ["tb/czf_tb.sv"],
+    "files": [
+      "tb/czf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -42,6 +62,7 @@
       "+test=backpressure",
       "+test=registers",
       "+test=resets",
+      "+test=resets +seed=2",
       "+test=reset_sweep",
       "+test=malformed",
       "+test=range",
@@ -52,9 +73,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/czf_model.tcl",
-  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/caulk_zf.sdc"]},
-  "goal": {"figure": "bench_track_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/caulk_zf.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_track_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

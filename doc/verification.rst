@@ -147,6 +147,9 @@ Run                 Stimulus and checks                                         
                     checked), then the table B tracks exactly.
 ==================  ==========================================================  =========  ========
 
+``resets`` runs twice, with seeds 1 and 2, so that the reset release
+phases against both clocks differ between the two runs.
+
 The outcome rules that ``reset_sweep`` applies to a transfer cut at a given
 phase are listed below. "Acknowledged" means ``cfg_ack`` was high when the
 reset was asserted.
