@@ -31,7 +31,7 @@ parasitics, 5% derates).
 | Latency of a lone track         | 288 cycles at most  | 220 cycles (RTL)                  | bench, aa3fd16   |
 | `clk` setup at 7.30 ns, slow    | slack 0 or more     | +0.185 ns placed, not routed      | r04, aa3fd16     |
 | Hold, fast corner               | slack 0 or more     | +0.040 ns placed, ideal clocks    | r04, aa3fd16     |
-| Cells                           | about 31,000        | 42,581 synthesized (39,716 without ABC buffers), 46,993 placed | r02, r04 |
+| Cells                           | about 31,000        | 39,693 logic cells of 42,576 synthesized, 46,993 placed | sign-off size, aa3fd16; r04 |
 | Vote lanes                      | 8 planned, 4 lowest | 8                                 | r02              |
 | Outline                         | 4:1, 52% start      | 3008.64 x 752.22 um, 52.0%        | r04, aa3fd16     |
 | Mutants caught                  | 85% and 70%         | 30 of 30, 17 of 20 (3 survivors listed in doc/verification.rst) | CI, fd763c6 |
