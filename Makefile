@@ -27,7 +27,7 @@ export SYNTH_NETLIST := $(abspath $(NETLIST))
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 TIMED     = /usr/bin/time -f "%e s, %M kB" -o $(PNR)/$(1).time
 
-.PHONY: all synth floorplan scan pdn slices gpl place cts grt route final check-targets ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn slices gpl place cts grt route final views check-targets ci clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -51,10 +51,10 @@ $(eval $(call stamp,pdn,flow/common.tcl flow/pdn.tcl $(STAMPS)/scan.sha256,$(PNR
 $(eval $(call stamp,slices,flow/common.tcl flow/slices.tcl $(STAMPS)/pdn.sha256,$(PNR)/2_3_pdn.odb))
 $(eval $(call stamp,gpl,flow/common.tcl flow/global_place.tcl flow/chains.tcl $(STAMPS)/slices.sha256,$(PNR)/3_1_slices.odb))
 $(eval $(call stamp,place,flow/common.tcl flow/detail_place.tcl flow/report.tcl flow/image.tcl $(STAMPS)/gpl.sha256,$(PNR)/3_2_gpl.odb))
-$(eval $(call stamp,cts,flow/common.tcl flow/cts.tcl flow/clock_report.tcl $(STAMPS)/place.sha256,$(PNR)/3_place.odb))
+$(eval $(call stamp,cts,flow/common.tcl flow/cts.tcl flow/clock_tree.tcl flow/clock_report.tcl $(STAMPS)/place.sha256,$(PNR)/3_place.odb))
 $(eval $(call stamp,grt,flow/common.tcl flow/global_route.tcl $(STAMPS)/cts.sha256,$(PNR)/4_cts.odb))
 $(eval $(call stamp,route,flow/common.tcl flow/detail_route.tcl $(STAMPS)/grt.sha256,$(PNR)/5_1_grt.odb))
-$(eval $(call stamp,final,flow/common.tcl flow/final.tcl flow/clock_report.tcl $(STAMPS)/route.sha256,$(PNR)/5_2_route.odb))
+$(eval $(call stamp,final,flow/common.tcl flow/final.tcl flow/clock_tree.tcl flow/clock_report.tcl $(STAMPS)/route.sha256,$(PNR)/5_2_route.odb))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -145,12 +145,31 @@ GDS_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_s
 GDS_CELLS    := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                 $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
 
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS := $(BUILD)/views
+
+# one corner a session, so that each timing view has its own corner's delays
+views: $(PNR)/6_final.odb $(PNR)/6_final.gds
+	@mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(OPENROAD_PINNED) \
+	        -log $(VIEWS)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(PNR)/6_final.gds $(VIEWS)/caulk_zf.gds
+
 $(PNR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(GDS_LEFS) --reference-dir $(PNR) --map-files $(PLATFORM_DIR)/sg13g2.map
 
+# The macro's GDS leaves some of its bit-cell views empty, as the platform
+# notes for every SRAM of the kit.
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 $(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
-	$(call TIMED,6_gds) taskset -c $(CPUS) klayout -zz -rd design_name=caulk_zf \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(call TIMED,6_gds) taskset -c $(CPUS) klayout -zz -rd design_name=caulk_zf \
 	    -rd in_def=$(PNR)/6_final.def -rd out_file=$@ -rd seal_file= \
 	    -rd tech_file=$(PNR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd in_files="$(GDS_CELLS)" \

@@ -1,0 +1,434 @@
+# ==============================================================================
+# cts.tcl : clock trunk, branches, tree and repair at both corners
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+load_stage 3_place
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+proc master {name} {
+    return [[ord::get_db] findMaster $name]
+}
+
+# ------------------------------------------------------------------------------
+# Zones along x
+# ------------------------------------------------------------------------------
+
+# Bank column i holds banks 2i (north) and 2i+1 (south). A column's x span
+# is its macros' span, widened to the middle of the gap to its neighbour.
+set macros [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^g_bank\[(\d+)\]} [plain_name $inst] -> bank]} {
+        dict set macros $bank $inst
+    }
+}
+proc span_of {bank} {
+    set box [[dict get $::macros $bank] getBBox]
+    return [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu)}]]
+}
+for {set column 0} {$column < 4} {incr column} {
+    lassign [span_of [expr {2 * $column}]] left right
+    dict set column_span $column [list $left $right]
+}
+set centre_left  [lindex [dict get $column_span 1] 1]
+set centre_right [lindex [dict get $column_span 2] 0]
+set west_split   [expr {([lindex [dict get $column_span 0] 1] + [lindex [dict get $column_span 1] 0]) / 2}]
+set east_split   [expr {([lindex [dict get $column_span 2] 1] + [lindex [dict get $column_span 3] 0]) / 2}]
+
+proc zone_at {x} {
+    if {$x < $::west_split}   { return column_0 }
+    if {$x < $::centre_left}  { return column_1 }
+    if {$x < $::centre_right} { return centre }
+    if {$x < $::east_split}   { return column_2 }
+    return column_3
+}
+
+proc zone_x {zone} {
+    if {$zone eq "centre"} {
+        return [expr {($::centre_left + $::centre_right) / 2}]
+    }
+    lassign [dict get $::column_span [string index $zone end]] left right
+    return [expr {($left + $right) / 2}]
+}
+
+set band_y [expr {[[$block getDieArea] dy] / 2.0 / $dbu}]
+
+# ------------------------------------------------------------------------------
+# Trunk buffers
+# ------------------------------------------------------------------------------
+
+proc add_buffer {name cell x y input} {
+    set inst [odb::dbInst_create $::block [master $cell] $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $::block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+# sinks of the clock port, before any change
+set clk_net [[$block findBTerm clk] getNet]
+set clk_sinks [$clk_net getITerms]
+
+# The clock enters on the west and runs along the middle of the band to the
+# centre in repeated steps of at most 400 um. From there it splits in
+# three: west to the pair of columns 0 and 1, the centre, and east to the
+# pair 2 and 3. Each split has the same number of stages, so the taps are
+# balanced by depth.
+set trunk_cell  sg13g2_buf_16
+set centre_x    [zone_x centre]
+set step_um     400.0
+set steps       [expr {int(ceil($centre_x / $step_um))}]
+
+set net [add_buffer clk_trunk_entry $trunk_cell 12.0 $band_y $clk_net]
+for {set step 1} {$step < $steps} {incr step} {
+    set net [add_buffer clk_trunk_$step $trunk_cell [expr {$step * $centre_x / $steps}] $band_y $net]
+}
+set root [add_buffer clk_trunk_root $trunk_cell $centre_x $band_y $net]
+
+set west_pair  [expr {([zone_x column_0] + [zone_x column_1]) / 2}]
+set east_pair  [expr {([zone_x column_2] + [zone_x column_3]) / 2}]
+set net_west   [add_buffer clk_split_west $trunk_cell [expr {($centre_x + $west_pair) / 2}] $band_y $root]
+set net_east   [add_buffer clk_split_east $trunk_cell [expr {($centre_x + $east_pair) / 2}] $band_y $root]
+set net_centre [add_buffer clk_split_centre $trunk_cell $centre_x [expr {$band_y - 20}] $root]
+set net_west   [add_buffer clk_pair_west $trunk_cell $west_pair $band_y $net_west]
+set net_east   [add_buffer clk_pair_east $trunk_cell $east_pair $band_y $net_east]
+set net_centre [add_buffer clk_pair_centre $trunk_cell $centre_x [expr {$band_y - 40}] $net_centre]
+
+set tap_net [dict create]
+foreach {zone parent} [list column_0 $net_west column_1 $net_west centre $net_centre \
+                            column_2 $net_east column_3 $net_east] {
+    dict set tap_net $zone [add_buffer clk_tap_$zone $trunk_cell [zone_x $zone] $band_y $parent]
+}
+
+# ------------------------------------------------------------------------------
+# Branches
+# ------------------------------------------------------------------------------
+
+# Each tap drives a branch for each of its two banks and one for the rest
+# of its zone. A bank's branch carries its slice registers, and after the
+# tree also the macro's clock pins. Clock gates hang on branches of their
+# own, so that a gate gets its clock ahead of the registers of its zone
+# and the gated registers are not clocked a gate and a tree later.
+set macro_clock_pins [dict create]
+set branch_of [dict create]
+foreach iterm $clk_sinks {
+    set inst [$iterm getInst]
+    set name [plain_name $inst]
+    if {[[$inst getMaster] isBlock]} {
+        regexp {^g_bank\[(\d+)\]} $name -> bank
+        dict lappend macro_clock_pins $bank $iterm
+        $iterm disconnect
+        continue
+    }
+    set box [$inst getBBox]
+    set key [zone_at [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+    if {[regexp {^g_bank\[(\d+)\]\.bank_ctrl/} $name -> bank] && [$inst getPlacementStatus] eq "FIRM"} {
+        set key bank_$bank
+    } elseif {[regexp {^g_lane\[(\d+)\]\.vote_lane/} $name -> bank]} {
+        set key bank_$bank
+    }
+    set kind [expr {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] ? "gates" : "branch"}]
+    dict lappend branch_of clk_${kind}_$key $iterm
+}
+
+set branch_net [dict create]
+foreach branch [lsort [dict keys $branch_of]] {
+    regexp {^clk_(branch|gates)_(.*)$} $branch -> kind key
+    if {[regexp {^bank_(\d+)$} $key -> bank]} {
+        set zone column_[expr {$bank / 2}]
+        set y [expr {$bank % 2 == 0 ? $band_y + 120 : $band_y - 120}]
+    } else {
+        set zone $key
+        set y [expr {$band_y + 20}]
+    }
+    set cell [expr {$kind eq "gates" ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+    set net [add_buffer $branch $cell [zone_x $zone] $y [dict get $tap_net $zone]]
+    dict set branch_net $branch $net
+    foreach iterm [dict get $branch_of $branch] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts [format "clock branch %-22s %5d sinks" $branch [llength [dict get $branch_of $branch]]]
+}
+
+detailed_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Trees are built below the branches, below every clock gate and on
+# cfg_clk. The trunk and taps are left as placed. The cluster size keeps
+# every clock net within the library's fanout limit of 8.
+set tree_nets {}
+dict for {key net} $branch_net {
+    lappend tree_nets [$net getName]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+lappend tree_nets [[[$block findBTerm cfg_clk] getNet] getName]
+
+clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+    -distance_between_buffers 200 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave a root with more loads than the library's
+# limit of 8. Such loads are split by x into groups of 8, each behind a
+# buffer of its own.
+set split_count 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set group [lrange $loads $first [expr {$first + 7}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+            set sum_x [expr {$sum_x + [lindex $load 0]}]
+            set sum_y [expr {$sum_y + [lindex $load 1]}]
+        }
+        incr split_count
+        set output [add_buffer clk_fanout_$split_count sg13g2_buf_8 \
+            [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}] $net]
+        foreach load $group {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    puts "clock fanout: [$net getName] had [llength $loads] loads"
+}
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# Each macro's clock pins join the tree of the bank's slice registers at
+# the depth of those registers: behind a buffer of their own, driven from
+# the parent of the nearest leaf, or on the nearest leaf net itself where
+# every parent is full and that leaf has room for both pins.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return {}
+}
+
+proc fanout_of {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+dict for {bank pins} $macro_clock_pins {
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+
+    set best {}
+    set best_leaf {}
+    set best_distance 1e9
+    set leaf_distance 1e9
+    foreach inst [$block getInsts] {
+        set name [plain_name $inst]
+        if {![string match "g_bank\\\[$bank\\\].bank_ctrl/*" $name] || [$inst getPlacementStatus] ne "FIRM"} {
+            continue
+        }
+        set leaf_net [[$inst findITerm CLK] getNet]
+        set leaf [driver_of $leaf_net]
+        if {$leaf eq "" || [[$leaf getMaster] getName] eq "sg13g2_slgcp_1"} {
+            continue
+        }
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x / double($dbu) - $pin_x) + abs($y / double($dbu) - $pin_y)}]
+        set parent [[$leaf findITerm A] getNet]
+        if {[fanout_of $parent] < 8 && $distance < $best_distance} {
+            set best_distance $distance
+            set best $parent
+        }
+        if {[fanout_of $leaf_net] <= 8 - [llength $pins] && $distance < $leaf_distance} {
+            set leaf_distance $distance
+            set best_leaf $leaf_net
+        }
+    }
+
+    # a leaf with room takes the pins itself where no parent has room
+    if {$best eq "" && $best_leaf ne ""} {
+        foreach iterm $pins {
+            $iterm connect $best_leaf
+        }
+        puts "clock macro bank $bank: [llength $pins] pins on leaf [$best_leaf getName]"
+        continue
+    }
+    if {$best eq ""} {
+        utl::error FLW 50 "bank $bank: no leaf of its slice registers with room for the macro clock"
+    }
+    set offset [expr {$bank % 2 == 0 ? -10.0 : 10.0}]
+    set net [add_buffer clk_macro_bank_$bank sg13g2_buf_4 $pin_x [expr {$pin_y + $offset}] $best]
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    puts "clock macro bank $bank: [llength $pins] pins from [$best getName]"
+}
+
+detailed_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+# The trees below the branches and gates differ in depth. Each register
+# branch and each clock gate is a group, and a group whose mean arrival
+# at the slow corner is early by more than 60 ps gets buffers ahead of its
+# input, in rounds until the groups meet.
+source [file dirname [info script]]/clock_tree.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {[string match clk_branch_* [$inst getName]]} {
+        dict set groups [$inst getName] [list [$inst findITerm A] [clock_sinks_below [[$inst findITerm X] getNet]]]
+    } elseif {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        dict set groups [plain_name $inst] [list [$inst findITerm CLK] [clock_sinks_below [[$inst findITerm GCLK] getNet]]]
+    }
+}
+
+set delay_count 0
+for {set round 1} {$round <= 10} {incr round} {
+    set by_name [clock_arrivals clk]
+    set means [dict create]
+    dict for {group entry} $groups {
+        set figures [clock_group_figures $by_name [lindex $entry 1]]
+        if {[dict exists $figures slow]} {
+            dict set means $group [lindex [dict get $figures slow] 1]
+        }
+    }
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set early 0
+    dict for {group mean} $means {
+        if {$target - $mean <= 60e-12} {
+            continue
+        }
+        # about 120 ps a buffer at the slow corner
+        set pin [lindex [dict get $groups $group] 0]
+        lassign [[$pin getInst] getLocation] x y
+        set net [$pin getNet]
+        set count [expr {max(1, int(($target - $mean) / 120e-12))}]
+        for {set index 0} {$index < $count} {incr index} {
+            incr delay_count
+            set net [add_buffer clk_delay_$delay_count sg13g2_buf_2 \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4}] $net]
+        }
+        $pin disconnect
+        $pin connect $net
+        incr early
+    }
+    puts [format "clock balance round %2d: latest group %.3f ns, %d groups early" \
+        $round [expr {$target * 1e9}] $early]
+    if {$early == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+detailed_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# Constraints against the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again once the tree stands.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+require_constrained
+
+puts "after tree, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one. The hold margin covers
+# the macro inputs, whose hold is 0.27 to 0.32 ns at fast, and the change
+# from placement estimates to extracted wires. Buffer removal is left out,
+# because it joins loads past the fanout limit of 8.
+# repair_design reads no fanout limit from the library's default
+set_max_fanout 8 [current_design]
+repair_design
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 15
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# hold at the macro inputs, whose own hold is 0.27 to 0.32 ns at fast
+set macro_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_cell"] \
+    -filter "direction == input"]
+foreach corner {slow fast} {
+    set path [find_timing_paths -to $macro_inputs -path_delay min -scenes $corner -group_path_count 1]
+    puts [format "macro inputs hold slack %s %.3f ns" $corner [get_property [lindex $path 0] slack]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+save_stage 4_cts
