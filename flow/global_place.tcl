@@ -26,6 +26,10 @@ source [file dirname [info script]]/chains.tcl
 # Electrical repair
 # ------------------------------------------------------------------------------
 
+# Every port that switches gets its own buffer, so the neighbours see one
+# known cell at each pin.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

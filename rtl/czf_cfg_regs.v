@@ -38,7 +38,12 @@ module czf_cfg_regs (
     localparam [5:0]  PAGE_LAYER        = 6'h04;
 
     wire        req_sync;
+    wire        take;
     wire        perform;
+    reg         taken;
+    reg         req_we;
+    reg  [11:0] req_addr;
+    reg  [31:0] req_wdata;
     wire        layer_hit;
     wire        write;
     reg         ctl_clear;
@@ -58,32 +63,53 @@ module czf_cfg_regs (
     );
 
     // handshake
-    // The request words are stable from port_req rising until port_ack has
-    // crossed back, so they are used here without a clk-side copy.
-    assign perform = req_sync & ~port_ack;
+    // The held request words are copied on clk once the request has been
+    // synchronized, and the access is made from the copies a cycle later.
+    // Only the copy registers then lie on the crossing, and the decode and
+    // the layer table read get a whole clk cycle.
+    assign take    = req_sync & ~port_ack & ~taken;
+    assign perform = taken;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            taken <= 1'b0;
+        end else begin
+            taken <= take;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take) begin
+            req_we    <= port_we;
+            req_addr  <= port_addr;
+            req_wdata <= port_wdata;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             port_ack <= 1'b0;
-        end else begin
-            port_ack <= req_sync;
+        end else if (!req_sync) begin
+            port_ack <= 1'b0;
+        end else if (taken) begin
+            port_ack <= 1'b1;
         end
     end
 
     // decode
-    assign layer_hit = (port_addr[11:6] == PAGE_LAYER);
-    assign write     = perform & port_we;
+    assign layer_hit = (req_addr[11:6] == PAGE_LAYER);
+    assign write     = perform & req_we;
 
     assign lt_we    = write & layer_hit;
-    assign lt_addr  = port_addr[5:0];
-    assign lt_wdata = port_wdata;
+    assign lt_addr  = req_addr[5:0];
+    assign lt_wdata = req_wdata;
 
     // read data
     always @(*) begin
         if (layer_hit) begin
             read_value = lt_rdata;
         end else begin
-            case (port_addr)
+            case (req_addr)
                 ADDR_ID:           read_value = BLOCK_ID;
                 ADDR_CONTROL:      read_value = {30'd0, ctl_clear, ctl_enable};
                 ADDR_STATUS:       read_value = {24'd0, slot_busy, 2'd0, busy, init_done};
@@ -107,9 +133,9 @@ module czf_cfg_regs (
         if (!rst_n) begin
             ctl_enable <= 1'b0;
             ctl_clear  <= 1'b0;
-        end else if (write && port_addr == ADDR_CONTROL) begin
-            ctl_enable <= port_wdata[0];
-            ctl_clear  <= port_wdata[1];
+        end else if (write && req_addr == ADDR_CONTROL) begin
+            ctl_enable <= req_wdata[0];
+            ctl_clear  <= req_wdata[1];
         end
     end
 
