@@ -15,30 +15,34 @@ The picture shows the placed block of run r04: the SRAM rows along the
 long edges, the bit-sliced bank registers (green) in front of their pins,
 and the logic in the band between.
 
-The design is not signed off. It is placed at the real clock, and the
-clock tree, routing, GDS and the full sign-off run are still to come.
+The design is not signed off. The first routed layout (run r05) passed
+DRC, LVS, routing, antenna, gate-level simulation, equivalence and IR
+drop, and missed setup on one register port crossing and the port
+buffers. Both are fixed in the RTL and the placement stage and wait for
+the next routed run (signoff/pending).
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-in the table below. Cycle counts come from the testbench on the RTL,
-timing from the flow's report after placement (ideal clocks, placement
-parasitics, 5% derates).
+in the table below. Cycle counts come from the testbench on the RTL, and
+sign-off figures from run r05 (runs/first_full_pass.rst).
 
 | Target                          | Specification       | Measured                          | Run, commit      |
 |---------------------------------|---------------------|-----------------------------------|------------------|
 | Track interval, eight hits      | 192 cycles at most  | 136 cycles (RTL)                  | bench, aa3fd16   |
 | Latency of a lone track         | 288 cycles at most  | 220 cycles (RTL)                  | bench, aa3fd16   |
-| `clk` setup at 7.30 ns, slow    | slack 0 or more     | +0.185 ns placed, not routed      | r04, aa3fd16     |
-| Hold, fast corner               | slack 0 or more     | +0.040 ns placed, ideal clocks    | r04, aa3fd16     |
+| `clk` setup at 7.30 ns, slow    | slack 0 or more     | -0.749 ns at sign-off (one crossing, fixed after r05, not yet routed) | r05, aa3fd16 |
+| Hold, fast corner               | slack 0 or more     | +0.051 ns at sign-off             | r05, aa3fd16     |
 | Cells                           | about 31,000        | 39,693 logic cells of 42,576 synthesized, 46,993 placed | sign-off size, aa3fd16; r04 |
 | Vote lanes                      | 8 planned, 4 lowest | 8                                 | r02              |
 | Outline                         | 4:1, 52% start      | 3008.64 x 752.22 um, 52.0%        | r04, aa3fd16     |
 | Mutants caught                  | 85% and 70%         | 30 of 30, 17 of 20 (3 survivors listed in doc/verification.rst) | CI, fd763c6 |
 | Coverage, lines and branches    | 90%                 | 99.7% and 98.6%                   | CI, fd763c6      |
-| Static IR drop per rail         | 2% at most          | not yet measured                  |                  |
-| Sliced register to its site     | 5 um at most        | 0 um after placement, not routed  | r04              |
-| Sign-off                        | SIGNOFF PASS        | not yet run in full               |                  |
+| Static IR drop per rail         | 2% at most          | 0.11% (ideal supplies at the TopMetal1 pins) | r05, aa3fd16 |
+| Power, workload at 7.30 ns      | none set            | 50.4 mW                           | r05, aa3fd16     |
+| DRC, LVS, antenna               | clean               | clean                             | r05, aa3fd16     |
+| Sliced register to its site     | 5 um at most        | 0 um after placement; not measured after routing | r04 |
+| Sign-off                        | SIGNOFF PASS        | not passed: slack and electrical in r05, listed in signoff/pending | r05 |
 
 The cell count stands well above the 31,000 of the specification at
 either lane count (runs/lane_count.rst). Four lanes would come nearer,
@@ -70,7 +74,12 @@ the floorplan and scan target check (`make check-targets`). It takes about
 
 Each stage of the flow saves a database under `build/pnr/` and is redone
 only when the content of its inputs changes. The stages are `synth`,
-`floorplan`, `scan`, `pdn`, `slices`, `gpl` and `place`.
+`floorplan`, `scan`, `pdn`, `slices`, `gpl`, `place`, `cts`, `grt`,
+`route` and `final` (database and GDS). `make scan-sim` shifts a pattern
+through every scan chain of the netlist and `make xcheck-sim` runs the
+four-state simulation after reset, both on the placed database by default
+(`SIM_ODB=build/pnr/6_final.odb` for the final one). `make views` writes
+the hand-off views (not yet run to the end).
 
 ## Layout
 
@@ -91,11 +100,11 @@ only when the content of its inputs changes. The stages are `synth`,
 
 Closed: the specification, interface and review documents, the reference
 model and its cases, the full RTL, the testbench with every run passing,
-mutants and coverage, the constraints, and the flow through placement at
-the real clock.
+mutants and coverage, the constraints, the flow through routing and GDS,
+and the scan shift and four-state simulations on the placed netlist.
 
-Open: the clock tree, routing, GDS, the hand-off views (LEF, Liberty,
-SPEF), the full sign-off run in both modes with gate-level simulation,
-the scan shift simulation and the four-state simulation, the slice check
-after routing, and the IR drop. The design review table
+Open: a routed run of the register port and port buffer fixes, one
+complete sign-off run recorded in runs/signoff.csv, the slice check after
+routing, the hand-off views (LEF, Liberty, SPEF), the scan shift and
+four-state simulations on the final netlist, and RTL freeze. The design review table
 (doc/design_review.rst) gives the state of each finding.
