@@ -79,7 +79,7 @@ only when the content of its inputs changes. The stages are `synth`,
 through every scan chain of the netlist and `make xcheck-sim` runs the
 four-state simulation after reset, both on the placed database by default
 (`SIM_ODB=build/pnr/6_final.odb` for the final one). `make views` writes
-the hand-off views (not yet run to the end).
+the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC); it has run for the slow corner on the database of r05.
 
 ## Layout
 
