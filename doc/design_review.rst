@@ -108,10 +108,13 @@ R3    ``malformed`` passes, including the zero-hit and all-outside tracks
 R4    ``resets`` and ``reset_sweep`` pass
 R5    ``range`` passes, quotients just inside and outside the range
 R6    ``backpressure`` passes, each result checked once
-R7    placed run r04: zone densities 47% to 57%. The global routing map of the
-      centre is not read yet
-R8    ``resets`` passes on RTL. The gate-level runs from random start states
-      belong to the full sign-off run, which has not run yet
+R7    placed run r04: zone densities 47% to 57%. Routed run r05: the centre and
+      the mouths of the macro rows had no overflow. The first routing pass
+      overflowed in the band of columns 0 and 1, where the layer table was
+      placed, and the router cleared it
+R8    ``resets`` passes on RTL. Sign-off's gate-level runs, on the synthesized
+      and the final netlist from random start states and from all ones,
+      passed 24 of 24 in run r05
 R9    not built (the block has 8 lanes). Each bank keeps its own write-back
       registers at both lane counts. The slice check after routing is open
 S1    ``reset_sweep`` passes, with ``cfg_rst_n`` in every phase of a write
