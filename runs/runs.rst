@@ -11,7 +11,7 @@ up to r04 is from the flow's own report after placement, with ideal clocks,
 placement parasitics, 5% derates and the specification's uncertainties.
 Setup is at the slow corner in mode ``func``, hold at the fast corner.
 Area is standard cells and macros. Up to r04 the overflow is the global
-placer's estimate and no DRC count exists. r05 gives the sign-off figures
+placer's estimate and no DRC count exists. r05 and r06 give the sign-off figures
 on the routed layout (TNS over the failing endpoints) and the router's
 final DRC count.
 
@@ -23,4 +23,5 @@ r02    d14a8d4  synthesis    n/a       n/a        n/a       n/a               n/
 r03    d14a8d4  placement    -2.139    -133.03    +0.023    congestion 1.029  n/a    1,300,917   placement.rst
 r04    aa3fd16  placement    +0.185    0.00       +0.040    congestion 1.044  n/a    1,296,933   placement.rst
 r05    aa3fd16  sign-off     -0.749    -3.06      +0.051    0                 0      1,365,586   first_full_pass.rst
+r06    67c594e  sign-off     -1.389    -31.0      -0.057    0                 0      1,375,152   second_pass.rst
 =====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================

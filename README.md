@@ -18,8 +18,9 @@ and the logic in the band between.
 The design is not signed off. The first routed layout (run r05) passed
 DRC, LVS, routing, antenna, gate-level simulation, equivalence and IR
 drop, and missed setup on one register port crossing and the port
-buffers. Both are fixed in the RTL and the placement stage and wait for
-the next routed run (signoff/pending).
+buffers. The second (r06) fixed both, but the register read through the
+layer table still misses setup by 1.39 ns, with one hold endpoint, two
+slew pins and one antenna net. signoff/pending lists each miss.
 
 ## Targets and results
 
@@ -31,8 +32,8 @@ sign-off figures from run r05 (runs/first_full_pass.rst).
 |---------------------------------|---------------------|-----------------------------------|------------------|
 | Track interval, eight hits      | 192 cycles at most  | 136 cycles (RTL)                  | bench, aa3fd16   |
 | Latency of a lone track         | 288 cycles at most  | 220 cycles (RTL)                  | bench, aa3fd16   |
-| `clk` setup at 7.30 ns, slow    | slack 0 or more     | -0.749 ns at sign-off (one crossing, fixed after r05, not yet routed) | r05, aa3fd16 |
-| Hold, fast corner               | slack 0 or more     | +0.051 ns at sign-off             | r05, aa3fd16     |
+| `clk` setup at 7.30 ns, slow    | slack 0 or more     | -1.389 ns at sign-off, register read through the layer table | r06, 67c594e |
+| Hold, every corner              | slack 0 or more     | -0.057 ns at sign-off, one endpoint (+0.051 ns in r05) | r06, 67c594e |
 | Cells                           | about 31,000        | 39,693 logic cells of 42,576 synthesized, 46,993 placed | sign-off size, aa3fd16; r04 |
 | Vote lanes                      | 8 planned, 4 lowest | 8                                 | r02              |
 | Outline                         | 4:1, 52% start      | 3008.64 x 752.22 um, 52.0%        | r04, aa3fd16     |
@@ -42,7 +43,7 @@ sign-off figures from run r05 (runs/first_full_pass.rst).
 | Power, workload at 7.30 ns      | none set            | 50.4 mW                           | r05, aa3fd16     |
 | DRC, LVS, antenna               | clean               | clean                             | r05, aa3fd16     |
 | Sliced register to its site     | 5 um at most        | 0 um after placement; not measured after routing | r04 |
-| Sign-off                        | SIGNOFF PASS        | not passed: slack and electrical in r05, listed in signoff/pending | r05 |
+| Sign-off                        | SIGNOFF PASS        | not passed: slack, electrical and antenna in r06, listed in signoff/pending | r06 |
 
 The cell count stands well above the 31,000 of the specification at
 either lane count (runs/lane_count.rst). Four lanes would come nearer,
@@ -103,8 +104,8 @@ model and its cases, the full RTL, the testbench with every run passing,
 mutants and coverage, the constraints, the flow through routing and GDS,
 and the scan shift and four-state simulations on the placed netlist.
 
-Open: a routed run of the register port and port buffer fixes, one
-complete sign-off run recorded in runs/signoff.csv, the slice check after
+Open: the register read path through the layer table and the other
+misses of r06, one complete sign-off run recorded in runs/signoff.csv, the slice check after
 routing, the hand-off views (LEF, Liberty, SPEF), the scan shift and
 four-state simulations on the final netlist, and RTL freeze. The design review table
 (doc/design_review.rst) gives the state of each finding.
