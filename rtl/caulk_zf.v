@@ -118,6 +118,7 @@ module caulk_zf #(
 
     wire        ctl_enable;
     wire        lt_we;
+    wire        lt_re;
     wire [5:0]  lt_addr;
     wire [31:0] lt_wdata;
     wire [31:0] lt_rdata;
@@ -164,6 +165,7 @@ module caulk_zf #(
         .drop_pulse (drop_pulse),
         .ctl_enable (ctl_enable),
         .lt_we      (lt_we),
+        .lt_re      (lt_re),
         .lt_addr    (lt_addr),
         .lt_wdata   (lt_wdata),
         .lt_rdata   (lt_rdata)
@@ -301,6 +303,7 @@ module caulk_zf #(
         .rst_n     (rst_centre_n),
         .scan_en   (scan_en),
         .lt_we     (lt_we),
+        .lt_re     (lt_re),
         .lt_addr   (lt_addr),
         .lt_wdata  (lt_wdata),
         .lt_rdata  (lt_rdata),

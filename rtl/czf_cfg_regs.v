@@ -22,6 +22,7 @@ module czf_cfg_regs (
     output reg         ctl_enable,
 
     output wire        lt_we,
+    output wire        lt_re,
     output wire [5:0]  lt_addr,
     output wire [31:0] lt_wdata,
     input  wire [31:0] lt_rdata
@@ -41,6 +42,7 @@ module czf_cfg_regs (
     wire        take;
     wire        perform;
     reg         taken;
+    reg         finish;
     reg         req_we;
     reg  [11:0] req_addr;
     reg  [31:0] req_wdata;
@@ -65,16 +67,21 @@ module czf_cfg_regs (
     // handshake
     // The held request words are copied on clk once the request has been
     // synchronized, and the access is made from the copies a cycle later.
-    // Only the copy registers then lie on the crossing, and the decode and
-    // the layer table read get a whole clk cycle.
-    assign take    = req_sync & ~port_ack & ~taken;
+    // Only the copy registers then lie on the crossing. The layer table
+    // registers its read word beside the table on the access edge, and the
+    // read data and the acknowledge follow one cycle later (finish), so
+    // that neither the table's read multiplexer nor the way back from it
+    // shares a cycle with the decode.
+    assign take    = req_sync & ~port_ack & ~taken & ~finish;
     assign perform = taken;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            taken <= 1'b0;
+            taken  <= 1'b0;
+            finish <= 1'b0;
         end else begin
-            taken <= take;
+            taken  <= take;
+            finish <= taken;
         end
     end
 
@@ -91,7 +98,7 @@ module czf_cfg_regs (
             port_ack <= 1'b0;
         end else if (!req_sync) begin
             port_ack <= 1'b0;
-        end else if (taken) begin
+        end else if (finish) begin
             port_ack <= 1'b1;
         end
     end
@@ -101,30 +108,32 @@ module czf_cfg_regs (
     assign write     = perform & req_we;
 
     assign lt_we    = write & layer_hit;
+    assign lt_re    = perform & ~req_we & layer_hit;
     assign lt_addr  = req_addr[5:0];
     assign lt_wdata = req_wdata;
 
-    // read data
+    // read data of the registers of this unit; the layer page reads zero
+    // here and takes the table's registered word at finish
     always @(*) begin
-        if (layer_hit) begin
-            read_value = lt_rdata;
-        end else begin
-            case (req_addr)
-                ADDR_ID:           read_value = BLOCK_ID;
-                ADDR_CONTROL:      read_value = {30'd0, ctl_clear, ctl_enable};
-                ADDR_STATUS:       read_value = {24'd0, slot_busy, 2'd0, busy, init_done};
-                ADDR_TRACK_COUNT:  read_value = track_count;
-                ADDR_RESULT_COUNT: read_value = result_count;
-                ADDR_DROP_COUNT:   read_value = drop_count;
-                default:           read_value = 32'd0;
-            endcase
-        end
+        case (req_addr)
+            ADDR_ID:           read_value = BLOCK_ID;
+            ADDR_CONTROL:      read_value = {30'd0, ctl_clear, ctl_enable};
+            ADDR_STATUS:       read_value = {24'd0, slot_busy, 2'd0, busy, init_done};
+            ADDR_TRACK_COUNT:  read_value = track_count;
+            ADDR_RESULT_COUNT: read_value = result_count;
+            ADDR_DROP_COUNT:   read_value = drop_count;
+            default:           read_value = 32'd0;
+        endcase
     end
 
     // read data word, no reset
+    // Every register is read as it stands on the access edge: those of this
+    // unit into port_rdata, the table's word into its read register.
     always @(posedge clk) begin
         if (perform) begin
             port_rdata <= read_value;
+        end else if (finish && layer_hit) begin
+            port_rdata <= lt_rdata;
         end
     end
 

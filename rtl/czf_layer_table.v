@@ -8,6 +8,7 @@ module czf_layer_table (
     input  wire        scan_en,
 
     input  wire        lt_we,
+    input  wire        lt_re,
     input  wire [5:0]  lt_addr,
     input  wire [31:0] lt_wdata,
     output wire [31:0] lt_rdata,
@@ -75,7 +76,18 @@ module czf_layer_table (
     endgenerate
 
     // register port read
-    assign lt_rdata = table_word[lt_addr];
+    // The read word is registered here, beside the words, on the access
+    // edge; the register port takes it one cycle later. No reset: it is
+    // read only after a read access has loaded it.
+    reg [31:0] read_q;
+
+    always @(posedge clk) begin
+        if (lt_re) begin
+            read_q <= table_word[lt_addr];
+        end
+    end
+
+    assign lt_rdata = read_q;
 
     // ------------------------------------------------------------------------
     // Transform constants
