@@ -150,13 +150,13 @@ Address, write data and read data cross as held words that have no reset,
 qualified by the synchronized handshake. The ``clk`` side copies the
 request words in the cycle after the request is synchronized, makes the
 access from the copy one cycle later and raises the internal acknowledge
-one cycle after the access. The internal request is dropped
+two cycles after the access, once the layer table has taken its part. The internal request is dropped
 as soon as its acknowledge has crossed back, so a reset of ``clk`` after
 ``cfg_ack`` cannot start the transfer again. The front end starts a new
 transfer only when the internal acknowledge is low. It takes an internal
 acknowledge only while a second synchronizer on ``cfg_clk``, cleared
 asynchronously by ``rst_n``, shows the ``clk`` domain out of reset. A
-transfer takes about 5 ``clk`` and 6 ``cfg_clk`` cycles.
+transfer takes about 6 ``clk`` and 6 ``cfg_clk`` cycles.
 
 5.2 Register map
 ----------------

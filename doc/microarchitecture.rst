@@ -177,11 +177,13 @@ Signal            Width  Meaning
 ``czf_cfg_port`` passes each request to ``czf_cfg_regs`` as ``port_req``
 with the held words ``port_we``, ``port_addr`` and ``port_wdata``, and
 takes ``port_ack`` and the held word ``port_rdata`` back. The access is
-made one cycle after the request words are copied on ``clk``. The layer
-table registers its read word beside the table on that edge, and
-``czf_cfg_regs`` raises ``port_ack`` and takes the word one cycle later,
-because the 64-word read multiplexer spans the table's placement and
-cannot share a cycle with the decode and the way back. The table below
+made one cycle after the request words are copied on ``clk``. On that
+edge the layer table registers a one-hot word select, and one cycle later
+it writes the selected word or registers the AND-OR of the selected word
+as its read word. ``czf_cfg_regs`` raises ``port_ack`` and takes the read
+word one cycle after that. The table spreads over a large part of the
+band, so the decode, the word select and the way back each get a cycle of
+their own. The table below
 lists the signals between ``czf_cfg_regs`` and the other units.
 
 ================  =====  =============================================
@@ -191,8 +193,8 @@ Signal            Width  Meaning
 ``lt_re``         1      pulse, layer table read
 ``lt_addr``       6      4 x layer + word
 ``lt_wdata``      32     write data
-``lt_rdata``      32     read word, registered in the table on
-                         the ``lt_re`` edge
+``lt_rdata``      32     read word, registered in the table at the
+                         end of the cycle after ``lt_re``
 ``ctl_enable``    1      ``CONTROL.enable``
 ================  =====  =============================================
 

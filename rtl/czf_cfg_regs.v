@@ -42,6 +42,7 @@ module czf_cfg_regs (
     wire        take;
     wire        perform;
     reg         taken;
+    reg         table_access;
     reg         finish;
     reg         req_we;
     reg  [11:0] req_addr;
@@ -66,22 +67,23 @@ module czf_cfg_regs (
 
     // handshake
     // The held request words are copied on clk once the request has been
-    // synchronized, and the access is made from the copies a cycle later.
-    // Only the copy registers then lie on the crossing. The layer table
-    // registers its read word beside the table on the access edge, and the
-    // read data and the acknowledge follow one cycle later (finish), so
-    // that neither the table's read multiplexer nor the way back from it
-    // shares a cycle with the decode.
-    assign take    = req_sync & ~port_ack & ~taken & ~finish;
+    // synchronized, and the access is made from the copies a cycle later
+    // (perform). The layer table decodes the access into a registered word
+    // select, writes or reads its word a cycle after that (table_access),
+    // and its registered read word is taken one more cycle later (finish),
+    // when the acknowledge rises.
+    assign take    = req_sync & ~port_ack & ~taken & ~table_access & ~finish;
     assign perform = taken;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            taken  <= 1'b0;
-            finish <= 1'b0;
+            taken        <= 1'b0;
+            table_access <= 1'b0;
+            finish       <= 1'b0;
         end else begin
-            taken  <= take;
-            finish <= taken;
+            taken        <= take;
+            table_access <= taken;
+            finish       <= table_access;
         end
     end
 

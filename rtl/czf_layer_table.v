@@ -32,6 +32,31 @@ module czf_layer_table (
     wire [111:0] layer_entry [0:15];
 
     // ------------------------------------------------------------------------
+    // Access select
+    // ------------------------------------------------------------------------
+
+    // The access is decoded into a registered one-hot word select one cycle
+    // ahead of the write or read. The table spreads over a large part of the
+    // band, so the decode and the wire from the register port get a cycle of
+    // their own, and each word's clock gate and read term see only local
+    // logic.
+    reg  [63:0] word_select_q;
+    reg         write_q;
+    reg         read_enable_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_select_q <= 64'd0;
+            write_q       <= 1'b0;
+            read_enable_q <= 1'b0;
+        end else begin
+            word_select_q <= {63'd0, lt_we | lt_re} << lt_addr;
+            write_q       <= lt_we;
+            read_enable_q <= lt_re;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Table words
     // ------------------------------------------------------------------------
 
@@ -43,7 +68,7 @@ module czf_layer_table (
             wire             word_clk;
             reg  [WIDTH-1:0] word_q;
 
-            assign word_write = lt_we & (lt_addr == word);
+            assign word_write = write_q & word_select_q[word];
 
             czf_clock_gate word_gate (
                 .clk     (clk),
@@ -76,14 +101,23 @@ module czf_layer_table (
     endgenerate
 
     // register port read
-    // The read word is registered here, beside the words, on the access
-    // edge; the register port takes it one cycle later. No reset: it is
-    // read only after a read access has loaded it.
+    // AND-OR of the selected word, registered beside the words; the register
+    // port takes it one cycle later. No reset: it is read only after a read
+    // access has loaded it.
+    reg [31:0] read_word;
     reg [31:0] read_q;
+    integer    index;
+
+    always @(*) begin
+        read_word = 32'd0;
+        for (index = 0; index < 64; index = index + 1) begin
+            read_word = read_word | ({32{word_select_q[index]}} & table_word[index]);
+        end
+    end
 
     always @(posedge clk) begin
-        if (lt_re) begin
-            read_q <= table_word[lt_addr];
+        if (read_enable_q) begin
+            read_q <= read_word;
         end
     end
 
