@@ -228,3 +228,54 @@ of the multiplier loaded in every      operands are not used (idle, step 0, step
 step                                   step 18 on), and every step that uses them is preceded
                                        by its own scheduled load.
 =====================================  =========================================================
+
+7 Checks of the layout
+======================
+
+The checks below are the project's own and cover what sign-off does not
+measure. ``make checks`` runs all of them on the final database, and
+``make signoff`` runs them after the sign-off run. Each one was run once on
+a broken input, given in the last column, and failed there.
+
+==================  ============================================  ====================================
+Make target         Check                                         Broken input that failed
+==================  ============================================  ====================================
+``scan-sim``        a pattern is shifted through every one of     one chain cut, scan enable held low,
+                    the 16 chains of the netlist and read back    a zone reset taken from its
+                    in shift mode                                 distribution stage
+``xcheck-sim``      four-state simulation in Icarus, with no      the ``init_done`` flip-flop without
+                    control output unknown after reset            its reset
+``slice-check``     every sliced bank register within 5 um of     a site moved by 10 um, a line
+                    its scripted site, and the site list equal    removed, a line cut short, a name
+                    to the reference in                           changed, a register moved by 6 um,
+                    ``tests/slices/slice_sites.sha256``           an empty or missing site list
+``clock-check``     clock arrival at every register and SRAM      limits scaled to 0.9, a missing
+                    clock pin, at each corner and mode, against   SPEF, a SPEF with one loaded net
+                    the skew and insertion limits below           removed or renamed
+``final-targets``   outline, utilization, macros, keep-outs,      a floorplan utilization of 60%
+                    pin sides, layers, supply and scan chains
+==================  ============================================  ====================================
+
+The slice check compares each register's lower-left corner with the
+corner that the slice stage placed it at. The reference hash of the site
+list is rewritten with ``SLICE_UPDATE=1`` only when the slice placement is
+meant to change, so a clean build must give the same list.
+
+The clock check times each corner in an OpenROAD session of its own with
+a single corner loaded, in both modes, on the routed database and the
+flow's extracted SPEF for that corner. The arrival is taken midway between
+early and late, and clock gates are not sinks. Its limits are given in the
+table below. The SDC sets no slew limit on clock paths, so no clock slew
+script is run; the clock-pin slew is judged by sign-off alone.
+
+=========  =========  ==========  ==============  ==============  ==============
+Clock      Figure     Unit        Slow            Typical         Fast
+=========  =========  ==========  ==============  ==============  ==============
+clk        skew       ns          0.80            0.55            0.40
+clk        insertion  ns          3.80            2.50            1.80
+cfg_clk    skew       ns          0.10            0.10            0.10
+cfg_clk    insertion  ns          1.00            0.70            0.50
+=========  =========  ==========  ==============  ==============  ==============
+
+The skew limit at the slow corner is about a tenth of the 7.30 ns period.
+The block is flat, so flat timing across a hierarchy does not apply.

@@ -66,8 +66,15 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict [expr {$placed_utilization <= 65.0}] utilization_placed \
-    [format "%.1f%% after scan and repair, at most 65" $placed_utilization]
+# After placement the cells must leave room for the tree, hold buffers and
+# diodes; the routed layout only has to stay routable.
+if {[string match 6_* [file tail $placed_db]]} {
+    verdict [expr {$placed_utilization <= 70.0}] utilization_final \
+        [format "%.1f%% after routing, at most 70" $placed_utilization]
+} else {
+    verdict [expr {$placed_utilization <= 65.0}] utilization_placed \
+        [format "%.1f%% after scan and repair, at most 65" $placed_utilization]
+}
 
 # ------------------------------------------------------------------------------
 # Macros: rows, orientation, order and keep-outs

@@ -1,0 +1,137 @@
+# ==============================================================================
+# clock_checks.tcl : clock check at every corner and mode
+# ==============================================================================
+
+if {[llength $argv] != 3} {
+    puts stderr "usage: tclsh tests/clocks/clock_checks.tcl DATABASE.odb PARASITICS.spef BUILD_DIR"
+    exit 2
+}
+lassign [lmap path $argv {file normalize $path}] database spef build_dir
+set here [file normalize [file dirname [info script]]]
+file mkdir $build_dir
+
+set clocks  {clk cfg_clk}
+set corners {slow typ fast}
+set modes   {func shift}
+set threads 2
+set jobs    2
+
+set ::env(CLOCK_DB)   $database
+set ::env(CLOCK_SPEF) $spef
+set ::env(PNR_DIR)    [file dirname $database]
+
+# ------------------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------------------
+
+set waiting {}
+foreach corner $corners {
+    foreach mode $modes {
+        lappend waiting [list $corner $mode]
+    }
+}
+set running 0
+set results {}
+
+proc start_session {} {
+    global waiting running threads here build_dir
+    lassign [lindex $waiting 0] corner mode
+    set waiting [lrange $waiting 1 end]
+    set ::env(CLOCK_CORNER) $corner
+    set ::env(CLOCK_MODE)   $mode
+
+    # the flow's corner copy (slow max RC, fast min RC) where it wrote one
+    set ::env(CLOCK_SPEF) $::spef
+    set corner_spef [file rootname $::spef]_$corner.spef
+    if {[file isfile $corner_spef]} {
+        set ::env(CLOCK_SPEF) $corner_spef
+    }
+    set channel [open |[list openroad -no_init -exit -threads $threads $here/clock_check.tcl 2>@1] r]
+    fconfigure $channel -blocking 0
+    fileevent $channel readable [list read_session $channel $corner $mode {} [clock seconds]]
+    incr running
+}
+
+proc read_session {channel corner mode output started} {
+    append output [read $channel]
+    if {![eof $channel]} {
+        fileevent $channel readable [list read_session $channel $corner $mode $output $started]
+        return
+    }
+    fconfigure $channel -blocking 1
+    set status 0
+    if {[catch {close $channel} message options]} {
+        set code [dict get $options -errorcode]
+        set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : $message}]
+    }
+    set handle [open $::build_dir/clock_check_${corner}_$mode.log w]
+    puts -nonewline $handle $output
+    close $handle
+    dict set ::results "$corner $mode" [list $status $output [expr {[clock seconds] - $started}]]
+    incr ::running -1
+}
+
+while {[llength $waiting] > 0 || $running > 0} {
+    while {[llength $waiting] > 0 && $running < $jobs} {
+        start_session
+    }
+    vwait running
+}
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+set lines {}
+set failures {}
+set seen {}
+foreach corner $corners {
+    foreach mode $modes {
+        lassign [dict get $results "$corner $mode"] status output seconds
+        foreach line [split $output \n] {
+            if {[regexp {^clock_check\s+(\S+)\s+(\S+)\s+(\S+)\s+sinks} $line -> clock line_corner line_mode]} {
+                lappend lines $line
+                dict incr seen "$clock $line_corner $line_mode"
+            }
+        }
+        if {$status ne "0"} {
+            set errors [lsearch -all -inline -regexp [split $output \n] {ERROR|Error}]
+            lappend failures [string trim "$corner $mode exited $status after $seconds s [join $errors {; }]"]
+        }
+    }
+}
+
+foreach line $lines {
+    if {[string match "* MISS" $line]} {
+        lappend failures "over the limit: $line"
+    }
+}
+foreach corner $corners {
+    foreach mode $modes {
+        foreach clock $clocks {
+            if {![dict exists $seen "$clock $corner $mode"]} {
+                lappend failures "no result for $clock $corner $mode"
+            }
+        }
+    }
+}
+set expected [expr {[llength $clocks] * [llength $corners] * [llength $modes]}]
+if {[llength $lines] != $expected || [dict size $seen] != $expected} {
+    lappend failures "[llength $lines] result lines, $expected expected"
+}
+
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+set handle [open $build_dir/clock_checks.txt w]
+puts $handle "database $database"
+puts $handle "parasitics $spef"
+foreach line [concat $lines $failures] {
+    puts $handle $line
+    puts $line
+}
+puts $handle "clock_checks: $verdict"
+close $handle
+puts "clock_checks: $verdict"
+
+if {$verdict ne "PASS"} {
+    exit 1
+}
