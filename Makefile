@@ -27,7 +27,7 @@ export SYNTH_NETLIST := $(abspath $(NETLIST))
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 TIMED     = /usr/bin/time -f "%e s, %M kB" -o $(PNR)/$(1).time
 
-.PHONY: all synth floorplan scan pdn slices gpl place cts grt route final views check-targets ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn slices gpl place cts grt route eco final views check-targets ci clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -53,8 +53,9 @@ $(eval $(call stamp,gpl,flow/common.tcl flow/global_place.tcl flow/chains.tcl $(
 $(eval $(call stamp,place,flow/common.tcl flow/detail_place.tcl flow/report.tcl flow/image.tcl $(STAMPS)/gpl.sha256,$(PNR)/3_2_gpl.odb))
 $(eval $(call stamp,cts,flow/common.tcl flow/cts.tcl flow/clock_tree.tcl flow/clock_report.tcl $(STAMPS)/place.sha256,$(PNR)/3_place.odb))
 $(eval $(call stamp,grt,flow/common.tcl flow/global_route.tcl $(STAMPS)/cts.sha256,$(PNR)/4_cts.odb))
-$(eval $(call stamp,route,flow/common.tcl flow/detail_route.tcl $(STAMPS)/grt.sha256,$(PNR)/5_1_grt.odb))
-$(eval $(call stamp,final,flow/common.tcl flow/final.tcl flow/clock_tree.tcl flow/clock_report.tcl $(STAMPS)/route.sha256,$(PNR)/5_2_route.odb))
+$(eval $(call stamp,route,flow/common.tcl flow/routing.tcl flow/detail_route.tcl $(STAMPS)/grt.sha256,$(PNR)/5_1_grt.odb))
+$(eval $(call stamp,eco,flow/common.tcl flow/extraction.tcl flow/extract.tcl flow/routing.tcl flow/eco.tcl $(STAMPS)/route.sha256,$(PNR)/5_2_route.odb))
+$(eval $(call stamp,final,flow/common.tcl flow/extraction.tcl flow/final.tcl flow/clock_tree.tcl flow/clock_report.tcl $(STAMPS)/eco.sha256,$(PNR)/5_3_eco.odb))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -120,6 +121,7 @@ OPENROAD_PINNED = taskset -c $(CPUS) $(OPENROAD)
 cts: $(PNR)/4_cts.odb
 grt: $(PNR)/5_1_grt.odb
 route: $(PNR)/5_2_route.odb
+eco: $(PNR)/5_3_eco.odb
 final: $(PNR)/6_final.gds
 
 $(PNR)/4_cts.odb: $(STAMPS)/cts.sha256
@@ -131,6 +133,11 @@ $(PNR)/5_1_grt.odb: $(STAMPS)/grt.sha256
 
 $(PNR)/5_2_route.odb: $(STAMPS)/route.sha256
 	$(call TIMED,5_2_route) $(OPENROAD_PINNED) -log $(PNR)/5_2_route.log flow/detail_route.tcl
+
+# hold and slew repaired on the extracted wires of the routed database
+$(PNR)/5_3_eco.odb: $(STAMPS)/eco.sha256
+	EXTRACT_STAGE=5_2_route $(call TIMED,5_2_extract) $(OPENROAD_PINNED) -log $(PNR)/5_2_extract.log flow/extract.tcl
+	$(call TIMED,5_3_eco) $(OPENROAD_PINNED) -log $(PNR)/5_3_eco.log flow/eco.tcl
 
 $(PNR)/6_final.odb: $(STAMPS)/final.sha256
 	$(call TIMED,6_final) $(OPENROAD_PINNED) -log $(PNR)/6_final.log flow/final.tcl
@@ -154,7 +161,7 @@ VIEWS := $(BUILD)/views
 # one corner a session, so that each timing view has its own corner's delays
 views: $(PNR)/6_final.odb $(PNR)/6_final.gds
 	@mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
+	for corner in sdc slow typ fast; do \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(OPENROAD_PINNED) \
 	        -log $(VIEWS)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
@@ -189,7 +196,7 @@ ci:
 	$(MAKE) check-targets
 
 clean-flow:
-	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(ORFS)
+	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(ORFS) $(BUILD)/views $(BUILD)/sims $(BUILD)/checks
 
 # ------------------------------------------------------------------------------
 # Netlist simulations
@@ -205,3 +212,46 @@ scan-sim: $(SIM_ODB)
 
 xcheck-sim: $(SIM_ODB)
 	tclsh tests/xcheck/xcheck_sim.tcl $(SIM_ODB) $(BUILD)/sims/xcheck_$(SIM_STAGE)
+
+# ------------------------------------------------------------------------------
+# Own checks of the final layout
+# ------------------------------------------------------------------------------
+
+FINAL_ODB := $(PNR)/6_final.odb
+CHECKS    := $(BUILD)/checks
+
+.PHONY: slice-check clock-check final-targets checks signoff
+
+slice-check: $(FINAL_ODB)
+	@mkdir -p $(CHECKS)
+	SLICE_DB=$(FINAL_ODB) SLICE_SITES=$(PNR)/slice_sites.txt \
+	    $(OPENROAD) -log $(CHECKS)/slice_check.log tests/slices/slice_check.tcl
+
+clock-check: $(FINAL_ODB)
+	tclsh tests/clocks/clock_checks.tcl $(FINAL_ODB) $(PNR)/6_final.spef $(CHECKS)/clocks
+
+final-targets: $(FINAL_ODB)
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(FINAL_ODB) $(OPENROAD) -log $(CHECKS)/final_targets.log flow/check_targets.tcl
+
+# Every check runs, and the target fails at the end if one failed.
+OWN_CHECKS := scan-sim xcheck-sim slice-check clock-check final-targets
+
+checks: $(FINAL_ODB)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SIM_ODB=$(FINAL_ODB) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+# From a clean build to GDS and the views, then the sign-off run, recorded,
+# and the own checks.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) final
+	$(MAKE) views
+	@status=0; \
+	signoff run signoff/caulk_zf.toml --record -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -29,7 +29,47 @@ proc read_timing_libraries {} {
 # the platform's list, which holds the clock gate that the RTL instantiates
 proc apply_design_settings {} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-    source $::platform_dir/setRC.tcl
+    read_wire_rc
+}
+
+# The platform's wire values are read once for each corner, with the
+# capacitance 12% higher at slow and 12% lower at fast, as the extracted
+# corners have it, so that estimates and extraction time the same corner.
+proc read_wire_rc {} {
+    rename ::set_layer_rc ::set_layer_rc_nominal
+    rename ::set_wire_rc  ::set_wire_rc_nominal
+    proc ::set_layer_rc {args} {
+        ::set_layer_rc_nominal {*}[scale_capacitance $args] -corner $::rc_corner
+    }
+    proc ::set_wire_rc {args} {
+        ::set_wire_rc_nominal {*}[scale_capacitance $args] -corner $::rc_corner
+    }
+    foreach {::rc_corner ::rc_scale} {slow 1.12 fast 0.88} {
+        source $::platform_dir/setRC.tcl
+    }
+    rename ::set_layer_rc {}
+    rename ::set_wire_rc  {}
+    rename ::set_layer_rc_nominal ::set_layer_rc
+    rename ::set_wire_rc_nominal  ::set_wire_rc
+}
+
+proc scale_capacitance {arguments} {
+    set index [lsearch -exact $arguments -capacitance]
+    if {$index >= 0} {
+        incr index
+        lset arguments $index [expr {[lindex $arguments $index] * $::rc_scale}]
+    }
+    return $arguments
+}
+
+# Liberty allows 2.5 ns of slew at slow, so repair left single-drive cells
+# on long nets whose extracted slew came out at 1 to 1.4 ns and cost up to
+# 1 ns a stage in r07. Repair works to 0.75 ns, about a tenth of the
+# period, and to the fanout limit of 8, which it does not read from the
+# library's default.
+proc apply_repair_limits {} {
+    set_max_transition 0.75 [current_design]
+    set_max_fanout 8 [current_design]
 }
 
 # ------------------------------------------------------------------------------

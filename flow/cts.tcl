@@ -398,9 +398,11 @@ report_tns
 # the macro inputs, whose hold is 0.27 to 0.32 ns at fast, and the change
 # from placement estimates to extracted wires. Buffer removal is left out,
 # because it joins loads past the fanout limit of 8.
-# repair_design reads no fanout limit from the library's default
-set_max_fanout 8 [current_design]
-repair_design
+apply_repair_limits
+# Slew and capacitance with a margin of 20%, since the extracted wires
+# load the drivers more than the estimates: in r06 bank 0's SRAM read
+# enables came out at 0.68 ns against the pin limit of 0.595 ns.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.10 -max_buffer_percent 15
 

@@ -22,6 +22,7 @@ improve_placement
 # ideal clocks, so hold here covers the macros' input hold and the port
 # paths. The clock tree stage repeats both.
 estimate_parasitics -placement
+apply_repair_limits
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 10

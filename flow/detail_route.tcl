@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/routing.tcl
 
 set ::clock_tree_built 1
 load_stage 5_1_grt
@@ -26,7 +27,7 @@ if {$worst_setup < -0.2} {
 
 # Plain fill only, because the kit's decap cells break Metal1 spacing
 # (M1.b) beside some neighbours.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $::fill_cells
 check_placement -verbose
 global_connect
 
@@ -34,25 +35,5 @@ global_connect
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set route_arguments [list \
-    -output_drc $pnr_dir/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_arguments
-
-# One more round where the routed wires break an antenna rule. The fill
-# makes way for the diodes and is placed again after them.
-if {[check_antennas -report_file $pnr_dir/5_2_route_antennas.rpt] > 0} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    check_placement -verbose
-    global_connect
-    detailed_route {*}$route_arguments
-    check_antennas -report_file $pnr_dir/5_2_route_antennas.rpt
-}
-
-global_connect
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
+route_with_antennas 5_2_route
 save_stage 5_2_route

@@ -3,9 +3,10 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/extraction.tcl
 
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # ------------------------------------------------------------------------------
 # Views
@@ -23,13 +24,8 @@ write_verilog -include_pwr_gnd $pnr_dir/6_final_pg.v
 
 # The extractor keeps its result to itself, so the timer reads it back
 # from the SPEF, for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $pnr_dir/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $pnr_dir/6_final.spef
-}
-report_parasitic_annotation
+extract_spef $pnr_dir/6_final.spef
+read_corner_spefs $pnr_dir/6_final.spef
 
 report_design_area
 report_worst_slack -max

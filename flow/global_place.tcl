@@ -31,6 +31,7 @@ source [file dirname [info script]]/chains.tcl
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
+apply_repair_limits
 repair_design
 
 report_design_area

@@ -57,11 +57,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# repair_design reads no fanout limit from the library's default
-set_max_fanout 8 [current_design]
+apply_repair_limits
 
 global_route -start_incremental
-repair_design
+# Slew and capacitance with a margin of 20%, since the extracted wires
+# load the drivers more than the estimates: in r06 bank 0's SRAM read
+# enables came out at 0.68 ns against the pin limit of 0.595 ns.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 detailed_placement

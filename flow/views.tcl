@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/extraction.tcl
 
 # One corner a session: with several corners loaded, the fast timing view
 # would take the slow corner's clock to output and hide hold misses above.
@@ -11,6 +12,7 @@ set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
 set libraries [dict create \
+    sdc  [list sg13g2_stdcell_slow_1p08V_125C ${sram_cell}_slow_1p08V_125C] \
     slow [list sg13g2_stdcell_slow_1p08V_125C ${sram_cell}_slow_1p08V_125C] \
     fast [list sg13g2_stdcell_fast_1p32V_m40C ${sram_cell}_fast_1p32V_m55C] \
     typ  [list sg13g2_stdcell_typ_1p20V_25C   ${sram_cell}_typ_1p20V_25C]]
@@ -21,38 +23,57 @@ read_liberty $sram_dir/lib/$sram_lib.lib
 read_db $pnr_dir/6_final.odb
 apply_design_settings
 set ::clock_tree_built 1
+
+# The hand-off SDC is written as read, in a session of its own. For the
+# timing views the clock ports get no driving cell, because
+# write_timing_model would count its delay into every arc (set_drive 0 does
+# not remove one), and the chip's own tree and buffers replace it.
+if {$corner eq "sdc"} {
+    read_constraints
+    write_sdc -no_timestamp $view_dir/caulk_zf.sdc
+    exit
+}
+
+rename set_driving_cell set_driving_cell_all
+proc set_driving_cell {args} {
+    set ports {}
+    foreach port [get_ports [lindex $args end]] {
+        if {[get_full_name $port] ni {clk cfg_clk}} {
+            lappend ports $port
+        }
+    }
+    set_driving_cell_all {*}[lrange $args 0 end-1] $ports
+}
 read_constraints
 set_propagated_clock [all_clocks]
-
-# constraints as read, before the view settings below
-if {$corner eq "slow"} {
-    write_sdc -no_timestamp $view_dir/caulk_zf.sdc
-}
 
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/caulk_zf_$corner.spef
+# slow with max RC, fast with min RC, typical with the nominal extraction
+extract_spef $view_dir/caulk_zf_nominal.spef
+if {$corner eq "typ"} {
+    file rename -force $view_dir/caulk_zf_nominal.spef $view_dir/caulk_zf_typ.spef
+} else {
+    file rename -force $view_dir/caulk_zf_nominal_$corner.spef $view_dir/caulk_zf_$corner.spef
+}
+file delete {*}[glob -nocomplain $view_dir/caulk_zf_nominal*.spef]
 read_spef $view_dir/caulk_zf_$corner.spef
 
 # ------------------------------------------------------------------------------
 # Timing view
 # ------------------------------------------------------------------------------
 
-# The model must not carry the source latency or the drive of the clock
-# ports, which the chip's own tree and buffers replace.
+# no source latency in the model
 set_clock_latency -source 0 [all_clocks]
-set_drive 0 [get_ports {clk cfg_clk}]
 write_timing_model -library_name caulk_zf_$corner $view_dir/caulk_zf_$corner.lib
 
 # ------------------------------------------------------------------------------
 # Abstract and netlist
 # ------------------------------------------------------------------------------
 
-if {$corner eq "slow"} {
+if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/caulk_zf.lef
     write_verilog $view_dir/caulk_zf.v
 }

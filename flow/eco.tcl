@@ -1,0 +1,117 @@
+# ==============================================================================
+# eco.tcl : hold and slew repair on the routed database
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/extraction.tcl
+source [file dirname [info script]]/routing.tcl
+
+set ::clock_tree_built 1
+load_stage 5_2_route
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+
+proc report_routed {label} {
+    puts "$label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# extracted in a session of its own (extract.tcl)
+read_corner_spefs $pnr_dir/5_2_route.spef
+report_routed "routed, before the ECO"
+
+# Hold is repaired to 0.04 ns at both corners, since the change from the
+# placement estimates to extracted wires left r06 one endpoint at -0.057 ns.
+set hold_margin 0.04
+
+# Only the limits of Liberty and the SDC are repaired here, as sign-off
+# reads them. With the flow's fanout limit the router's antenna diodes
+# counted as loads, and splitting such a reset net on extracted wires left
+# a single-drive buffer on 0.4 pF in r07.
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: worst hold %.3f ns, %d slew or capacitance violations" $worst_hold $electrical]
+
+if {$worst_hold >= $hold_margin && $electrical == 0} {
+    puts "eco: nothing to repair"
+    save_stage 5_3_eco
+    return
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+
+# Only new and resized cells move in legalisation. The others are locked
+# around it and set back to placed after.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Every signal wire is removed and laid again from the guides. With only
+# the touched nets removed, the router stopped with DRT-1231 (no access
+# point) on an SRAM clock pin that the ECO had not touched, and that error
+# ends the session.
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        incr moved
+    }
+}
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: $moved cells new, moved or resized, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $pnr_dir/5_3_eco_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+filler_placement $::fill_cells
+check_placement -verbose
+global_connect
+route_with_antennas 5_3_eco
+save_stage 5_3_eco
