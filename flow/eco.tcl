@@ -35,11 +35,13 @@ set hold_margin 0.04
 # reads them. With the flow's fanout limit the router's antenna diodes
 # counted as loads, and splitting such a reset net on extracted wires left
 # a single-drive buffer on 0.4 pF in r07.
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: worst hold %.3f ns, %d slew or capacitance violations" $worst_hold $electrical]
+puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d slew or capacitance violations" \
+    $worst_setup $worst_hold $electrical]
 
-if {$worst_hold >= $hold_margin && $electrical == 0} {
+if {$worst_setup >= 0 && $worst_hold >= $hold_margin && $electrical == 0} {
     puts "eco: nothing to repair"
     save_stage 5_3_eco
     return
@@ -64,6 +66,13 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
+
+# Setup by sizing and pin swaps alone, since a new net has no extracted
+# wires here and would be timed on a wire load model.
+if {$worst_setup < 0} {
+    repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_last_gasp -max_passes 10
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 
 # Only new and resized cells move in legalisation. The others are locked
