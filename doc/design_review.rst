@@ -90,6 +90,16 @@ W2    The refit was 17,000 cells against an       medium    One pipelined multip
                                                             cycles, and the lone-track latency budget
                                                             still holds at 8 lanes (215 planned) and
                                                             at 4 lanes (279 planned, 282 measured)
+W3    A register read through the layer table     high      The table registers a one-hot word select   runs r06, r07 and r08
+      missed setup by 1.3 to 1.4 ns after                   a cycle ahead of each access and reads
+      routing: the decode, the 64-word read                 its word by AND-OR into a register beside
+      multiplexer spread over the table and the             the words. The register port takes the
+      way back shared one cycle                             word a cycle later (6 ``clk`` cycles a
+                                                            transfer)
+W4    Routed slews of 1 to 1.4 ns on              high      The flow repairs to 0.75 ns of slew and     run r08
+      single-drive cells, which the estimates               estimates each corner with its own wire
+      had passed, cost up to 1 ns a path. The               capacitance (12% up at slow, 12% down at
+      Liberty limit is 2.5 ns at slow                       fast), as the extraction corners have it
 ====  ==========================================  ========  ==========================================  ==============================
 
 4 State

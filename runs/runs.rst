@@ -24,4 +24,5 @@ r03    d14a8d4  placement    -2.139    -133.03    +0.023    congestion 1.029  n/
 r04    aa3fd16  placement    +0.185    0.00       +0.040    congestion 1.044  n/a    1,296,933   placement.rst
 r05    aa3fd16  sign-off     -0.749    -3.06      +0.051    0                 0      1,365,586   first_full_pass.rst
 r06    67c594e  sign-off     -1.389    -31.0      -0.057    0                 0      1,375,152   second_pass.rst
+r07    1107a00  sign-off     -1.198    -18.07     +0.050    0                 0      1,383,161   third_pass.rst
 =====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================
