@@ -142,6 +142,8 @@ $(PNR)/5_3_eco.odb: $(STAMPS)/eco.sha256
 $(PNR)/6_final.odb: $(STAMPS)/final.sha256
 	$(call TIMED,6_final) $(OPENROAD_PINNED) -log $(PNR)/6_final.log flow/final.tcl
 	REPORT_STAGE=6_final $(OPENROAD_PINNED) -log $(PNR)/6_final_clocks.log flow/clock_report.tcl
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui flow/layout_image.tcl \
+	    > $(PNR)/6_final_image.log 2>&1
 
 # The platform's layer technology, with LEF paths counted from the folder of
 # the DEF, as KLayout reads them

@@ -44,13 +44,22 @@ proc read_wire_rc {} {
     proc ::set_wire_rc {args} {
         ::set_wire_rc_nominal {*}[scale_capacitance $args] -corner $::rc_corner
     }
+    set scaled 0
     foreach {::rc_corner ::rc_scale} {slow 1.12 fast 0.88} {
-        source $::platform_dir/setRC.tcl
+        if {$::rc_corner in [sta::scenes]} {
+            source $::platform_dir/setRC.tcl
+            incr scaled
+        }
     }
     rename ::set_layer_rc {}
     rename ::set_wire_rc  {}
     rename ::set_layer_rc_nominal ::set_layer_rc
     rename ::set_wire_rc_nominal  ::set_wire_rc
+
+    # a session of one other corner (typical) takes the nominal values
+    if {$scaled == 0} {
+        source $::platform_dir/setRC.tcl
+    }
 }
 
 proc scale_capacitance {arguments} {

@@ -134,7 +134,7 @@ module czf_cfg_regs (
     always @(posedge clk) begin
         if (perform) begin
             port_rdata <= read_value;
-        end else if (finish && layer_hit) begin
+        end else if (finish && layer_hit && !req_we) begin
             port_rdata <= lt_rdata;
         end
     end
