@@ -35,13 +35,29 @@ set hold_margin 0.04
 # reads them. With the flow's fanout limit the router's antenna diodes
 # counted as loads, and splitting such a reset net on extracted wires left
 # a single-drive buffer on 0.4 pF in r07.
+# Sign-off holds the slew at every clock pin to 150 ps at the typical
+# corner, about 200 ps at slow. A leaf buffer whose sinks pass 180 ps at
+# slow is sized up (in r08 one gated lane clock had 159 ps at typical).
+set clock_slew_limit 0.18
+set slow_clock_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            dict set slow_clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+}
+puts "eco: [dict size $slow_clock_drivers] clock drivers over $clock_slew_limit ns at their sinks"
+
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d slew or capacitance violations" \
     $worst_setup $worst_hold $electrical]
 
-if {$worst_setup >= 0 && $worst_hold >= $hold_margin && $electrical == 0} {
+if {$worst_setup >= 0 && $worst_hold >= $hold_margin && $electrical == 0
+    && [dict size $slow_clock_drivers] == 0} {
     puts "eco: nothing to repair"
     save_stage 5_3_eco
     return
@@ -66,6 +82,19 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
+
+# clock leaf buffers, one size up
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach name [dict keys $slow_clock_drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+        utl::error FLW 81 "clock driver $name ($master) has no larger buffer"
+    }
+    replace_cell $cell [lindex $sizes [expr {$index + 1}]]
+    puts "eco: $name $master to [lindex $sizes [expr {$index + 1}]]"
+}
 
 # Setup by sizing and pin swaps alone, since a new net has no extracted
 # wires here and would be timed on a wire load model.
