@@ -25,4 +25,5 @@ r04    aa3fd16  placement    +0.185    0.00       +0.040    congestion 1.044  n/
 r05    aa3fd16  sign-off     -0.749    -3.06      +0.051    0                 0      1,365,586   first_full_pass.rst
 r06    67c594e  sign-off     -1.389    -31.0      -0.057    0                 0      1,375,152   second_pass.rst
 r07    1107a00  sign-off     -1.198    -18.07     +0.050    0                 0      1,383,161   third_pass.rst
+r08    02ca090  sign-off     +0.809    0.00       +0.049    0                 0      1,405,539   fourth_pass.rst
 =====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================
