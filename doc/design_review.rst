@@ -100,6 +100,13 @@ W4    Routed slews of 1 to 1.4 ns on              high      The flow repairs to 
       single-drive cells, which the estimates               estimates each corner with its own wire
       had passed, cost up to 1 ns a path. The               capacitance (12% up at slow, 12% down at
       Liberty limit is 2.5 ns at slow                       fast), as the extraction corners have it
+W5    After the first layer table write,          low       A table write keeps the unit's own read     four-state simulation
+      ``cfg_rdata`` carried the table's read                data (zero), and only a table read takes    (``make xcheck-sim``)
+      word, never loaded since reset (unknown               the table's word
+      in a four-state simulation)
+W6    One leaf buffer of a gated lane clock       medium    The ECO stage sizes up every clock leaf     run r09
+      gave 159 ps of clock-pin slew at typical,             buffer whose sinks pass 180 ps at slow
+      against sign-off's 150 ps (run r08)
 ====  ==========================================  ========  ==========================================  ==============================
 
 4 State
@@ -118,15 +125,17 @@ R3    ``malformed`` passes, including the zero-hit and all-outside tracks
 R4    ``resets`` and ``reset_sweep`` pass
 R5    ``range`` passes, quotients just inside and outside the range
 R6    ``backpressure`` passes, each result checked once
-R7    placed run r04: zone densities 47% to 57%. Routed run r05: the centre and
-      the mouths of the macro rows had no overflow. The first routing pass
+R7    placed run r04: zone densities 47% to 57%. Routed runs r05 to r09: the
+      centre and the mouths of the macro rows had no overflow. The first routing pass
       overflowed in the band of columns 0 and 1, where the layer table was
       placed, and the router cleared it
 R8    ``resets`` passes on RTL. Sign-off's gate-level runs, on the synthesized
       and the final netlist from random start states and from all ones,
-      passed 24 of 24 in run r05
+      passed 24 of 24 in runs r05, r08 and r09
 R9    not built (the block has 8 lanes). Each bank keeps its own write-back
-      registers at both lane counts. The slice check after routing is open
+      registers at both lane counts. The slice check after routing passes in
+      run r09: all 872 registers on their sites, site list equal to the
+      reference
 S1    ``reset_sweep`` passes, with ``cfg_rst_n`` in every phase of a write
 S2    ``resets`` and ``reset_sweep`` pass, ``cfg_req`` held across ``rst_n``
 S3    ``resets`` passes with the sender reset and a header first. The rule is in
@@ -136,4 +145,10 @@ S4    fixed in the RTL (bypass after the last distribution stage). The scan shif
       on a copy whose column 0/1 zone takes its reset from a distribution stage
 W1    ``reset_sweep`` passes. It failed before the fix
 W2    run r01 and ``lone``
+W3    fixed in commit 02ca090. Setup +0.809 ns in r08 and +0.507 ns in r09, with
+      the worst clk endpoints in the refit (r09)
+W4    on r06's database the flow's routed timing equalled sign-off's (r07).
+      Setup passes in r08 and r09
+W5    the four-state simulation fails on r08's netlist and passes on r09's
+W6    run r09: 118 ps at typical
 ====  ==============================================================================

@@ -11,9 +11,11 @@ up to r04 is from the flow's own report after placement, with ideal clocks,
 placement parasitics, 5% derates and the specification's uncertainties.
 Setup is at the slow corner in mode ``func``, hold at the fast corner.
 Area is standard cells and macros. Up to r04 the overflow is the global
-placer's estimate and no DRC count exists. r05 and r06 give the sign-off figures
-on the routed layout (TNS over the failing endpoints) and the router's
-final DRC count.
+placer's estimate and no DRC count exists. From r05 on the figures are
+sign-off's on the routed layout (TNS over the failing endpoints), with the
+router's final DRC count and global route overflow. r09 is the build of
+``make signoff`` from a clean checkout; its figures are recorded in
+runs/signoff.csv.
 
 =====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================
 Run    Commit   Stage        WNS (ns)  TNS (ns)   Hold(ns)  Overflow          DRC    Area (um2)  Record
@@ -26,4 +28,5 @@ r05    aa3fd16  sign-off     -0.749    -3.06      +0.051    0                 0 
 r06    67c594e  sign-off     -1.389    -31.0      -0.057    0                 0      1,375,152   second_pass.rst
 r07    1107a00  sign-off     -1.198    -18.07     +0.050    0                 0      1,383,161   third_pass.rst
 r08    02ca090  sign-off     +0.809    0.00       +0.049    0                 0      1,405,539   fourth_pass.rst
+r09    f8a7991  sign-off     +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
 =====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================
