@@ -78,6 +78,11 @@ of Metal4 and Metal5. The flow read +0.27 ns of setup after routing and
 leaf buffer and added four hold buffers, and both antenna rounds left no
 net.
 
+The LEF and the Liberty views of this build were then committed under
+``views/`` with a ``[[rebuilt]]`` entry, and ``signoff run --only rebuilt``
+on the same build passed (4 of 4 items). That check was not part of the
+complete run above.
+
 3 Layout
 ========
 

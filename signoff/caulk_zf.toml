@@ -78,3 +78,15 @@ reason = "register port request and acknowledge, each through czf_sync on the re
 scheme = "qualified"
 from   = ["cfg_port*port_we", "cfg_port*port_addr", "cfg_port*port_wdata", "cfg_regs*port_rdata"]
 reason = "held request and read data words, stable while the synchronized handshake that enables their capture is high"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/caulk_zf.lef"
+built     = "build/views/caulk_zf.lef"
+
+[[rebuilt]]
+committed = "views/caulk_zf_*.lib"
+built     = "build/views/caulk_zf_*.lib"

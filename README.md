@@ -126,8 +126,10 @@ flat timing across a hierarchy does not apply.
 abstract LEF, a Liberty timing view and an extracted SPEF for each of the
 slow, typical and fast corners (each written in a session of its own
 corner), the routed netlist and the SDC as read. The slice placement
-script is `flow/slices.tcl`. doc/integration.rst gives the rules for the
-chip top.
+script is `flow/slices.tcl`. The LEF and the three Liberty views of run
+r09 are committed under `views/`, and sign-off's `rebuilt` check holds
+each new build to them. doc/integration.rst gives the rules for the chip
+top.
 
 ## Layout
 
@@ -143,6 +145,7 @@ chip top.
 | `flow/slices.tcl`     | slice placement script of the bank registers          |
 | `signoff/`            | sign-off configuration, locked limits, pending list   |
 | `doc/`                | specification, interface, floorplan, review, verification, integration |
+| `views/`              | committed LEF and Liberty views of the signed-off block |
 | `runs/`               | run table, records, sign-off figures and layout picture |
 
 ## State
