@@ -83,6 +83,30 @@ The LEF and the Liberty views of this build were then committed under
 on the same build passed (4 of 4 items). That check was not part of the
 complete run above.
 
+The final congestion report of global routing is below.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          158340        100081           63.21%             0 /  0 /  0
+    Metal3          279231        162548           58.21%             0 /  0 /  0
+    Metal4          389245         88163           22.65%             0 /  0 /  0
+    Metal5          418463         85314           20.39%             0 /  0 /  0
+    Total          1245279        436106           35.02%             0 /  0 /  0
+
+The worst ``clk`` path at slow runs from the refit's slot pointer through
+the slot context's hit multiplexer into the refit's hit word, as the
+excerpt below gives (clock tree lines left out).
+
+::
+
+    3.6827 ^ refit/rf_slot[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    5.1068 ^ slot_ctx/fanout22187/X (sg13g2_buf_1)          fanout 8, 109 fF
+    6.1057 ^ slot_ctx/_09254_/Y (sg13g2_nand2_1)
+    9.3485 ^ refit/word[47]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+    9.8554   data required time
+    0.5068   slack (MET)
+
 3 Layout
 ========
 
