@@ -348,6 +348,10 @@ Gather to the centre            registered at the bank column and again at the
 Reset release                   one synchronizer at the west, then two
                                 registered stages of equal depth per zone
 Layer table read                registered before the transform multiplier
+Register read of the table      one-hot word select registered in the table,
+                                then the AND-OR read registered beside the
+                                words, then the way back to the register
+                                port, a cycle each
 Refit hit walk                  the slot context read and the hit selection
                                 have a cycle of their own before the
                                 multiplier
