@@ -29,4 +29,5 @@ r06    67c594e  sign-off     -1.389    -31.0      -0.057    0                 0 
 r07    1107a00  sign-off     -1.198    -18.07     +0.050    0                 0      1,383,161   third_pass.rst
 r08    02ca090  sign-off     +0.809    0.00       +0.049    0                 0      1,405,539   fourth_pass.rst
 r09    f8a7991  sign-off     +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
+r10    e5d8098  sign-off     +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
 =====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================

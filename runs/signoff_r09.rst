@@ -107,6 +107,12 @@ excerpt below gives (clock tree lines left out).
     9.8554   data required time
     0.5068   slack (MET)
 
+A second ``make signoff`` (run r10) ran in another fresh clone, of
+commit e5d8098 with the ``[[rebuilt]]`` entries, on 8 threads over 7
+other cores. It gave SIGNOFF PASS with 29 checks passing, ``rebuilt``
+included, and every own check passed. Its runs/signoff.csv equals r09's
+in every figure, so the build reproduces exactly at 8 threads.
+
 3 Layout
 ========
 

@@ -17,7 +17,9 @@ logic in the band between, widest in the centre.
 
 The block is signed off. `make signoff` from a clean checkout (run r09,
 commit f8a7991) gave SIGNOFF PASS in both modes at every corner, and every
-own check of the project passed. signoff/pending is empty.
+own check of the project passed. A second clean build (r10, e5d8098) gave
+the same figures and also passed the check of the committed views.
+signoff/pending is empty.
 
 ## Targets and results
 
