@@ -86,3 +86,11 @@ max    = 192
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max    = 288
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze, 4:1 at 52% starting utilization
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 2263160
