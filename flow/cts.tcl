@@ -232,13 +232,9 @@ foreach net [$block getNets] {
 }
 
 # ------------------------------------------------------------------------------
-# Macro clock pins
+# Sinks hung above the leaves
 # ------------------------------------------------------------------------------
 
-# Each macro's clock pins join the tree of the bank's slice registers at
-# the depth of those registers: behind a buffer of their own, driven from
-# the parent of the nearest leaf, or on the nearest leaf net itself where
-# every parent is full and that leaf has room for both pins.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -258,6 +254,94 @@ proc fanout_of {net} {
     return $count
 }
 
+# The tree builder hangs some sinks on a net that also drives the next
+# level's buffers, so they are clocked a buffer early: in r10 these were
+# the earliest sinks, 0.10 to 0.25 ns ahead of the rest. Each such sink
+# moves to the nearest of its net's buffers whose own net drives sinks only
+# and has room under the fanout limit of 8, or, where none has room, to a
+# buffer of its own placed beside it.
+proc is_clock_cell {inst} {
+    return [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]
+}
+
+proc leaf_with_room {iterm} {
+    set net [[$iterm getInst] findITerm X]
+    if {$net eq "NULL" || [$net getNet] eq "NULL"} {
+        return ""
+    }
+    set net [$net getNet]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [is_clock_cell [$load getInst]]} {
+            return ""
+        }
+    }
+    return [expr {[fanout_of $net] < 8 ? $net : ""}]
+}
+
+set hoisted_moved 0
+set hoisted_buffered 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || !([is_clock_cell $driver]
+        && [regexp {^(clkbuf_|clk_)} [$driver getName]] || [[$driver getMaster] getName] eq "sg13g2_slgcp_1")} {
+        continue
+    }
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_clock_cell [$iterm getInst]]} {
+            lappend buffers $iterm
+        } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $buffers] == 0 || [llength $sinks] == 0} {
+        continue
+    }
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        set best ""
+        set best_distance 1e18
+        foreach buffer $buffers {
+            set leaf [leaf_with_room $buffer]
+            if {$leaf eq ""} {
+                continue
+            }
+            lassign [[$buffer getInst] getLocation] x y
+            set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $leaf
+            }
+        }
+        $sink disconnect
+        if {$best ne ""} {
+            $sink connect $best
+            incr hoisted_moved
+        } else {
+            incr hoisted_buffered
+            set output [add_buffer clk_hoisted_$hoisted_buffered sg13g2_buf_2 \
+                [expr {$sink_x / double($dbu)}] [expr {$sink_y / double($dbu) + 4}] $net]
+            $sink connect $output
+        }
+    }
+}
+puts "clock sinks hung above the leaves: $hoisted_moved moved to a leaf, $hoisted_buffered given a buffer"
+
+detailed_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# Each macro's clock pins join the tree of the bank's slice registers at
+# the depth of those registers: behind a buffer of their own, driven from
+# the parent of the nearest leaf, or on the nearest leaf net itself where
+# every parent is full and that leaf has room for both pins.
 dict for {bank pins} $macro_clock_pins {
     set pin_box [[lindex $pins 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
@@ -317,9 +401,14 @@ global_connect
 # ------------------------------------------------------------------------------
 
 # The trees below the branches and gates differ in depth. Each register
-# branch and each clock gate is a group, and a group whose mean arrival
-# at the slow corner is early by more than 60 ps gets buffers ahead of its
-# input, in rounds until the groups meet.
+# branch and each clock gate is a group. The target is the latest group's
+# mean arrival at the slow corner in the first round, and it stays fixed:
+# a group whose mean is early by more than 60 ps gets, ahead of its input,
+# the number of buffers whose delay comes nearest its lag, so that no group
+# passes the target by more than half a buffer. (A target taken afresh each
+# round, with at least one buffer for each early group, let every round's
+# overshoot become the next target: in r10 the latest group moved from
+# 2.877 to 3.141 ns in ten rounds and 39 groups were still early.)
 source [file dirname [info script]]/clock_tree.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -333,43 +422,161 @@ foreach inst [$block getInsts] {
     }
 }
 
-set delay_count 0
-for {set round 1} {$round <= 10} {incr round} {
+proc group_means {} {
     set by_name [clock_arrivals clk]
     set means [dict create]
-    dict for {group entry} $groups {
+    dict for {group entry} $::groups {
         set figures [clock_group_figures $by_name [lindex $entry 1]]
         if {[dict exists $figures slow]} {
             dict set means $group [lindex [dict get $figures slow] 1]
         }
     }
-    set target [tcl::mathfunc::max {*}[dict values $means]]
+    return $means
+}
+
+set balance_cell sg13g2_buf_2
+set step        120e-12
+set tolerance   60e-12
+set delay_count 0
+set target      ""
+for {set round 1} {$round <= 6} {incr round} {
+    set means [group_means]
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
     set early 0
+    set added 0
     dict for {group mean} $means {
-        if {$target - $mean <= 60e-12} {
+        set lag [expr {$target - $mean}]
+        if {$lag <= $tolerance} {
             continue
         }
-        # about 120 ps a buffer at the slow corner
+        set count [expr {int(round($lag / $step))}]
+        if {$count == 0} {
+            continue
+        }
         set pin [lindex [dict get $groups $group] 0]
         lassign [[$pin getInst] getLocation] x y
         set net [$pin getNet]
-        set count [expr {max(1, int(($target - $mean) / 120e-12))}]
         for {set index 0} {$index < $count} {incr index} {
             incr delay_count
-            set net [add_buffer clk_delay_$delay_count sg13g2_buf_2 \
+            set net [add_buffer clk_delay_$delay_count $balance_cell \
                 [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4}] $net]
         }
         $pin disconnect
         $pin connect $net
         incr early
+        incr added $count
     }
-    puts [format "clock balance round %2d: latest group %.3f ns, %d groups early" \
-        $round [expr {$target * 1e9}] $early]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    puts [format "clock balance round %2d: target %.3f ns, group means %.3f to %.3f ns, %d groups given %d buffers" \
+        $round [expr {$target * 1e9}] [expr {$earliest * 1e9}] [expr {$latest * 1e9}] $early $added]
     if {$early == 0} {
         break
     }
     estimate_parasitics -placement
 }
+puts "clock balance: $delay_count buffers"
+
+# ------------------------------------------------------------------------------
+# Leaf trim
+# ------------------------------------------------------------------------------
+
+# Inside a group the tree builder leaves the leaves apart by up to 0.27 ns
+# at the slow corner (the centre's branch and gates in r10), which the
+# group balance does not see. Each leaf driver (the buffer or clock gate
+# that drives sinks directly) is timed by the mean arrival of its sinks at
+# slow. A leaf earlier than the latest leaf by more than the window gets
+# buffers ahead of its input, the number whose delay brings it nearest
+# the middle of the window. The window keeps the spread at placement well
+# inside the skew budget of 0.39 ns (Caulk-ZF specification, section 9.2),
+# since extraction and the routed repairs widen it.
+proc leaf_means {} {
+    set arrivals [::clock_arrival::latencies]
+    set sums [dict create]
+    dict for {pin corners} [dict get $arrivals clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$inst findITerm [lindex [split [sta::get_full_name $pin] /] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 51 "leaf trim: no net at [sta::get_full_name $pin]"
+        }
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq ""} {
+            utl::error FLW 52 "leaf trim: no driver of [sta::get_full_name $pin]"
+        }
+        dict lappend sums [$driver getName] [dict get $corners slow]
+    }
+    set means [dict create]
+    dict for {driver times} $sums {
+        dict set means $driver [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+# A driver that also feeds clock buffers or gates is no leaf: a buffer
+# ahead of it would delay the leaves below it too.
+proc pure_leaf {name} {
+    set inst [$::block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]
+                && [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$load getInst] getMaster] getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set leaf_window 0.14e-9
+set leaf_count  0
+set leaf_target ""
+for {set round 1} {$round <= 3} {incr round} {
+    set means [leaf_means]
+    if {$leaf_target eq ""} {
+        set leaf_target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set early 0
+    set added 0
+    dict for {name mean} $means {
+        set lag [expr {$leaf_target - $mean}]
+        if {$lag <= $leaf_window || ![pure_leaf $name]} {
+            continue
+        }
+        set count [expr {int(round(($lag - $leaf_window / 2) / $step))}]
+        if {$count == 0} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set input [expr {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set pin [$inst findITerm $input]
+        lassign [$inst getLocation] x y
+        set net [$pin getNet]
+        for {set index 0} {$index < $count} {incr index} {
+            incr leaf_count
+            set net [add_buffer clk_leaf_delay_$leaf_count $balance_cell \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4}] $net]
+        }
+        $pin disconnect
+        $pin connect $net
+        incr early
+        incr added $count
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    puts [format "clock leaf trim round %d: target %.3f ns, %d leaves at %.3f to %.3f ns, %d leaves given %d buffers" \
+        $round [expr {$leaf_target * 1e9}] [dict size $means] [expr {$earliest * 1e9}] \
+        [expr {$latest * 1e9}] $early $added]
+    if {$early == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "clock leaf trim: $leaf_count buffers"
 
 detailed_placement
 global_connect
