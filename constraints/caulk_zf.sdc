@@ -51,6 +51,19 @@ set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers, which is
 # the ideal clock edge until the clock tree is built.
+#
+# The chip's tree balances this mean arrival against the neighbours'
+# registers. What it cannot balance, the 5% early and late derate on the
+# block's insertion and on the chip's matching delay and the chip's tracking
+# of the insertion across corners, comes to about 15% of the insertion, at
+# most 0.25 ns at the fast corner within the insertion budget (Caulk-ZF
+# specification, section 9.2). The flow therefore repairs hold on the clk
+# ports against minimum delays 0.25 ns lower than the interface figures.
+# Sign-off's modes time the interface figures themselves.
+set port_hold_margin 0.0
+if {$czf_mode eq "flow"} {
+    set port_hold_margin 0.25
+}
 source /opt/signoff/sdc.tcl
 set clk_edge     [at_mean_arrival clk]
 set cfg_clk_edge [at_mean_arrival cfg_clk]

@@ -39,10 +39,12 @@ foreach clock {clk cfg_clk} {
     set scan_inputs [lmap chain $chains {lindex $chain 0}]
     set scan_outputs [lmap chain $chains {lindex $chain 1}]
     set edge [dict get $scan_edges $clock]
+    # the clk chains' pins take the flow's port hold margin (caulk_zf.sdc)
+    set margin [expr {$clock eq "clk" ? $port_hold_margin : 0.0}]
     set_input_delay  {*}$edge -max $scan_input_max  $scan_inputs
-    set_input_delay  {*}$edge -min 0.1              $scan_inputs
+    set_input_delay  {*}$edge -min [expr {0.1 - $margin}] $scan_inputs
     set_output_delay {*}$edge -max $scan_output_max $scan_outputs
-    set_output_delay {*}$edge -min 0.0              $scan_outputs
+    set_output_delay {*}$edge -min [expr {0.0 - $margin}] $scan_outputs
 }
 
 # ------------------------------------------------------------------------------
