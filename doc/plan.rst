@@ -34,7 +34,19 @@ Vote lanes (``LANES``)               8 (4 is the lowest accepted size)
 Track slots                          4
 Histogram                            32 cot θ columns x 64 z0 bins
 Memories                             8 x ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+Planned size                         about 42,600 synthesized cells at 8
+                                     lanes
+Outline                              4:1, at most 2,263,160 um² of die
 ===================================  ======================================
+
+The planned size replaces the first estimate of about 31,000 cells, which
+was made before any synthesis. The first synthesis at both lane counts
+gave 42,581 cells at 8 lanes and 40,613 at 4 (run r02). The lane count
+moves the size by less than 5%, because most of the area is storage that
+this specification fixes in flip-flops (the slot hit contexts and the
+layer table) together with the scan flip-flops that the library gives
+every register. The outline is the one declared at RTL freeze (3,008.64 x
+752.22 um, 52.7% starting utilization).
 
 2 Clocks, resets and modes
 ==========================
@@ -326,6 +338,9 @@ floorplan, sections 1 to 9) from the first synthesis.
 9 Timing budget
 ===============
 
+9.1 Binding paths
+-----------------
+
 The paths expected to bind at the slow corner are given in the table
 below, with the plan for each. No multicycle path is used. Crossings and
 raw resets are bounded by ``set_max_delay`` of 7.3 ns.
@@ -356,3 +371,87 @@ Refit hit walk                  the slot context read and the hit selection
                                 have a cycle of their own before the
                                 multiplier
 ==============================  ===============================================
+
+9.2 Clock tree budgets
+----------------------
+
+The budgets of the ``clk`` tree follow from the margins of the binding
+paths and from what the chip's tree must balance at the two abutting
+interfaces. Skew is the spread of the arrivals over every register and
+SRAM clock pin, insertion the latest arrival, both with extracted wires
+and midway between the early and late arrival, as the port budgets take
+them. The margins below were read on the routed block of run r10 by the
+clock diagnosis (``flow/clock_diagnosis.tcl``), each as the slack that
+the worst path of its kind would have with an ideal clock.
+
+==============================  ============  =====================
+Path kind, setup at slow        Margin (ns)   Worst path
+==============================  ============  =====================
+Register to register            0.49          refit slot number to
+                                              the context word
+SRAM read to ``rd_q``           1.34          bank 4 ``B_DOUT``
+Register to SRAM input          3.43          peak search to bank 5
+                                              ``B_ADDR``
+Track input to register         1.50          ``trk_valid``
+Register to output              3.02          register port to
+                                              ``scan_out``
+==============================  ============  =====================
+
+Skew at slow. A path whose ends lie at the earliest and the latest sink
+loses the whole skew from its setup margin. The skew therefore stays
+below the smallest margin, 0.49 ns, less 0.10 ns kept for the change
+from one build's extraction and repair to the next: 0.39 ns.
+
+Skew at fast. At the fast corner the skew is paid in hold: repair puts
+delay on the path that joins two sinks apart. That delay costs the same
+path about 2.35 times as much at slow (the ratio of the mean insertion at
+slow to that at fast, 3.12 to 1.33 ns in r10), where it comes out of the
+same 0.39 ns. The skew at fast therefore stays below 0.39 / 2.35:
+0.17 ns.
+
+Skew at typical. The typical corner lies between, at the ratio of the
+mean insertions (1.97 to 3.12 ns): 0.25 ns.
+
+Insertion. The chip's tree balances the block's mean arrival against the
+registers of the 2D finder and the decision block. What it cannot
+balance is taken from the interface paths:
+
+- 5% early and 5% late derate on the two clock paths that the chip does
+  not share, the block's insertion on one side and the chip's matching
+  delay on the other, together about 10% of the insertion;
+- the chip's matching delay, built of the same cells but of other wires,
+  tracking the insertion across the corners only to about 5% of it.
+
+Each port path of ``clk`` therefore carries 15% of the latest insertion
+as slack, at every corner, for setup and for hold. Setup leaves this
+easily (1.50 ns at slow against 0.58 ns for 3.85 ns). Hold does not by
+itself: the interface's minimum delays (0.1 ns in, 0.0 ns out) left
+0.12 ns at fast in r10. The flow therefore repairs hold on the ``clk``
+ports against minimum delays 0.25 ns lower, and the insertion stays at
+or below 0.25 / 0.15 = 1.65 ns at fast. The same tree lies at 2.35
+times that at slow and 1.48 times at typical, which gives 3.85 ns and
+2.40 ns.
+
+``cfg_clk`` drives 86 registers in the west zone, and every path on it
+leaves several nanoseconds, so no path bounds its skew. Its limits keep
+the tree to what such a small tree gives, so that a broken tree shows:
+0.10 ns of skew, and an insertion of 1.00, 0.70 and 0.50 ns at slow,
+typical and fast. Its ports carry the same 15% share, 0.08 ns at fast
+or less, within the 0.12 ns that the interface leaves.
+
+The budgets are given in the table below. The clock check of
+``make checks`` holds the routed block to them at each corner in both
+modes, and checks the 15% share at the ports.
+
+==================  ==========  ==========  ==========
+Budget (ns)         slow        typical     fast
+==================  ==========  ==========  ==========
+``clk`` skew        0.39        0.25        0.17
+``clk`` insertion   3.85        2.40        1.65
+``cfg_clk`` skew    0.10        0.10        0.10
+``cfg_clk``         1.00        0.70        0.50
+insertion
+Port slack, share   15%         15%         15%
+of the insertion
+==================  ==========  ==========  ==========
+

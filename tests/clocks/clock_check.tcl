@@ -6,11 +6,16 @@
 # Limits (ns)
 # ------------------------------------------------------------------------------
 
+# The budgets are derived in the Caulk-ZF specification, section 9.2.
+# Skew is the spread of the arrivals over every register and SRAM clock
+# pin, insertion the latest arrival. At the ports, the worst setup and
+# hold slack of every data port timed against the clock must cover the
+# share of the insertion that the chip's tree cannot balance.
 set limits {
     clk {
-        slow {skew 0.80 insertion 3.80}
-        typ  {skew 0.55 insertion 2.50}
-        fast {skew 0.40 insertion 1.80}
+        slow {skew 0.39 insertion 3.85}
+        typ  {skew 0.25 insertion 2.40}
+        fast {skew 0.17 insertion 1.65}
     }
     cfg_clk {
         slow {skew 0.10 insertion 1.00}
@@ -18,6 +23,7 @@ set limits {
         fast {skew 0.10 insertion 0.50}
     }
 }
+set port_share 0.15
 
 # CLOCK_LIMIT_SCALE only tightens the limits, to show that the check fails.
 set scale 1.0
@@ -184,6 +190,7 @@ dict for {clock corner_limits} $limits {
     set mean    [format %.3f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
     set skew    [format %.3f [expr {$maximum - $minimum}]]
 
+    dict set latest_insertion $clock $maximum
     set limit           [dict get $corner_limits $corner]
     set skew_limit      [format %.3f [expr {[dict get $limit skew] * $scale}]]
     set insertion_limit [format %.3f [expr {[dict get $limit insertion] * $scale}]]
@@ -195,6 +202,59 @@ dict for {clock corner_limits} $limits {
     puts [format "clock_check %-7s %-4s %-5s sinks %5d insertion %s %s %s skew %s limit skew %s insertion %s %s" \
         $clock $corner $mode [llength $times] $minimum $mean $maximum $skew \
         $skew_limit $insertion_limit [expr {$ok ? "ok" : "MISS"}]]
+}
+
+# ------------------------------------------------------------------------------
+# Port margins against the chip's residual
+# ------------------------------------------------------------------------------
+
+# The worst setup and hold slack of the paths from the data inputs and to
+# the outputs, by the clock that captures or launches them, against the
+# share of that clock's latest insertion that the chip cannot balance.
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk cfg_clk}} {
+        lappend data_inputs $port
+    }
+}
+set port_paths [dict create]
+foreach side {max min} {
+    foreach direction {from to} {
+        set objects [expr {$direction eq "from" ? $data_inputs : [all_outputs]}]
+        set paths [find_timing_paths -$direction $objects -path_delay $side \
+            -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+        foreach path $paths {
+            set clock [get_property $path endpoint_clock]
+            if {$clock eq "" || $clock eq "NULL"} {
+                continue
+            }
+            set name [get_name $clock]
+            set slack [get_property $path slack]
+            set key [list $name $side]
+            if {![dict exists $port_paths $key] || $slack < [lindex [dict get $port_paths $key] 0]} {
+                set point [expr {$direction eq "from" ? [get_property $path startpoint] : [get_property $path endpoint]}]
+                dict set port_paths $key [list $slack [get_full_name $point]]
+            }
+        }
+    }
+}
+
+dict for {clock corner_limits} $limits {
+    set latest [dict get $latest_insertion $clock]
+    set need [format %.3f [expr {$port_share * $latest / $scale}]]
+    foreach side {max min} {
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        if {![dict exists $port_paths [list $clock $side]]} {
+            utl::error FLW 186 "no $check path at a data port of $clock at $corner in $mode"
+        }
+        lassign [dict get $port_paths [list $clock $side]] slack point
+        set ok [expr {$slack >= $need}]
+        if {!$ok} {
+            incr misses
+        }
+        puts [format "clock_check %-7s %-4s %-5s ports %-5s slack %.3f at %s need %s %s" \
+            $clock $corner $mode $check $slack $point $need [expr {$ok ? "ok" : "MISS"}]]
+    }
 }
 
 if {$misses > 0} {

@@ -89,9 +89,9 @@ foreach corner $corners {
     foreach mode $modes {
         lassign [dict get $results "$corner $mode"] status output seconds
         foreach line [split $output \n] {
-            if {[regexp {^clock_check\s+(\S+)\s+(\S+)\s+(\S+)\s+sinks} $line -> clock line_corner line_mode]} {
+            if {[regexp {^clock_check\s+(\S+)\s+(\S+)\s+(\S+)\s+(sinks|ports\s+\S+)} $line -> clock line_corner line_mode kind]} {
                 lappend lines $line
-                dict incr seen "$clock $line_corner $line_mode"
+                dict incr seen "$clock $line_corner $line_mode [lindex $kind 0]"
             }
         }
         if {$status ne "0"} {
@@ -106,17 +106,23 @@ foreach line $lines {
         lappend failures "over the limit: $line"
     }
 }
+# each session gives a line of skew and insertion and two lines of port
+# margins (setup and hold) for each clock
+set kinds {sinks 1 ports 2}
 foreach corner $corners {
     foreach mode $modes {
         foreach clock $clocks {
-            if {![dict exists $seen "$clock $corner $mode"]} {
-                lappend failures "no result for $clock $corner $mode"
+            dict for {kind count} $kinds {
+                if {![dict exists $seen "$clock $corner $mode $kind"]
+                    || [dict get $seen "$clock $corner $mode $kind"] != $count} {
+                    lappend failures "$kind: not $count result lines for $clock $corner $mode"
+                }
             }
         }
     }
 }
-set expected [expr {[llength $clocks] * [llength $corners] * [llength $modes]}]
-if {[llength $lines] != $expected || [dict size $seen] != $expected} {
+set expected [expr {3 * [llength $clocks] * [llength $corners] * [llength $modes]}]
+if {[llength $lines] != $expected} {
     lappend failures "[llength $lines] result lines, $expected expected"
 }
 
