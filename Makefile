@@ -27,7 +27,7 @@ export SYNTH_NETLIST := $(abspath $(NETLIST))
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 TIMED     = /usr/bin/time -f "%e s, %M kB" -o $(PNR)/$(1).time
 
-.PHONY: all synth floorplan scan pdn slices gpl place cts grt route eco final views check-targets ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn slices gpl place cts grt route eco final views pin-table power-shift check-targets ci clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -160,14 +160,32 @@ GDS_CELLS    := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 
 VIEWS := $(BUILD)/views
 
-# one corner a session, so that each timing view has its own corner's delays
+# One mode and one corner a session, so that each timing view has its own
+# corner's delays. Each mode gets its constraints (sdc), func its timing
+# views at slow, typical and fast, and shift those of the scan timing:
+# slow for setup and fast for hold. A func session extracts the corner's
+# parasitics, which the shift session of that corner reads.
+VIEW_SESSIONS := func:sdc shift:sdc func:slow func:typ func:fast shift:slow shift:fast
+
 views: $(PNR)/6_final.odb $(PNR)/6_final.gds
+	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
-	for corner in sdc slow typ fast; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(OPENROAD_PINNED) \
-	        -log $(VIEWS)/views_$$corner.log flow/views.tcl || exit 1; \
+	for session in $(VIEW_SESSIONS); do \
+	    mode=$${session%%:*}; corner=$${session##*:}; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(OPENROAD_PINNED) \
+	        -log $(VIEWS)/views_$${mode}_$$corner.log flow/views.tcl || exit 1; \
 	done
 	cp $(PNR)/6_final.gds $(VIEWS)/caulk_zf.gds
+
+# Pin and supply tables of the integration notes, from the committed LEF.
+pin-table: views/caulk_zf.lef flow/pin_table.py
+	python3 flow/pin_table.py views/caulk_zf.lef doc/pins.rst
+
+# Estimate of the scan shift power, typical corner (flow/power_shift.tcl).
+power-shift: $(VIEWS)/caulk_zf_typ.spef
+	@mkdir -p $(BUILD)/checks
+	POWER_SPEF=$(VIEWS)/caulk_zf_typ.spef POWER_REPORT=$(BUILD)/checks/power_shift.rpt \
+	    $(OPENROAD_PINNED) -log $(BUILD)/checks/power_shift.log flow/power_shift.tcl
 
 $(PNR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

@@ -1,21 +1,36 @@
 # ==============================================================================
-# views.tcl : hand-off views of one corner
+# views.tcl : hand-off views of one mode at one corner
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/extraction.tcl
 
-# One corner a session: with several corners loaded, the fast timing view
-# would take the slow corner's clock to output and hide hold misses above.
+# One mode and one corner a session: with several corners loaded, the fast
+# timing view would take the slow corner's clock to output and hide hold
+# misses above. VIEW_CORNER sdc writes the mode's constraints alone.
+set mode     $::env(VIEW_MODE)
 set corner   $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
+
+# each mode's constraints, as sign-off reads them for that mode
+set constraint_dir [file normalize [file dirname [info script]]/../constraints]
+set mode_files [dict create \
+    func  [list $constraint_dir/func.sdc  $constraint_dir/caulk_zf.sdc] \
+    shift [list $constraint_dir/shift.sdc $constraint_dir/caulk_zf.sdc]]
+if {![dict exists $mode_files $mode]} {
+    utl::error FLW 180 "unknown mode $mode"
+}
+set ::env(FLOW_SDC) [dict get $mode_files $mode]
 
 set libraries [dict create \
     sdc  [list sg13g2_stdcell_slow_1p08V_125C ${sram_cell}_slow_1p08V_125C] \
     slow [list sg13g2_stdcell_slow_1p08V_125C ${sram_cell}_slow_1p08V_125C] \
     fast [list sg13g2_stdcell_fast_1p32V_m40C ${sram_cell}_fast_1p32V_m55C] \
     typ  [list sg13g2_stdcell_typ_1p20V_25C   ${sram_cell}_typ_1p20V_25C]]
+if {![dict exists $libraries $corner]} {
+    utl::error FLW 181 "unknown corner $corner"
+}
 lassign [dict get $libraries $corner] cell_lib sram_lib
 read_liberty $platform_dir/lib/$cell_lib.lib
 read_liberty $sram_dir/lib/$sram_lib.lib
@@ -24,13 +39,14 @@ read_db $pnr_dir/6_final.odb
 apply_design_settings
 set ::clock_tree_built 1
 
-# The hand-off SDC is written as read, in a session of its own. For the
-# timing views the clock ports get no driving cell, because
-# write_timing_model would count its delay into every arc (set_drive 0 does
-# not remove one), and the chip's own tree and buffers replace it.
+# The hand-off SDC of each mode is written as read, in a session of its
+# own, so that it sources no file. For the timing views the clock ports
+# get no driving cell, because write_timing_model would count its delay
+# into every arc (set_drive 0 does not remove one), and the chip's own tree
+# and buffers replace it.
 if {$corner eq "sdc"} {
     read_constraints
-    write_sdc -no_timestamp $view_dir/caulk_zf.sdc
+    write_sdc -no_timestamp $view_dir/caulk_zf_$mode.sdc
     exit
 }
 
@@ -51,15 +67,22 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# slow with max RC, fast with min RC, typical with the nominal extraction
-extract_spef $view_dir/caulk_zf_nominal.spef
-if {$corner eq "typ"} {
-    file rename -force $view_dir/caulk_zf_nominal.spef $view_dir/caulk_zf_typ.spef
-} else {
-    file rename -force $view_dir/caulk_zf_nominal_$corner.spef $view_dir/caulk_zf_$corner.spef
+# slow with max RC, fast with min RC, typical with the nominal extraction.
+# The parasitics do not depend on the mode: the functional session of each
+# corner extracts them, and the shift session reads that file.
+set spef $view_dir/caulk_zf_$corner.spef
+if {$mode eq "func"} {
+    extract_spef $view_dir/caulk_zf_nominal.spef
+    if {$corner eq "typ"} {
+        file rename -force $view_dir/caulk_zf_nominal.spef $spef
+    } else {
+        file rename -force $view_dir/caulk_zf_nominal_$corner.spef $spef
+    }
+    file delete {*}[glob -nocomplain $view_dir/caulk_zf_nominal*.spef]
+} elseif {![file isfile $spef]} {
+    utl::error FLW 182 "$spef is missing: write the func view of $corner first"
 }
-file delete {*}[glob -nocomplain $view_dir/caulk_zf_nominal*.spef]
-read_spef $view_dir/caulk_zf_$corner.spef
+read_spef $spef
 
 # ------------------------------------------------------------------------------
 # Timing view
@@ -67,13 +90,13 @@ read_spef $view_dir/caulk_zf_$corner.spef
 
 # no source latency in the model
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name caulk_zf_$corner $view_dir/caulk_zf_$corner.lib
+write_timing_model -library_name caulk_zf_${mode}_$corner $view_dir/caulk_zf_${mode}_$corner.lib
 
 # ------------------------------------------------------------------------------
 # Abstract and netlist
 # ------------------------------------------------------------------------------
 
-if {$corner eq "typ"} {
+if {$mode eq "func" && $corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/caulk_zf.lef
     write_verilog $view_dir/caulk_zf.v
 }
