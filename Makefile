@@ -271,6 +271,7 @@ signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
 	$(MAKE) views
+	$(MAKE) power-shift
 	@status=0; \
 	signoff run signoff/caulk_zf.toml --record -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
