@@ -27,7 +27,7 @@ export SYNTH_NETLIST := $(abspath $(NETLIST))
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 TIMED     = /usr/bin/time -f "%e s, %M kB" -o $(PNR)/$(1).time
 
-.PHONY: all synth floorplan scan pdn slices gpl place cts grt route eco final views pin-table power-shift check-targets ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn slices gpl place cts grt route eco final views pin-table power-shift clock-diagnosis check-targets ci clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -180,6 +180,16 @@ views: $(PNR)/6_final.odb $(PNR)/6_final.gds
 # Pin and supply tables of the integration notes, from the committed LEF.
 pin-table: views/caulk_zf.lef flow/pin_table.py
 	python3 flow/pin_table.py views/caulk_zf.lef doc/pins.rst
+
+# Where the clk tree's insertion and skew come from, slow and fast
+# (flow/clock_diagnosis.tcl), on the final database.
+clock-diagnosis: $(PNR)/6_final.odb
+	@mkdir -p $(BUILD)/checks
+	for corner in slow fast; do \
+	    DIAG_DB=$(PNR)/6_final.odb DIAG_SPEF=$(PNR)/6_final_$$corner.spef DIAG_CORNER=$$corner \
+	    DIAG_REPORT=$(BUILD)/checks/clock_diagnosis_$$corner.rpt \
+	        $(OPENROAD_PINNED) -log $(BUILD)/checks/clock_diagnosis_$$corner.log flow/clock_diagnosis.tcl || exit 1; \
+	done
 
 # Estimate of the scan shift power, typical corner (flow/power_shift.tcl).
 power-shift: $(VIEWS)/caulk_zf_typ.spef

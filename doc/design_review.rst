@@ -107,6 +107,28 @@ W5    After the first layer table write,          low       A table write keeps 
 W6    One leaf buffer of a gated lane clock       medium    The ECO stage sizes up every clock leaf     run r09
       gave 159 ps of clock-pin slew at typical,             buffer whose sinks pass 180 ps at slow
       against sign-off's 150 ps (run r08)
+W7    The clock check's limits (``clk`` skew      medium    Skew and insertion budgets derived in the   clock check in ``make checks``,
+      0.80 ns, insertion 3.80 ns at slow) were              specification (section 9.2) from the path   runs r10 (fails), r12
+      not derived. Against the margins of r10's             margins and the chip's residual; the clock
+      paths, 0.507 ns of skew leaves a path                 check holds the tree to them
+      between the earliest and latest sinks
+      less than its 0.49 ns
+W8    The clock balance took the latest group     medium    The target stays that of the first round,   runs r11, r12
+      as its target afresh each round and gave              and each group gets the nearest whole
+      each early group at least one buffer, so              number of buffers
+      the target rose 0.26 ns in ten rounds and
+      39 groups stayed early (r10)
+W9    The tree builder hung sinks on nets that    medium    Such sinks move to a leaf with room, or     runs r11, r12
+      also drive the next level, a buffer                   to a buffer of their own; early leaves get
+      early: the earliest sinks of r10                      buffers ahead of them
+W10   The chip cannot balance about 15% of the    high      The flow repairs hold on the ``clk`` ports  clock check (port lines),
+      block's insertion (derate on both                     against minimum delays 0.25 ns lower; the   runs r10 (fails), r12
+      uncommon clock paths, tracking across                 clock check measures the port slack
+      corners). r10's port hold slack at fast,              against 15% of the insertion
+      0.12 ns, was below that 0.21 ns
+W11   r09's clone was moved to another commit     low       The sign-off builds are made from a clone   run r12
+      while detailed routing ran, so the cited              that stays at one commit for the whole
+      run did not rest on one commit                        run
 ====  ==========================================  ========  ==========================================  ==============================
 
 4 State
@@ -151,4 +173,14 @@ W4    on r06's database the flow's routed timing equalled sign-off's (r07).
       Setup passes in r08 and r09
 W5    the four-state simulation fails on r08's netlist and passes on r09's
 W6    run r09: 118 ps at typical
+W7    r10's routed block fails the derived limits (runs/clock_tree.rst section 4).
+      r12 passes: skew 0.333, 0.202 and 0.136 ns, latest arrival 3.00, 1.90 and
+      1.27 ns at slow, typical and fast
+W8    r11: four rounds, no group early, 380 buffers against 730, the mean
+      insertion at placement 0.30 ns lower
+W9    r11: 29 sinks moved, the earliest sink 0.07 ns later at placement, skew at
+      placement 0.325 to 0.204 ns at slow
+W10   r11 at global route: port hold slack at fast 0.39 ns. r12: 0.376 ns at fast
+      against 0.191 ns, 0.854 ns at slow against 0.450 ns
+W11   r12 was built in a clone that stayed at commit 06c140e for the whole run
 ====  ==============================================================================

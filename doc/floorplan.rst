@@ -177,6 +177,21 @@ for the centre and one for columns 2 and 3. Each bank's ``A_CLK`` and
 of its address slice, so the bank's clock pins and its slice registers
 share one branch. The library's fanout limit of 8 also binds the tree.
 
+The clock tree stage (``flow/cts.tcl``) places the trunk: buffers every
+400 um at most from the west entry to the centre, then a split west to the
+pair of columns 0 and 1, one to the centre and one east to the pair of
+columns 2 and 3, with the same number of stages to every tap. Each tap
+drives a branch for each of its banks (slice registers, then the SRAM
+clock pins at the same depth), one for the rest of its zone and one for
+its clock gates, and the tree builder builds the trees below the branches
+and the gates. Three steps then even out the arrivals at the slow corner:
+sinks that the tree builder hung above the leaves move to a leaf; each
+branch and each gate's tree is a group, and an early group gets buffers
+ahead of it toward the first round's latest group mean; and a leaf early
+by more than 0.14 ns gets buffers ahead of it. The budgets that the tree
+must meet are derived in the specification (section 9.2), and the
+diagnosis of the tree is in runs/clock_tree.rst.
+
 8 Bank slices
 =============
 

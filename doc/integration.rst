@@ -6,6 +6,10 @@
 Caulk-ZF integration notes
 ==========================================
 
+These notes give the chip team what it needs to place, supply, time and
+test the block. Every figure names the run that measured it. Run r12 is
+the release build (runs/runs.rst).
+
 1 Placement in the chip
 =======================
 
@@ -14,12 +18,61 @@ Each copy stands between the 2D finder to the north and the trigger
 decision block to the south, and both neighbours abut it. The track stream
 pins lie on the north edge and the result pins on the south edge, inside
 the centre zone. The register port, the clocks, the resets and the test
-pins lie on the west edge.
+pins lie on the west edge. No pin lies on the east edge.
 
-Signals use Metal1 to Metal5 inside the block. The block's supply pins are
-its TopMetal1 stripes. TopMetal2 is left free for the chip.
+Signals use Metal1 to Metal5 inside the block, and the pins are on Metal4
+(north and south) and Metal3 (west). TopMetal2 is left free for the chip.
+The tables below are written by ``make pin-table`` from the committed
+abstract (views/caulk_zf.lef).
 
-2 Clocks and resets
+.. include:: pins.rst
+
+2 Supply
+========
+
+The block's supply pins are its TopMetal1 stripes (table above): VDD and
+VSS alternate every 37.80 um, each net at a pitch of 75.60 um, 2.20 um
+wide, running north to south over the whole core. The chip's TopMetal2
+grid runs east to west and must strap to every stripe of each net with
+TopVia2 where it crosses them. The block has no ring.
+
+The requirements allow a static IR drop of 2% per rail. The block's own
+drop, with ideal supplies at its TopMetal1 pins and the testbench's
+workload, is given in the table below; the rest of the 2% is the chip's,
+for its grid down to those pins.
+
+=====  ========================  ================  =======
+Rail   Block's drop              Left to the chip  Run
+=====  ========================  ================  =======
+VDD    0.090% (1.08 mV of 1.20)  1.910%            r12
+VSS    0.092% (1.10 mV of 1.20)  1.908%            r12
+=====  ========================  ================  =======
+
+Sign-off computes the drop at the typical corner, 1.20 V, with the power
+of the ``func`` workload (section 3), and feeds each net at all of its
+TopMetal1 stripes.
+
+3 Power
+=======
+
+The power of each mode is given in the table below, at the corner where it
+was taken.
+
+=======  =======================================  ========  ==========  =======
+Mode     Workload                                 Corner    Power       Run
+=======  =======================================  ========  ==========  =======
+func     the testbench's ``workload`` run         typical   49.25 mW    r12
+         (tracks back to back, ``clk`` at
+         7.30 ns, ``cfg_clk`` at 20 ns),
+         activity from RTL simulation, measured
+         by sign-off
+shift    no vectors: both clocks at 25 MHz,       typical   39.5 mW     r12
+         every net toggling on half the cycles
+         (random scan data), an estimate by
+         ``make power-shift``
+=======  =======================================  ========  ==========  =======
+
+4 Clocks and resets
 ===================
 
 ``clk`` and ``cfg_clk`` have no phase relation and may come from
@@ -31,7 +84,55 @@ The 2D finder must be reset together with ``rst_n``. The block takes the
 first beat after its reset as a header, so a sender that kept a hit beat
 of a cut track would make a false track.
 
-3 Configuration
+The port budgets count from the mean clock arrival at the block's
+registers. The chip's tree must therefore balance that mean arrival, the
+insertion below, against the registers of the 2D finder and the decision
+block at every corner.
+
+=========  ==========================  ==========================  ==========================
+Clock      Slow (mean, latest)         Typical (mean, latest)      Fast (mean, latest)
+=========  ==========================  ==========================  ==========================
+clk        2.83, 3.00                  1.79, 1.90                  1.21, 1.27
+cfg_clk    0.49, 0.50                  0.31, 0.32                  0.21, 0.22
+=========  ==========================  ==========================  ==========================
+
+(Insertion in ns, run r12, ``make clock-check``.) What the chip cannot
+balance, 5% early and late derate on the block's insertion and on its own
+matching delay and its tracking of the insertion across corners, is about
+15% of the insertion (specification, section 9.2). Each port path of the
+block carries that much slack at every corner, for setup and for hold,
+which the clock check measures. The chip's own share of the interface
+budgets is then the 2.9 ns of the specification, less its own skew and
+jitter within the setup uncertainty of 0.22 ns.
+
+5 Timing views by mode and corner
+=================================
+
+``make views`` writes each timing view in a session of its own mode and
+corner, so each view carries one corner's delays only. The views carry no
+driving cell on the clock ports and no source latency, since the chip's
+own tree replaces both.
+
+======  =======  ==============================  ==============================  ===================
+Mode    Corner   Timing view (library name)      Constraints                     Parasitics
+======  =======  ==============================  ==============================  ===================
+func    slow     ``caulk_zf_func_slow.lib``      ``caulk_zf_func.sdc``           ``caulk_zf_slow.spef``
+func    typical  ``caulk_zf_func_typ.lib``       ``caulk_zf_func.sdc``           ``caulk_zf_typ.spef``
+func    fast     ``caulk_zf_func_fast.lib``      ``caulk_zf_func.sdc``           ``caulk_zf_fast.spef``
+shift   slow     ``caulk_zf_shift_slow.lib``     ``caulk_zf_shift.sdc``          ``caulk_zf_slow.spef``
+shift   fast     ``caulk_zf_shift_fast.lib``     ``caulk_zf_shift.sdc``          ``caulk_zf_fast.spef``
+======  =======  ==============================  ==============================  ===================
+
+The functional views time setup at slow and hold at fast, with typical for
+power and slew. The shift views give the scan timing: setup at slow and
+hold at fast. Each SDC is the mode's constraints as sign-off reads them
+(constraints/func.sdc or shift.sdc, then constraints/caulk_zf.sdc), written
+in a session of its own so that it sources no file: clocks, uncertainties,
+derates, case analysis, port budgets from the mean clock arrival and the
+exceptions. The parasitics of each corner serve both modes: slow with the
+extracted capacitance 12% up, fast 12% down, typical nominal.
+
+6 Configuration
 ===============
 
 After ``rst_n`` the layer table and ``CONTROL`` are zero. Software loads
@@ -39,45 +140,64 @@ the 64 table words, waits for ``STATUS.init_done`` and then sets
 ``CONTROL.enable``. The table should be written only while
 ``STATUS.busy`` is 0.
 
-4 Test
+7 Test
 ======
 
-In test mode the reset pins drive every asynchronous reset directly. The
-sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The
-``cfg_clk`` flip-flops form one chain of their own. The SRAMs are not in
-the chains.
+Every flip-flop is a scan flip-flop with an asynchronous reset. In test
+mode (``test_mode`` = 1) the reset pins drive every asynchronous reset
+directly. The clock gates' test pins are driven by ``scan_en``, so every
+gated register is clocked while scan is enabled. Shift runs at 25 MHz on
+both clocks (mode ``shift``).
 
-5 Hand-off views
+=======  ===========  ========  ==============================================
+Chain    Clock        Length    Pins
+=======  ===========  ========  ==============================================
+0        ``cfg_clk``  86        ``scan_in[0]`` to ``scan_out[0]``
+1 to 15  ``clk``      510 each  ``scan_in[i]`` to ``scan_out[i]``
+=======  ===========  ========  ==============================================
+
+(Run r12, build/pnr/scan_chains.txt.) A full load takes 510 shift
+cycles, 20.4 us at 25 MHz. No chain ends on a synchronizer's first stage.
+The chains are stitched by location after placement, and ``make
+scan-sim`` shifts a pattern through all sixteen on the final netlist.
+
+Full scan reaches the logic between flip-flops and from the ports to the
+first and last flip-flops, including the clock gates' enables. No pattern
+generation or fault simulation was run on the block, so no fault coverage
+is given. Scan leaves out:
+
+- the eight SRAM arrays and their BIST pins. The BIST pins are tied off
+  in the wrapper (``A_BIST_EN`` and ``B_BIST_EN`` at 0, the BIST clocks,
+  addresses and data at 0), so the chip cannot reach the macros' own test
+  logic. The arrays need a memory test of the chip's, through the
+  functional ports: the histogram is written and read by the votes and the
+  peak search, and the block clears every word after reset.
+- the logic at the SRAM inputs, which no scan flip-flop observes: the
+  address, data and enable cones of ports A and B end at the macro pins.
+- the logic at the SRAM outputs. Each bank's ``rd_q`` registers capture
+  ``B_DOUT`` with no bypass, so during capture they take whatever the macro
+  reads. A pattern set must treat that data as unknown, or load the
+  macros by functional writes before capture, and the faults between
+  ``B_DOUT`` and ``rd_q`` are seen only so.
+- the asynchronous reset paths in shift, where ``test_mode`` holds every
+  reset released from the pins.
+
+8 Hand-off views
 ================
 
-``make views`` writes the views below from the signed-off database. Each
-timing view is written in a session of its own corner, so the fast view
-carries fast delays only. The timing views carry no driving cell on the
-clock ports, whose delay the chip's own clock buffers replace.
+``make views`` writes the views below from the routed database into
+build/views/. The LEF and the Liberty views are also committed in views/,
+and sign-off's ``rebuilt`` check holds them to each new build.
 
-==================  ==========================================================
-View                Contents
-==================  ==========================================================
-``caulk_zf.gds``    layout, with the kit's cells and SRAMs merged
-``caulk_zf.lef``    abstract, pins and obstructions on Metal1 to Metal5,
-                    supply pins on TopMetal1
-``caulk_zf_C.lib``  timing view for C = ``slow``, ``typ`` and ``fast``
-``caulk_zf_C.spef`` extracted parasitics for each corner (slow with the
-                    capacitance 12% up, fast 12% down)
-``caulk_zf.v``      routed netlist
-``caulk_zf.sdc``    constraints as the flow reads them: functional clock
-                    periods, with ``test_mode`` and ``scan_en`` free
-==================  ==========================================================
-
-The chip's clock tree must allow for the block's own insertion delay, the
-mean clock arrival at its registers, which is given in the table below
-(run r09).
-
-=========  ========  ========  ========
-Clock      Slow      Typical   Fast
-=========  ========  ========  ========
-clk        3.12 ns   1.97 ns   1.33 ns
-cfg_clk    0.49 ns   0.31 ns   0.21 ns
-=========  ========  ========  ========
-
-The slice placement script of the bank registers is ``flow/slices.tcl``.
+==========================  ==========================================================
+View                        Contents
+==========================  ==========================================================
+``caulk_zf.gds``            layout, with the kit's cells and SRAMs merged
+``caulk_zf.lef``            abstract, pins and obstructions on Metal1 to Metal5,
+                            supply pins on TopMetal1
+``caulk_zf_M_C.lib``        timing view of mode M at corner C (section 5)
+``caulk_zf_C.spef``         extracted parasitics of corner C
+``caulk_zf.v``              routed netlist
+``caulk_zf_M.sdc``          constraints of mode M (section 5)
+``flow/slices.tcl``         slice placement script of the bank registers
+==========================  ==========================================================

@@ -400,7 +400,10 @@ Register to output              3.02          register port to
 Skew at slow. A path whose ends lie at the earliest and the latest sink
 loses the whole skew from its setup margin. The skew therefore stays
 below the smallest margin, 0.49 ns, less 0.10 ns kept for the change
-from one build's extraction and repair to the next: 0.39 ns.
+from one build's extraction and repair to the next: 0.39 ns. (In run r12,
+with the rebuilt tree, the smallest margin was 0.47 ns, a register to
+register path of the vote sequencer, for which the same rule gives
+0.37 ns; its skew of 0.333 ns meets both.)
 
 Skew at fast. At the fast corner the skew is paid in hold: repair puts
 delay on the path that joins two sinks apart. That delay costs the same
@@ -424,8 +427,8 @@ balance is taken from the interface paths:
 
 Each port path of ``clk`` therefore carries 15% of the latest insertion
 as slack, at every corner, for setup and for hold. Setup leaves this
-easily (1.50 ns at slow against 0.58 ns for 3.85 ns). Hold does not by
-itself: the interface's minimum delays (0.1 ns in, 0.0 ns out) left
+easily (1.50 ns at slow in r10, 1.00 ns in r12 after the hold repair
+below, against 0.58 ns for 3.85 ns). Hold does not by itself: the interface's minimum delays (0.1 ns in, 0.0 ns out) left
 0.12 ns at fast in r10. The flow therefore repairs hold on the ``clk``
 ports against minimum delays 0.25 ns lower, and the insertion stays at
 or below 0.25 / 0.15 = 1.65 ns at fast. The same tree lies at 2.35

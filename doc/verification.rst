@@ -251,7 +251,10 @@ Make target         Check                                         Broken input t
                     ``tests/slices/slice_sites.sha256``           an empty or missing site list
 ``clock-check``     clock arrival at every register and SRAM      limits scaled to 0.9, a missing
                     clock pin, at each corner and mode, against   SPEF, a SPEF with one loaded net
-                    the skew and insertion limits below           removed or renamed
+                    the skew and insertion budgets below, and     removed or renamed; with the
+                    the worst setup and hold slack at the data    derived budgets, r10's routed
+                    ports against 15% of the latest insertion     block (skew 0.507 ns at slow,
+                                                                  port hold slack 0.121 ns at fast)
 ``final-targets``   outline, utilization, macros, keep-outs,      a floorplan utilization of 60%
                     pin sides, layers, supply and scan chains
 ==================  ============================================  ====================================
@@ -264,18 +267,24 @@ meant to change, so a clean build must give the same list.
 The clock check times each corner in an OpenROAD session of its own with
 a single corner loaded, in both modes, on the routed database and the
 flow's extracted SPEF for that corner. The arrival is taken midway between
-early and late, and clock gates are not sinks. Its limits are given in the
-table below. The SDC sets no slew limit on clock paths, so no clock slew
-script is run; the clock-pin slew is judged by sign-off alone.
+early and late, and clock gates are not sinks. Its limits are the budgets
+derived in the specification (section 9.2), given in the table below. At
+the ports it takes, for each clock, the worst setup and the worst hold
+slack of the paths from the data inputs and to the outputs, and requires
+15% of the clock's latest insertion at each. The SDC sets no slew limit on
+clock paths, so no clock slew script is run; the clock-pin slew is judged
+by sign-off alone.
 
 =========  =========  ==========  ==============  ==============  ==============
 Clock      Figure     Unit        Slow            Typical         Fast
 =========  =========  ==========  ==============  ==============  ==============
-clk        skew       ns          0.80            0.55            0.40
-clk        insertion  ns          3.80            2.50            1.80
+clk        skew       ns          0.39            0.25            0.17
+clk        insertion  ns          3.85            2.40            1.65
 cfg_clk    skew       ns          0.10            0.10            0.10
 cfg_clk    insertion  ns          1.00            0.70            0.50
+both       port       share of    15%             15%             15%
+           slack      latest
+                      insertion
 =========  =========  ==========  ==============  ==============  ==============
 
-The skew limit at the slow corner is about a tenth of the 7.30 ns period.
 The block is flat, so flat timing across a hierarchy does not apply.

@@ -11,7 +11,8 @@
 #   - the earliest and latest sinks,
 #   - the worst setup (slow) or hold (fast) path of each path kind with the
 #     launch and capture arrivals, the skew term and the slack that the
-#     path would have with an ideal clock.
+#     path would have with an ideal clock ("other" where the clock pin is
+#     on cfg_clk, "port" at a port).
 # Arrivals are midway between early and late, as the port budgets take them.
 #
 # Inputs (environment): DIAG_DB, DIAG_SPEF, DIAG_CORNER (slow, typ or
@@ -296,8 +297,8 @@ foreach {kind arguments} $kinds {
             $skew $ideal [sta::get_full_name $start] [sta::get_full_name $end]]
     } else {
         line [format "%-21s %8.3f %8s %8s %8s %8s  %s -> %s" $kind $slack \
-            [expr {$launch eq "" ? "port" : [format %.3f $launch]}] \
-            [expr {$capture eq "" ? "port" : [format %.3f $capture]}] - - \
+            [expr {$launch_pin eq "" ? "port" : ($launch eq "" ? "other" : [format %.3f $launch])}] \
+            [expr {$capture_pin eq "" ? "port" : ($capture eq "" ? "other" : [format %.3f $capture])}] - - \
             [sta::get_full_name $start] [sta::get_full_name $end]]
     }
 }

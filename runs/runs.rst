@@ -13,9 +13,11 @@ Setup is at the slow corner in mode ``func``, hold at the fast corner.
 Area is standard cells and macros. Up to r04 the overflow is the global
 placer's estimate and no DRC count exists. From r05 on the figures are
 sign-off's on the routed layout (TNS over the failing endpoints), with the
-router's final DRC count and global route overflow. r09 is the build of
-``make signoff`` from a clean checkout; its figures are recorded in
-runs/signoff.csv.
+router's final DRC count and global route overflow. r09, r10 and r12
+are builds of ``make signoff`` from a clean checkout. r11 ran the clock
+tree and global route stages alone on r10's placement, and its figures
+are the flow's estimates after global route. r12's figures are recorded
+in runs/signoff.csv.
 
 =====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================
 Run    Commit   Stage        WNS (ns)  TNS (ns)   Hold(ns)  Overflow          DRC    Area (um2)  Record
@@ -30,4 +32,6 @@ r07    1107a00  sign-off     -1.198    -18.07     +0.050    0                 0 
 r08    02ca090  sign-off     +0.809    0.00       +0.049    0                 0      1,405,539   fourth_pass.rst
 r09    f8a7991  sign-off     +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
 r10    e5d8098  sign-off     +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
+r11    418471e  global rte   +0.05     0.00       +0.07     0                 n/a    1,395,030   clock_tree.rst
+r12    06c140e  sign-off     +0.497    0.00       +0.062    0                 0      1,395,262   signoff_r12.rst
 =====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================

@@ -87,6 +87,12 @@ reason = "held request and read data words, stable while the synchronized handsh
 committed = "views/caulk_zf.lef"
 built     = "build/views/caulk_zf.lef"
 
+# timing views of the func mode at slow, typical and fast
 [[rebuilt]]
-committed = "views/caulk_zf_*.lib"
-built     = "build/views/caulk_zf_*.lib"
+committed = "views/caulk_zf_func_*.lib"
+built     = "build/views/caulk_zf_func_*.lib"
+
+# timing views of the shift mode at slow and fast
+[[rebuilt]]
+committed = "views/caulk_zf_shift_*.lib"
+built     = "build/views/caulk_zf_shift_*.lib"
