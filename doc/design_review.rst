@@ -126,7 +126,7 @@ W10   The chip cannot balance about 15% of the    high      The flow repairs hol
       uncommon clock paths, tracking across                 clock check measures the port slack
       corners). r10's port hold slack at fast,              against 15% of the insertion
       0.12 ns, was below that 0.21 ns
-W11   r09's clone was moved to another commit     low       The sign-off builds are made from a clone   run r12
+W11   r09's clone was moved to another commit     low       The sign-off builds are made from a clone   runs r12, r13
       while detailed routing ran, so the cited              that stays at one commit for the whole
       run did not rest on one commit                        run
 ====  ==========================================  ========  ==========================================  ==============================
@@ -182,5 +182,6 @@ W9    r11: 29 sinks moved, the earliest sink 0.07 ns later at placement, skew at
       placement 0.325 to 0.204 ns at slow
 W10   r11 at global route: port hold slack at fast 0.39 ns. r12: 0.376 ns at fast
       against 0.191 ns, 0.854 ns at slow against 0.450 ns
-W11   r12 was built in a clone that stayed at commit 06c140e for the whole run
+W11   r12 was built in a clone that stayed at commit 06c140e for the whole run, and
+      r13, the release build, in one that stayed at 4395ba6
 ====  ==============================================================================

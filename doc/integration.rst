@@ -7,8 +7,9 @@ Caulk-ZF integration notes
 ==========================================
 
 These notes give the chip team what it needs to place, supply, time and
-test the block. Every figure names the run that measured it. Run r12 is
-the release build (runs/runs.rst).
+test the block. Every figure names the run that measured it. The figures
+are those of run r12, which the release build of 1.0 (run r13, commit
+4395ba6) repeated byte for byte (runs/runs.rst).
 
 1 Placement in the chip
 =======================

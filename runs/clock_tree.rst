@@ -13,6 +13,8 @@ Clock tree diagnosis and budgets
 - r10 (commit e5d8098): the routed block of the second clean sign-off
   build, read by the clock diagnosis (``flow/clock_diagnosis.tcl``) at
   slow and at fast, with the flow's corner SPEF files of ``6_final``.
+  r10 rebuilt r09's block with the same flow inputs and gave the same
+  figures (runs.rst), so its tree is r09's.
 - r11 (working copy of commit 418471e, scratch folder): the clock tree and
   global route stages, run alone on r10's placed database (``3_place``)
   with the changed clock tree stage and constraints, 8 threads.

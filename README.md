@@ -17,14 +17,14 @@ logic in the band between, widest in the centre.
 
 ## Release 1.0
 
-This commit is the candidate for release 1.0. Its figures come from run
-r12 (runs/signoff_r12.rst), `make signoff` from a clean checkout of commit
-06c140e. This commit keeps every input of that build unchanged and adds
-the views that r12 wrote, its recorded figures (runs/signoff.csv) and the
-documents. In r12 every check of sign-off passed except `rebuilt`, since
-its views by mode were committed only after it, and every own check
-passed. Release 1.0 is declared once `make signoff` and `signoff run
-signoff/caulk_zf.toml --release` pass on a clean checkout of this commit.
+Release 1.0 is commit 4395ba6 (tag `v1.0`). From a clean checkout of that
+commit, `make signoff` (run r13) gave SIGNOFF PASS with all 30 applicable
+checks, the lock check included, and every own check passed; the release
+run `signoff run signoff/caulk_zf.toml --release` on that build (run r14)
+gave SIGNOFF PASS with 31 checks and nothing pending
+(runs/release_r13.rst). r13 rebuilt the block of run r12 byte for byte,
+so the figures below, which name r12, are r13's too. signoff/pending is
+empty. The commits after 4395ba6 change only records and documents.
 
 Closed:
 
@@ -46,8 +46,8 @@ Open:
   doc/verification.rst section 6;
 - no pattern generation or fault simulation was run for the scan chains
   (doc/integration.rst section 7);
-- the lock check is not applicable in a fresh clone, which has no locked
-  limits beside it; `signoff lock` passes in the working checkout.
+- the kit's extra DRC rules are left out by the release run at this size;
+  r13 ran them on the same layout and they passed.
 
 The hand-off set and the targets that build it:
 
@@ -72,7 +72,8 @@ insertion and test.
 
 The targets of the specification are compared with the measured results
 in the table below. Figures are sign-off's and the own checks' of run r12
-(commit 06c140e) unless another run is named.
+(commit 06c140e), which r13 (commit 4395ba6) repeated exactly, unless
+another run is named.
 
 | Target                          | Specification       | Measured                          | Run |
 |---------------------------------|---------------------|-----------------------------------|-----|
@@ -93,7 +94,7 @@ in the table below. Figures are sign-off's and the own checks' of run r12
 | Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS (ideal supplies at the TopMetal1 pins) | r12 |
 | Power, func workload, typical   | none set            | 49.25 mW; shift 39.5 mW (estimate) | r12 |
 | DRC, LVS, antenna               | clean               | clean                             | r12 |
-| Sign-off                        | SIGNOFF PASS        | every check passed except `rebuilt` (views committed after the run) | r12 |
+| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`), SIGNOFF PASS (`--release`) | r13, r14 |
 
 ## RTL freeze
 
@@ -195,6 +196,6 @@ The LEF and the five Liberty views of run r12 are committed under
 
 ## State
 
-Release 1.0 is a candidate at this commit (see the release section). The
-design review table (doc/design_review.rst) gives the state of each
-finding. signoff/pending is empty.
+Release 1.0 stands at commit 4395ba6, signed off (see the release
+section). The design review table (doc/design_review.rst) gives the state
+of each finding. signoff/pending is empty.
