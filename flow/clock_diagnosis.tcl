@@ -36,19 +36,10 @@ set ::env(PNR_DIR) [file dirname $database]
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock_tree.tcl
 
-set views {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    typ  {typ_1p20V_25C   typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-if {![dict exists $views $corner]} {
-    utl::error FLW 192 "unknown corner $corner"
-}
-lassign [dict get $views $corner] cell_view sram_view
-
 define_corners $corner
-read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cell_view.lib
-read_liberty -corner $corner $sram_dir/lib/${sram_cell}_$sram_view.lib
+foreach library [corner_libraries $corner] {
+    read_liberty -corner $corner $library
+}
 read_db $database
 apply_design_settings
 read_spef -corner $corner $spef

@@ -26,6 +26,23 @@ proc read_timing_libraries {} {
     read_liberty -corner fast $::sram_dir/lib/${::sram_cell}_fast_1p32V_m55C.lib
 }
 
+# The Liberty files of one corner, standard cells then the SRAM, for a
+# session of that corner alone. The kit has no -40 C view of the SRAM, so
+# the fast corner takes its -55 C view.
+proc corner_libraries {corner} {
+    set views {
+        slow {slow_1p08V_125C slow_1p08V_125C}
+        typ  {typ_1p20V_25C   typ_1p20V_25C}
+        fast {fast_1p32V_m40C fast_1p32V_m55C}
+    }
+    if {![dict exists $views $corner]} {
+        utl::error FLW 3 "unknown corner $corner"
+    }
+    lassign [dict get $views $corner] cell_view sram_view
+    return [list $::platform_dir/lib/sg13g2_stdcell_$cell_view.lib \
+        $::sram_dir/lib/${::sram_cell}_$sram_view.lib]
+}
+
 # the platform's list, which holds the clock gate that the RTL instantiates
 proc apply_design_settings {} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

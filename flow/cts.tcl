@@ -76,6 +76,21 @@ proc add_buffer {name cell x y input} {
     return $output
 }
 
+# A chain of count buffers of the balance cell ahead of pin, beside its
+# instance, each named PREFIX_N with N taken from the counter variable.
+proc delay_ahead {pin count prefix counter} {
+    upvar #0 $counter number
+    lassign [[$pin getInst] getLocation] x y
+    set net [$pin getNet]
+    for {set index 0} {$index < $count} {incr index} {
+        incr number
+        set net [add_buffer ${prefix}_$number $::balance_cell \
+            [expr {$x / double($::dbu)}] [expr {$y / double($::dbu) + 4}] $net]
+    }
+    $pin disconnect
+    $pin connect $net
+}
+
 # sinks of the clock port, before any change
 set clk_net [[$block findBTerm clk] getNet]
 set clk_sinks [$clk_net getITerms]
@@ -455,16 +470,7 @@ for {set round 1} {$round <= 6} {incr round} {
         if {$count == 0} {
             continue
         }
-        set pin [lindex [dict get $groups $group] 0]
-        lassign [[$pin getInst] getLocation] x y
-        set net [$pin getNet]
-        for {set index 0} {$index < $count} {incr index} {
-            incr delay_count
-            set net [add_buffer clk_delay_$delay_count $balance_cell \
-                [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4}] $net]
-        }
-        $pin disconnect
-        $pin connect $net
+        delay_ahead [lindex [dict get $groups $group] 0] $count clk_delay delay_count
         incr early
         incr added $count
     }
@@ -553,16 +559,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         set inst [$block findInst $name]
         set input [expr {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-        set pin [$inst findITerm $input]
-        lassign [$inst getLocation] x y
-        set net [$pin getNet]
-        for {set index 0} {$index < $count} {incr index} {
-            incr leaf_count
-            set net [add_buffer clk_leaf_delay_$leaf_count $balance_cell \
-                [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4}] $net]
-        }
-        $pin disconnect
-        $pin connect $net
+        delay_ahead [$inst findITerm $input] $count clk_leaf_delay leaf_count
         incr early
         incr added $count
     }

@@ -18,8 +18,9 @@ if {![file isfile $spef]} {
     utl::error FLW 200 "$spef is missing"
 }
 
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $sram_dir/lib/${sram_cell}_typ_1p20V_25C.lib
+foreach library [corner_libraries typ] {
+    read_liberty $library
+}
 read_db $pnr_dir/6_final.odb
 apply_design_settings
 read_spef $spef

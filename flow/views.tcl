@@ -23,17 +23,10 @@ if {![dict exists $mode_files $mode]} {
 }
 set ::env(FLOW_SDC) [dict get $mode_files $mode]
 
-set libraries [dict create \
-    sdc  [list sg13g2_stdcell_slow_1p08V_125C ${sram_cell}_slow_1p08V_125C] \
-    slow [list sg13g2_stdcell_slow_1p08V_125C ${sram_cell}_slow_1p08V_125C] \
-    fast [list sg13g2_stdcell_fast_1p32V_m40C ${sram_cell}_fast_1p32V_m55C] \
-    typ  [list sg13g2_stdcell_typ_1p20V_25C   ${sram_cell}_typ_1p20V_25C]]
-if {![dict exists $libraries $corner]} {
-    utl::error FLW 181 "unknown corner $corner"
+# the SDC sessions read the slow corner's views
+foreach library [corner_libraries [expr {$corner eq "sdc" ? "slow" : $corner}]] {
+    read_liberty $library
 }
-lassign [dict get $libraries $corner] cell_lib sram_lib
-read_liberty $platform_dir/lib/$cell_lib.lib
-read_liberty $sram_dir/lib/$sram_lib.lib
 
 read_db $pnr_dir/6_final.odb
 apply_design_settings

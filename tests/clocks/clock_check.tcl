@@ -51,18 +51,6 @@ foreach file [list $database $spef] {
 
 source [file dirname [info script]]/../../flow/common.tcl
 
-# The kit has no -40 C view of the SRAM, so the fast corner takes its
-# -55 C view.
-set views {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    typ  {typ_1p20V_25C   typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-if {![dict exists $views $corner]} {
-    utl::error FLW 172 "unknown corner $corner"
-}
-lassign [dict get $views $corner] cell_view sram_view
-
 set constraint_dir [file normalize [file dirname [info script]]/../../constraints]
 set mode_files {
     func  func.sdc
@@ -79,8 +67,9 @@ if {![dict exists $mode_files $mode]} {
 # A single corner per session, so that no other corner mixes into the
 # early and late arrivals.
 define_corners $corner
-read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cell_view.lib
-read_liberty -corner $corner $sram_dir/lib/${sram_cell}_$sram_view.lib
+foreach library [corner_libraries $corner] {
+    read_liberty -corner $corner $library
+}
 read_db $database
 apply_design_settings
 
