@@ -428,12 +428,13 @@ balance is taken from the interface paths:
 Each port path of ``clk`` therefore carries 15% of the latest insertion
 as slack, at every corner, for setup and for hold. Setup leaves this
 easily (1.50 ns at slow in r10, 1.00 ns in r12 after the hold repair
-below, against 0.58 ns for 3.85 ns). Hold does not by itself: the interface's minimum delays (0.1 ns in, 0.0 ns out) left
-0.12 ns at fast in r10. The flow therefore repairs hold on the ``clk``
-ports against minimum delays 0.25 ns lower, and the insertion stays at
-or below 0.25 / 0.15 = 1.65 ns at fast. The same tree lies at 2.35
-times that at slow and 1.48 times at typical, which gives 3.85 ns and
-2.40 ns.
+below, against 0.58 ns for 3.85 ns). Hold does not by itself: the
+interface's minimum delays (0.1 ns in, 0.0 ns out) left 0.12 ns at fast
+in r10. The flow therefore repairs hold on the ``clk`` ports against
+minimum delays 0.25 ns lower, and the insertion stays at or below
+0.25 / 0.15 = 1.67 ns at fast, taken as 1.65 ns. The same tree lies at
+2.35 times that at slow and 1.48 times at typical (r10's mean
+insertions), which gives 3.87 and 2.44 ns, taken as 3.85 and 2.40 ns.
 
 ``cfg_clk`` drives 86 registers in the west zone, and every path on it
 leaves several nanoseconds, so no path bounds its skew. Its limits keep
@@ -446,15 +447,13 @@ The budgets are given in the table below. The clock check of
 ``make checks`` holds the routed block to them at each corner in both
 modes, and checks the 15% share at the ports.
 
-==================  ==========  ==========  ==========
-Budget (ns)         slow        typical     fast
-==================  ==========  ==========  ==========
-``clk`` skew        0.39        0.25        0.17
-``clk`` insertion   3.85        2.40        1.65
-``cfg_clk`` skew    0.10        0.10        0.10
-``cfg_clk``         1.00        0.70        0.50
-insertion
-Port slack, share   15%         15%         15%
-of the insertion
-==================  ==========  ==========  ==========
-
+=======================  ==========  ==========  ==========
+Budget                   slow        typical     fast
+=======================  ==========  ==========  ==========
+``clk`` skew             0.39 ns     0.25 ns     0.17 ns
+``clk`` insertion        3.85 ns     2.40 ns     1.65 ns
+``cfg_clk`` skew         0.10 ns     0.10 ns     0.10 ns
+``cfg_clk`` insertion    1.00 ns     0.70 ns     0.50 ns
+Port slack               15% of the  15% of the  15% of the
+                         insertion   insertion   insertion
+=======================  ==========  ==========  ==========
