@@ -142,3 +142,56 @@ Release 1.0 is commit 4395ba6: ``make signoff`` from a clean checkout
 (r13) and the release run on its build (r14) both gave SIGNOFF PASS, and
 every own check passed.
 
+5 r15, after the release
+========================
+
+Commit ba0316f, after the release, moved repeated flow code into
+procedures (a chain of delay buffers ahead of a clock pin in the clock
+tree stage; the Liberty files of one corner in common.tcl) with no change
+in function intended. r15 is ``make signoff`` from a clean clone of that
+commit, on 8 threads pinned to cores 8 to 14. Its final DEF, its LEF,
+its five Liberty views, both SDC files and the routed netlist are byte
+for byte those of r13. Its sign-off run gave:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         (no locked limits beside a fresh clone)
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  bench        16 of 16 items passed, 15 s
+    PASS  structure    7 of 7 items passed, 17 s
+    PASS  placement    3 of 3 items passed, 30 s
+    PASS  antenna      1 of 1 items passed, 46 s
+    PASS  crossings    6 of 6 items passed, 49 s
+    PASS  grid         7 of 7 items passed, 59 s
+    PASS  equiv        6 of 6 items passed, 64 s
+    PASS  parasitics   3 of 3 items passed, 88 s
+    PASS  macros       7 of 7 items passed, 88 s
+    PASS  electrical   19 of 19 items passed, 91 s
+    PASS  corners      12 of 12 items passed, 91 s
+    PASS  slack        39 of 39 items passed, 93 s
+    PASS  coverage     3 of 3 items passed, 102 s
+    PASS  clocks       16 of 16 items passed, 160 s
+    PASS  constrained  19 of 19 items passed, 160 s
+    PASS  exceptions   3 of 3 items passed, 160 s
+    PASS  sdc          23 of 23 items passed, 161 s
+    PASS  routing      6 of 6 items passed, 217 s
+    PASS  power        4 of 4 items passed, 243 s
+    PASS  gatesim      24 of 24 items passed, 263 s
+    PASS  ir           2 of 2 items passed, 301 s
+    PASS  rtl          6 of 6 items passed, 337 s
+    PASS  mutants      2 of 2 items passed, 346 s
+    PASS  lvs          10 of 10 items passed, 415 s
+    PASS  drc          3 of 3 items passed, 1771 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS caulk_zf: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+(The lock line is shortened: the clone stood where no locked limits are
+found.) Every own check passed (``checks: all passed``), and
+runs/signoff.csv was written again with no change.
+

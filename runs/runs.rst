@@ -13,9 +13,9 @@ Setup is at the slow corner in mode ``func``, hold at the fast corner.
 Area is standard cells and macros. Up to r04 the overflow is the global
 placer's estimate and no DRC count exists. From r05 on the figures are
 sign-off's on the routed layout (TNS over the failing endpoints), with the
-router's final DRC count and global route overflow. r09, r10, r12 and
-r13 are builds of ``make signoff`` from a clean checkout, and r14 is the
-release run of sign-off on r13's build. r11 ran the clock
+router's final DRC count and global route overflow. r09, r10, r12, r13
+and r15 are builds of ``make signoff`` from a clean checkout, and r14 is
+the release run of sign-off on r13's build. r11 ran the clock
 tree and global route stages alone on r10's placement, and its figures
 are the flow's estimates after global route. r12's figures are recorded
 in runs/signoff.csv.
@@ -37,4 +37,5 @@ r11    418471e  global rte   +0.05     0.00       +0.07     0                 n/
 r12    06c140e  sign-off     +0.497    0.00       +0.062    0                 0      1,395,262   signoff_r12.rst
 r13    4395ba6  sign-off     +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
 r14    4395ba6  release      +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
+r15    ba0316f  sign-off     +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
 =====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================

@@ -24,7 +24,10 @@ run `signoff run signoff/caulk_zf.toml --release` on that build (run r14)
 gave SIGNOFF PASS with 31 checks and nothing pending
 (runs/release_r13.rst). r13 rebuilt the block of run r12 byte for byte,
 so the figures below, which name r12, are r13's too. signoff/pending is
-empty. The commits after 4395ba6 change only records and documents.
+empty. After 4395ba6, commit ba0316f moved repeated flow code into
+procedures with no change in function; `make signoff` from a clean
+checkout of it (run r15) gave SIGNOFF PASS and the same build byte for
+byte. The other later commits change only records and documents.
 
 Closed:
 
