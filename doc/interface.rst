@@ -16,6 +16,27 @@ on the west edge. The streams run on ``clk`` and the register port on
 in the registers. The arithmetic that turns tracks into results is given
 in the specification (sections 4 and 5).
 
+1.1 Revisions
+-------------
+
+This document gives two revisions of the block. Revision 1.0 is the block
+as first released. Revision 1.1 adds a minimum superlayer count, set per
+block, and an ``accept`` bit in the result word, so that the trigger
+decision block can take one bit from each quadrant. Revision 1.1 is made
+as a change to the routed 1.0 block, so its ports, pins and timing
+interface are those of 1.0. Where the revisions differ, the text says so,
+and the differences are collected in the table below.
+
+==========================  =============================  ==============================
+Item                        Revision 1.0                   Revision 1.1
+==========================  =============================  ==============================
+``ID`` (0x000)              0x435A0100                     0x435A0101
+``MIN_COUNT`` (0x006)       not decoded: reads zero,       bits 2:0 ``min_count``, RW,
+                            writes ignored                 reset 0 by ``rst_n``
+Result word bit 48          reserved, zero                 ``accept``
+Result word bits 63:49      reserved, zero                 reserved, zero
+==========================  =============================  ==============================
+
 2 Ports
 =======
 
@@ -118,7 +139,9 @@ Bits     Field         Format
 42:40    ``count``     superlayer count of the peak cell, 0 to 4
 46:43    ``mask``      superlayers with an accepted hit (specification 5.4)
 47       ``fit_ok``    1 when ``z0`` and ``cot`` come from the refit
-63:48    reserved      zero
+48       ``accept``    revision 1.1: 1 when ``count`` is at least
+                       ``MIN_COUNT.min_count`` (4.3); revision 1.0: zero
+63:49    reserved      zero
 =======  ============  =======================================================
 
 4.2 Flow control
@@ -130,6 +153,29 @@ and leaves exactly once. While results are not taken, the block goes on
 with the tracks it holds until every slot is in use, and then
 ``trk_ready`` falls. A new result can follow a taken one after one idle
 cycle.
+
+4.3 Accept bit (revision 1.1)
+-----------------------------
+
+``accept`` is 1 when the result's ``count`` is at least ``min_count``.
+With ``min_count`` 0 every result has ``accept`` 1, the fixed result of an
+empty histogram (``count`` 0) included. Values 5 to 7 are legal and give
+``accept`` 0 for every result.
+
+``accept`` is fixed on the ``clk`` edge on which ``res_valid`` rises, from
+``min_count`` as it stands before that edge, and it holds with the rest of
+the word while the result waits under back-pressure. A write of
+``MIN_COUNT`` is seen at the ports with the window below, in which
+``req`` is the rising edge of the write's ``cfg_req`` and ``ack`` the
+rising edge of its ``cfg_ack``.
+
+===============================================  =================================
+The result's ``res_valid`` rises                 ``accept`` is taken from
+===============================================  =================================
+before ``req``                                   the old ``min_count``
+after ``ack``                                    the new ``min_count``
+at or after ``req`` and at or before ``ack``     either value
+===============================================  =================================
 
 5 Register port
 ===============
@@ -167,13 +213,16 @@ reads as zero and ignores writes, and is acknowledged as usual.
 =========  ================  ====  ==========  =====================================
 Address    Name              Type  Reset       Function
 =========  ================  ====  ==========  =====================================
-0x000      ``ID``            RO    0x435A0100  block identifier and version
+0x000      ``ID``            RO    0x435A0100  block identifier and version;
+                                               0x435A0101 in revision 1.1
 0x001      ``CONTROL``       RW    0           bit 0 ``enable``, bit 1 ``clear``
 0x002      ``STATUS``        RO    0           bit 0 ``init_done``, bit 1 ``busy``,
                                                bits 7:4 ``slot_busy``
 0x003      ``TRACK_COUNT``   RO    0           headers accepted
 0x004      ``RESULT_COUNT``  RO    0           results transferred
 0x005      ``DROP_COUNT``    RO    0           hits dropped
+0x006      ``MIN_COUNT``     RW    0           revision 1.1: bits 2:0 ``min_count``;
+                                               revision 1.0: reads zero
 0x100+4L   ``LAYER_L_W0``    RW    0           bits 15:0 ``S0``, 31:16 ``KS``
 0x101+4L   ``LAYER_L_W1``    RW    0           bits 15:0 ``W0``, 31:16 ``WP``
 0x102+4L   ``LAYER_L_W2``    RW    0           bits 15:0 ``KP``, 31:16 ``KZ``
@@ -184,8 +233,10 @@ Address    Name              Type  Reset       Function
 are held at zero. The counters are 32 bits and wrap. ``init_done`` is 1
 once the initial memory clear has finished. ``busy`` is 1 while any slot
 is in use or a beat waits in the input buffer. ``slot_busy`` has a bit for
-each slot that is not free. Unused bits of the listed registers read as
-zero. A read returns the register as it stands on the ``clk`` edge on
+each slot that is not free. ``min_count`` sets the ``accept`` bit of the
+results (4.3). It has its own address, so that the ``CONTROL`` writes that
+pause the stream or clear the counters leave it unchanged. Unused bits of
+the listed registers read as zero. A read returns the register as it stands on the ``clk`` edge on
 which the request is performed.
 
 5.3 Layer table writes
@@ -232,7 +283,8 @@ Reset          Minimum length              Clears
 * After release the memories are cleared (256 cycles). ``trk_ready`` stays
   low until the clear has finished and ``CONTROL.enable`` has been set
   again. The layer table and ``CONTROL`` are zero after the reset and must
-  be loaded again.
+  be loaded again. In revision 1.1 ``MIN_COUNT`` is zero after the reset
+  too.
 * A register request that has not been acknowledged is held and performed
   after the ``clk`` domain has left reset. This holds also for a request
   that the ``clk`` side had performed just before the reset, whose
@@ -250,7 +302,8 @@ Reset          Minimum length              Clears
   and finishes its own cycle.
 * A request that is still high after the reset ends is performed once.
   Registers have no side effects, so a repeated write is harmless.
-* Tracks and results are not affected.
+* Tracks and results are not affected. In revision 1.1 ``MIN_COUNT``
+  keeps its value.
 
 7 Requests that meet
 ====================
@@ -280,4 +333,16 @@ Reset against a register transfer             as 6.2
 Back-pressure on the result stream            as 4.2; no result is lost or repeated
 Gaps in the track stream                      no effect on results or their order
 Two register requests                         served one at a time, in request order
+``MIN_COUNT`` write against a result that     revision 1.1: the result keeps the
+waits under back-pressure                     ``accept`` fixed when its ``res_valid``
+                                              rose (4.3)
+``MIN_COUNT`` write against results loaded    revision 1.1: the window of 4.3; a
+around it                                     result whose ``res_valid`` rises between
+                                              the write's ``cfg_req`` and ``cfg_ack``
+                                              may use either value
+``CONTROL`` write (pause or counter clear)    revision 1.1: ``MIN_COUNT`` and
+against ``MIN_COUNT``                         ``accept`` unchanged
+``rst_n`` against ``MIN_COUNT``               revision 1.1: cleared to 0 with every
+                                              other ``clk`` register
+``cfg_rst_n`` against ``MIN_COUNT``           revision 1.1: unchanged
 ============================================  ==========================================
