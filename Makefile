@@ -221,12 +221,151 @@ check-targets: $(PNR)/3_place.odb
 
 ci:
 	signoff run signoff/caulk_zf.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) eco-src
+	signoff run signoff/caulk_zf_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) place
 	signoff run signoff/caulk_zf.toml --early $(PNR)/3_place.odb
 	$(MAKE) check-targets
 
 clean-flow:
-	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(ORFS) $(BUILD)/views $(BUILD)/sims $(BUILD)/checks
+	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(ORFS) $(BUILD)/views $(BUILD)/sims $(BUILD)/checks $(ECO)
+
+# ------------------------------------------------------------------------------
+# Revision 1.1: patched sources and their synthesis
+# ------------------------------------------------------------------------------
+
+# The 1.0 sources stay as they are. The patches of eco/ are applied to a
+# copy of them, and the copy is synthesized with the 1.0 settings.
+ECO          := $(BUILD)/eco
+ECO_SRC      := $(ECO)/src
+ECO_PNR      := $(ECO)/pnr
+ECO_PATCHES  := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
+ECO_NETLIST  := $(ECO)/synth/caulk_zf.v
+ECO_ORFS     := $(ECO)/orfs
+ECO_RTL       = $(addprefix $(CURDIR)/$(ECO_SRC)/,$(RTL))
+ECO_COPIED   := $(RTL) $(sort $(wildcard model/*.tcl tb/*.sv tests/cases/*))
+
+.PHONY: eco-src eco-synth eco-cases
+
+$(eval $(call stamp,eco_src,$(ECO_COPIED) $(ECO_PATCHES),))
+$(eval $(call stamp,eco_synth,$(SDCS) flow/config.mk $(addprefix $(ECO_SRC)/,$(RTL)),$(ECO_SRC)/applied))
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(STAMPS)/eco_src.sha256
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
+	@mkdir -p $(ECO)/synth
+	env MAKEFLAGS= make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(CURDIR)/$(ECO_ORFS) SDC_FILE=$(FLOW_SDC) VERILOG_FILES="$(ECO_RTL)" \
+	    clean_synth $(CURDIR)/$(ECO_ORFS)/results/ihp-sg13g2/caulk_zf/base/1_2_yosys.v
+	cp $(ECO_ORFS)/results/ihp-sg13g2/caulk_zf/base/1_2_yosys.v $@
+	cp $(ECO_ORFS)/reports/ihp-sg13g2/caulk_zf/base/synth_stat.txt $(ECO)/synth/synth_stat.txt
+
+# The result files of the 1.1 cases come from the patched model. This
+# target writes them again and renews eco/cases.patch from them.
+eco-cases:
+	rm -rf $(ECO)/cases
+	@mkdir -p $(ECO)/cases/a/tests $(ECO)/cases/b/tests $(ECO)/cases/model
+	cp -r model/. $(ECO)/cases/model/
+	patch -d $(ECO)/cases -p1 --no-backup-if-mismatch -s < eco/model.patch
+	tclsh $(ECO)/cases/model/gen_cases.tcl $(ECO)/cases/b/tests/cases > $(ECO)/cases/gen_cases.log
+	cp -r tests/cases $(ECO)/cases/a/tests/
+	{ echo "eco/cases.patch : 1.1 case results, written by make eco-cases"; \
+	  cd $(ECO)/cases && diff -ruN a/tests/cases b/tests/cases; test $$? -le 1; } \
+	    | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*$$/\1 \2/' > eco/cases.patch
+
+# ------------------------------------------------------------------------------
+# Revision 1.1: ECO stages on the routed 1.0 block
+# ------------------------------------------------------------------------------
+
+# Each stage saves its database in build/eco/pnr, the last as 6_final, so
+# that the views, the picture and the own checks read it as they read the
+# 1.0 block.
+ECO_ENV = PNR_DIR=$(CURDIR)/$(ECO_PNR) ECO_CONES=$(ECO_PNR)/cones.tcl \
+          ECO_START=$(PNR)/6_final.odb ECO_START_SPEF=$(PNR)/6_final.spef \
+          ECO_START_CHAINS=$(PNR)/scan_chains.txt
+ECO_TIMED = /usr/bin/time -f "%e s, %M kB" -o $(ECO_PNR)/$(1).time
+
+.PHONY: eco-cones eco-open eco-patch eco-route eco-repair eco-final eco eco-views
+
+$(eval $(call stamp,eco_cones,eco/cones.tcl flow/common.tcl $(STAMPS)/eco_synth.sha256,$(ECO_NETLIST) $(PNR)/6_final.v))
+$(eval $(call stamp,eco_open,eco/open.tcl flow/common.tcl,$(PNR)/6_final.odb))
+$(eval $(call stamp,eco_patch,eco/patch.tcl eco/common.tcl flow/common.tcl flow/extraction.tcl flow/clock_tree.tcl,$(ECO_PNR)/cones.tcl $(ECO_PNR)/e1_open.odb $(PNR)/6_final_slow.spef $(PNR)/scan_chains.txt))
+$(eval $(call stamp,eco_route,eco/route.tcl eco/common.tcl,$(ECO_PNR)/e2_patch.odb))
+$(eval $(call stamp,eco_repair,eco/repair.tcl eco/common.tcl flow/extract.tcl flow/extraction.tcl,$(ECO_PNR)/e3_route.odb))
+$(eval $(call stamp,eco_final,eco/final.tcl flow/routing.tcl flow/extraction.tcl,$(ECO_PNR)/e5_repair.odb))
+
+eco-cones: $(ECO_PNR)/cones.tcl
+eco-open: $(ECO_PNR)/e1_open.odb
+eco-patch: $(ECO_PNR)/e2_patch.odb
+eco-route: $(ECO_PNR)/e3_route.odb
+eco-repair: $(ECO_PNR)/e5_repair.odb
+eco-final: $(ECO_PNR)/6_final.gds
+eco: eco-final
+
+$(ECO_PNR)/cones.tcl: $(STAMPS)/eco_cones.sha256
+	@mkdir -p $(ECO_PNR)
+	$(ECO_ENV) ECO_NETLIST=$(ECO_NETLIST) BASE_NETLIST=$(PNR)/6_final.v \
+	    $(OPENROAD) -log $(ECO_PNR)/cones.log eco/cones.tcl
+
+$(ECO_PNR)/e1_open.odb: $(STAMPS)/eco_open.sha256
+	@mkdir -p $(ECO_PNR)
+	cp $(PNR)/2_1_floorplan.figures $(ECO_PNR)/
+	$(ECO_ENV) $(call ECO_TIMED,e1_open) $(OPENROAD_PINNED) -log $(ECO_PNR)/e1_open.log eco/open.tcl
+
+$(ECO_PNR)/e2_patch.odb: $(STAMPS)/eco_patch.sha256
+	$(ECO_ENV) $(call ECO_TIMED,e2_patch) $(OPENROAD_PINNED) -log $(ECO_PNR)/e2_patch.log eco/patch.tcl
+
+$(ECO_PNR)/e3_route.odb: $(STAMPS)/eco_route.sha256
+	$(ECO_ENV) $(call ECO_TIMED,e3_route) $(OPENROAD_PINNED) -log $(ECO_PNR)/e3_route.log eco/route.tcl
+
+$(ECO_PNR)/e5_repair.odb: $(STAMPS)/eco_repair.sha256
+	$(ECO_ENV) EXTRACT_STAGE=e3_route $(call ECO_TIMED,e4_extract) $(OPENROAD_PINNED) \
+	    -log $(ECO_PNR)/e4_extract.log flow/extract.tcl
+	$(ECO_ENV) $(call ECO_TIMED,e5_repair) $(OPENROAD_PINNED) -log $(ECO_PNR)/e5_repair.log eco/repair.tcl
+
+$(ECO_PNR)/6_final.odb: $(STAMPS)/eco_final.sha256
+	$(ECO_ENV) $(call ECO_TIMED,6_final) $(OPENROAD_PINNED) -log $(ECO_PNR)/6_final.log eco/final.tcl
+	$(ECO_ENV) REPORT_STAGE=6_final $(OPENROAD_PINNED) -log $(ECO_PNR)/6_final_clocks.log flow/clock_report.tcl
+	$(ECO_ENV) QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui flow/layout_image.tcl \
+	    > $(ECO_PNR)/6_final_image.log 2>&1
+
+$(ECO_PNR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(ECO_PNR)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(GDS_LEFS) --reference-dir $(ECO_PNR) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.odb $(ECO_PNR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(call ECO_TIMED,6_gds) taskset -c $(CPUS) klayout -zz -rd design_name=caulk_zf \
+	    -rd in_def=$(ECO_PNR)/6_final.def -rd out_file=$@ -rd seal_file= \
+	    -rd tech_file=$(ECO_PNR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd in_files="$(GDS_CELLS)" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_PNR)/6_gds.log 2>&1
+
+# The views of 1.1 beside those of 1.0, in sessions of one mode and one
+# corner as for 1.0.
+ECO_VIEWS := $(ECO)/views
+
+eco-views: $(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.gds
+	rm -rf $(ECO_VIEWS)
+	@mkdir -p $(ECO_VIEWS)
+	for session in $(VIEW_SESSIONS); do \
+	    mode=$${session%%:*}; corner=$${session##*:}; \
+	    PNR_DIR=$(CURDIR)/$(ECO_PNR) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(ECO_VIEWS) \
+	        $(OPENROAD_PINNED) -log $(ECO_VIEWS)/views_$${mode}_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(ECO_PNR)/6_final.gds $(ECO_VIEWS)/caulk_zf.gds
 
 # ------------------------------------------------------------------------------
 # Netlist simulations
@@ -237,11 +376,13 @@ SIM_STAGE := $(basename $(notdir $(SIM_ODB)))
 
 .PHONY: scan-sim xcheck-sim
 
+SIMS      ?= $(BUILD)/sims
+
 scan-sim: $(SIM_ODB)
-	tclsh tests/scan/scan_sim.tcl $(SIM_ODB) $(BUILD)/sims/scan_$(SIM_STAGE)
+	tclsh tests/scan/scan_sim.tcl $(SIM_ODB) $(SIMS)/scan_$(SIM_STAGE)
 
 xcheck-sim: $(SIM_ODB)
-	tclsh tests/xcheck/xcheck_sim.tcl $(SIM_ODB) $(BUILD)/sims/xcheck_$(SIM_STAGE)
+	tclsh tests/xcheck/xcheck_sim.tcl $(SIM_ODB) $(SIMS)/xcheck_$(SIM_STAGE)
 
 # ------------------------------------------------------------------------------
 # Own checks of the final layout
@@ -258,13 +399,15 @@ slice-check: $(FINAL_ODB)
 	    $(OPENROAD) -log $(CHECKS)/slice_check.log tests/slices/slice_check.tcl
 
 clock-check: $(FINAL_ODB)
-	tclsh tests/clocks/clock_checks.tcl $(FINAL_ODB) $(PNR)/6_final.spef $(CHECKS)/clocks
+	tclsh tests/clocks/clock_checks.tcl $(FINAL_ODB) $(dir $(FINAL_ODB))6_final.spef $(CHECKS)/clocks
 
 final-targets: $(FINAL_ODB)
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(FINAL_ODB) $(OPENROAD) -log $(CHECKS)/final_targets.log flow/check_targets.tcl
 
-# Every check runs, and the target fails at the end if one failed.
+# Every check runs, and the target fails at the end if one failed. LEVEL
+# eco runs them on the 1.1 block: its database, its chains and the 1.0
+# slice sites, which the ECO keeps.
 OWN_CHECKS := scan-sim xcheck-sim slice-check clock-check final-targets
 
 checks: $(FINAL_ODB)
@@ -275,14 +418,39 @@ checks: $(FINAL_ODB)
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks: all passed"
 
-# From a clean build to GDS and the views, then the sign-off run, recorded,
-# and the own checks.
+eco-checks: $(ECO_PNR)/6_final.odb
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check FINAL_ODB=$(ECO_PNR)/6_final.odb SIM_ODB=$(ECO_PNR)/6_final.odb \
+	        CHECKS=$(ECO)/checks SIMS=$(ECO)/sims || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
+	echo "eco checks: all passed"
+
+# From a clean build to GDS and the views of 1.0. Then two lanes run side
+# by side on cores of their own: the sign-off run of 1.0, recorded, and
+# its own checks; and the ECO of 1.1, its views, its sign-off run,
+# recorded, and its own checks. Every run and check goes ahead when one
+# fails, and the target fails at the end.
+LANE_CPUS ?= 8-14
+LOGS      := $(BUILD)/logs
+
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
 	$(MAKE) views
 	$(MAKE) power-shift
-	@status=0; \
-	signoff run signoff/caulk_zf.toml --record -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	@mkdir -p $(LOGS)
+	@taskset -c $(LANE_CPUS) bash -c 'status=0; \
+	    signoff run signoff/caulk_zf.toml --record -j 7 || status=1; \
+	    $(MAKE) --no-print-directory checks || status=1; \
+	    exit $$status' > $(LOGS)/signoff_caulk_zf.log 2>&1 & first=$$!; \
+	status=0; \
+	{ $(MAKE) --no-print-directory eco-final eco-views || status=1; \
+	  taskset -c $(CPUS) signoff run signoff/caulk_zf_eco.toml --record -j $(THREADS) || status=1; \
+	  taskset -c $(CPUS) $(MAKE) --no-print-directory eco-checks || status=1; } > $(LOGS)/signoff_caulk_zf_eco.log 2>&1; \
+	wait $$first || status=1; \
+	for level in caulk_zf caulk_zf_eco; do \
+	    echo "== $$level"; grep -a -E '^(PASS|FAIL|N/A|SIGNOFF|checks|eco checks)' $(LOGS)/signoff_$$level.log; \
+	done; \
 	exit $$status
