@@ -131,7 +131,62 @@ W11   r09's clone was moved to another commit     low       The sign-off builds 
       run did not rest on one commit                        run
 ====  ==========================================  ========  ==========================================  ==============================
 
-4 State
+4 Review of revision 1.1
+========================
+
+The plan of revision 1.1 (specification section 10) was read against the
+requirements, the plan and the 1.0 interface specification, across
+operation, limits and mode changes, and budgets and method. Each fault
+below was shown by a failing case, and the plan was changed as the fix
+column says. Rows E6 and on were found during the work. Bench runs of
+revision 1.1 are those of the sign-off command at the level
+``caulk_zf_eco``, on the patched RTL.
+
+The findings are given in the table below.
+
+====  ==========================================  ========  ==========================================  ==============================
+No    Failing case                                Severity  Fix                                         Test or run
+====  ==========================================  ========  ==========================================  ==============================
+E1    The final 1.0 database is filled, so new    high      Fill is removed first and placed again at   ECO sign-off: ``frozen``
+      cells locked out of every 1.0 site find               the end. The exceptions are the swept       and ``goals`` (run r17)
+      no free site, and the fill, refill and                cells by name and the new sinks, and the
+      repair cells are only known after the                 goals are ceilings set from the patch
+      run, so the frozen list could not be                  (specification 10.3, 10.4)
+      written before it.
+E2    ``accept`` was defined at an internal       medium    ``accept`` is fixed where ``res_valid``     ``backpressure`` of revision
+      edge. With ``min_count`` 0, a count-2                 rises and held while waiting. A result      1.1, checked with the window
+      result held by ``res_ready`` low and                  rising after the write's ``cfg_ack`` uses
+      ``min_count`` 3 written before the                    the new value, one that rose before its
+      transfer, the port and the flip-flop                  ``cfg_req`` the old, one in between either
+      disagree.                                             (interface 4.3)
+E3    The new flip-flops copied from the          medium    Each hangs on a 1.0 leaf with a free slot   clock check of the ECO level
+      netlist hang on the root net ``clk`` at               and an arrival inside the block's spread,   (skew, insertion, port share
+      about 0 ns against leaves at about 3 ns.              placed beside its sinks (specification      with ``res_data[48]``), r17
+                                                            10.2)
+E4    One specification described two signed-     low       The interface specification gives both      bench of each level against
+      off blocks that differ (``ID``, bit 48).              revisions with a revision table (interface  its revision
+                                                            1.1)
+E5    A threshold in ``CONTROL`` was cleared by   low       ``MIN_COUNT`` has its own address, 0x006    ``registers`` of revision 1.1
+      every pause or counter clear, giving
+      ``accept`` 1 to every later result.
+E6    The cone trace stopped at the synthesis     high      The trace follows buffers forward from      ECO sign-off: ``equiv``
+      buffer between ``accept`` and                         each new flip-flop to the ports             (run r17)
+      ``res_data[48]``, so the port kept its
+      tie cell (run r16, seen in the log).
+E7    The flow's constraints leave ``scan_en``    low       The repair stage judges the paths through   run r16
+      free, and its paths show -0.52 ns on the              new cells only; scan timing is judged by
+      patched block as on 1.0 (-0.55 ns in                  sign-off in the shift mode
+      1.0's final log), so a repair that judged
+      the whole block ran and rerouted 173
+      nets for nothing.
+E8    At another draw (``--seed 3``) the mutant   medium    Better tests in the revision 1.1 bench      mutants at ``--seed 3``
+      check caught 21 of 30 of the 1.0 logic's              (verification section 6)
+      mutants on the patched RTL, below the 26
+      needed. The default draw holds no mutant
+      of the new logic.
+====  ==========================================  ========  ==========================================  ==============================
+
+5 State
 =======
 
 The state of each row is given in the table below. Bench runs are those

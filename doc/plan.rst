@@ -457,3 +457,123 @@ Budget                   slow        typical     fast
 Port slack               15% of the  15% of the  15% of the
                          insertion   insertion   insertion
 =======================  ==========  ==========  ==========
+
+10 Revision 1.1
+===============
+
+10.1 Change
+-----------
+
+Revision 1.1 adds the minimum superlayer count: the register
+``MIN_COUNT`` (0x006) and the ``accept`` bit of the result word, as the
+interface specification gives them (sections 1.1, 4.3 and 5.2). The
+decision block takes one accept bit from each quadrant, and a quadrant
+with a dead superlayer must run with a lower minimum than the others, so
+the count is set per block.
+
+``min_count`` is three flip-flops in ``czf_cfg_regs`` in the west zone,
+and its read joins the register read word there. ``accept`` is a flip-flop
+beside the result register in ``czf_res_out`` in the centre zone, next to
+the south result pins. It is loaded with the result word, so it holds
+under back-pressure. The path from ``min_count`` to ``accept`` runs about
+1,900 um, longer than the 1,100 um per cycle of section 9.1, but it
+carries only a 3-bit compare into a register that is loaded at most once
+in 136 cycles, and it is timed as an ordinary register path with no
+exception. The tie cell of ``res_data[48]`` goes, and the pin gets a port
+buffer driven from ``accept``. The new output path gets the same hold
+repair at the ``clk`` ports as 1.0 (section 9.2).
+
+10.2 ECO method
+---------------
+
+Revision 1.1 is made as a functional ECO on the routed 1.0 block, so that
+the chip keeps the 1.0 floorplan, pins, power grid and clock tree. The
+1.0 sources (RTL, testbench, model, cases, constraints and flow) stay as
+they are, and ``make`` rebuilds the 1.0 block from them unchanged. The
+change is held as patches to the RTL, the model, the testbench and the
+case results, which ``make eco-src`` applies to a copy of the sources.
+``make eco-synth`` synthesizes the patched RTL with the 1.0 settings, and
+that netlist is the reference of the equivalence check of revision 1.1.
+
+The ECO stages work on a copy of the final 1.0 database and save a
+database after each step:
+
+1. The fill cells are removed, so that new cells find free sites (the
+   block has no decap cells).
+2. The fan-in cones of the changed registers are copied from the patched
+   netlist. Those registers are the four new ones and the read word bits
+   2:0, since address 0x006 is read there and bit 0 of ``ID`` changes.
+   Register names match between the netlists, synthesis buffers are
+   passed through, and the cones end at 1.0 registers, ports and the
+   SRAMs. The 1.0 cells left without loads are removed. The new cells are
+   placed at the mean of what they connect to and legalized with every
+   1.0 cell locked.
+3. Each new flip-flop is hooked to an existing ``clk`` leaf net that has
+   fewer than eight sinks, is not behind a clock gate and whose sinks
+   arrive inside the spread of the block's ``clk`` arrivals at slow and
+   at fast (20 ps inside either end), and is placed beside that leaf's
+   sinks. No clock buffer is added. The new flip-flops are scan
+   flip-flops, stitched into the ``clk`` chain of the nearest 1.0
+   flip-flop, behind it. The chain order is written beside the database.
+4. Slew, capacitance, fanout and setup are repaired on the patch's nets
+   on placement estimates, with every other net and cell held.
+5. The touched nets are routed again, with antenna repair.
+6. Setup, hold and electrical limits are judged on extracted wires for
+   every path through a new cell, and repaired on the patch's nets if they
+   fail, with hold to 0.04 ns and the ``clk`` port hold against minimum
+   delays 0.25 ns lower, as in 1.0.
+7. The fill is placed again, and the final database, its parasitics and
+   the GDS are written.
+
+Cells copied from the patched netlist are named ``eco_patch_N`` and the
+port buffer ``eco_patch_port_buffer_N``. Cells that a repair adds,
+buffers and antenna diodes, are named ``eco_fix_STAGE_N``. A 1.0 cell that
+a repair resizes is given its own master back.
+
+10.3 Frozen layout
+------------------
+
+Sign-off of revision 1.1 compares the final layout with the final 1.0
+database and keeps the items in the table below.
+
+================  ===============================================================
+Kept              Exceptions and reason
+================  ===============================================================
+Ports, pins and   none
+pin order
+Outline           none
+Placement         the cells that the patch leaves without loads are removed:
+                  the old cones of the read word bits 2:0 and the tie cell of
+                  ``res_data[48]``, 31 cells listed by name. Fill is placed
+                  again, and new cells take free sites. No 1.0 cell is moved
+                  or resized
+Clock tree        the four new flip-flops are added as sinks of 1.0 leaf nets.
+                  No clock buffer is added, moved or resized
+================  ===============================================================
+
+Sign-off counts neither fill cells nor added cells as changes of the
+placement, so the copied and repair cells need no exception there.
+
+10.4 ECO goals
+--------------
+
+The goals of the ECO are ceilings set from the patch before the ECO
+stages run. The cone description that ``make eco-cones`` writes from the
+patched netlist gives 4 registers and 82 cells, and 1 port buffer
+replaces a tie cell, which makes 87 cells. Its cones, swept against the
+1.0 netlist, leave 30 cells without loads, and the tie cell makes 31
+removed cells. The patch touches 225 nets of the block: new nets, 1.0
+nets that gain a load, the scan links, reset, scan enable and clock leaf
+nets of the new flip-flops, and the nets of removed cells. The router may
+also move wires of neighbouring nets, so twice that number is allowed.
+Repair may add at most one cell for each copied cell.
+
+=====================  =========  =================================================
+Figure                 Ceiling    Derivation
+=====================  =========  =================================================
+Cells added            174        87 copied cells and at most 87 repair cells
+Cells removed          31         the swept cones and the tie cell
+Cells resized          0          repair sizes only new cells
+Cells moved            0          1.0 cells are locked
+Nets rerouted          450        twice the 225 nets that the patch touches
+=====================  =========  =================================================
