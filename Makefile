@@ -27,7 +27,7 @@ export SYNTH_NETLIST := $(abspath $(NETLIST))
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 TIMED     = /usr/bin/time -f "%e s, %M kB" -o $(PNR)/$(1).time
 
-.PHONY: all synth floorplan scan pdn slices gpl place cts grt route eco final views pin-table power-shift clock-diagnosis check-targets ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn slices gpl place cts grt route eco final views pin-table power-shift power-corners clock-diagnosis check-targets ci clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -36,12 +36,14 @@ all: place
 # ------------------------------------------------------------------------------
 
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
-# reruns on a change of content and never on a touched date.
+# reruns on a change of content and never on a touched date. The scratch
+# file carries the shell's process number, since the two lanes of make
+# signoff look at the same stamps at once.
 define stamp
 $(STAMPS)/$(1).sha256: $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) $(3); echo "sdc $(SDC)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) changed"; fi
+	@scratch=$$@.new.$$$$$$$$; { sha256sum $(2) $(3); echo "sdc $(SDC)"; } > $$$$scratch; \
+	if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; echo "stamp: $(1) changed"; fi
 endef
 
 $(eval $(call stamp,synth,$(RTL) $(SDCS) flow/config.mk,))
@@ -196,6 +198,24 @@ power-shift: $(VIEWS)/caulk_zf_typ.spef
 	@mkdir -p $(BUILD)/checks
 	POWER_SPEF=$(VIEWS)/caulk_zf_typ.spef POWER_REPORT=$(BUILD)/checks/power_shift.rpt \
 	    $(OPENROAD_PINNED) -log $(BUILD)/checks/power_shift.log flow/power_shift.tcl
+
+# Power of the func workload at the slow and fast corners, by sign-off's
+# power check with its corner set. Sign-off's own power figure, which the
+# recorded run judges, is that of the typical corner. LEVEL is caulk_zf
+# or caulk_zf_eco; the level's sign-off run comes first.
+POWER_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+LEVEL         ?= caulk_zf
+
+power-corners:
+	@mkdir -p $(BUILD)/power
+	for corner in $(POWER_CORNERS); do \
+	    config=$(BUILD)/power/$(LEVEL)_$$corner.toml; \
+	    printf 'include = "signoff/%s.toml"\nname    = "%s_power"\n\n[power]\ncorner = "%s"\n' \
+	        $(LEVEL) $(LEVEL) $$corner > $$config; \
+	    signoff run $$config --only power -j $(THREADS) --out $(BUILD)/power/$(LEVEL)_$$corner \
+	        > $(BUILD)/power/$(LEVEL)_$$corner.log 2>&1 || exit 1; \
+	    grep -a -H '^figures:' $(BUILD)/power/$(LEVEL)_$$corner.log; \
+	done
 
 $(PNR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -421,8 +441,8 @@ checks: $(FINAL_ODB)
 eco-checks: $(ECO_PNR)/6_final.odb
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check FINAL_ODB=$(ECO_PNR)/6_final.odb SIM_ODB=$(ECO_PNR)/6_final.odb \
-	        CHECKS=$(ECO)/checks SIMS=$(ECO)/sims || failed="$$failed $$check"; \
+	    REVISION=1.1 $(MAKE) --no-print-directory $$check FINAL_ODB=$(ECO_PNR)/6_final.odb \
+	        SIM_ODB=$(ECO_PNR)/6_final.odb CHECKS=$(ECO)/checks SIMS=$(ECO)/sims || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
 	echo "eco checks: all passed"
@@ -444,13 +464,16 @@ signoff:
 	@taskset -c $(LANE_CPUS) bash -c 'status=0; \
 	    signoff run signoff/caulk_zf.toml --record -j 7 || status=1; \
 	    $(MAKE) --no-print-directory checks || status=1; \
+	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf THREADS=7 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf.log 2>&1 & first=$$!; \
 	status=0; \
 	{ $(MAKE) --no-print-directory eco-final eco-views || status=1; \
 	  taskset -c $(CPUS) signoff run signoff/caulk_zf_eco.toml --record -j $(THREADS) || status=1; \
-	  taskset -c $(CPUS) $(MAKE) --no-print-directory eco-checks || status=1; } > $(LOGS)/signoff_caulk_zf_eco.log 2>&1; \
+	  taskset -c $(CPUS) $(MAKE) --no-print-directory eco-checks || status=1; \
+	  taskset -c $(CPUS) $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_eco || status=1; \
+	} > $(LOGS)/signoff_caulk_zf_eco.log 2>&1; \
 	wait $$first || status=1; \
 	for level in caulk_zf caulk_zf_eco; do \
-	    echo "== $$level"; grep -a -E '^(PASS|FAIL|N/A|SIGNOFF|checks|eco checks)' $(LOGS)/signoff_$$level.log; \
+	    echo "== $$level"; grep -a -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|checks|eco checks|build/power)' $(LOGS)/signoff_$$level.log; \
 	done; \
 	exit $$status

@@ -175,7 +175,7 @@ specification's, 192 and 288 ``clk`` cycles at 8 vote lanes.
 5 Limits of the testbench
 =========================
 
-The testbench runs in functional mode only, with ``test_mode``,
+The 1.0 testbench runs in functional mode only, with ``test_mode``,
 ``scan_en`` and ``scan_in`` held at zero, so scan shift is not exercised
 here. The 32-bit counters are not run to their wrap. For the track in
 flight during a layer table write, only its ID and the single result are
@@ -288,3 +288,105 @@ both       port       share of    15%             15%             15%
 =========  =========  ==========  ==============  ==============  ==============
 
 The block is flat, so flat timing across a hierarchy does not apply.
+
+8 Revision 1.1
+==============
+
+8.1 Testbench
+-------------
+
+The testbench of revision 1.1 is that of 1.0 with the patch of
+``eco/tb.patch``, written from the interface specification of revision
+1.1. It reads the 1.1 cases, whose results carry ``accept`` at
+``min_count`` 0, and keeps the twelve runs of 1.0, so every 1.0 check
+still runs. Bit 48 of every result is checked on its own: the bench keeps
+each ``MIN_COUNT`` write with the edges on which its ``cfg_req`` and
+``cfg_ack`` rose, and takes the expected ``accept`` from the old value,
+the new value or either, by the window of interface section 4.3. Loading
+a case set fails if a result lacks bit 48, so the 1.0 cases cannot be read
+by mistake. The checks that revision 1.1 adds are given in the table below.
+
+===================  ===================================================================
+Run                  Checks added for revision 1.1
+===================  ===================================================================
+every run            ``accept`` on every result; the figures of section 4 unchanged
+``malformed``,       ``MIN_COUNT`` set to each value 0 to 7 and read back, and for each
+``range``,           value one track of every count that the set holds (``random`` holds
+``reuse``,           counts 0 to 4, the empty histogram included). The run fails if a
+``random``           pair it should reach was not reached
+``backpressure``     results held with ``res_ready`` low while a write flips the next
+                     result's ``accept``, released 0 to 39 cycles after the write's
+                     ``cfg_req``, so that results rise before, inside and after the
+                     window; then random back-pressure with random ``MIN_COUNT`` writes
+``registers``        ``MIN_COUNT`` after reset, every value with random upper bits, bits
+                     31:3 reading zero, a counter clear (``CONTROL`` 0x3 then 0x1) and a
+                     pause (0x0 then 0x1) leaving ``MIN_COUNT`` and ``accept``, ``ID``
+                     0x435A0101 and writes to read-only registers ignored. At its end
+                     ``test_mode`` goes to 1 with ``scan_en`` low, and register accesses,
+                     a case set and a ``cfg_rst_n`` pulse are run in that mode
+``resets``           ``MIN_COUNT`` cleared by ``rst_n`` alone and by both resets, kept by
+                     ``cfg_rst_n`` alone, a write held across ``rst_n`` after ``cfg_ack``
+                     not repeated, and a ``MIN_COUNT`` read or write in the first cycle
+                     after each reset ends
+``reset_sweep``      128 writes each cut by ``cfg_rst_n`` 0 to 58 ns after ``cfg_req``,
+                     with new data put on ``cfg_wdata`` at once; the word read back is
+                     the old or the new value
+``range``            hand-made tracks with their own layer table: a fit with z0 of
+                     +80000 or -80000 (``fit_ok`` 0 with the centroid), a zero
+                     determinant, and votes into one word two cycles apart in banks 0
+                     and 7
+===================  ===================================================================
+
+Five faults were planted by hand in the new logic of a scratch copy of the
+patched RTL, and each failed the bench: ``accept`` comparing with ``>``
+(8 of 12 runs failed), ``CONTROL`` writes loading ``min_count`` (6), the
+``accept`` enable always on (``backpressure``), the read path dropping
+bit 0 (6), and a reset value of 1 (6).
+
+8.2 Mutants of revision 1.1
+---------------------------
+
+At the default draw the sign-off mutant check on the patched RTL catches
+30 of 30 and 17 of 20, with the three survivors of section 6, and draws no
+mutant of the new logic. Other draws were run with ``--seed``. Seeds 2
+and 3 drew three mutants of the new logic (the ``MIN_COUNT`` write decode
+inverted, ``min_count`` bit 1 and ``count`` bit 0 stuck at 1 in the
+compare), and each was caught. Seeds 2 and 4 passed. Seed 3 failed with
+21 of 30 before the tests of the ``registers``, ``reset_sweep`` and
+``range`` rows above, and fails with 25 of 30 after them, one short of
+the bar. The mutants of seed 3 that survive are all in 1.0 logic, and
+each was run alone with every test. None of them changes what the ports
+show, for the reasons in the table below.
+
+========================================  =========================================================
+Mutant (seed 3)                           Reason no legal input shows it
+========================================  =========================================================
+Clock pin of the gate of layer word 54    the word is written half a cycle early, which section
+inverted                                  5.3 of the interface specification allows for a
+                                          transform that spans the write
+``vote_seq`` column 3 ``slot_q`` without  loaded on every cycle of the reset from the reset
+reset                                     ``hit_slot``, and used only with the reset ``valid_q``
+``refit`` ``finish_zero`` stuck at 0      with a zero determinant both numerators are 0, so the
+                                          result word is the same; it comes 29 cycles later,
+                                          within the latency limit
+``refit`` ``walk_hit`` stuck at 1         it keeps only hits outside the mask, or compares a
+                                          single hit with itself, and the strict compare never
+                                          replaces it
+``refit`` ``best`` without reset          each superlayer's first hit writes it before any
+                                          compare
+``refit`` ``keep_run`` compare stuck at   ``valid_pipe[4]`` is always 0 before step 7
+1 (control)
+``centroid`` ``cot_neg`` enable stuck at  ``pk_nbr`` changes only at the end of a scan, at least
+1 (control)                               64 cycles after the peak is taken, and the centroid
+                                          runs for 8
+========================================  =========================================================
+
+8.3 Checks of the ECO layout
+----------------------------
+
+``make eco-checks`` runs the checks of section 7 on the final database of
+revision 1.1: the scan shift simulation through every chain with the new
+lengths, the four-state simulation, the slice check against the 1.0 site
+list and its reference hash, the clock check against the budgets of
+section 7 with the port share covering ``res_data[48]``, and the final
+targets.

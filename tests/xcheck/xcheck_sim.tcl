@@ -26,7 +26,12 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # Simulation
 # ------------------------------------------------------------------------------
 
-exec iverilog -g2012 -o $build_dir/xcheck_tb.vvp -DFUNCTIONAL \
+# REVISION 1.1 expects that revision's ID and result word
+set defines {-DFUNCTIONAL}
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "1.1"} {
+    lappend defines -DREVISION_1_1
+}
+exec iverilog -g2012 -o $build_dir/xcheck_tb.vvp {*}$defines \
     -s xcheck_tb $here/xcheck_tb.v \
     $models $cell_dir/sg13g2_udp.v \
     $sram_dir/RM_IHPSG13_2P_256x16_c2_bm_bist.v \

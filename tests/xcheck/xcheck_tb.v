@@ -14,7 +14,14 @@ module xcheck_tb;
   localparam integer WINDOW       = 400;
   localparam integer TIMEOUT      = 5000;
   localparam [7:0]   TRACK_ID     = 8'hA5;
+  // revision 1.1: ID and the accept bit at min_count 0
+`ifdef REVISION_1_1
+  localparam [31:0]  ID_VALUE     = 32'h435A_0101;
+  localparam [63:0]  EMPTY_RESULT = {15'h0, 1'b1, 40'h0, TRACK_ID};
+`else
   localparam [31:0]  ID_VALUE     = 32'h435A_0100;
+  localparam [63:0]  EMPTY_RESULT = {56'h0, TRACK_ID};
+`endif
   localparam [31:0]  LAYER_WORD   = 32'h1234_5678;
 
   // ---------------------------------------------------------------------------
@@ -221,8 +228,8 @@ module xcheck_tb;
     if (results == 0) begin
       $display("FAIL no result within %0d cycles", TIMEOUT);
       failures = failures + 1;
-    end else if (result !== {56'h0, TRACK_ID}) begin
-      $display("FAIL result %h, expected the empty result %h", result, {56'h0, TRACK_ID});
+    end else if (result !== EMPTY_RESULT) begin
+      $display("FAIL result %h, expected the empty result %h", result, EMPTY_RESULT);
       failures = failures + 1;
     end
 
