@@ -210,8 +210,7 @@ power-corners:
 	@mkdir -p $(BUILD)/power
 	for corner in $(POWER_CORNERS); do \
 	    config=$(BUILD)/power/$(LEVEL)_$$corner.toml; \
-	    printf 'include = "signoff/%s.toml"\nname    = "%s_power"\n\n[power]\ncorner = "%s"\n' \
-	        $(LEVEL) $(LEVEL) $$corner > $$config; \
+	    printf 'include = "signoff/%s.toml"\n\n[power]\ncorner = "%s"\n' $(LEVEL) $$corner > $$config; \
 	    signoff run $$config --only power -j $(THREADS) --out $(BUILD)/power/$(LEVEL)_$$corner \
 	        > $(BUILD)/power/$(LEVEL)_$$corner.log 2>&1 || exit 1; \
 	    grep -a -H '^figures:' $(BUILD)/power/$(LEVEL)_$$corner.log; \
