@@ -14,3 +14,18 @@ caulk_zf,setup_slack_ns,0.496748
 caulk_zf,synth_cells,44446
 caulk_zf,timed_endpoints,47085
 caulk_zf,wire_length_um,3.22669e+06
+caulk_zf_eco,bench_idle_latency_cycles,220
+caulk_zf_eco,bench_track_interval_cycles,136
+caulk_zf_eco,cell_area_um2,936327
+caulk_zf_eco,core_area_um2,2.17811e+06
+caulk_zf_eco,die_area_um2,2.26316e+06
+caulk_zf_eco,excepted_endpoints,15522
+caulk_zf_eco,exceptions,10
+caulk_zf_eco,hold_slack_ns,0.061216
+caulk_zf_eco,max_delays_ns,7.3
+caulk_zf_eco,period_ns,7.3
+caulk_zf_eco,power_mw,49.2836
+caulk_zf_eco,setup_slack_ns,0.497425
+caulk_zf_eco,synth_cells,44480
+caulk_zf_eco,timed_endpoints,47111
+caulk_zf_eco,wire_length_um,3.24649e+06
