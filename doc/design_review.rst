@@ -239,4 +239,19 @@ W10   r11 at global route: port hold slack at fast 0.39 ns. r12: 0.376 ns at fas
       against 0.191 ns, 0.854 ns at slow against 0.450 ns
 W11   r12 was built in a clone that stayed at commit 06c140e for the whole run, and
       r13, the release build, in one that stayed at 4395ba6
+E1    r17: ``frozen`` passes with the 31 removed cells and the 4 new sinks as the
+      only exceptions, ``goals`` passes (118 cells added of 174, 31 removed of 31,
+      none resized or moved, 341 nets rerouted of 450). r18 repeats it
+E2    ``backpressure`` of revision 1.1 passes, with results rising before, inside
+      and after the window; the ``accept`` enable held on was caught by it
+E3    r17: the clock check of the ECO level passes, ``clk`` skew 0.333 / 0.201 /
+      0.135 ns, port hold at ``res_data[48]`` 0.265 ns at fast against 0.191 ns
+E4    the bench of each level passes against its own revision (r17, r18)
+E5    ``registers`` of revision 1.1 passes; a copy in which ``CONTROL`` writes load
+      ``min_count`` failed 6 of the 12 runs
+E6    r17: ``equiv`` passes, the tie cell of ``res_data[48]`` is among the removed
+      cells
+E7    r17: the repair stage found every new path met and routed nothing again
+E8    seed 3: 25 of 30 after the better tests, the five survivors reasoned in
+      doc/verification.rst section 8.2; the default draw passes. Open
 ====  ==============================================================================

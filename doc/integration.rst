@@ -8,8 +8,10 @@ Caulk-ZF integration notes
 
 These notes give the chip team what it needs to place, supply, time and
 test the block. Every figure names the run that measured it. The figures
-are those of run r12, which the release build of 1.0 (run r13, commit
-4395ba6) repeated byte for byte (runs/runs.rst).
+of sections 1 to 8 are those of revision 1.0, from run r12, which the
+release builds of 1.0 (run r13, commit 4395ba6) and of 1.1 (run r18)
+repeated byte for byte (runs/runs.rst). Section 9 gives what revision 1.1
+changes.
 
 1 Placement in the chip
 =======================
@@ -57,21 +59,29 @@ TopMetal1 stripes.
 =======
 
 The power of each mode is given in the table below, at the corner where it
-was taken.
+was taken. The func workload is the testbench's ``workload`` run (tracks
+back to back, ``clk`` at 7.30 ns, ``cfg_clk`` at 20 ns), with the activity
+of the RTL simulation, measured by sign-off's power check on the routed
+block. That check judges the typical corner, whose figure is recorded in
+runs/signoff.csv. The slow and fast figures come from the same check with
+its corner set (``make power-corners``), so that the chip's budget can be
+taken at slow (125 C, where leakage is highest) as well.
 
-=======  =======================================  ========  ==========  =======
-Mode     Workload                                 Corner    Power       Run
-=======  =======================================  ========  ==========  =======
-func     the testbench's ``workload`` run         typical   49.25 mW    r12
-         (tracks back to back, ``clk`` at
-         7.30 ns, ``cfg_clk`` at 20 ns),
-         activity from RTL simulation, measured
-         by sign-off
-shift    no vectors: both clocks at 25 MHz,       typical   39.5 mW     r12
-         every net toggling on half the cycles
-         (random scan data), an estimate by
-         ``make power-shift``
-=======  =======================================  ========  ==========  =======
+=======  ==========================================  ========  ==========  =======
+Mode     Workload                                    Corner    Power       Run
+=======  ==========================================  ========  ==========  =======
+func     the testbench's ``workload`` run            slow      40.25 mW    r18
+func     the testbench's ``workload`` run            typical   49.25 mW    r12
+func     the testbench's ``workload`` run            fast      60.52 mW    r18
+shift    no vectors: both clocks at 25 MHz, every    typical   39.5 mW     r12
+         net toggling on half the cycles (random
+         scan data), an estimate by ``make
+         power-shift``
+=======  ==========================================  ========  ==========  =======
+
+The slow corner (1.08 V) gives the lowest figure, because the switching
+power falls with the square of the supply and outweighs the higher
+leakage at 125 C.
 
 4 Clocks and resets
 ===================
@@ -202,3 +212,67 @@ View                        Contents
 ``caulk_zf_M.sdc``          constraints of mode M (section 5)
 ``flow/slices.tcl``         slice placement script of the bank registers
 ==========================  ==========================================================
+
+9 Revision 1.1
+==============
+
+Revision 1.1 is an ECO on the routed 1.0 block (specification section
+10). For the chip it changes only what is given in this section: the
+outline, pins, supply stripes, IR-drop shares, clock entry and test ports
+of 1.0 stand. The hand-off views of 1.1 come from ``make eco-views`` into
+build/eco/views/, and its LEF and Liberty views are committed in
+views/1.1/. The LEF equals that of 1.0.
+
+9.1 Register and result bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``MIN_COUNT`` (0x006) holds ``min_count`` in bits 2:0, reset to 0 by
+``rst_n`` and kept by ``cfg_rst_n`` alone and by every ``CONTROL``
+write. Bit 48 of the result word is ``accept``, 1 when the result's
+``count`` is at least ``min_count`` (interface specification, sections 4.3
+and 5.2). With ``MIN_COUNT`` left at 0 every result has ``accept`` 1, so
+software that does not write it sees bit 48 set. ``ID`` reads 0x435A0101.
+
+9.2 Timing of res_data[48]
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``res_data[48]`` is driven from the ``accept`` flip-flop through a port
+buffer, like the other result bits. Its arc in the func views is a
+``rising_edge`` arc from ``clk``. Its clock-to-output delay at a load of
+10 fF is given in the table below, beside that of ``res_data[47]``
+(views/1.1, run r18).
+
+================  ==============  ==============  ==============
+Pin               Slow            Typical         Fast
+================  ==============  ==============  ==============
+``res_data[48]``  3.68 - 3.73 ns  2.28 - 2.31 ns  1.52 - 1.54 ns
+``res_data[47]``  3.93 - 3.95 ns  2.47 - 2.48 ns  1.67 - 1.67 ns
+================  ==============  ==============  ==============
+
+It is now the ``clk`` port with the least hold slack: 0.265 ns at fast
+against the 0.191 ns that the chip's residual needs (15% of the latest
+insertion, section 4), 0.819 ns at slow (0.450 needed). Setup at the port
+leaves 1.002 ns at slow or more, as in 1.0. The clock insertion of 1.1 is
+that of 1.0: the new flip-flops hang on existing leaves, and no clock
+buffer was added.
+
+9.3 Scan chains
+~~~~~~~~~~~~~~~
+
+The four new flip-flops are scan flip-flops on ``clk``. Chain 1 takes
+``accept`` and is 511 long, and chain 8 takes the three ``min_count``
+flip-flops and is 513 long. The other chains keep their 1.0 lengths (86 on
+``cfg_clk``, 510 on ``clk``). A load of the longest chain takes 513 shift
+cycles, 20.5 us at 25 MHz.
+
+9.4 Power
+~~~~~~~~~
+
+The power of the func workload on revision 1.1 is given in the table
+below.
+
+=======  ==========  ==========  ==========  =======
+Mode     Slow        Typical     Fast        Run
+=======  ==========  ==========  ==========  =======
+func     40.28 mW    49.28 mW    60.56 mW    r18
+=======  ==========  ==========  ==========  =======

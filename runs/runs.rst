@@ -18,24 +18,37 @@ and r15 are builds of ``make signoff`` from a clean checkout, and r14 is
 the release run of sign-off on r13's build. r11 ran the clock
 tree and global route stages alone on r10's placement, and its figures
 are the flow's estimates after global route. r12's figures are recorded
-in runs/signoff.csv.
+in runs/signoff.csv. From r16 on, the runs of revision 1.1 (the ECO) carry
+``1.1`` in the stage column: r16 ran the ECO stages by hand on r15's 1.0
+build with no sign-off run, r17 ran them by make with the sign-off run of
+1.1, r18 is the ``make signoff`` of the release of both revisions (one row
+a level), and r19 and r20 are its release runs. The incremental global
+route of the ECO prints no overflow, and its detailed route ended with no
+violation. runs/signoff.csv holds r18's
+figures of both levels.
 
-=====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================
-Run    Commit   Stage        WNS (ns)  TNS (ns)   Hold(ns)  Overflow          DRC    Area (um2)  Record
-=====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================
-r01    e4f4ec8  synthesis    n/a       n/a        n/a       n/a               n/a    1,237,953   first_synthesis.rst
-r02    d14a8d4  synthesis    n/a       n/a        n/a       n/a               n/a    1,163,562   lane_count.rst
-r03    d14a8d4  placement    -2.139    -133.03    +0.023    congestion 1.029  n/a    1,300,917   placement.rst
-r04    aa3fd16  placement    +0.185    0.00       +0.040    congestion 1.044  n/a    1,296,933   placement.rst
-r05    aa3fd16  sign-off     -0.749    -3.06      +0.051    0                 0      1,365,586   first_full_pass.rst
-r06    67c594e  sign-off     -1.389    -31.0      -0.057    0                 0      1,375,152   second_pass.rst
-r07    1107a00  sign-off     -1.198    -18.07     +0.050    0                 0      1,383,161   third_pass.rst
-r08    02ca090  sign-off     +0.809    0.00       +0.049    0                 0      1,405,539   fourth_pass.rst
-r09    f8a7991  sign-off     +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
-r10    e5d8098  sign-off     +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
-r11    418471e  global rte   +0.05     0.00       +0.07     0                 n/a    1,395,030   clock_tree.rst
-r12    06c140e  sign-off     +0.497    0.00       +0.062    0                 0      1,395,262   signoff_r12.rst
-r13    4395ba6  sign-off     +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
-r14    4395ba6  release      +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
-r15    ba0316f  sign-off     +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
-=====  =======  ===========  ========  =========  ========  ================  =====  ==========  =====================
+=====  =======  ============  ========  =========  ========  ================  =====  ==========  =====================
+Run    Commit   Stage         WNS (ns)  TNS (ns)   Hold(ns)  Overflow          DRC    Area (um2)  Record
+=====  =======  ============  ========  =========  ========  ================  =====  ==========  =====================
+r01    e4f4ec8  synthesis     n/a       n/a        n/a       n/a               n/a    1,237,953   first_synthesis.rst
+r02    d14a8d4  synthesis     n/a       n/a        n/a       n/a               n/a    1,163,562   lane_count.rst
+r03    d14a8d4  placement     -2.139    -133.03    +0.023    congestion 1.029  n/a    1,300,917   placement.rst
+r04    aa3fd16  placement     +0.185    0.00       +0.040    congestion 1.044  n/a    1,296,933   placement.rst
+r05    aa3fd16  sign-off      -0.749    -3.06      +0.051    0                 0      1,365,586   first_full_pass.rst
+r06    67c594e  sign-off      -1.389    -31.0      -0.057    0                 0      1,375,152   second_pass.rst
+r07    1107a00  sign-off      -1.198    -18.07     +0.050    0                 0      1,383,161   third_pass.rst
+r08    02ca090  sign-off      +0.809    0.00       +0.049    0                 0      1,405,539   fourth_pass.rst
+r09    f8a7991  sign-off      +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
+r10    e5d8098  sign-off      +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
+r11    418471e  global rte    +0.05     0.00       +0.07     0                 n/a    1,395,030   clock_tree.rst
+r12    06c140e  sign-off      +0.497    0.00       +0.062    0                 0      1,395,262   signoff_r12.rst
+r13    4395ba6  sign-off      +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
+r14    4395ba6  release       +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
+r15    ba0316f  sign-off      +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
+r16    n/a      1.1 ECO       n/a       n/a        n/a       n/a               0      1,396,491   eco_r16_r17.rst
+r17    0dc394c  1.1 sign-off  +0.497    0.00       +0.061    n/a               0      1,396,491   eco_r16_r17.rst
+r18    6266a7f  sign-off      +0.497    0.00       +0.062    0                 0      1,395,262   release_r18.rst
+r18    6266a7f  1.1 sign-off  +0.497    0.00       +0.061    n/a               0      1,396,491   release_r18.rst
+r19    6266a7f  1.1 release   +0.497    0.00       +0.061    n/a               0      1,396,491   release_r18.rst
+r20    6266a7f  release       +0.497    0.00       +0.062    0                 0      1,395,262   release_r18.rst
+=====  =======  ============  ========  =========  ========  ================  =====  ==========  =====================

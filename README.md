@@ -11,36 +11,66 @@ quadrant.
 
 ![Routed block, run r12](runs/layout_r12_small.png)
 
-The picture shows the routed block of run r12: the SRAM rows along the
-long edges, the register port and clock entry at the west edge, and the
-logic in the band between, widest in the centre.
+The picture shows the routed block of run r12 (release 1.0): the SRAM
+rows along the long edges, the register port and clock entry at the west
+edge, and the logic in the band between, widest in the centre. The ECO of
+release 1.1 changes 118 cells and 341 nets of it, which the picture of
+run r18 (runs/layout_r18_eco.png) does not show apart at this scale.
+
+## Release 1.1
+
+Revision 1.1 adds a minimum superlayer count: the register `MIN_COUNT`
+(0x006, bits 2:0, reset 0 by `rst_n`) and the bit `accept` in bit 48 of
+the result word, 1 when the result's count is at least `min_count`. The
+`ID` register reads 0x435A0101. The interface specification gives both
+revisions (doc/interface.rst, sections 1.1 and 4.3). Revision 1.1 is made
+as a functional ECO on the routed 1.0 block, so it keeps the 1.0
+outline, pins, power grid, placement and clock tree (specification
+section 10). The 1.0 sources are unchanged; the change is held as patches
+in `eco/`, and the ECO is a scripted set of stages on the final 1.0
+database. Sign-off of revision 1.1 is the level `caulk_zf_eco`
+(`signoff/caulk_zf_eco.toml`), with the same locked limits, a frozen
+table against the 1.0 database and its own goals.
+
+Release 1.1 is commit 6266a7f. From a clean checkout of that commit,
+`make signoff` (run r18) rebuilt 1.0 and then the ECO, and gave SIGNOFF
+PASS at both levels, `caulk_zf` and `caulk_zf_eco`, with every own check
+of both levels passing. The release runs `signoff run
+signoff/caulk_zf_eco.toml --release` and `signoff run signoff/caulk_zf.toml
+--release` on that build (runs r19 and r20) gave SIGNOFF PASS
+(runs/release_r18.rst).
+
+Closed in 1.1:
+
+- the specification of both revisions, the ECO method, its frozen table
+  and the goals set from the patch (doc/plan.rst section 10), review rows
+  E1 to E8 (doc/design_review.rst);
+- the patches to the RTL, the model, the testbench and the cases, the
+  1.1 testbench with its new checks (doc/verification.rst section 8);
+- the ECO stages (`eco/`), the 1.1 views by mode and corner, and the own
+  checks on the 1.1 layout.
+
+Open in 1.1:
+
+- at another draw of the mutant check (`--seed 3`) the 1.1 bench catches
+  25 of 30, one short of the bar; the five survivors are in 1.0 logic and
+  change nothing at the ports (doc/verification.rst section 8.2). The
+  default draw, which sign-off runs, passes;
+- the open items of 1.0 below still hold for 1.1.
 
 ## Release 1.0
 
-Release 1.0 is commit 4395ba6 (tag `v1.0`). From a clean checkout of that
-commit, `make signoff` (run r13) gave SIGNOFF PASS with all 30 applicable
-checks, the lock check included, and every own check passed; the release
-run `signoff run signoff/caulk_zf.toml --release` on that build (run r14)
+Release 1.0 is commit 4395ba6. From a clean checkout of that commit, `make
+signoff` (run r13) gave SIGNOFF PASS with all 30 applicable checks, the
+lock check included, and every own check passed; the release run
+`signoff run signoff/caulk_zf.toml --release` on that build (run r14)
 gave SIGNOFF PASS with 31 checks and nothing pending
 (runs/release_r13.rst). r13 rebuilt the block of run r12 byte for byte,
-so the figures below, which name r12, are r13's too. signoff/pending is
-empty. After 4395ba6, commit ba0316f moved repeated flow code into
-procedures with no change in function; `make signoff` from a clean
-checkout of it (run r15) gave SIGNOFF PASS and the same build byte for
-byte. The other later commits change only records and documents.
+so the figures below, which name r12, are r13's too. The 1.0 block that
+`make signoff` builds today is that of 4395ba6 byte for byte: r15 (commit
+ba0316f) and r18 rebuilt it.
 
-Closed:
-
-- the specification with the planned size, the outline, the timing
-  budget and the clock tree budgets (doc/plan.rst), the interface
-  specification, the floorplan, the review table with the state of every
-  finding, the verification plan and the integration notes;
-- the RTL (frozen), the testbench with every run passing, coverage and
-  mutants;
-- the constraints by mode, the flow to GDS with the routed ECO stage, the
-  hand-off views by mode and corner, and the own checks.
-
-Open:
+Open in 1.0:
 
 - the cell count of the requirements' first estimate, about 31,000, is
   not met: the specification now plans about 42,600 synthesized cells, and
@@ -50,54 +80,60 @@ Open:
 - no pattern generation or fault simulation was run for the scan chains
   (doc/integration.rst section 7);
 - the kit's extra DRC rules are left out by the release run at this size;
-  r13 ran them on the same layout and they passed.
+  r13 and r18 ran them on the same layouts and they passed.
 
-The hand-off set and the targets that build it:
+## Hand-off
 
-| Item                                   | Make target  | Where |
-|----------------------------------------|--------------|-------|
-| GDS                                    | `make views` | `build/views/caulk_zf.gds` |
-| Abstract LEF                           | `make views` | `build/views/caulk_zf.lef`, committed in `views/` |
-| Liberty, func at slow, typical, fast   | `make views` | `build/views/caulk_zf_func_{slow,typ,fast}.lib`, committed in `views/` |
-| Liberty, shift at slow and fast        | `make views` | `build/views/caulk_zf_shift_{slow,fast}.lib`, committed in `views/` |
-| Routed netlist                         | `make views` | `build/views/caulk_zf.v` |
-| SPEF at slow, typical, fast            | `make views` | `build/views/caulk_zf_{slow,typ,fast}.spef` |
-| SDC of each mode                       | `make views` | `build/views/caulk_zf_func.sdc`, `caulk_zf_shift.sdc` |
-| Slice placement script                 | none         | `flow/slices.tcl` |
-| Pin and supply tables                  | `make pin-table` | `doc/pins.rst`, from the committed LEF |
+The hand-off set of each revision and the targets that build it are
+given below. `make signoff` builds all of them from a clean checkout, with
+the sign-off runs and the own checks. doc/integration.rst gives the chip
+team the pins, supplies, IR-drop shares, power per mode and corner, views
+by mode and corner, clock insertion and test, and what 1.1 changes.
 
-`make signoff` builds all of them from a clean checkout, with the sign-off
-run and the own checks. doc/integration.rst gives the chip team the pins,
-supplies, IR-drop shares, power per mode, views by mode and corner, clock
-insertion and test.
+| Item                                   | 1.0: target and place | 1.1: target and place |
+|----------------------------------------|-----------------------|-----------------------|
+| GDS                                    | `make views`, `build/views/caulk_zf.gds` | `make eco-views`, `build/eco/views/caulk_zf.gds` |
+| Abstract LEF                           | `build/views/caulk_zf.lef`, committed in `views/` | `build/eco/views/caulk_zf.lef`, committed in `views/1.1/` |
+| Liberty, func at slow, typical, fast   | `build/views/caulk_zf_func_{slow,typ,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` |
+| Liberty, shift at slow and fast        | `build/views/caulk_zf_shift_{slow,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` |
+| Routed netlist                         | `build/views/caulk_zf.v` | `build/eco/views/caulk_zf.v` |
+| SPEF at slow, typical, fast            | `build/views/caulk_zf_{slow,typ,fast}.spef` | `build/eco/views/caulk_zf_{slow,typ,fast}.spef` |
+| SDC of each mode                       | `build/views/caulk_zf_{func,shift}.sdc` | `build/eco/views/caulk_zf_{func,shift}.sdc` |
+| Slice placement script                 | `flow/slices.tcl` | `flow/slices.tcl` (the ECO keeps the sites) |
+| Pin and supply tables                  | `make pin-table`, `doc/pins.rst` | the same pins |
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-in the table below. Figures are sign-off's and the own checks' of run r12
-(commit 06c140e), which r13 (commit 4395ba6) repeated exactly, unless
-another run is named.
+in the table below. Figures are sign-off's and the own checks' of run r18
+(commit 6266a7f), whose 1.0 block equals that of r12 and r13 byte for
+byte, unless another run is named.
 
-| Target                          | Specification       | Measured                          | Run |
-|---------------------------------|---------------------|-----------------------------------|-----|
-| Track interval, eight hits      | 192 cycles at most  | 136 cycles on RTL, synthesized and final netlist | r12 |
-| Latency of a lone track         | 288 cycles at most  | 220 cycles on RTL, synthesized and final netlist | r12 |
-| `clk` setup at 7.30 ns, slow    | slack 0 or more     | +0.497 ns (func), +2.448 ns (shift) | r12 |
-| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | r12 |
-| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | r12 |
-| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2) | 0.333 / 0.202 / 0.136 ns | r12 |
-| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2) | 3.00 / 1.90 / 1.27 ns | r12 |
-| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | r12 |
-| Size                            | about 42,600 synthesized cells (spec. 1) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | r12 |
-| Vote lanes                      | 8 planned, 4 lowest | 8                                 | r02 |
-| Outline                         | 4:1, 52% start, at most 2,263,160 um2 | 3008.64 x 752.22 um (2,263,159 um2), 52.7% at the floorplan, 64.1% after routing | r12 |
-| Sliced register to its site     | 5 um at most        | 0 um for all 872, site list reproduced | r12 |
-| Mutants caught                  | 85% and 70%         | 100% and 85% (3 survivors listed in doc/verification.rst) | r12 |
-| Coverage, lines and branches    | 90%                 | 99.7% and 98.7%                   | r12 |
-| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS (ideal supplies at the TopMetal1 pins) | r12 |
-| Power, func workload, typical   | none set            | 49.25 mW; shift 39.5 mW (estimate) | r12 |
-| DRC, LVS, antenna               | clean               | clean                             | r12 |
-| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`), SIGNOFF PASS (`--release`) | r13, r14 |
+| Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | Run |
+|---------------------------------|---------------------|-----------------------------------|----------------------------------|-----|
+| Track interval, eight hits      | 192 cycles at most  | 136 cycles on RTL, synthesized and final netlist | 136 cycles on patched RTL, synthesized and final netlist | r18 |
+| Latency of a lone track         | 288 cycles at most  | 220 cycles                        | 220 cycles                       | r18 |
+| `clk` setup at 7.30 ns, slow    | slack 0 or more     | +0.497 ns (func), +2.448 ns (shift) | +0.497 ns (func), +2.443 ns (shift) | r18 |
+| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | +0.061 ns (fast)                 | r18 |
+| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | 135 ps                           | r18 |
+| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2) | 0.333 / 0.202 / 0.136 ns | 0.333 / 0.201 / 0.135 ns | r18 |
+| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2) | 3.00 / 1.90 / 1.27 ns | 3.00 / 1.90 / 1.27 ns | r18 |
+| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | hold 0.265 ns at fast, at `res_data[48]` (0.191 needed) | r18 |
+| Size                            | about 42,600 synthesized cells (spec. 1) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | 44,480 synthesized, 41,631 logic cells, 54,007 placed | r18 |
+| ECO goals                       | ceilings of spec. 10.4 | n/a                            | 118 cells added (174), 31 removed (31), 0 resized, 0 moved, 341 nets rerouted (450) | r18 |
+| Frozen layout                   | ports, pins, outline, placement, clock tree | n/a         | unchanged but the listed exceptions | r18 |
+| Outline                         | 4:1, 52% start, at most 2,263,160 um2 | 3008.64 x 752.22 um (2,263,159 um2), 64.1% after routing | the same outline | r18 |
+| Sliced register to its site     | 5 um at most        | 0 um for all 872, site list reproduced | 0 um for all 872 | r18 |
+| Mutants caught                  | 85% and 70%         | 100% and 85%                      | 100% and 85%                     | r18 |
+| Coverage, lines and branches    | 90%                 | 99.7% and 98.7%                   | 99.7% and 99.6% (patched RTL)    | r18 |
+| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | r18 |
+| Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | r18 |
+| DRC, LVS, antenna               | clean               | clean                             | clean                            | r18 |
+| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | r18, r19, r20 |
+
+Sign-off's power check judges the typical corner, at which the figure is
+recorded in runs/signoff.csv; the slow and fast figures come from the
+same check with its corner set (`make power-corners`).
 
 ## RTL freeze
 
@@ -122,9 +158,10 @@ The build uses the tools of the chip machine as installed: Yosys with
 OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Tcl 8.6 and the IHP SG13G2
 PDK (`$PDK_ROOT/ihp-sg13g2`). Sign-off is the installed command
 `signoff`, a tool the project needs, configured in
-`signoff/caulk_zf.toml` with the locked limits in
+`signoff/caulk_zf.toml` (revision 1.0) and `signoff/caulk_zf_eco.toml`
+(revision 1.1), both with the locked limits in
 `signoff/caulk_zf.limits.toml`. Only its verdict SIGNOFF PASS counts as
-signed off.
+signed off. The ECO patches are applied with `patch`.
 
 ## Build and test
 
@@ -133,31 +170,46 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/caulk_zf.toml --only
-lock,design,bench,coverage,mutants`, the flow from synthesis through
-placement (`make place`), `signoff run --early` on the placed database and
-the floorplan and scan target check (`make check-targets`). It takes about
-7 minutes on 8 threads.
+lock,design,bench,coverage,mutants`, the same on the patched sources of
+revision 1.1 (`make eco-src`, then `signoff run signoff/caulk_zf_eco.toml
+--only lock,design,bench,coverage,mutants`), the flow from synthesis
+through placement (`make place`), `signoff run --early` on the placed
+database and the floorplan and scan target check (`make check-targets`).
+It took 7.5 minutes on 8 threads on a clean clone of commit 0dc394c.
 
 The sign-off build is:
 
     make signoff
 
-It removes every build result, runs the flow from synthesis to GDS
-(`make final`), writes the hand-off views (`make views`) and the scan
-shift power estimate (`make power-shift`), runs `signoff run
-signoff/caulk_zf.toml --record` and then the project's own checks (`make
-checks`). It fails if sign-off or any own check fails, after all of them
-have run. It took 70 minutes on 8 threads (r12).
+It removes every build result, runs the 1.0 flow from synthesis to GDS
+(`make final`), writes the 1.0 hand-off views (`make views`) and the scan
+shift power estimate (`make power-shift`). Then two lanes run side by
+side: the sign-off run of 1.0 (`signoff run signoff/caulk_zf.toml
+--record`), its own checks (`make checks`) and its power at slow and fast
+(`make power-corners`); and the synthesis of the patched RTL, the ECO
+stages (`make eco-final`), the 1.1 views (`make eco-views`), the sign-off
+run of 1.1 (`signoff run signoff/caulk_zf_eco.toml --record`), its own
+checks (`make eco-checks`) and its power corners. It fails if any sign-off
+run or own check fails, after all of them have run. Its run time was
+91 minutes on 15 cores (r18); the 1.0 part alone took 70 minutes on 8
+threads in r12, and 146 minutes were seen on another machine of this kind.
 
 Each stage of the flow saves a database under `build/pnr/` and is redone
 only when the content of its inputs changes. The stages are `synth`,
 `floorplan`, `scan`, `pdn`, `slices`, `gpl`, `place`, `cts`, `grt`,
 `route`, `eco` (hold, slew and clock leaf repair on the extracted routed
 layout, then a new route) and `final` (database, extracted SPEF, GDS and
-the layout picture).
+the layout picture). The ECO of revision 1.1 saves its stages under
+`build/eco/pnr/`: `eco-cones` (the fan-in cones of the changed registers
+in the patched netlist), `eco-open` (the 1.0 block without fill),
+`eco-patch` (cones copied, dead cells swept, new flip-flops on clock
+leaves and in the scan chains, repair of the new nets), `eco-route`,
+`eco-repair` (judged and repaired on extracted wires) and `eco-final`
+(refill, database, SPEF, GDS and picture).
 
 The own checks are listed below, each with its make target. Each one was
-seen to fail on a broken input (doc/verification.rst section 7).
+seen to fail on a broken input (doc/verification.rst section 7). `make
+eco-checks` runs them all on the 1.1 layout.
 
 | Target          | Check                                                          |
 |-----------------|----------------------------------------------------------------|
@@ -173,13 +225,6 @@ flat timing across a hierarchy does not apply. `make clock-diagnosis`
 writes where the tree's insertion and skew come from, at slow and fast
 (flow/clock_diagnosis.tcl, runs/clock_tree.rst).
 
-## Hand-off
-
-`make views` writes the hand-off set of the release section to
-`build/views/`, each timing view in a session of its own mode and corner.
-The LEF and the five Liberty views of run r12 are committed under
-`views/`, and sign-off's `rebuilt` check holds each new build to them.
-
 ## Layout
 
 | Path                  | Contents                                              |
@@ -192,13 +237,15 @@ The LEF and the five Liberty views of run r12 are committed under
 | `constraints/`        | SDC by clock and interface, modes `func` and `shift`  |
 | `flow/`               | ORFS synthesis settings and the project's stages       |
 | `flow/slices.tcl`     | slice placement script of the bank registers          |
-| `signoff/`            | sign-off configuration, locked limits, pending list   |
+| `signoff/`            | sign-off configurations of both levels, locked limits, pending list |
 | `doc/`                | specification, interface, floorplan, review, verification, integration |
-| `views/`              | committed LEF and Liberty views of the signed-off block |
+| `views/`              | committed LEF and Liberty views of 1.0, and of 1.1 in `views/1.1/` |
+| `eco/`                | revision 1.1: patches, ECO stages, the 1.1 design description |
 | `runs/`               | run table, records, sign-off figures and layout picture |
 
 ## State
 
-Release 1.0 stands at commit 4395ba6, signed off (see the release
-section). The design review table (doc/design_review.rst) gives the state
-of each finding. signoff/pending is empty.
+Release 1.1 stands at commit 6266a7f and release 1.0 at commit
+4395ba6, both signed off (see the release sections). The design review
+table (doc/design_review.rst) gives the state of each finding.
+signoff/pending is empty.
