@@ -348,13 +348,15 @@ bit 0 (6), and a reset value of 1 (6).
 
 At the default draw the sign-off mutant check on the patched RTL catches
 30 of 30 and 17 of 20, with the three survivors of section 6, and draws no
-mutant of the new logic. Other draws were run with ``--seed``. Seeds 2
-and 3 drew three mutants of the new logic (the ``MIN_COUNT`` write decode
-inverted, ``min_count`` bit 1 and ``count`` bit 0 stuck at 1 in the
-compare), and each was caught. Seeds 2 and 4 passed. Seed 3 failed with
-21 of 30 before the tests of the ``registers``, ``reset_sweep`` and
-``range`` rows above, and fails with 25 of 30 after them, one short of
-the bar. The mutants of seed 3 that survive are all in 1.0 logic, and
+mutant of the new logic. Other draws were run with ``--seed`` on the
+first 1.1 bench while the ECO was written (run r16). Seeds 2 and 3 drew
+three mutants of the new logic (the ``MIN_COUNT`` write decode inverted,
+``min_count`` bit 1 and ``count`` bit 0 stuck at 1 in the compare), and
+each was caught. Seeds 2 and 4 passed. Seed 3 failed with 21 of 30. The
+tests of the ``registers``, ``reset_sweep`` and ``range`` rows above were
+written for its survivors, and on the release commit 6266a7f seed 3 gives
+25 of 30 and 18 of 20 (run r21), one short of the bar in the first
+draw. The mutants of seed 3 that survive are all in 1.0 logic, and
 each was run alone with every test. None of them changes what the ports
 show, for the reasons in the table below.
 

@@ -22,7 +22,9 @@ in runs/signoff.csv. From r16 on, the runs of revision 1.1 (the ECO) carry
 ``1.1`` in the stage column: r16 ran the ECO stages by hand on r15's 1.0
 build with no sign-off run, r17 ran them by make with the sign-off run of
 1.1, r18 is the ``make signoff`` of the release of both revisions (one row
-a level), and r19 and r20 are its release runs. The incremental global
+a level), and r19 and r20 are its release runs. r21 ran only sign-off's
+mutant check of 1.1 at ``--seed 3`` on r18's sources (25 of 30 caught,
+doc/verification.rst section 8.2), and has no row. The incremental global
 route of the ECO prints no overflow, and its detailed route ended with no
 violation. runs/signoff.csv holds r18's
 figures of both levels.

@@ -53,7 +53,7 @@ Closed in 1.1:
 Open in 1.1:
 
 - at another draw of the mutant check (`--seed 3`) the 1.1 bench catches
-  25 of 30, one short of the bar; the five survivors are in 1.0 logic and
+  25 of 30 (run r21), one short of the bar; the five survivors are in 1.0 logic and
   change nothing at the ports (doc/verification.rst section 8.2). The
   default draw, which sign-off runs, passes;
 - the open items of 1.0 below still hold for 1.1.
