@@ -14,10 +14,27 @@ if {$czf_mode ni {flow func shift}} {
 set czf_constraints [file dirname [file normalize [info script]]]
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# A grade file read ahead of this one (grade_150.sdc) sets these figures.
+# Without one they are those of the 137 MHz grade.
+foreach {name value} {
+    czf_clk_period   7.30
+    czf_stream_delay 2.9
+    czf_bound        7.3
+    czf_test_bound   7.3
+} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-set clk_period     7.30
+set clk_period     $czf_clk_period
 set cfg_clk_period 20.0
 if {$czf_mode eq "shift"} {
     set clk_period     40.0

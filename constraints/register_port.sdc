@@ -26,8 +26,8 @@ set clk_endpoints [concat $clk_registers $clk_gates]
 # The handshake enters two-stage synchronizers and the held words are read
 # only once it has been synchronized, so these paths get a delay bound of one
 # clk period instead of a phase that the unrelated clocks do not have.
-set_max_delay 7.3 -ignore_clock_latency -from $cfg_registers -to $clk_endpoints
-set_max_delay 7.3 -ignore_clock_latency -from $clk_registers -to $cfg_registers
+set_max_delay $czf_bound -ignore_clock_latency -from $cfg_registers -to $clk_endpoints
+set_max_delay $czf_bound -ignore_clock_latency -from $clk_registers -to $cfg_registers
 
 # Hold between unrelated clocks is meaningless, and the bound above remains.
 set_false_path -hold -from $cfg_registers -to $clk_endpoints

@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # budgets against clk
-set result_input_max 2.9
-set result_output_max 2.9
+set result_input_max $czf_stream_delay
+set result_output_max $czf_stream_delay
 if {$czf_mode eq "shift"} {
     set result_input_max 10.0
     set result_output_max 10.0

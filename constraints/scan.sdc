@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # budgets, scan shift at 25 MHz
-set scan_input_max 2.9
-set scan_output_max 2.9
+set scan_input_max $czf_stream_delay
+set scan_output_max $czf_stream_delay
 if {$czf_mode eq "shift"} {
     set scan_input_max 10.0
     set scan_output_max 10.0
@@ -59,8 +59,9 @@ if {$czf_mode eq "flow"} {
     set_input_delay 0.0 {*}$clk_edge $test_inputs
     # The pins are static in each mode, so their spread to the scan
     # multiplexers, clock gates and reset bypass of either clock is bounded
-    # to one clk period.
-    set_max_delay 7.3 -ignore_clock_latency -from $test_inputs
+    # to one clk period, or by the scan shift period in the 150 MHz grade
+    # (grade_150.sdc).
+    set_max_delay $czf_test_bound -ignore_clock_latency -from $test_inputs
     # Static pins need no hold check, and the bound above remains.
     set_false_path -hold -from $test_inputs
 }

@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # budgets against clk
-set track_input_max 2.9
-set track_output_max 2.9
+set track_input_max $czf_stream_delay
+set track_output_max $czf_stream_delay
 if {$czf_mode eq "shift"} {
     set track_input_max 10.0
     set track_output_max 10.0

@@ -44,9 +44,8 @@ read_db $database
 apply_design_settings
 read_spef -corner $corner $spef
 
-set constraint_dir [file normalize [file dirname [info script]]/../constraints]
 set ::clock_tree_built 1
-set ::env(FLOW_SDC) [list $constraint_dir/func.sdc $constraint_dir/caulk_zf.sdc]
+set ::env(FLOW_SDC) [mode_constraints func]
 read_constraints
 set_propagated_clock [all_clocks]
 

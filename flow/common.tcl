@@ -6,6 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_cell    RM_IHPSG13_2P_256x16_c2_bm_bist
 set pnr_dir      $::env(PNR_DIR)
+set constraint_files [file normalize [file dirname [info script]]/../constraints]
 
 # ------------------------------------------------------------------------------
 # Libraries and corners
@@ -98,6 +99,37 @@ proc apply_repair_limits {} {
     set_max_fanout 8 [current_design]
 }
 
+# Timing repair's buffers that drive another of its buffers, or are driven
+# by one, are removed. remove_buffers with no names strips every buffer,
+# the clock tree too, so it is called only with names.
+proc remove_buffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *rebuffer* [$inst getName]]} {
+            continue
+        }
+        set linked 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst && [string match *rebuffer* [[$other getInst] getName]]} {
+                    set linked 1
+                }
+            }
+        }
+        if {$linked} {
+            lappend chained [$inst getName]
+        }
+    }
+    puts "buffer chains: [llength $chained] buffers removed"
+    if {[llength $chained] > 0} {
+        remove_buffers {*}$chained
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
@@ -119,6 +151,21 @@ proc read_constraints {} {
     # on-chip variation
     set_timing_derate -early 0.95
     set_timing_derate -late  1.05
+}
+
+# The constraints of one sign-off mode: its mode file, the grade file where
+# a speed grade is built (GRADE_SDC), then caulk_zf.sdc.
+proc mode_constraints {mode} {
+    set directory $::constraint_files
+    if {$mode ni {func shift}} {
+        utl::error FLW 4 "unknown mode $mode"
+    }
+    set files [list $directory/$mode.sdc]
+    if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+        lappend files [file normalize $::env(GRADE_SDC)]
+    }
+    lappend files $directory/caulk_zf.sdc
+    return $files
 }
 
 proc require_constrained {} {

@@ -25,9 +25,8 @@ read_db $pnr_dir/6_final.odb
 apply_design_settings
 read_spef $spef
 
-set constraint_dir [file normalize [file dirname [info script]]/../constraints]
 set ::clock_tree_built 1
-set ::env(FLOW_SDC) [list $constraint_dir/shift.sdc $constraint_dir/caulk_zf.sdc]
+set ::env(FLOW_SDC) [mode_constraints shift]
 read_constraints
 set_propagated_clock [all_clocks]
 

@@ -14,14 +14,7 @@ set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
 # each mode's constraints, as sign-off reads them for that mode
-set constraint_dir [file normalize [file dirname [info script]]/../constraints]
-set mode_files [dict create \
-    func  [list $constraint_dir/func.sdc  $constraint_dir/caulk_zf.sdc] \
-    shift [list $constraint_dir/shift.sdc $constraint_dir/caulk_zf.sdc]]
-if {![dict exists $mode_files $mode]} {
-    utl::error FLW 180 "unknown mode $mode"
-}
-set ::env(FLOW_SDC) [dict get $mode_files $mode]
+set ::env(FLOW_SDC) [mode_constraints $mode]
 
 # the SDC sessions read the slow corner's views
 foreach library [corner_libraries [expr {$corner eq "sdc" ? "slow" : $corner}]] {
