@@ -6,23 +6,65 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 BUILD    := build
-SYNTH    := $(BUILD)/synth
-PNR      := $(BUILD)/pnr
-STAMPS   := $(BUILD)/stamps
-ORFS     := $(BUILD)/orfs
 THREADS  := 8
+CPUS     ?= 0-7
 
 SDC      ?= constraints/caulk_zf.sdc
-NETLIST  := $(SYNTH)/caulk_zf.v
+ECO      := $(BUILD)/eco
+ECO_SRC  := $(ECO)/src
 RTL      := $(sort $(wildcard rtl/*.v))
 SDCS     := $(sort $(wildcard constraints/*.sdc))
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# GRADE=150 builds the 150 MHz grade of revision 1.1 through the same
+# stages, in a folder of its own, from the patched sources that make
+# eco-src writes (the g150-* targets run that first). It keeps its own
+# thread count and cores, so that its runs repeat and can stand beside a
+# build of 1.0 on cores 0 to 7.
+GRADE ?=
+ifeq ($(GRADE),)
+LEVEL_BUILD  := $(BUILD)
+SYNTH_CONFIG := flow/config.mk
+SYNTH_FILES  := flow/config.mk
+SYNTH_RTL     = $(RTL)
+GRADE_SDC    :=
+UTILIZATION  := 52.0
+GRADE_CHECKS :=
+else ifeq ($(GRADE),150)
+LEVEL_BUILD  := $(BUILD)/g150
+SYNTH_CONFIG := flow/grade_150.mk
+SYNTH_FILES  := flow/config.mk flow/grade_150.mk flow/grade_synth.tcl
+SYNTH_RTL     = $(addprefix $(ECO_SRC)/,$(RTL))
+GRADE_SDC    := constraints/grade_150.sdc
+UTILIZATION  := 53.0
+GRADE_CHECKS := pin-check
+override THREADS := 7
+override CPUS    := 8-14
+export REVISION  := 1.1
+
+# ideal-clock margin of the register paths (Caulk-ZF specification,
+# section 11.4), repaired at placement
+export PLACE_SETUP_MARGIN := 0.45
+else
+$(error GRADE is empty or 150, not $(GRADE))
+endif
+
+SYNTH    := $(LEVEL_BUILD)/synth
+PNR      := $(LEVEL_BUILD)/pnr
+STAMPS   := $(LEVEL_BUILD)/stamps
+ORFS     := $(LEVEL_BUILD)/orfs
+NETLIST  := $(SYNTH)/caulk_zf.v
 
 ORFS_RESULTS := $(ORFS)/results/ihp-sg13g2/caulk_zf/base
 ORFS_REPORTS := $(ORFS)/reports/ihp-sg13g2/caulk_zf/base
 
 export PNR_DIR       := $(CURDIR)/$(PNR)
-export FLOW_SDC      := $(abspath $(SDC))
+export FLOW_SDC      := $(abspath $(GRADE_SDC) $(SDC))
 export SYNTH_NETLIST := $(abspath $(NETLIST))
+export GRADE_SDC
 
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 TIMED     = /usr/bin/time -f "%e s, %M kB" -o $(PNR)/$(1).time
@@ -46,7 +88,7 @@ $(STAMPS)/$(1).sha256: $(3) FORCE
 	if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; echo "stamp: $(1) changed"; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL) $(SDCS) flow/config.mk,))
+$(eval $(call stamp,synth,$(SYNTH_RTL) $(SDCS) $(SYNTH_FILES),))
 $(eval $(call stamp,floorplan,$(SDCS) flow/common.tcl flow/floorplan.tcl,$(NETLIST)))
 $(eval $(call stamp,scan,flow/common.tcl flow/scan.tcl $(STAMPS)/floorplan.sha256,$(PNR)/2_1_floorplan.odb))
 $(eval $(call stamp,pdn,flow/common.tcl flow/pdn.tcl $(STAMPS)/scan.sha256,$(PNR)/2_2_scan.odb))
@@ -67,8 +109,9 @@ synth: $(NETLIST)
 
 $(NETLIST): $(STAMPS)/synth.sha256
 	@mkdir -p $(SYNTH) $(PNR)
-	env MAKEFLAGS= make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	    WORK_HOME=$(CURDIR)/$(ORFS) SDC_FILE=$(FLOW_SDC) clean_synth $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
+	env MAKEFLAGS= make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SYNTH_CONFIG) \
+	    WORK_HOME=$(CURDIR)/$(ORFS) SDC_FILE=$(abspath $(SDC)) $(if $(GRADE),VERILOG_FILES="$(abspath $(SYNTH_RTL))") \
+	    clean_synth $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_REPORTS)/synth_stat.txt $(SYNTH)/synth_stat.txt
 
@@ -106,7 +149,7 @@ $(PNR)/3_2_gpl.odb: $(STAMPS)/gpl.sha256
 
 $(PNR)/3_place.odb: $(STAMPS)/place.sha256
 	$(call TIMED,3_place) $(OPENROAD) -log $(PNR)/3_place.log flow/detail_place.tcl
-	REPORT_STAGE=3_place FLOW_SDC="$(abspath constraints/func.sdc $(SDC))" \
+	REPORT_STAGE=3_place FLOW_SDC="$(abspath constraints/func.sdc $(GRADE_SDC) $(SDC))" \
 	    $(OPENROAD) -log $(PNR)/3_place_func.log flow/report.tcl
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui flow/image.tcl \
 	    > $(PNR)/3_place_image.log 2>&1
@@ -115,9 +158,8 @@ $(PNR)/3_place.odb: $(STAMPS)/place.sha256
 # Clock tree, routing and layout
 # ------------------------------------------------------------------------------
 
-# Stages after placement run on cores of their own, so their run times
-# compare between runs.
-CPUS          ?= 0-7
+# Stages after placement run on cores of their own (CPUS), so their run
+# times compare between runs.
 OPENROAD_PINNED = taskset -c $(CPUS) $(OPENROAD)
 
 cts: $(PNR)/4_cts.odb
@@ -160,7 +202,7 @@ GDS_CELLS    := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS := $(BUILD)/views
+VIEWS := $(LEVEL_BUILD)/views
 
 # One mode and one corner a session, so that each timing view has its own
 # corner's delays. Each mode gets its constraints (sdc), func its timing
@@ -186,18 +228,18 @@ pin-table: views/caulk_zf.lef flow/pin_table.py
 # Where the clk tree's insertion and skew come from, slow and fast
 # (flow/clock_diagnosis.tcl), on the final database.
 clock-diagnosis: $(PNR)/6_final.odb
-	@mkdir -p $(BUILD)/checks
+	@mkdir -p $(CHECKS)
 	for corner in slow fast; do \
 	    DIAG_DB=$(PNR)/6_final.odb DIAG_SPEF=$(PNR)/6_final_$$corner.spef DIAG_CORNER=$$corner \
-	    DIAG_REPORT=$(BUILD)/checks/clock_diagnosis_$$corner.rpt \
-	        $(OPENROAD_PINNED) -log $(BUILD)/checks/clock_diagnosis_$$corner.log flow/clock_diagnosis.tcl || exit 1; \
+	    DIAG_REPORT=$(CHECKS)/clock_diagnosis_$$corner.rpt \
+	        $(OPENROAD_PINNED) -log $(CHECKS)/clock_diagnosis_$$corner.log flow/clock_diagnosis.tcl || exit 1; \
 	done
 
 # Estimate of the scan shift power, typical corner (flow/power_shift.tcl).
 power-shift: $(VIEWS)/caulk_zf_typ.spef
-	@mkdir -p $(BUILD)/checks
-	POWER_SPEF=$(VIEWS)/caulk_zf_typ.spef POWER_REPORT=$(BUILD)/checks/power_shift.rpt \
-	    $(OPENROAD_PINNED) -log $(BUILD)/checks/power_shift.log flow/power_shift.tcl
+	@mkdir -p $(CHECKS)
+	POWER_SPEF=$(VIEWS)/caulk_zf_typ.spef POWER_REPORT=$(CHECKS)/power_shift.rpt \
+	    $(OPENROAD_PINNED) -log $(CHECKS)/power_shift.log flow/power_shift.tcl
 
 # Power of the func workload at the slow and fast corners, by sign-off's
 # power check with its corner set. Sign-off's own power figure, which the
@@ -236,18 +278,23 @@ $(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
 # ------------------------------------------------------------------------------
 
 check-targets: $(PNR)/3_place.odb
-	$(OPENROAD) -log $(PNR)/check_targets.log flow/check_targets.tcl
+	UTILIZATION_TARGET=$(UTILIZATION) $(OPENROAD) -log $(PNR)/check_targets.log flow/check_targets.tcl
 
 ci:
 	signoff run signoff/caulk_zf.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) eco-src
 	signoff run signoff/caulk_zf_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run signoff/caulk_zf_150.toml --only lock,design -j $(THREADS)
 	$(MAKE) place
 	signoff run signoff/caulk_zf.toml --early $(PNR)/3_place.odb
 	$(MAKE) check-targets
+	$(MAKE) g150-place
+	signoff run signoff/caulk_zf_150.toml --early $(BUILD)/g150/pnr/3_place.odb
+	$(MAKE) g150-check-targets
 
 clean-flow:
-	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(ORFS) $(BUILD)/views $(BUILD)/sims $(BUILD)/checks $(ECO)
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/orfs $(BUILD)/views $(BUILD)/sims \
+	    $(BUILD)/checks $(ECO) $(BUILD)/g150
 
 # ------------------------------------------------------------------------------
 # Revision 1.1: patched sources and their synthesis
@@ -255,8 +302,6 @@ clean-flow:
 
 # The 1.0 sources stay as they are. The patches of eco/ are applied to a
 # copy of them, and the copy is synthesized with the 1.0 settings.
-ECO          := $(BUILD)/eco
-ECO_SRC      := $(ECO)/src
 ECO_PNR      := $(ECO)/pnr
 ECO_PATCHES  := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
 ECO_NETLIST  := $(ECO)/synth/caulk_zf.v
@@ -395,7 +440,7 @@ SIM_STAGE := $(basename $(notdir $(SIM_ODB)))
 
 .PHONY: scan-sim xcheck-sim
 
-SIMS      ?= $(BUILD)/sims
+SIMS      ?= $(LEVEL_BUILD)/sims
 
 scan-sim: $(SIM_ODB)
 	tclsh tests/scan/scan_sim.tcl $(SIM_ODB) $(SIMS)/scan_$(SIM_STAGE)
@@ -408,7 +453,7 @@ xcheck-sim: $(SIM_ODB)
 # ------------------------------------------------------------------------------
 
 FINAL_ODB := $(PNR)/6_final.odb
-CHECKS    := $(BUILD)/checks
+CHECKS    := $(LEVEL_BUILD)/checks
 
 .PHONY: slice-check clock-check final-targets checks signoff
 
@@ -418,16 +463,29 @@ slice-check: $(FINAL_ODB)
 	    $(OPENROAD) -log $(CHECKS)/slice_check.log tests/slices/slice_check.tcl
 
 clock-check: $(FINAL_ODB)
-	tclsh tests/clocks/clock_checks.tcl $(FINAL_ODB) $(dir $(FINAL_ODB))6_final.spef $(CHECKS)/clocks
+	CLOCK_GRADE=$(GRADE) tclsh tests/clocks/clock_checks.tcl $(FINAL_ODB) $(dir $(FINAL_ODB))6_final.spef \
+	    $(CHECKS)/clocks
 
 final-targets: $(FINAL_ODB)
 	@mkdir -p $(CHECKS)
-	CHECK_DB=$(FINAL_ODB) $(OPENROAD) -log $(CHECKS)/final_targets.log flow/check_targets.tcl
+	CHECK_DB=$(FINAL_ODB) UTILIZATION_TARGET=$(UTILIZATION) $(OPENROAD) -log $(CHECKS)/final_targets.log \
+	    flow/check_targets.tcl
 
 # Every check runs, and the target fails at the end if one failed. LEVEL
 # eco runs them on the 1.1 block: its database, its chains and the 1.0
 # slice sites, which the ECO keeps.
-OWN_CHECKS := scan-sim xcheck-sim slice-check clock-check final-targets
+OWN_CHECKS := scan-sim xcheck-sim slice-check clock-check final-targets $(GRADE_CHECKS)
+
+# The grade's pins and supplies against those of revision 1.1, table by
+# table as the integration notes give them (the first line names the LEF).
+PIN_REFERENCE := views/1.1/caulk_zf.lef
+
+pin-check: $(VIEWS)/caulk_zf.lef $(PIN_REFERENCE)
+	@mkdir -p $(CHECKS)
+	python3 flow/pin_table.py $(VIEWS)/caulk_zf.lef $(CHECKS)/pins.rst
+	python3 flow/pin_table.py $(PIN_REFERENCE) $(CHECKS)/pins_reference.rst
+	diff <(tail -n +2 $(CHECKS)/pins.rst) <(tail -n +2 $(CHECKS)/pins_reference.rst)
+	@echo "pin-check: the pin and supply tables equal those of $(PIN_REFERENCE)"
 
 checks: $(FINAL_ODB)
 	@failed=""; \
@@ -446,33 +504,53 @@ eco-checks: $(ECO_PNR)/6_final.odb
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
 	echo "eco checks: all passed"
 
-# From a clean build to GDS and the views of 1.0. Then two lanes run side
-# by side on cores of their own: the sign-off run of 1.0, recorded, and
-# its own checks; and the ECO of 1.1, its views, its sign-off run,
-# recorded, and its own checks. Every run and check goes ahead when one
-# fails, and the target fails at the end.
-LANE_CPUS ?= 8-14
-LOGS      := $(BUILD)/logs
+# From a clean build, two lanes run side by side on cores of their own.
+# The grade's lane (cores 8 to 14) builds the 150 MHz grade to GDS, its
+# views, its sign-off run, recorded, its own checks and power corners.
+# The other (cores 0 to 7) builds 1.0 to GDS and its views, then splits in
+# two: the sign-off run of 1.0, recorded, its own checks and power corners
+# on cores 0 to 3; and the ECO of 1.1, its views, its sign-off run,
+# recorded, its own checks and power corners on cores 4 to 7. The ECO
+# keeps the 8 threads of its release build, so that it repeats. Every run
+# and check goes ahead when one fails, and the target fails at the end.
+LOGS := $(BUILD)/logs
 
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) final
-	$(MAKE) views
-	$(MAKE) power-shift
 	@mkdir -p $(LOGS)
-	@taskset -c $(LANE_CPUS) bash -c 'status=0; \
-	    signoff run signoff/caulk_zf.toml --record -j 7 || status=1; \
-	    $(MAKE) --no-print-directory checks || status=1; \
-	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf THREADS=7 || status=1; \
-	    exit $$status' > $(LOGS)/signoff_caulk_zf.log 2>&1 & first=$$!; \
+	@taskset -c 8-14 bash -c 'status=0; \
+	    $(MAKE) --no-print-directory g150-final g150-views g150-power-shift || status=1; \
+	    signoff run signoff/caulk_zf_150.toml --record -j 7 || status=1; \
+	    $(MAKE) --no-print-directory g150-checks || status=1; \
+	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_150 THREADS=7 || status=1; \
+	    exit $$status' > $(LOGS)/signoff_caulk_zf_150.log 2>&1 & grade=$$!; \
 	status=0; \
-	{ $(MAKE) --no-print-directory eco-final eco-views || status=1; \
-	  taskset -c $(CPUS) signoff run signoff/caulk_zf_eco.toml --record -j $(THREADS) || status=1; \
-	  taskset -c $(CPUS) $(MAKE) --no-print-directory eco-checks || status=1; \
-	  taskset -c $(CPUS) $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_eco || status=1; \
-	} > $(LOGS)/signoff_caulk_zf_eco.log 2>&1; \
+	taskset -c 0-7 $(MAKE) --no-print-directory final views power-shift > $(LOGS)/build_caulk_zf.log 2>&1 || status=1; \
+	taskset -c 0-3 bash -c 'status=0; \
+	    signoff run signoff/caulk_zf.toml --record -j 4 || status=1; \
+	    $(MAKE) --no-print-directory checks || status=1; \
+	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf THREADS=4 || status=1; \
+	    exit $$status' > $(LOGS)/signoff_caulk_zf.log 2>&1 & first=$$!; \
+	taskset -c 4-7 bash -c 'status=0; \
+	    $(MAKE) --no-print-directory eco-final eco-views CPUS=4-7 || status=1; \
+	    signoff run signoff/caulk_zf_eco.toml --record -j 4 || status=1; \
+	    $(MAKE) --no-print-directory eco-checks || status=1; \
+	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_eco THREADS=4 || status=1; \
+	    exit $$status' > $(LOGS)/signoff_caulk_zf_eco.log 2>&1 & second=$$!; \
 	wait $$first || status=1; \
-	for level in caulk_zf caulk_zf_eco; do \
+	wait $$second || status=1; \
+	wait $$grade || status=1; \
+	grep -a -E '^(FAIL|ERROR)' $(LOGS)/build_caulk_zf.log; \
+	for level in caulk_zf caulk_zf_eco caulk_zf_150; do \
 	    echo "== $$level"; grep -a -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|checks|eco checks|build/power)' $(LOGS)/signoff_$$level.log; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# 150 MHz grade
+# ------------------------------------------------------------------------------
+
+# make g150-TARGET runs TARGET for the grade, on the patched sources.
+g150-%: FORCE
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory GRADE=150 $*

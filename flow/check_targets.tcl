@@ -49,9 +49,15 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
+# 52% for 137 MHz, the figure of the specification for the 150 MHz grade
+# (UTILIZATION_TARGET), which keeps the same outline
+set target_utilization 52.0
+if {[info exists ::env(UTILIZATION_TARGET)] && $::env(UTILIZATION_TARGET) ne ""} {
+    set target_utilization $::env(UTILIZATION_TARGET)
+}
 set start_utilization [dict get $figures utilization_pct]
-verdict [expr {abs($start_utilization - 52.0) <= 2.0}] utilization_floorplan \
-    "$start_utilization% of the core at the floorplan, target 52% within 2"
+verdict [expr {abs($start_utilization - $target_utilization) <= 2.0}] utilization_floorplan \
+    "$start_utilization% of the core at the floorplan, target $target_utilization% within 2"
 
 set cell_area 0
 set macro_area 0
