@@ -25,6 +25,29 @@ set limits {
 }
 set port_share 0.15
 
+# The 150 MHz grade (CLOCK_GRADE=150) has clk budgets of its own. Its
+# register paths are closed to an ideal margin of the global skew plus
+# 0.10 ns (0.45 ns at slow), so that skew is taken over the register clock
+# pins alone. Each SRAM read keeps 0.70 ns of ideal margin at 6.66 ns, less
+# the 0.10 ns reserve, and is held locally, between the macro's B_CLK and
+# its own rd_q registers.
+set grade_limits {
+    slow {skew 0.35 read_skew 0.60 insertion 3.20}
+    typ  {skew 0.22 read_skew 0.38 insertion 2.05}
+    fast {skew 0.15 read_skew 0.25 insertion 1.40}
+}
+
+set grade ""
+if {[info exists ::env(CLOCK_GRADE)]} {
+    set grade $::env(CLOCK_GRADE)
+}
+if {$grade ni {"" 150}} {
+    utl::error FLW 180 "CLOCK_GRADE $grade is neither empty nor 150"
+}
+if {$grade ne ""} {
+    dict set limits clk $grade_limits
+}
+
 # CLOCK_LIMIT_SCALE only tightens the limits, to show that the check fails.
 set scale 1.0
 if {[info exists ::env(CLOCK_LIMIT_SCALE)]} {
@@ -51,13 +74,22 @@ foreach file [list $database $spef] {
 
 source [file dirname [info script]]/../../flow/common.tcl
 
-set constraint_dir [file normalize [file dirname [info script]]/../../constraints]
-set mode_files {
-    func  func.sdc
-    shift shift.sdc
+# The grade file stands between the mode file and caulk_zf.sdc. A
+# GRADE_SDC left in the environment is ignored at 137 MHz, so that the
+# released levels are checked against their own constraints.
+if {$grade eq ""} {
+    unset -nocomplain ::env(GRADE_SDC)
+} else {
+    set grade_sdc [file normalize $constraint_files/grade_$grade.sdc]
+    if {![info exists ::env(GRADE_SDC)] || $::env(GRADE_SDC) eq ""} {
+        set ::env(GRADE_SDC) $grade_sdc
+    } elseif {[file normalize $::env(GRADE_SDC)] ne $grade_sdc} {
+        utl::error FLW 181 "GRADE_SDC $::env(GRADE_SDC) is not $grade_sdc"
+    }
 }
-if {![dict exists $mode_files $mode]} {
-    utl::error FLW 173 "unknown mode $mode"
+set constraints [mode_constraints $mode]
+if {$grade ne "" && $grade_sdc ni $constraints} {
+    utl::error FLW 183 "$grade_sdc is not among the constraints of $mode"
 }
 
 # ------------------------------------------------------------------------------
@@ -128,7 +160,7 @@ if {[llength $unannotated] > 0} {
 # ------------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-set ::env(FLOW_SDC) [list $constraint_dir/[dict get $mode_files $mode] $constraint_dir/caulk_zf.sdc]
+set ::env(FLOW_SDC) $constraints
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -171,8 +203,13 @@ dict for {clock corner_limits} $limits {
         utl::error FLW 179 "$clock reaches no sink at $corner in $mode"
     }
     set times {}
+    set register_times {}
     dict for {pin corners} [dict get $arrivals $clock] {
-        lappend times [expr {[dict get $corners $corner] * 1e9}]
+        set time [expr {[dict get $corners $corner] * 1e9}]
+        lappend times $time
+        if {[[[$pin instance] cell] name] ne $sram_cell} {
+            lappend register_times $time
+        }
     }
     set minimum [format %.3f [tcl::mathfunc::min {*}$times]]
     set maximum [format %.3f [tcl::mathfunc::max {*}$times]]
@@ -183,6 +220,25 @@ dict for {clock corner_limits} $limits {
     set limit           [dict get $corner_limits $corner]
     set skew_limit      [format %.3f [expr {[dict get $limit skew] * $scale}]]
     set insertion_limit [format %.3f [expr {[dict get $limit insertion] * $scale}]]
+
+    # global skew of the grade, registers only
+    if {$grade ne "" && $clock eq "clk"} {
+        if {[llength $register_times] == 0} {
+            utl::error FLW 184 "$clock reaches no register at $corner in $mode"
+        }
+        set register_minimum [format %.3f [tcl::mathfunc::min {*}$register_times]]
+        set register_maximum [format %.3f [tcl::mathfunc::max {*}$register_times]]
+        set register_skew    [format %.3f [expr {$register_maximum - $register_minimum}]]
+        set ok [expr {$register_skew <= $skew_limit && $maximum <= $insertion_limit}]
+        if {!$ok} {
+            incr misses
+        }
+        puts [format "clock_check %-7s %-4s %-5s sinks %5d insertion %s %s %s registers %5d skew %s limit skew %s insertion %s %s" \
+            $clock $corner $mode [llength $times] $minimum $mean $maximum [llength $register_times] \
+            $register_skew $skew_limit $insertion_limit [expr {$ok ? "ok" : "MISS"}]]
+        continue
+    }
+
     set ok [expr {$skew <= $skew_limit && $maximum <= $insertion_limit}]
     if {!$ok} {
         incr misses
@@ -191,6 +247,65 @@ dict for {clock corner_limits} $limits {
     puts [format "clock_check %-7s %-4s %-5s sinks %5d insertion %s %s %s skew %s limit skew %s insertion %s %s" \
         $clock $corner $mode [llength $times] $minimum $mean $maximum $skew \
         $skew_limit $insertion_limit [expr {$ok ? "ok" : "MISS"}]]
+}
+
+# ------------------------------------------------------------------------------
+# SRAM read skew by bank
+# ------------------------------------------------------------------------------
+
+# The read of bank b runs from B_CLK of g_bank[b].sram/sram to its 16 rd_q
+# registers, so its skew is the largest difference between the two arrivals.
+if {$grade ne ""} {
+    set read_limit [format %.3f [expr {[dict get $limits clk $corner read_skew] * $scale}]]
+    set read_clocks {}
+    set read_registers {}
+    dict for {pin corners} [dict get $arrivals clk] {
+        set name [sta::get_full_name $pin]
+        set time [expr {[dict get $corners $corner] * 1e9}]
+        if {[regexp {^g_bank\[(\d+)\]\.sram/sram/B_CLK$} $name -> bank]
+            && [[[$pin instance] cell] name] eq $sram_cell} {
+            dict set read_clocks $bank $time
+        } elseif {[regexp {^g_bank\[(\d+)\]\.bank_ctrl/rd_q\[(\d+)\]\$_\w+_/[^/]+$} $name -> bank bit]} {
+            dict set read_registers $bank $bit $time
+        }
+    }
+
+    set banks 8
+    set word_bits {}
+    for {set bit 0} {$bit < 16} {incr bit} {
+        lappend word_bits $bit
+    }
+    for {set bank 0} {$bank < $banks} {incr bank} {
+        if {![dict exists $read_clocks $bank]} {
+            utl::error FLW 185 "bank $bank has no B_CLK arrival at $corner in $mode"
+        }
+        if {![dict exists $read_registers $bank]} {
+            utl::error FLW 187 "bank $bank has no rd_q register on clk at $corner in $mode"
+        }
+        set bits [dict get $read_registers $bank]
+        if {[lsort -integer [dict keys $bits]] ne $word_bits} {
+            utl::error FLW 188 "bank $bank has rd_q bits [lsort -integer [dict keys $bits]] on clk, not 0 to 15"
+        }
+
+        set sram_time [dict get $read_clocks $bank]
+        set worst_skew -1
+        dict for {bit time} $bits {
+            set skew [expr {abs($time - $sram_time)}]
+            if {$skew > $worst_skew} {
+                set worst_skew $skew
+                set worst_bit  $bit
+            }
+        }
+        set times [dict values $bits]
+        set read_skew [format %.3f $worst_skew]
+        set ok [expr {$read_skew <= $read_limit}]
+        if {!$ok} {
+            incr misses
+        }
+        puts [format "clock_check %-7s %-4s %-5s bank %d B_CLK %.3f rd_q %2d arrival %.3f %.3f read skew %s at rd_q\[%d\] limit %s %s" \
+            clk $corner $mode $bank $sram_time [llength $times] [tcl::mathfunc::min {*}$times] \
+            [tcl::mathfunc::max {*}$times] $read_skew $worst_bit $read_limit [expr {$ok ? "ok" : "MISS"}]]
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -16,6 +16,17 @@ set modes   {func shift}
 set threads 2
 set jobs    2
 
+# 137 MHz levels with CLOCK_GRADE empty, the 150 MHz grade with 150
+set grade ""
+if {[info exists ::env(CLOCK_GRADE)]} {
+    set grade $::env(CLOCK_GRADE)
+}
+if {$grade ni {"" 150}} {
+    puts stderr "clock_checks: CLOCK_GRADE $grade is neither empty nor 150"
+    exit 2
+}
+set banks 8
+
 set ::env(CLOCK_DB)   $database
 set ::env(CLOCK_SPEF) $spef
 set ::env(PNR_DIR)    [file dirname $database]
@@ -89,9 +100,14 @@ foreach corner $corners {
     foreach mode $modes {
         lassign [dict get $results "$corner $mode"] status output seconds
         foreach line [split $output \n] {
-            if {[regexp {^clock_check\s+(\S+)\s+(\S+)\s+(\S+)\s+(sinks|ports\s+\S+)} $line -> clock line_corner line_mode kind]} {
+            if {[regexp {^clock_check\s+(\S+)\s+(\S+)\s+(\S+)\s+(sinks|ports\s+\S+|bank\s+\d+)} $line -> clock line_corner line_mode kind]} {
                 lappend lines $line
-                dict incr seen "$clock $line_corner $line_mode [lindex $kind 0]"
+                if {[lindex $kind 0] eq "bank"} {
+                    set kind "bank [lindex $kind 1]"
+                } else {
+                    set kind [lindex $kind 0]
+                }
+                dict incr seen "$clock $line_corner $line_mode $kind"
             }
         }
         if {$status ne "0"} {
@@ -107,12 +123,19 @@ foreach line $lines {
     }
 }
 # each session gives a line of skew and insertion and two lines of port
-# margins (setup and hold) for each clock
+# margins (setup and hold) for each clock, and in the grade a line of read
+# skew for each bank of clk
 set kinds {sinks 1 ports 2}
 foreach corner $corners {
     foreach mode $modes {
         foreach clock $clocks {
-            dict for {kind count} $kinds {
+            set clock_kinds $kinds
+            if {$grade ne "" && $clock eq "clk"} {
+                for {set bank 0} {$bank < $banks} {incr bank} {
+                    dict set clock_kinds "bank $bank" 1
+                }
+            }
+            dict for {kind count} $clock_kinds {
                 if {![dict exists $seen "$clock $corner $mode $kind"]
                     || [dict get $seen "$clock $corner $mode $kind"] != $count} {
                     lappend failures "$kind: not $count result lines for $clock $corner $mode"
@@ -122,6 +145,9 @@ foreach corner $corners {
     }
 }
 set expected [expr {3 * [llength $clocks] * [llength $corners] * [llength $modes]}]
+if {$grade ne ""} {
+    incr expected [expr {$banks * [llength $corners] * [llength $modes]}]
+}
 if {[llength $lines] != $expected} {
     lappend failures "[llength $lines] result lines, $expected expected"
 }
@@ -130,6 +156,9 @@ set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set handle [open $build_dir/clock_checks.txt w]
 puts $handle "database $database"
 puts $handle "parasitics $spef"
+if {$grade ne ""} {
+    puts $handle "grade $grade MHz"
+}
 foreach line [concat $lines $failures] {
     puts $handle $line
     puts $line
