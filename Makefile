@@ -48,6 +48,10 @@ export REVISION  := 1.1
 # ideal-clock margin of the register paths (Caulk-ZF specification,
 # section 11.4), repaired at placement
 export PLACE_SETUP_MARGIN := 0.45
+
+# setup on global route estimates that detailed routing starts from
+# (flow/detail_route.tcl)
+export ROUTE_SETUP_GATE := -0.4
 else
 $(error GRADE is empty or 150, not $(GRADE))
 endif

@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # Inputs (environment): ENDPOINT_DB, ENDPOINT_CORNER (slow or fast),
-# ENDPOINT_REPORT, and ENDPOINT_SPEF for a routed database (placement
-# estimates without it). GRADE_SDC selects a speed grade's constraints.
+# ENDPOINT_REPORT, and ENDPOINT_SPEF for a routed database (global route or
+# placement estimates without it). GRADE_SDC selects a speed grade's constraints.
 # ENDPOINT_SLACK lists endpoints below that slack in place of 0, to show
 # how far from a margin the paths lie.
 foreach name {ENDPOINT_DB ENDPOINT_CORNER ENDPOINT_REPORT} {
@@ -45,8 +45,14 @@ read_constraints
 if {$built} {
     set_propagated_clock [all_clocks]
 }
-if {$spef eq ""} {
+if {$spef ne ""} {
+    set parasitics $spef
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set parasitics "global route estimates"
+} else {
     estimate_parasitics -placement
+    set parasitics "placement estimates"
 }
 
 # ------------------------------------------------------------------------------
@@ -116,7 +122,7 @@ foreach path $paths {
 set out [open $report w]
 puts $out "[expr {$side eq "max" ? "setup" : "hold"}] endpoints below $below ns of $database at $corner, func mode"
 puts $out "constraints: $::env(FLOW_SDC)"
-puts $out "parasitics: [expr {$spef eq "" ? "placement estimates" : $spef}]"
+puts $out "parasitics: $parasitics"
 puts $out [format "\n%-22s %-21s %6s %9s %10s  %s" unit kind count worst_ns total_ns "worst start -> end"]
 set rows {}
 dict for {key figures} $table {
