@@ -24,6 +24,7 @@ foreach {name value} {
     czf_stream_delay 2.9
     czf_bound        7.3
     czf_test_bound   7.3
+    czf_port_setup   0.0
 } {
     if {![info exists $name]} {
         set $name $value
@@ -76,10 +77,15 @@ set_load 0.010 [all_outputs]
 # most 0.25 ns at the fast corner within the insertion budget (Caulk-ZF
 # specification, section 9.2). The flow therefore repairs hold on the clk
 # ports against minimum delays 0.25 ns lower than the interface figures.
-# Sign-off's modes time the interface figures themselves.
+# At 150 MHz the stream ports' setup is short of the same share too, so
+# the grade's flow repairs setup against maximum delays raised by it
+# (czf_port_setup, grade_150.sdc). Sign-off's modes time the interface
+# figures themselves.
 set port_hold_margin 0.0
+set port_setup_margin 0.0
 if {$czf_mode eq "flow"} {
     set port_hold_margin 0.25
+    set port_setup_margin $czf_port_setup
 }
 source /opt/signoff/sdc.tcl
 set clk_edge     [at_mean_arrival clk]

@@ -18,3 +18,10 @@ set czf_bound 6.66
 # bounds them at 30 ns, in place of the 137 MHz build's one clk period, and
 # spends no repair on the scan enable's fanout.
 set czf_test_bound 30.0
+
+# Each clk port path carries 15% of the latest insertion as slack, which
+# the chip cannot balance: 0.48 ns at the grade's budget of 3.20 ns. The
+# track input kept 0.366 ns on the grade's first routed block (run r30),
+# so the flow repairs the stream ports' setup against that much more
+# delay. Sign-off's modes keep 2.65 ns.
+set czf_port_setup 0.48

@@ -13,7 +13,7 @@ if {$czf_mode eq "shift"} {
 set result_inputs [get_ports res_ready]
 set result_outputs [get_ports {res_valid res_data[*]}]
 
-set_input_delay  {*}$clk_edge -max $result_input_max  $result_inputs
+set_input_delay  {*}$clk_edge -max [expr {$result_input_max + $port_setup_margin}] $result_inputs
 set_input_delay  {*}$clk_edge -min [expr {0.1 - $port_hold_margin}] $result_inputs
-set_output_delay {*}$clk_edge -max $result_output_max $result_outputs
+set_output_delay {*}$clk_edge -max [expr {$result_output_max + $port_setup_margin}] $result_outputs
 set_output_delay {*}$clk_edge -min [expr {0.0 - $port_hold_margin}] $result_outputs
