@@ -6,7 +6,8 @@
 # ENDPOINT_REPORT, and ENDPOINT_SPEF for a routed database (global route or
 # placement estimates without it). GRADE_SDC selects a speed grade's constraints.
 # ENDPOINT_SLACK lists endpoints below that slack in place of 0, to show
-# how far from a margin the paths lie.
+# how far from a margin the paths lie. ENDPOINT_IDEAL=1 times a built
+# tree's database with ideal clocks, to give the ideal-clock margins.
 foreach name {ENDPOINT_DB ENDPOINT_CORNER ENDPOINT_REPORT} {
     if {![info exists ::env($name)]} {
         error "$name is not set"
@@ -42,8 +43,12 @@ set built [expr {[llength [get_cells -hierarchical clk_trunk_*]] > 0}]
 set ::clock_tree_built $built
 set ::env(FLOW_SDC) [mode_constraints func]
 read_constraints
-if {$built} {
+# The constraints propagate the clocks once the tree is built.
+set ideal [expr {[info exists ::env(ENDPOINT_IDEAL)] && $::env(ENDPOINT_IDEAL) eq "1"}]
+if {$built && !$ideal} {
     set_propagated_clock [all_clocks]
+} elseif {$ideal} {
+    unset_propagated_clock [all_clocks]
 }
 if {$spef ne ""} {
     set parasitics $spef
@@ -123,6 +128,7 @@ set out [open $report w]
 puts $out "[expr {$side eq "max" ? "setup" : "hold"}] endpoints below $below ns of $database at $corner, func mode"
 puts $out "constraints: $::env(FLOW_SDC)"
 puts $out "parasitics: $parasitics"
+puts $out "clocks: [expr {$built && !$ideal ? "propagated" : "ideal"}]"
 puts $out [format "\n%-22s %-21s %6s %9s %10s  %s" unit kind count worst_ns total_ns "worst start -> end"]
 set rows {}
 dict for {key figures} $table {
