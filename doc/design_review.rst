@@ -13,7 +13,7 @@ The plan was read against the requirements alone, and each fault below was
 shown by a concrete failing case. The plan was then changed as the fix
 column says. The last column names the testbench run (``+test=NAME``) or
 the layout run that covers the case. The state of each row is given in
-section 3.
+section 6.
 
 The findings of the first review are given in the table below.
 
@@ -186,7 +186,77 @@ E8    At another draw (``--seed 3``) the mutant   medium    Better tests in the 
       of the new logic.
 ====  ==========================================  ========  ==========================================  ==============================
 
-5 State
+5 Review of the speed grade
+===========================
+
+The plan of the 150 MHz grade (specification section 11) and its limits
+were read against the requirements, the plan and the measured paths of
+the released block, across operation, limits and mode changes, and
+budgets. The grade was first planned at 160 MHz. Each fault below was
+shown by a failing case, and the plan was changed as the fix column says,
+which moved the grade to 150 MHz. Row G6 was found on the released 1.1
+block, and rows G7 to G9 in the grade's runs.
+
+The findings are given in the table below.
+
+====  ==========================================  ========  ==========================================  ==============================
+No    Failing case                                Severity  Fix                                         Test or run
+====  ==========================================  ========  ==========================================  ==============================
+G1    At 160 MHz (6.25 ns), the clock first       high      The grade runs at 6.66 ns, where the SRAM   clock check of the routed
+      planned, the SRAM read's ideal margin fell            read keeps 0.70 ns. Budgets are derived by  grade against its budgets,
+      from 1.341 to 0.29 ns, so the rule of                 kind of path: the SRAM read's skew locally  clock diagnosis of the grade
+      specification 9.2 gave 0.19, 0.12 and                 between each ``B_CLK`` and its ``rd_q``     at slow
+      0.08 ns of skew against the 1.0 tree's                slice, the global skew over the register
+      0.333, 0.202 and 0.136 ns. Register paths             clock pins, and register paths closed to
+      closed to 0 ns of ideal margin gave a                 0.45 ns of ideal margin (specification
+      negative skew budget.                                 11.4)
+G2    At 160 MHz, with 2.48 ns of input delay,    high      At 6.66 ns with 2.65 ns the path keeps      port share in the clock check
+      ``trk_valid`` kept +0.37 ns against the               +0.61 ns, and the insertion is held to      of the routed grade, sign-off
+      port share of 0.45 ns (15% of the 3.00 ns             3.20 ns at slow (share 0.48 ns). The port   slack of the port paths
+      insertion).                                           delay keeps the 137 MHz share of the
+                                                            period. Keeping 2.9 ns was not taken,
+                                                            because a chip clocked at 150 MHz budgets
+                                                            both abutting blocks the same share
+G3    Cell area 10% above that of 1.0 starts the  medium    The grade's starting utilization is its     floorplan and final target
+      grade at 55% or more in the same outline,             own target, 53% within 2, set from its      checks of the grade,
+      outside the floorplan check's 52% within              first synthesis with the fixed outline as   congestion map at global route
+      2, and 15% more ends near 70.5% after                 the reason. Delay mapping only in the       in the run record
+      routing, over the final check's 70%.                  units whose paths need it, area mapping
+                                                            elsewhere, congestion read at global route
+                                                            (specification 11.5)
+G4    The cell setting of 62,000 lets the size    low       None. The setting is twice the block's      size check, count at first
+      check pass up to 93,000 synthesized cells             first estimate, as for 137 MHz, because     synthesis (run r23)
+      against about 49,000 expected.                        synthesis settings alone can move the
+                                                            count by half. The grade's count at first
+                                                            synthesis is given in specification 11.5
+G5    The plan put the SRAM's limit on the clock  low       The ceiling is given as about 165 MHz with  none needed, the specification
+      too high. The read's ideal margin is zero             the 0.10 ns reserve (specification 11.6)    gives the derivation
+      at 5.96 ns (168 MHz) and -0.08 ns at
+      170 MHz.
+G6    The flow's constraints bound ``test_mode``  medium    The grade bounds both pins at 30 ns, the    placed timing of run r23,
+      and ``scan_en`` to one ``clk`` period, and            rest of one 40 ns shift period after the    sign-off of the grade
+      1.0's final log shows those paths at                  scan ports' 10 ns budget (specification
+      -0.55 ns, though no sign-off mode times               11.2). Repair stays on the func paths, and
+      them at the functional clock. At 6.66 ns              the 137 MHz levels keep their bound
+      repair would spend area on the scan
+      enable's fanout.
+G7    On the grade's first routed block (run      high      The grade's flow repairs setup on the       port share in the clock check
+      r30) ``trk_valid`` kept 0.366 ns of setup,            stream ports against maximum delays         of the routed grade
+      against the port share of 0.45 ns, with               0.48 ns above 2.65 ns, the share at the
+      its capture register 0.32 ns ahead of the             3.20 ns insertion budget, as 1.0 does for
+      mean arrival. The 1.0 flow repairs only               hold (specification 11.4). Sign-off's
+      hold at the ports against the share.                  modes keep 2.65 ns
+G8    ORFS's ABC scripts leave the delay target   medium    Delay mapping is the choice of script by    placed timing of runs r23 to
+      unused (the same netlist at 6.21 and                  unit, and the record gives each attempt     r28 (runs/grade_r22_r29.rst)
+      5.1 ns), and the refit's dividers mapped              with its placed slack (specification
+      for delay came out 0.57 ns slower after               11.5)
+      placement (run r28).
+G9    Placement repair to the 0.45 ns margin      medium    The grade's placement removes the repair's  placed timing of run r27
+      strung 40 buffers in a row on a divider               chained buffers and repairs again by
+      path and left it at -0.599 ns (run r24).              sizing (specification 11.5)
+====  ==========================================  ========  ==========================================  ==============================
+
+6 State
 =======
 
 The state of each row is given in the table below. Bench runs are those
@@ -254,4 +324,26 @@ E6    r17: ``equiv`` passes, the tie cell of ``res_data[48]`` is among the remov
 E7    r17: the repair stage found every new path met and routed nothing again
 E8    seed 3: 25 of 30 after the better tests, the five survivors reasoned in
       doc/verification.rst section 8.2; the default draw passes. Open
+G1    r31: the grade's clock check passes, register skew 0.339 / 0.202 / 0.124 ns
+      against 0.35 / 0.22 / 0.15 ns, SRAM read skew at most 0.020 ns against
+      0.60 ns, latest insertion 2.977 / 1.879 / 1.259 ns. The register paths'
+      worst margin with ideal clocks is 0.534 ns at slow, over the 0.45 ns asked
+      for; the clock diagnosis gives 0.512 ns for the worst register path
+G2    r31: port setup slack 0.988 ns at ``trk_valid`` at slow against 0.447 ns, port
+      hold slack 0.363 ns at fast against 0.189 ns, after the fix of G7
+G3    r23's synthesis starts the grade at 53.1% against 53% within 2, and the
+      routed grade stands at 65.0% against 70% (r31). Global routing had no
+      overflow, Metal2 at 64.1% and Metal3 at 58.3% (runs/grade_r30_r31.rst)
+G4    r23 counted 44,627 synthesized cells (specification 11.5), below the 93,000
+      that the size check allows for the setting of 62,000; sign-off's size check
+      passes (r31)
+G5    specification 11.6 gives the derivation, and no run is needed
+G6    r29: after the tree and before repair the grade's worst slack in the flow's
+      constraints was +0.18 ns, where 1.0 showed -0.71 ns on the test pins'
+      paths; sign-off's ``constrained`` and ``slack`` checks pass on r31
+G7    r31: ``trk_valid`` keeps 0.988 ns at slow on the routed grade, against
+      0.366 ns in r30
+G8    runs r23 to r28 (runs/grade_r22_r29.rst); the flow keeps r23's mapping
+G9    r27: placed worst slack +0.298 ns after the chains were removed, against
+      -0.599 ns in r24
 ====  ==============================================================================

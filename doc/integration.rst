@@ -10,8 +10,9 @@ These notes give the chip team what it needs to place, supply, time and
 test the block. Every figure names the run that measured it. The figures
 of sections 1 to 8 are those of revision 1.0, from run r12, which the
 release builds of 1.0 (run r13, commit 4395ba6) and of 1.1 (run r18)
-repeated byte for byte (runs/runs.rst). Section 9 gives what revision 1.1
-changes.
+repeated byte for byte (runs/runs.rst), as did the release build of 1.2
+(run r32). Section 9 gives what revision 1.1 changes, and section 10 the
+150 MHz grade.
 
 1 Placement in the chip
 =======================
@@ -276,3 +277,93 @@ Mode     Slow        Typical     Fast        Run
 =======  ==========  ==========  ==========  =======
 func     40.28 mW    49.28 mW    60.56 mW    r18
 =======  ==========  ==========  ==========  =======
+
+10 Speed grade 150 MHz
+======================
+
+The 150 MHz grade (level ``caulk_zf_150``, specification section 11) is
+revision 1.1's function implemented a second time with ``clk`` at
+6.66 ns. It fills the same slot as the 137 MHz block: the outline
+(3008.64 x 752.22 um), the pins, their layers and offsets, the supply
+stripes and the clock and test entry are those of sections 1 and 2, and
+``make g150-pin-check`` finds its pin and supply tables equal to those of
+views/1.1/caulk_zf.lef. Either grade can be placed without a change to
+the chip's floorplan. Its views come from ``make g150-views`` into
+build/g150/views/, and its LEF and Liberty views are committed in
+views/150/.
+
+10.1 Port budgets
+~~~~~~~~~~~~~~~~~
+
+The abutting blocks keep the 137 MHz share of the period at 150 MHz. The
+budgets of the ``clk`` ports are given in the table below. The register
+port and the scan ports keep the budgets of the 137 MHz block.
+
+============================================  ==============  ==============
+Interface, against ``clk``                    137 MHz         150 MHz
+============================================  ==============  ==============
+Track stream in and out (``trk_*``)           2.9 ns          2.65 ns
+Result stream in and out (``res_*``)          2.9 ns          2.65 ns
+Minimum input and output delay                0.1 / 0.0 ns    0.1 / 0.0 ns
+Bound on crossings and reset inputs           7.3 ns          6.66 ns
+============================================  ==============  ==============
+
+The 2D finder's output delay and the decision block's input delay must
+therefore be held to 2.65 ns at 150 MHz, within the same setup
+uncertainty of 0.22 ns. Each ``clk`` port path of the grade carries 15%
+of its latest insertion as slack at every corner, as in section 4. The
+grade keeps 0.988 ns of setup at ``trk_valid`` at slow against 0.447 ns,
+and 0.363 ns of hold at fast against 0.189 ns (run r32).
+
+10.2 Clocks
+~~~~~~~~~~~
+
+The grade's ``clk`` insertion and skew are given in the table below
+(run r32, ``make g150-clock-check``). Skew is taken over the
+register clock pins, and the SRAM read skew between each bank's
+``B_CLK`` and its ``rd_q`` registers (specification section 11.4).
+
+=========================  ==============  ==============  ==============
+Figure                     Slow            Typical         Fast
+=========================  ==============  ==============  ==============
+``clk`` mean, latest       2.83, 2.98 ns   1.79, 1.88 ns   1.21, 1.26 ns
+``clk`` skew, registers    0.339 ns        0.202 ns        0.124 ns
+SRAM read skew, worst      0.020 ns        0.014 ns        0.010 ns
+bank
+``cfg_clk`` mean, latest   0.54, 0.57 ns   0.34, 0.35 ns   0.23, 0.24 ns
+=========================  ==============  ==============  ==============
+
+The chip balances the mean arrival against the neighbours' registers as
+for the 137 MHz block. The grade's mean ``clk`` arrival is within 0.01 ns
+of that of the 137 MHz block at every corner (2.83, 1.79 and 1.21 ns), so
+the same balance serves either grade. ``cfg_clk`` arrives 0.05 ns later at
+slow than in the 137 MHz block.
+
+10.3 Power
+~~~~~~~~~~
+
+The power of the func workload at 150 MHz is given in the table below,
+measured as in section 3 with ``clk`` at 6.66 ns.
+
+=======  ==========  ==========  ==========  =======
+Mode     Slow        Typical     Fast        Run
+=======  ==========  ==========  ==========  =======
+func     45.34 mW    55.51 mW    68.17 mW    r32
+=======  ==========  ==========  ==========  =======
+
+The shift mode runs both clocks at 25 MHz as in the 137 MHz block, and
+its vectorless estimate by ``make g150-power-shift`` is 40.3 mW at
+typical (39.5 mW for the 137 MHz block, run r32).
+
+The grade's static IR drop is 0.121% on VDD and 0.103% on VSS (run
+r32), which leaves the chip 1.879% and 1.897% of the 2% per rail.
+
+10.4 Scan chains
+~~~~~~~~~~~~~~~~
+
+The grade holds the same 7,740 scan flip-flops as revision 1.1 in 16
+chains, stitched by location on its own placement: chain 0 of 86 on
+``cfg_clk``, and on ``clk`` chains 4, 8, 12 and 15 of 511 and the rest of
+510 (run r31). A load of the longest chain takes 511 shift cycles,
+20.4 us at 25 MHz. The order of the flip-flops in each chain is the
+grade's own, so the grade needs test patterns of its own.

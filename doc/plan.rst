@@ -577,3 +577,292 @@ Cells resized          0          repair sizes only new cells
 Cells moved            0          1.0 cells are locked
 Nets rerouted          450        twice the 225 nets that the patch touches
 =====================  =========  =================================================
+
+11 Speed grade 150 MHz
+======================
+
+The 150 MHz grade is revision 1.1's RTL, unchanged, implemented a second
+time with ``clk`` at 6.66 ns. Its sign-off level is ``caulk_zf_150``. The
+grade keeps the outline of release 1.0 with the same pins, macro places
+and slice sites, so a chip can take either grade in the same slot. The
+137 MHz levels ``caulk_zf`` and ``caulk_zf_eco`` stay as released.
+
+11.1 Targets
+------------
+
+The targets of the grade are given in the table below beside those of the
+137 MHz levels.
+
+==========================================  =======================  =======================
+Item                                        137 MHz                  150 MHz
+==========================================  =======================  =======================
+``clk`` period, setup at slow               7.30 ns                  6.66 ns
+Stream port delays, input and output        2.9 ns                   2.65 ns
+Bound on crossings and reset inputs         7.3 ns                   6.66 ns
+Track interval, eight hits                  at most 192 cycles       at most 192 cycles
+Latency, last hit to result                 at most 288 cycles       at most 288 cycles
+Outline, pins, macro places, slice sites    3,008.64 x 752.22 um     the same, with LEF pins
+                                                                     equal to revision 1.1's
+Starting utilization                        52% within 2             53% within 2 (11.5)
+Function and ``ID``                         revision 1.0             revision 1.1
+                                            (0x435A0100) or 1.1      (0x435A0101)
+                                            (0x435A0101)
+==========================================  =======================  =======================
+
+Hold is checked at the fast corner against the same period. The abutting
+blocks keep the share of the period that they have at 137 MHz, 39.7%
+(2.9 of 7.30 ns). At 6.66 ns that share is 2.646 ns, which is rounded up
+to 2.65 ns for the stream ports. The interval and the latency are counted
+in ``clk`` cycles, so the 136 and 220 cycles measured on revision 1.1 take
+906 ns and 1,465 ns at 150 MHz.
+
+The other targets stay as in the 137 MHz grade:
+
+- ``cfg_clk`` at 20 ns, asynchronous to ``clk``
+- 11 ns on the register port
+- setup uncertainty of 0.22 ns on ``clk`` and 0.6 ns on ``cfg_clk``, hold
+  uncertainty of 0.05 ns
+- scan shift at 25 MHz
+- static IR drop of 2% per rail
+- signals on Metal1 to Metal5, the power grid on Metal5 and TopMetal1
+
+11.2 Bound on the test pins
+---------------------------
+
+The flow's own constraints (mode ``flow``) do not hold ``test_mode`` and
+``scan_en`` by case analysis, so that repair sees the shift paths. The
+137 MHz build bounds the spread of both pins to the scan multiplexers,
+clock gates and reset bypass at one ``clk`` period. The final log of
+release 1.0 shows these paths at -0.55 ns, although no sign-off mode
+times them at the functional clock, since ``func`` and ``shift`` hold
+both pins constant.
+
+The grade bounds the two pins by the way scan is run. Both are driven
+with the 10 ns budget of the scan ports and have the rest of one 40 ns
+shift period (25 MHz) to settle at every scan multiplexer, clock gate and
+reset bypass. The bound is therefore 30 ns, and repair stays on the
+``func`` paths. The figure is set in ``constraints/grade_150.sdc``, which
+is read ahead of ``constraints/caulk_zf.sdc``. The 137 MHz levels keep
+their bound of one period as released.
+
+11.3 Paths at 6.66 ns
+---------------------
+
+Run r22 timed the routed block of release 1.1 (the build of run r18) with
+the grade's constraints, on its extracted wires at the slow and fast
+corners, using ``flow/endpoints.tcl`` and the clock diagnosis
+(``flow/clock_diagnosis.tcl``). The worst setup path of each kind at slow
+is given in the table below beside the same kind at 7.30 ns (runs r12 and
+r18). Each figure is the slack in ns, followed by the ideal margin where
+the path has one.
+
+==========================  ================  ================  ====================================
+Path kind, setup at slow    At 7.30 ns        At 6.66 ns        Worst path at 6.66 ns
+==========================  ================  ================  ====================================
+Register to register        +0.497 / 0.470    -0.143 / -0.170   vote sequencer, ``vs_slot[1]`` to
+                                                                ``hit_z[5]``
+SRAM read to ``rd_q``       +1.320 / 1.341    +0.680 / 0.701    bank 4 ``B_DOUT[10]`` to
+                                                                ``rd_q[10]``
+Register to SRAM input      +3.468 / 3.466    +2.828 / 2.826    peak search to bank 5 ``B_MEN``
+Track input to register     +1.002            +0.612            ``trk_valid``
+Register to output          +2.432            +1.998            register port to ``scan_out[11]``
+==========================  ================  ================  ====================================
+
+One endpoint fails at slow, in the vote sequencer, by 0.143 ns. The
+register paths of the grade need 0.45 ns of ideal margin (11.4), and 54
+register endpoints lie below 0.45 ns of slack. Of these, 7 lie in the vote
+sequencer (worst -0.143 ns), 45 in the refit (worst +0.015 ns) and 2 in
+the register block (worst +0.425 ns, from ``buffer_head`` of the track
+input to ``drop_count``). Every other unit keeps 0.45 ns or more.
+
+No hold endpoint fails at fast. The worst hold slacks are +0.061 ns
+between registers (0.107 ns with an ideal clock), +0.069 ns into the SRAM
+inputs (0.084 ns), +0.119 ns from the track and register port inputs,
++0.149 ns to the register port outputs and +1.773 ns on the SRAM read.
+
+11.4 Clock tree budgets
+-----------------------
+
+The rule of section 9.2 keeps the skew at slow below the smallest ideal
+margin of the binding paths, less 0.10 ns. It cannot be applied as it
+stands at 6.66 ns. The smallest margin is that of the register paths,
+which the grade has to close from below zero, and a margin near 0 ns
+gives a negative skew budget. The budgets of the grade are therefore
+derived again for each kind of path.
+
+SRAM read. The path from ``B_DOUT`` to ``rd_q`` joins a macro to its own
+slice registers, and the macro's read clock pin ``B_CLK`` and the clock
+pins of that slice hang on one branch of the tree. Its skew is local to
+that branch and is budgeted there. The ideal margin of 0.70 ns less the
+0.10 ns reserve gives 0.60 ns at slow. Typical and fast are scaled by the
+latest arrivals of the 1.0 tree (1.90 and 1.27 against 3.00 ns), which
+gives 0.38 and 0.25 ns.
+
+Register paths. The global skew is taken over the register clock pins
+alone, without the SRAM clock pins. It is budgeted at 0.35 ns at slow,
+just above the 0.333 ns that the 1.0 tree gave. The same ratios as in
+section 9.2 give 0.22 ns at typical and 0.15 ns at fast. A register path
+then needs an ideal margin of that skew plus the reserve, 0.45 ns at
+slow. The worst register path of the released netlist has -0.170 ns at
+6.66 ns, so it must gain 0.62 ns, about 9% of its delay. Paths from
+registers into the SRAM inputs keep 2.83 ns of ideal margin, far more
+than the tree's skew, and set no budget.
+
+Insertion. Each ``clk`` port path carries 15% of the latest insertion as
+slack (section 9.2). With the 1.0 tree's 3.00 ns that share is 0.45 ns,
+and the track input keeps +0.61 ns at 6.66 ns, so the insertion is held
+close to that of the 1.0 tree. The budgets are 3.20, 2.05 and 1.40 ns at
+slow, typical and fast, which is 7%, 8% and 10% above the 1.0 tree's
+3.00, 1.90 and 1.27 ns. At 3.20 ns the share is 0.48 ns. Whether the
+``clk`` ports keep that share with these insertions is covered by finding
+G2 of the Caulk-ZF design review (section 5).
+
+The 1.0 flow repairs hold on the ``clk`` ports against minimum delays
+0.25 ns lower than the interface figures (section 9.2), and its setup at
+the ports was never short of the share. At 6.66 ns it is: on the grade's
+first routed block (run r30) the track input kept 0.366 ns, with its
+capture register 0.32 ns ahead of the mean arrival. The grade's flow
+therefore also repairs setup on the stream ports against maximum delays
+0.48 ns higher than 2.65 ns. Sign-off's modes time the interface figures.
+
+The ``cfg_clk`` budgets and the 15% share at the ports stay as in section
+9.2. The budgets of the grade are given in the table below. The clock
+check (``make g150-clock-check``) holds the routed grade to them at each
+corner in both modes, and checks the 15% share at the ports.
+
+===================================  ==========  ==========  ==========
+Budget                               slow        typical     fast
+===================================  ==========  ==========  ==========
+``clk`` skew, register clock pins    0.35 ns     0.22 ns     0.15 ns
+``clk`` skew, ``B_CLK`` to ``rd_q``  0.60 ns     0.38 ns     0.25 ns
+``clk`` insertion                    3.20 ns     2.05 ns     1.40 ns
+``cfg_clk`` skew                     0.10 ns     0.10 ns     0.10 ns
+``cfg_clk`` insertion                1.00 ns     0.70 ns     0.50 ns
+Port slack                           15% of the  15% of the  15% of the
+                                     insertion   insertion   insertion
+===================================  ==========  ==========  ==========
+
+11.5 Synthesis, size and utilization
+------------------------------------
+
+The grade synthesizes the revision 1.1 sources with its own settings
+(``flow/grade_150.mk`` and ``flow/grade_synth.tcl``). The units whose
+register paths lie below the 0.45 ns margin at 6.66 ns are the vote
+sequencer (``czf_vote_seq``), the refit (``czf_refit``) and the register
+block (``czf_cfg_regs``). They are mapped by ORFS's delay script against
+the slow corner. Every other unit keeps the area script of release 1.0,
+because its paths already keep the margin. The hierarchy is kept. Neither
+script reads ABC's delay target, so the netlist is the same at any
+target. Yosys's own script, which maps to the target, made the refit's
+accumulator slower at 5.1 ns (run r26), and the refit's two dividers,
+mapped for delay, grew by half and came out slower after placement (run
+r28), so they keep the area script.
+
+Placement repairs setup to the 0.45 ns ideal-clock margin. The repair's
+buffers that drive or are driven by another of its buffers are then
+removed, since it strung 40 in a row on a divider path (run r24), and the
+paths are repaired again by sizing, pin swaps and cloning (run r27).
+
+The size at the first synthesis (run r23, the netlist that the flow
+keeps) is given in the table below beside that of release 1.0. Areas are LEF areas. The cells at the
+floorplan are counted without the buffers that ABC inserts, which the
+floorplan stage removes, and with one tie cell for each load.
+
+=======================================  ==============  ==============
+Item                                     Release 1.0     Grade, r23
+=======================================  ==============  ==============
+Synthesized cells                        44,446          44,627
+Synthesized cell area                    719,201 um²     730,675 um²
+ABC buffers, removed at the floorplan    2,779           3,246
+Cells at the floorplan                   42,983          42,696
+Cell area at the floorplan               688,046 um²     695,933 um²
+Starting utilization                     52.7%           53.1%
+=======================================  ==============  ==============
+
+The cell area at the floorplan is 1.1% above that of release 1.0. The
+synthesized areas of the delay-mapped units are given in the table below.
+
+=================================  ==============  ==============
+Unit                               Revision 1.1    Grade, r23
+=================================  ==============  ==============
+Refit (``czf_refit``)              67,444 um²      77,948 um²
+Register block (``czf_cfg_regs``)  16,147 um²      17,053 um²
+Vote sequencer (``czf_vote_seq``)  8,999 um²       8,774 um²
+=================================  ==============  ==============
+
+In the same outline (3,008.64 x 752.22 um, core 2,178,115 um²) the grade
+starts at (695,933 + 460,164) / 2,178,115 = 53.1%. Its target is 53%
+within 2. The target is the grade's own, because the outline is fixed by
+the 137 MHz grade and by the chip's slot, not by the grade's cells. The
+52% target of release 1.0 derived the outline (Caulk-ZF floorplan,
+section 2). Congestion along the SRAM rows is read at global route before
+the first detailed route. After routing the grade must stay within the
+70% that the final check allows. After routing (run r31) the grade
+stands at 65.0%, with 41,348 logic cells and 55,008 placed cells
+(956,296 um² of cells with the clock tree, repair buffers, taps and
+diodes), against 64.1%, 41,634 and 53,913 for release 1.0.
+
+The cell setting of the locked limits stays at 62,000, as for 137 MHz.
+It is twice the first estimate of the block, because synthesis settings
+alone can move the count by half.
+
+11.6 Ceiling of the SRAM read
+-----------------------------
+
+The SRAM read bounds any grade of this memory arrangement. Clock to
+``DOUT`` is 5.07 to 5.39 ns at slow, and with the 5% derate the read's
+ideal margin reaches zero at a period of 5.96 ns (168 MHz). With the
+0.10 ns reserve of 11.4, no grade beyond about 165 MHz is possible.
+
+11.7 Power
+----------
+
+The dynamic power scales with the clock. The func workload power of
+revision 1.1 (run r18) and the power expected at 150 MHz before the
+grade's own sizing are given in the table below. The 150 MHz figures are
+estimates.
+
+==========  ========================  ========================
+Corner      Revision 1.1, 137 MHz     Expected at 150 MHz
+==========  ========================  ========================
+slow        40.28 mW                  about 44 mW
+typical     49.28 mW                  about 54 mW
+fast        60.56 mW                  about 66 mW
+==========  ========================  ========================
+
+The static drop of the grid is expected near 0.1%. Measured by
+sign-off's power check on the grade's routed block with the workload at
+6.66 ns (run r32), the power is 45.34, 55.51 and 68.17 mW at slow,
+typical and fast, 3% above the scaled estimate, and the static drop
+0.121% on VDD and 0.103% on VSS.
+
+11.8 Build and sign-off
+-----------------------
+
+The level ``caulk_zf_150`` is configured in ``signoff/caulk_zf_150.toml``
+with the locked limits ``signoff/caulk_zf_150.limits.toml``. The make
+targets ``g150-*`` build it in ``build/g150`` from the sources that
+``make eco-src`` writes. The flow reads ``constraints/grade_150.sdc``
+ahead of ``constraints/caulk_zf.sdc``, and the sign-off modes ``func``
+and ``shift`` read it between the mode file and
+``constraints/caulk_zf.sdc``.
+
+The project's own checks run on the grade with the targets given in the
+table below.
+
+=============================  ==============================================
+Check                          Target on the grade
+=============================  ==============================================
+Scan shift simulation          every chain shifts
+Four-state simulation          revision 1.1 (``ID`` 0x435A0101)
+Slice check                    the slice sites of releases 1.0 and 1.1
+Clock check                    the budgets of 11.4
+Floorplan and final targets    53% within 2 at the floorplan, 70% at most
+                               after routing
+Pin table                      equal to revision 1.1's LEF
+=============================  ==============================================
+
+The RTL is not changed for the grade. If the register paths cannot be
+closed by implementation after three different, well-founded attempts,
+the grade stays pending with its best slack, and its run record names the
+RTL change that its worst paths call for.

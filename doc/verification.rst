@@ -392,3 +392,50 @@ lengths, the four-state simulation, the slice check against the 1.0 site
 list and its reference hash, the clock check against the budgets of
 section 7 with the port share covering ``res_data[48]``, and the final
 targets.
+
+9 Speed grade 150 MHz
+=====================
+
+9.1 Testbench
+-------------
+
+The grade runs the testbench of revision 1.1 unchanged. Sign-off's level
+``caulk_zf_150`` reads it from the sources that ``make eco-src`` writes,
+with every run of revision 1.1 and ``clk`` at 6.66 ns, since sign-off adds
+``+period_ns`` from the grade's design description. The lock, design and
+bench checks of the level passed on the RTL (commit 62c8f66): 16 of 16
+bench items, ``FIGURE track_interval_cycles 136`` and ``FIGURE
+idle_latency_cycles 220``. CI runs the lock and design checks of the
+level. The RTL is that of revision 1.1, so coverage and mutants are those
+of section 8, which the grade's sign-off run repeats.
+
+9.2 Checks of the grade's layout
+--------------------------------
+
+``make g150-checks`` runs the checks of section 7 on the grade's final
+database, with the grade's constraints, and one more. The differences
+are given in the table below, each with the broken input on which it was
+seen to fail.
+
+==================  ============================================  ====================================
+Make target         Check on the grade                            Broken input that failed
+==================  ============================================  ====================================
+``clock-check``     ``CLOCK_GRADE=150``: skew over the register   limits scaled to 0.5 (30 misses), a
+                    clock pins, read skew from each bank's        read skew budget of 0.018 ns (banks
+                    ``B_CLK`` to its 16 ``rd_q`` registers, and   0, 4, 6 and 7 missed at slow), a
+                    insertion, against the budgets of the         ninth bank, a broken ``rd_q`` name,
+                    specification (section 11.4), with the port   the mode file given as the grade
+                    share as in section 7                         file, a grade of 160
+``final-targets``   as in section 7, with the grade's starting    (the check of section 7)
+                    utilization of 53% within 2
+``pin-check``       the pin and supply tables of the grade's      the 1.1 LEF with ``trk_data[5]``
+                    LEF equal to those of views/1.1/caulk_zf.lef  moved 4.8 um east (the table's step
+                                                                  read ``varies``)
+==================  ============================================  ====================================
+
+The scan shift simulation, the four-state simulation with the
+expectations of revision 1.1 (``REVISION=1.1``) and the slice check
+against the 1.0 site list run as in section 7. The failing inputs of the
+clock check were run on the routed 1.1 block, where the grade's check
+otherwise passed, and the 137 MHz output of the check was compared line
+for line with that of the script before the change and found equal.
