@@ -26,8 +26,19 @@ a level), and r19 and r20 are its release runs. r21 ran only sign-off's
 mutant check of 1.1 at ``--seed 3`` on r18's sources (25 of 30 caught,
 doc/verification.rst section 8.2), and has no row. The incremental global
 route of the ECO prints no overflow, and its detailed route ended with no
-violation. runs/signoff.csv holds r18's
-figures of both levels.
+violation.
+
+From r22 on, the runs of the 150 MHz grade carry ``150`` in the stage
+column. r22 timed the released 1.1 block with the grade's constraints
+(its row gives the 1.1 block's area). r23 to r28 placed the grade, with
+the flow's placed figures as up to r04. r29 is the grade's global route
+(flow estimates after repair) and r30 its detailed route (the flow's
+extraction, before the routed ECO stage, which was stopped). r31 built the
+grade to GDS, with the flow's final figures. r23 to r31 ran on working
+copies between the commits that record them, and r23's placed area was
+not kept. r32 is the ``make signoff`` of release 1.2, one row a level,
+and r33 to r35 are its release runs. runs/signoff.csv holds the figures
+of r32 at the three levels (those of 1.0 and 1.1 equal r18's).
 
 =====  =======  ============  ========  =========  ========  ================  =====  ==========  =====================
 Run    Commit   Stage         WNS (ns)  TNS (ns)   Hold(ns)  Overflow          DRC    Area (um2)  Record
@@ -53,4 +64,20 @@ r18    6266a7f  sign-off      +0.497    0.00       +0.062    0                 0
 r18    6266a7f  1.1 sign-off  +0.497    0.00       +0.061    n/a               0      1,396,491   release_r18.rst
 r19    6266a7f  1.1 release   +0.497    0.00       +0.061    n/a               0      1,396,491   release_r18.rst
 r20    6266a7f  release       +0.497    0.00       +0.062    0                 0      1,395,262   release_r18.rst
+r22    n/a      150 timing    -0.143    -0.14      +0.061    n/a               n/a    1,396,491   grade_r22_r29.rst
+r23    n/a      150 place     +0.011    0.00       +0.028    n/a               n/a    n/a         grade_r22_r29.rst
+r24    n/a      150 place     -0.599    -0.60      +0.03     n/a               n/a    1,343,636   grade_r22_r29.rst
+r25    n/a      150 place     +0.151    0.00       +0.03     n/a               n/a    1,343,186   grade_r22_r29.rst
+r26    n/a      150 place     -0.855    -7.57      +0.02     n/a               n/a    1,329,719   grade_r22_r29.rst
+r27    n/a      150 place     +0.298    0.00       +0.03     n/a               n/a    1,343,282   grade_r22_r29.rst
+r28    n/a      150 place     -0.267    -0.82      +0.02     n/a               n/a    1,359,261   grade_r22_r29.rst
+r29    n/a      150 global    -0.31     -3.03      +0.06     0                 n/a    1,412,351   grade_r22_r29.rst
+r30    n/a      150 route     +0.356    0.00       +0.056    0                 0      n/a         grade_r30_r31.rst
+r31    d52ea17  150 final     +0.43     0.00       +0.06     0                 0      1,416,460   grade_r30_r31.rst
+r32    d52ea17  sign-off      +0.497    0.00       +0.062    0                 0      1,395,262   release_r32.rst
+r32    d52ea17  1.1 sign-off  +0.497    0.00       +0.061    n/a               0      1,396,491   release_r32.rst
+r32    d52ea17  150 sign-off  +0.428    0.00       +0.063    0                 0      1,416,460   release_r32.rst
+r33    d52ea17  150 release   +0.428    0.00       +0.063    0                 0      1,416,460   release_r32.rst
+r34    d52ea17  release       +0.497    0.00       +0.062    0                 0      1,395,262   release_r32.rst
+r35    d52ea17  1.1 release   +0.497    0.00       +0.061    n/a               0      1,396,491   release_r32.rst
 =====  =======  ============  ========  =========  ========  ================  =====  ==========  =====================

@@ -14,6 +14,21 @@ caulk_zf,setup_slack_ns,0.496748
 caulk_zf,synth_cells,44446
 caulk_zf,timed_endpoints,47085
 caulk_zf,wire_length_um,3.22669e+06
+caulk_zf_150,bench_idle_latency_cycles,220
+caulk_zf_150,bench_track_interval_cycles,136
+caulk_zf_150,cell_area_um2,956296
+caulk_zf_150,core_area_um2,2.17811e+06
+caulk_zf_150,die_area_um2,2.26316e+06
+caulk_zf_150,excepted_endpoints,15526
+caulk_zf_150,exceptions,10
+caulk_zf_150,hold_slack_ns,0.063251
+caulk_zf_150,max_delays_ns,6.66
+caulk_zf_150,period_ns,6.66
+caulk_zf_150,power_mw,55.5087
+caulk_zf_150,setup_slack_ns,0.42783
+caulk_zf_150,synth_cells,44627
+caulk_zf_150,timed_endpoints,47113
+caulk_zf_150,wire_length_um,3.2877e+06
 caulk_zf_eco,bench_idle_latency_cycles,220
 caulk_zf_eco,bench_track_interval_cycles,136
 caulk_zf_eco,cell_area_um2,936327

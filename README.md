@@ -6,7 +6,9 @@ into a histogram of z0 against cot θ held in eight two-port SRAMs, finds
 the peak, refits a line through the nearest candidates and returns z0 and
 cot θ. The block is hardened flat on IHP SG13G2 as the level `caulk_zf`,
 with the compute clock `clk` at 137 MHz and the register port on its own
-clock `cfg_clk`. The chip carries four copies, one for each azimuthal
+clock `cfg_clk`. Revision 1.1 is an ECO of it (level `caulk_zf_eco`), and
+a 150 MHz grade of revision 1.1 fills the same slot (level
+`caulk_zf_150`). The chip carries four copies, one for each azimuthal
 quadrant.
 
 ![Routed block, run r12](runs/layout_r12_small.png)
@@ -15,7 +17,61 @@ The picture shows the routed block of run r12 (release 1.0): the SRAM
 rows along the long edges, the register port and clock entry at the west
 edge, and the logic in the band between, widest in the centre. The ECO of
 release 1.1 changes 118 cells and 341 nets of it, which the picture of
-run r18 (runs/layout_r18_eco.png) does not show apart at this scale.
+run r18 (runs/layout_r18_eco.png) does not show apart at this scale. The
+150 MHz grade of release 1.2 is placed and routed afresh in the same
+outline (runs/layout_r31_g150.png, run r31, whose layout r32 rebuilt).
+
+## Release 1.2
+
+Release 1.2 is the 150 MHz grade of revision 1.1, the sign-off level
+`caulk_zf_150`. It is revision 1.1's RTL, unchanged, implemented a second
+time with `clk` at 6.66 ns and stream port delays of 2.65 ns, in the 1.0
+outline with the same pins, supply stripes, macro places and slice sites,
+so that the chip can take either grade in the same slot (specification
+section 11, integration notes section 10). It builds from the patched
+sources that `make eco-src` writes, with its own synthesis settings and
+flow settings, in `build/g150`, by the targets `make g150-*`. The 1.0
+and 1.1 levels keep building as released.
+
+Release 1.2 is commit d52ea17. From a clean checkout of that commit,
+`make signoff` (run r32) built 1.0, the 1.1 ECO and the grade, and gave
+SIGNOFF PASS at all three levels, `caulk_zf`, `caulk_zf_eco` and
+`caulk_zf_150`, with every own check of every level passing. The release
+runs `signoff run signoff/NAME.toml --release` of each level on that
+build (runs r33 to r35) gave SIGNOFF PASS with nothing pending
+(runs/release_r32.rst). The 1.0 and 1.1 builds of r32 equal those of r18
+byte for byte in their DEF, netlists and views, and in their SPEF and GDS
+apart from the dates that these carry; its grade equals the development
+build of run r31 in the same way.
+
+Closed in 1.2:
+
+- the specification of the grade: targets beside 137 MHz, the paths at
+  6.66 ns on the released block, the clock budgets derived again by path
+  kind, the test pins' bound from the scan shift period, the starting
+  utilization of 53% with its reason, the size at first synthesis, the
+  SRAM's ceiling and the power (doc/plan.rst section 11); review rows G1
+  to G9 (doc/design_review.rst);
+- the grade's synthesis (delay mapping of the vote sequencer, the refit
+  and the register block), placement repair to the register paths'
+  margin, setup repair of the stream ports against the chip's share,
+  the clock tree, routing and the routed ECO stage of the flow;
+- the sign-off level, its own checks (the clock check with the grade's
+  budgets and the pin check against 1.1's LEF), its views by mode and
+  corner, and the records of runs r22 to r35.
+
+Open in 1.2:
+
+- the grade's skew over the register clock pins is 0.339 ns at slow,
+  11 ps inside its budget of 0.35 ns, the narrowest margin of its own
+  checks;
+- the grade's scan chains are stitched on its own placement, so it needs
+  test patterns of its own, and, as for 1.0, no pattern generation or
+  fault simulation was run;
+- the mutant draw at `--seed 3` of the 1.1 bench (25 of 30, run r21)
+  stands as listed for 1.1, since the grade runs the 1.1 bench, which
+  was locked for this release; the default draw passes at every level;
+- the open items of 1.0 below still hold for the grade.
 
 ## Release 1.1
 
@@ -88,48 +144,53 @@ The hand-off set of each revision and the targets that build it are
 given below. `make signoff` builds all of them from a clean checkout, with
 the sign-off runs and the own checks. doc/integration.rst gives the chip
 team the pins, supplies, IR-drop shares, power per mode and corner, views
-by mode and corner, clock insertion and test, and what 1.1 changes.
+by mode and corner, clock insertion and test, what 1.1 changes and the
+150 MHz grade's budgets.
 
-| Item                                   | 1.0: target and place | 1.1: target and place |
-|----------------------------------------|-----------------------|-----------------------|
-| GDS                                    | `make views`, `build/views/caulk_zf.gds` | `make eco-views`, `build/eco/views/caulk_zf.gds` |
-| Abstract LEF                           | `build/views/caulk_zf.lef`, committed in `views/` | `build/eco/views/caulk_zf.lef`, committed in `views/1.1/` |
-| Liberty, func at slow, typical, fast   | `build/views/caulk_zf_func_{slow,typ,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` |
-| Liberty, shift at slow and fast        | `build/views/caulk_zf_shift_{slow,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` |
-| Routed netlist                         | `build/views/caulk_zf.v` | `build/eco/views/caulk_zf.v` |
-| SPEF at slow, typical, fast            | `build/views/caulk_zf_{slow,typ,fast}.spef` | `build/eco/views/caulk_zf_{slow,typ,fast}.spef` |
-| SDC of each mode                       | `build/views/caulk_zf_{func,shift}.sdc` | `build/eco/views/caulk_zf_{func,shift}.sdc` |
-| Slice placement script                 | `flow/slices.tcl` | `flow/slices.tcl` (the ECO keeps the sites) |
-| Pin and supply tables                  | `make pin-table`, `doc/pins.rst` | the same pins |
+| Item                                   | 1.0: target and place | 1.1: target and place | 1.2, 150 MHz: target and place |
+|----------------------------------------|-----------------------|-----------------------|--------------------------------|
+| GDS                                    | `make views`, `build/views/caulk_zf.gds` | `make eco-views`, `build/eco/views/caulk_zf.gds` | `make g150-views`, `build/g150/views/caulk_zf.gds` |
+| Abstract LEF                           | `build/views/caulk_zf.lef`, committed in `views/` | `build/eco/views/caulk_zf.lef`, committed in `views/1.1/` | `build/g150/views/caulk_zf.lef`, committed in `views/150/` |
+| Liberty, func at slow, typical, fast   | `build/views/caulk_zf_func_{slow,typ,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` |
+| Liberty, shift at slow and fast        | `build/views/caulk_zf_shift_{slow,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` |
+| Routed netlist                         | `build/views/caulk_zf.v` | `build/eco/views/caulk_zf.v` | `build/g150/views/caulk_zf.v` |
+| SPEF at slow, typical, fast            | `build/views/caulk_zf_{slow,typ,fast}.spef` | `build/eco/views/caulk_zf_{slow,typ,fast}.spef` | `build/g150/views/caulk_zf_{slow,typ,fast}.spef` |
+| SDC of each mode                       | `build/views/caulk_zf_{func,shift}.sdc` | `build/eco/views/caulk_zf_{func,shift}.sdc` | `build/g150/views/caulk_zf_{func,shift}.sdc` |
+| Slice placement script                 | `flow/slices.tcl` | `flow/slices.tcl` (the ECO keeps the sites) | `flow/slices.tcl` (the same sites) |
+| Pin and supply tables                  | `make pin-table`, `doc/pins.rst` | the same pins | the same pins, `make g150-pin-check` |
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-in the table below. Figures are sign-off's and the own checks' of run r18
-(commit 6266a7f), whose 1.0 block equals that of r12 and r13 byte for
-byte, unless another run is named.
+in the table below. Figures are sign-off's and the own checks' of run r32
+(commit d52ea17), whose 1.0 and 1.1 blocks equal those of r18, r12 and
+r13 byte for byte, unless another run is named. The 150 MHz grade is held
+to the targets of specification section 11 where they differ, which its
+column gives.
 
-| Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | Run |
-|---------------------------------|---------------------|-----------------------------------|----------------------------------|-----|
-| Track interval, eight hits      | 192 cycles at most  | 136 cycles on RTL, synthesized and final netlist | 136 cycles on patched RTL, synthesized and final netlist | r18 |
-| Latency of a lone track         | 288 cycles at most  | 220 cycles                        | 220 cycles                       | r18 |
-| `clk` setup at 7.30 ns, slow    | slack 0 or more     | +0.497 ns (func), +2.448 ns (shift) | +0.497 ns (func), +2.443 ns (shift) | r18 |
-| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | +0.061 ns (fast)                 | r18 |
-| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | 135 ps                           | r18 |
-| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2) | 0.333 / 0.202 / 0.136 ns | 0.333 / 0.201 / 0.135 ns | r18 |
-| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2) | 3.00 / 1.90 / 1.27 ns | 3.00 / 1.90 / 1.27 ns | r18 |
-| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | hold 0.265 ns at fast, at `res_data[48]` (0.191 needed) | r18 |
-| Size                            | about 42,600 synthesized cells (spec. 1) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | 44,480 synthesized, 41,631 logic cells, 54,007 placed | r18 |
-| ECO goals                       | ceilings of spec. 10.4 | n/a                            | 118 cells added (174), 31 removed (31), 0 resized, 0 moved, 341 nets rerouted (450) | r18 |
-| Frozen layout                   | ports, pins, outline, placement, clock tree | n/a         | unchanged but the listed exceptions | r18 |
-| Outline                         | 4:1, 52% start, at most 2,263,160 um2 | 3008.64 x 752.22 um (2,263,159 um2), 64.1% after routing | the same outline | r18 |
-| Sliced register to its site     | 5 um at most        | 0 um for all 872, site list reproduced | 0 um for all 872 | r18 |
-| Mutants caught                  | 85% and 70%         | 100% and 85%                      | 100% and 85%                     | r18 |
-| Coverage, lines and branches    | 90%                 | 99.7% and 98.7%                   | 99.7% and 99.6% (patched RTL)    | r18 |
-| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | r18 |
-| Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | r18 |
-| DRC, LVS, antenna               | clean               | clean                             | clean                            | r18 |
-| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | r18, r19, r20 |
+| Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | 1.2, 150 MHz, measured           | Run |
+|---------------------------------|---------------------|-----------------------------------|----------------------------------|----------------------------------|-----|
+| Track interval, eight hits      | 192 cycles at most  | 136 cycles on RTL, synthesized and final netlist | 136 cycles on patched RTL, synthesized and final netlist | 136 cycles on the 1.1 RTL, the grade's synthesized and final netlist | r32 |
+| Latency of a lone track         | 288 cycles at most  | 220 cycles                        | 220 cycles                       | 220 cycles (1,465 ns)            | r32 |
+| `clk` setup, slow               | slack 0 or more at 7.30 ns (6.66 ns for 1.2) | +0.497 ns (func), +2.448 ns (shift) | +0.497 ns (func), +2.443 ns (shift) | +0.428 ns (func), +0.751 ns (shift) | r32 |
+| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | +0.061 ns (fast)                 | +0.063 ns (fast)                 | r32 |
+| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | 135 ps                           | 114 ps                           | r32 |
+| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2); 1.2: 0.35 / 0.22 / 0.15 ns over the registers (spec. 11.4) | 0.333 / 0.202 / 0.136 ns | 0.333 / 0.201 / 0.135 ns | 0.339 / 0.202 / 0.124 ns | r32 |
+| SRAM read skew, `B_CLK` to `rd_q` | 1.2: 0.60 / 0.38 / 0.25 ns (spec. 11.4) | n/a                  | n/a                              | 0.020 / 0.014 / 0.010 ns, worst bank | r32 |
+| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2); 1.2: 3.20 / 2.05 / 1.40 ns | 3.00 / 1.90 / 1.27 ns | 3.00 / 1.90 / 1.27 ns | 2.98 / 1.88 / 1.26 ns | r32 |
+| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | hold 0.265 ns at fast, at `res_data[48]` (0.191 needed) | setup 0.988 ns at `trk_valid` at slow (0.447 needed), hold 0.363 ns at fast (0.189 needed) | r32 |
+| Register paths' ideal-clock margin | 1.2: skew budget plus 0.10 ns, 0.45 ns at slow (spec. 11.4) | n/a | n/a                          | 0.534 ns                         | r31 |
+| Size                            | about 42,600 synthesized cells (spec. 1); 1.2: counted at first synthesis (spec. 11.5) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | 44,480 synthesized, 41,631 logic cells, 54,007 placed | 44,627 synthesized, 41,348 logic cells, 55,008 placed | r32 |
+| ECO goals                       | ceilings of spec. 10.4 | n/a                            | 118 cells added (174), 31 removed (31), 0 resized, 0 moved, 341 nets rerouted (450) | n/a | r18 |
+| Frozen layout                   | ports, pins, outline, placement, clock tree | n/a         | unchanged but the listed exceptions | n/a (the pins equal 1.1's, `make g150-pin-check`) | r32 |
+| Outline                         | 4:1, 52% start (1.2: 53%), at most 2,263,160 um2 | 3008.64 x 752.22 um (2,263,159 um2), 64.1% after routing | the same outline | the same outline, 53.1% start, 65.0% after routing | r32 |
+| Sliced register to its site     | 5 um at most        | 0 um for all 872, site list reproduced | 0 um for all 872 | 0 um for all 872, the same site list | r32 |
+| Mutants caught                  | 85% and 70%         | 100% and 85%                      | 100% and 85%                     | 100% and 85% (the 1.1 RTL)       | r32 |
+| Coverage, lines and branches    | 90%                 | 99.7% and 98.7%                   | 99.7% and 99.6% (patched RTL)    | 99.7% and 99.6%                  | r32 |
+| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | 0.121% VDD, 0.103% VSS           | r32 |
+| Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | 45.34 / 55.51 / 68.17 mW | r32 |
+| DRC, LVS, antenna               | clean               | clean                             | clean                            | clean                            | r32 |
+| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | r32 to r35 |
 
 Sign-off's power check judges the typical corner, at which the figure is
 recorded in runs/signoff.csv; the slow and fast figures come from the
@@ -172,27 +233,36 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/caulk_zf.toml --only
 lock,design,bench,coverage,mutants`, the same on the patched sources of
 revision 1.1 (`make eco-src`, then `signoff run signoff/caulk_zf_eco.toml
---only lock,design,bench,coverage,mutants`), the flow from synthesis
-through placement (`make place`), `signoff run --early` on the placed
-database and the floorplan and scan target check (`make check-targets`).
-It took 7.5 minutes on 8 threads on a clean clone of commit 0dc394c.
+--only lock,design,bench,coverage,mutants`), the lock and design checks of
+the 150 MHz grade, the 1.0 flow from synthesis through placement (`make
+place`), `signoff run --early` on its placed database and the floorplan
+and scan target check (`make check-targets`), then the same three steps
+for the grade (`make g150-place`, `--early` on `build/g150/pnr/3_place.odb`,
+`make g150-check-targets`). It took 17.7 minutes on 8 threads with an
+empty HOME on a clean clone of commit 950865b, beside other runs.
 
 The sign-off build is:
 
     make signoff
 
-It removes every build result, runs the 1.0 flow from synthesis to GDS
-(`make final`), writes the 1.0 hand-off views (`make views`) and the scan
-shift power estimate (`make power-shift`). Then two lanes run side by
-side: the sign-off run of 1.0 (`signoff run signoff/caulk_zf.toml
---record`), its own checks (`make checks`) and its power at slow and fast
-(`make power-corners`); and the synthesis of the patched RTL, the ECO
-stages (`make eco-final`), the 1.1 views (`make eco-views`), the sign-off
-run of 1.1 (`signoff run signoff/caulk_zf_eco.toml --record`), its own
-checks (`make eco-checks`) and its power corners. It fails if any sign-off
-run or own check fails, after all of them have run. Its run time was
-91 minutes on 15 cores (r18); the 1.0 part alone took 70 minutes on 8
-threads in r12, and 146 minutes were seen on another machine of this kind.
+It removes every build result, then runs two lanes side by side. The
+grade's lane, on cores 8 to 14 with 7 threads, builds the grade from
+synthesis to GDS (`make g150-final`), its views (`make g150-views`) and
+scan shift power estimate, runs its sign-off (`signoff run
+signoff/caulk_zf_150.toml --record`), its own checks (`make g150-checks`)
+and its power corners. The other lane, on cores 0 to 7, builds 1.0 to
+GDS with 8 threads (`make final`), its views and scan shift power
+estimate, and then splits in two: the sign-off run of 1.0 (`--record`),
+its own checks (`make checks`) and power corners on cores 0 to 3; and
+the synthesis of the patched RTL, the ECO stages (`make eco-final`, 8
+threads as released), the 1.1 views, the sign-off run of 1.1
+(`--record`), its own checks (`make eco-checks`) and power corners on
+cores 4 to 7. It fails if any sign-off run or own check fails, after all
+of them have run. Its run time was 138 minutes on 15 cores (r32), which
+ended inside a session with room for the three release runs after it
+(r33 to r35, about 20 minutes side by side). Earlier, two levels took 91
+minutes (r18), and 146 minutes were seen for 1.0 alone on another
+machine of this kind.
 
 Each stage of the flow saves a database under `build/pnr/` and is redone
 only when the content of its inputs changes. The stages are `synth`,
@@ -205,19 +275,26 @@ in the patched netlist), `eco-open` (the 1.0 block without fill),
 `eco-patch` (cones copied, dead cells swept, new flip-flops on clock
 leaves and in the scan chains, repair of the new nets), `eco-route`,
 `eco-repair` (judged and repaired on extracted wires) and `eco-final`
-(refill, database, SPEF, GDS and picture).
+(refill, database, SPEF, GDS and picture). The grade runs the stages of
+1.0 under `build/g150/pnr/` with its own settings, which the Makefile
+sets for `GRADE=150`: the synthesis script and units of
+`flow/grade_150.mk`, the constraints file `constraints/grade_150.sdc`,
+placement repair to a 0.45 ns margin with the repair's buffer chains
+removed, and detailed routing from -0.4 ns on global route estimates.
 
 The own checks are listed below, each with its make target. Each one was
-seen to fail on a broken input (doc/verification.rst section 7). `make
-eco-checks` runs them all on the 1.1 layout.
+seen to fail on a broken input (doc/verification.rst sections 7 and 9).
+`make eco-checks` runs them all on the 1.1 layout, and `make g150-checks`
+on the grade's, with the grade's clock budgets and the pin check.
 
 | Target          | Check                                                          |
 |-----------------|----------------------------------------------------------------|
 | `scan-sim`      | a pattern shifted through all 16 scan chains and read back     |
 | `xcheck-sim`    | four-state Icarus simulation, no control output unknown after reset |
 | `slice-check`   | every sliced register within 5 um of its scripted site, site list equal to the committed reference |
-| `clock-check`   | clock skew and insertion at each corner and mode against the budgets of the specification (section 9.2), and the port slack for the chip's residual |
+| `clock-check`   | clock skew and insertion at each corner and mode against the budgets of the specification (section 9.2, for the grade section 11.4 with the SRAM read skew of each bank), and the port slack for the chip's residual |
 | `final-targets` | outline, utilization, macros, keep-outs, pins, layers, supplies, scan chains |
+| `pin-check`     | the grade only: its pin and supply tables equal to those of the 1.1 LEF |
 
 The SDC sets no slew limit on clock paths, so the project has no clock
 slew script; sign-off judges the clock-pin slew. The block is flat, so
@@ -234,18 +311,19 @@ writes where the tree's insertion and skew come from, at slow and fast
 | `tests/`              | cases, scan, four-state, slice and clock checks        |
 | `model/`              | bit-exact reference model and case generator (Tcl)    |
 | `tests/cases/`        | test inputs and expected results, written by the model |
-| `constraints/`        | SDC by clock and interface, modes `func` and `shift`  |
-| `flow/`               | ORFS synthesis settings and the project's stages       |
+| `constraints/`        | SDC by clock and interface, modes `func` and `shift`, the grade file `grade_150.sdc` |
+| `flow/`               | ORFS synthesis settings of 1.0 and of the grade, and the project's stages |
 | `flow/slices.tcl`     | slice placement script of the bank registers          |
-| `signoff/`            | sign-off configurations of both levels, locked limits, pending list |
+| `signoff/`            | sign-off configurations of the three levels, locked limits, pending list |
+| `design_150.json`     | design description of the 150 MHz grade              |
 | `doc/`                | specification, interface, floorplan, review, verification, integration |
-| `views/`              | committed LEF and Liberty views of 1.0, and of 1.1 in `views/1.1/` |
+| `views/`              | committed LEF and Liberty views of 1.0, of 1.1 in `views/1.1/` and of the grade in `views/150/` |
 | `eco/`                | revision 1.1: patches, ECO stages, the 1.1 design description |
 | `runs/`               | run table, records, sign-off figures and layout picture |
 
 ## State
 
-Release 1.1 stands at commit 6266a7f and release 1.0 at commit
-4395ba6, both signed off (see the release sections). The design review
-table (doc/design_review.rst) gives the state of each finding.
-signoff/pending is empty.
+Release 1.2 stands at commit d52ea17, release 1.1 at commit 6266a7f and
+release 1.0 at commit 4395ba6, all three signed off (see the release
+sections). The design review table (doc/design_review.rst) gives the
+state of each finding. signoff/pending is empty.
