@@ -16,16 +16,21 @@ RTL      := $(sort $(wildcard rtl/*.v))
 SDCS     := $(sort $(wildcard constraints/*.sdc))
 
 # ------------------------------------------------------------------------------
-# Speed grade
+# Derivatives
 # ------------------------------------------------------------------------------
 
-# GRADE=150 builds the 150 MHz grade of revision 1.1 through the same
+# DERIVATIVE=150 builds the 150 MHz grade of revision 1.1 through the same
 # stages, in a folder of its own, from the patched sources that make
-# eco-src writes (the g150-* targets run that first). It keeps its own
-# thread count and cores, so that its runs repeat and can stand beside a
-# build of 1.0 on cores 0 to 7.
-GRADE ?=
-ifeq ($(GRADE),)
+# eco-src writes (the g150-* targets run that first). DERIVATIVE=compact
+# places and routes revision 1.1's netlist, as the ECO synthesizes it, in
+# the compact slot (the compact-* targets run eco-synth first). Each keeps
+# its own thread count and cores, so that its runs repeat and can stand
+# beside a build of 1.0 on cores 0 to 7. GRADE=150 is the older name of
+# DERIVATIVE=150.
+GRADE      ?=
+DERIVATIVE ?= $(GRADE)
+SLICE_REFERENCE :=
+ifeq ($(DERIVATIVE),)
 LEVEL_BUILD  := $(BUILD)
 SYNTH_CONFIG := flow/config.mk
 SYNTH_FILES  := flow/config.mk
@@ -33,7 +38,7 @@ SYNTH_RTL     = $(RTL)
 GRADE_SDC    :=
 UTILIZATION  := 52.0
 GRADE_CHECKS :=
-else ifeq ($(GRADE),150)
+else ifeq ($(DERIVATIVE),150)
 LEVEL_BUILD  := $(BUILD)/g150
 SYNTH_CONFIG := flow/grade_150.mk
 SYNTH_FILES  := flow/config.mk flow/grade_150.mk flow/grade_synth.tcl
@@ -52,8 +57,24 @@ export PLACE_SETUP_MARGIN := 0.45
 # setup on global route estimates that detailed routing starts from
 # (flow/detail_route.tcl)
 export ROUTE_SETUP_GATE := -0.4
+else ifeq ($(DERIVATIVE),compact)
+LEVEL_BUILD  := $(BUILD)/compact
+GRADE_SDC    :=
+GRADE_CHECKS :=
+LEVEL_SETTINGS := flow/compact.mk
+include $(LEVEL_SETTINGS)
+export REVISION  := 1.1
+
+# starting utilization and the ceilings after placement and routing, from
+# the snapped core (Caulk-ZF specification, section 12.5)
+UTILIZATION  := 59.6
+export UTILIZATION_PLACED_MAX := 70.0
+export UTILIZATION_FINAL_MAX  := 75.0
+
+# the compact's own slice sites, committed as written by its slice stage
+SLICE_REFERENCE := tests/slices/compact_slice_sites.txt
 else
-$(error GRADE is empty or 150, not $(GRADE))
+$(error DERIVATIVE is empty, 150 or compact, not $(DERIVATIVE))
 endif
 
 SYNTH    := $(LEVEL_BUILD)/synth
@@ -61,6 +82,13 @@ PNR      := $(LEVEL_BUILD)/pnr
 STAMPS   := $(LEVEL_BUILD)/stamps
 ORFS     := $(LEVEL_BUILD)/orfs
 NETLIST  := $(SYNTH)/caulk_zf.v
+
+# The compact takes the netlist of the 1.1 ECO's synthesis itself, the
+# file that the sign-off level caulk_zf_eco names, so it has no synthesis
+# of its own.
+ifeq ($(DERIVATIVE),compact)
+NETLIST  := $(ECO)/synth/caulk_zf.v
+endif
 
 ORFS_RESULTS := $(ORFS)/results/ihp-sg13g2/caulk_zf/base
 ORFS_REPORTS := $(ORFS)/reports/ihp-sg13g2/caulk_zf/base
@@ -82,13 +110,14 @@ all: place
 # ------------------------------------------------------------------------------
 
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
-# reruns on a change of content and never on a touched date. The scratch
+# reruns on a change of content and never on a touched date. A derivative's
+# settings file (LEVEL_SETTINGS) is an input of every stage. The scratch
 # file carries the shell's process number, since the two lanes of make
 # signoff look at the same stamps at once.
 define stamp
 $(STAMPS)/$(1).sha256: $(3) FORCE
 	@mkdir -p $$(@D)
-	@scratch=$$@.new.$$$$$$$$; { sha256sum $(2) $(3); echo "sdc $(SDC)"; } > $$$$scratch; \
+	@scratch=$$@.new.$$$$$$$$; { sha256sum $(2) $(3) $(LEVEL_SETTINGS); echo "sdc $(SDC)"; } > $$$$scratch; \
 	if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; echo "stamp: $(1) changed"; fi
 endef
 
@@ -111,13 +140,15 @@ $(eval $(call stamp,final,flow/common.tcl flow/extraction.tcl flow/final.tcl flo
 
 synth: $(NETLIST)
 
+ifneq ($(DERIVATIVE),compact)
 $(NETLIST): $(STAMPS)/synth.sha256
 	@mkdir -p $(SYNTH) $(PNR)
 	env MAKEFLAGS= make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SYNTH_CONFIG) \
-	    WORK_HOME=$(CURDIR)/$(ORFS) SDC_FILE=$(abspath $(SDC)) $(if $(GRADE),VERILOG_FILES="$(abspath $(SYNTH_RTL))") \
+	    WORK_HOME=$(CURDIR)/$(ORFS) SDC_FILE=$(abspath $(SDC)) $(if $(DERIVATIVE),VERILOG_FILES="$(abspath $(SYNTH_RTL))") \
 	    clean_synth $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_REPORTS)/synth_stat.txt $(SYNTH)/synth_stat.txt
+endif
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -225,6 +256,12 @@ views: $(PNR)/6_final.odb $(PNR)/6_final.gds
 	done
 	cp $(PNR)/6_final.gds $(VIEWS)/caulk_zf.gds
 
+# Picture and table of the global route congestion, for the run records
+# (flow/congestion_image.tcl); no stage reads them.
+congestion-image: $(PNR)/5_1_grt.odb
+	QT_QPA_PLATFORM=offscreen timeout 900 taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -gui flow/congestion_image.tcl \
+	    > $(PNR)/5_1_grt_congestion.log 2>&1
+
 # Pin and supply tables of the integration notes, from the committed LEF.
 pin-table: views/caulk_zf.lef flow/pin_table.py
 	python3 flow/pin_table.py views/caulk_zf.lef doc/pins.rst
@@ -284,21 +321,49 @@ $(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
 check-targets: $(PNR)/3_place.odb
 	UTILIZATION_TARGET=$(UTILIZATION) $(OPENROAD) -log $(PNR)/check_targets.log flow/check_targets.tcl
 
+# The flows of 1.0, the grade and the compact through placement run in
+# three lanes beside the testbench checks, each into a log of its own,
+# which is printed when all have ended. The patched sources are written
+# first, so that no two lanes write them at once.
+CI_LOGS := $(BUILD)/ci
+
 ci:
-	signoff run signoff/caulk_zf.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
-	$(MAKE) eco-src
-	signoff run signoff/caulk_zf_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
-	signoff run signoff/caulk_zf_150.toml --only lock,design -j $(THREADS)
-	$(MAKE) place
-	signoff run signoff/caulk_zf.toml --early $(PNR)/3_place.odb
-	$(MAKE) check-targets
-	$(MAKE) g150-place
-	signoff run signoff/caulk_zf_150.toml --early $(BUILD)/g150/pnr/3_place.odb
-	$(MAKE) g150-check-targets
+	@mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory eco-src
+	@bash -c 'status=0; \
+	    $(MAKE) --no-print-directory place || status=1; \
+	    signoff run signoff/caulk_zf.toml --early $(PNR)/3_place.odb || status=1; \
+	    $(MAKE) --no-print-directory check-targets || status=1; \
+	    exit $$status' > $(CI_LOGS)/caulk_zf.log 2>&1 & first=$$!; \
+	bash -c 'status=0; \
+	    $(MAKE) --no-print-directory g150-place || status=1; \
+	    signoff run signoff/caulk_zf_150.toml --early $(BUILD)/g150/pnr/3_place.odb || status=1; \
+	    $(MAKE) --no-print-directory g150-check-targets || status=1; \
+	    exit $$status' > $(CI_LOGS)/caulk_zf_150.log 2>&1 & grade=$$!; \
+	bash -c 'status=0; \
+	    $(MAKE) --no-print-directory compact-place || status=1; \
+	    signoff run signoff/caulk_zf_compact.toml --early $(BUILD)/compact/pnr/3_place.odb || status=1; \
+	    $(MAKE) --no-print-directory compact-check-targets || status=1; \
+	    exit $$status' > $(CI_LOGS)/caulk_zf_compact.log 2>&1 & compact=$$!; \
+	status=0; \
+	signoff run signoff/caulk_zf.toml --only lock,design,bench,coverage,mutants -j $(THREADS) || status=1; \
+	signoff run signoff/caulk_zf_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) || status=1; \
+	signoff run signoff/caulk_zf_150.toml --only lock,design -j $(THREADS) || status=1; \
+	signoff run signoff/caulk_zf_compact.toml --only lock,design -j $(THREADS) || status=1; \
+	wait $$first || status=1; \
+	wait $$grade || status=1; \
+	wait $$compact || status=1; \
+	for level in caulk_zf caulk_zf_150 caulk_zf_compact; do \
+	    echo "== flow of $$level through placement"; cat $(CI_LOGS)/$$level.log; \
+	done; \
+	for level in caulk_zf caulk_zf_150 caulk_zf_compact; do \
+	    echo "== $$level"; grep -a -E "^(PASS|FAIL|ERROR|SIGNOFF|check_targets)" $(CI_LOGS)/$$level.log; \
+	done; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/orfs $(BUILD)/views $(BUILD)/sims \
-	    $(BUILD)/checks $(ECO) $(BUILD)/g150
+	    $(BUILD)/checks $(ECO) $(BUILD)/g150 $(BUILD)/compact
 
 # ------------------------------------------------------------------------------
 # Revision 1.1: patched sources and their synthesis
@@ -320,6 +385,9 @@ $(eval $(call stamp,eco_synth,$(SDCS) flow/config.mk $(addprefix $(ECO_SRC)/,$(R
 
 eco-src: $(ECO_SRC)/applied
 
+# The compact derivative reads the netlist that eco-synth writes, which
+# compact-TARGET brings up to date first, so it has no rule for it here.
+ifneq ($(DERIVATIVE),compact)
 $(ECO_SRC)/applied: $(STAMPS)/eco_src.sha256
 	rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)/tests
@@ -339,6 +407,7 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
 	    clean_synth $(CURDIR)/$(ECO_ORFS)/results/ihp-sg13g2/caulk_zf/base/1_2_yosys.v
 	cp $(ECO_ORFS)/results/ihp-sg13g2/caulk_zf/base/1_2_yosys.v $@
 	cp $(ECO_ORFS)/reports/ihp-sg13g2/caulk_zf/base/synth_stat.txt $(ECO)/synth/synth_stat.txt
+endif
 
 # The result files of the 1.1 cases come from the patched model. This
 # target writes them again and renews eco/cases.patch from them.
@@ -463,11 +532,11 @@ CHECKS    := $(LEVEL_BUILD)/checks
 
 slice-check: $(FINAL_ODB)
 	@mkdir -p $(CHECKS)
-	SLICE_DB=$(FINAL_ODB) SLICE_SITES=$(PNR)/slice_sites.txt \
+	SLICE_DB=$(FINAL_ODB) SLICE_SITES=$(PNR)/slice_sites.txt SLICE_REFERENCE=$(SLICE_REFERENCE) \
 	    $(OPENROAD) -log $(CHECKS)/slice_check.log tests/slices/slice_check.tcl
 
 clock-check: $(FINAL_ODB)
-	CLOCK_GRADE=$(GRADE) tclsh tests/clocks/clock_checks.tcl $(FINAL_ODB) $(dir $(FINAL_ODB))6_final.spef \
+	CLOCK_BUDGETS=$(DERIVATIVE) tclsh tests/clocks/clock_checks.tcl $(FINAL_ODB) $(dir $(FINAL_ODB))6_final.spef \
 	    $(CHECKS)/clocks
 
 final-targets: $(FINAL_ODB)
@@ -508,26 +577,37 @@ eco-checks: $(ECO_PNR)/6_final.odb
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
 	echo "eco checks: all passed"
 
-# From a clean build, two lanes run side by side on cores of their own.
-# The grade's lane (cores 8 to 14) builds the 150 MHz grade to GDS, its
-# views, its sign-off run, recorded, its own checks and power corners.
-# The other (cores 0 to 7) builds 1.0 to GDS and its views, then splits in
-# two: the sign-off run of 1.0, recorded, its own checks and power corners
-# on cores 0 to 3; and the ECO of 1.1, its views, its sign-off run,
-# recorded, its own checks and power corners on cores 4 to 7. The ECO
-# keeps the 8 threads of its release build, so that it repeats. Every run
-# and check goes ahead when one fails, and the target fails at the end.
+# From a clean build, three lanes run side by side. The patched sources
+# are written first, so that no two lanes write them at once. The grade's
+# lane (cores 8 to 14) builds the 150 MHz grade to GDS, its views, its
+# sign-off run, recorded, its own checks and power corners. The compact's
+# lane does the same for the compact derivative, with 7 threads on any
+# core, after the synthesis of the patched RTL that the ECO shares. The
+# third lane (cores 0 to 7) builds 1.0 to GDS and its views, then splits
+# in two: the sign-off run of 1.0, recorded, its own checks and power
+# corners on cores 0 to 3; and the ECO of 1.1, its views, its sign-off
+# run, recorded, its own checks and power corners on cores 4 to 7. Every
+# level keeps the thread count of its release build, so that it repeats.
+# Every run and check goes ahead when one fails, and the target fails at
+# the end.
 LOGS := $(BUILD)/logs
 
 signoff:
 	$(MAKE) clean-flow
 	@mkdir -p $(LOGS)
+	$(MAKE) --no-print-directory eco-src
 	@taskset -c 8-14 bash -c 'status=0; \
 	    $(MAKE) --no-print-directory g150-final g150-views g150-power-shift || status=1; \
 	    signoff run signoff/caulk_zf_150.toml --record -j 7 || status=1; \
 	    $(MAKE) --no-print-directory g150-checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_150 THREADS=7 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf_150.log 2>&1 & grade=$$!; \
+	taskset -c 0-14 bash -c 'status=0; \
+	    $(MAKE) --no-print-directory compact-final compact-views compact-power-shift || status=1; \
+	    signoff run signoff/caulk_zf_compact.toml --record -j 7 || status=1; \
+	    $(MAKE) --no-print-directory compact-checks || status=1; \
+	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_compact THREADS=7 || status=1; \
+	    exit $$status' > $(LOGS)/signoff_caulk_zf_compact.log 2>&1 & compact=$$!; \
 	status=0; \
 	taskset -c 0-7 $(MAKE) --no-print-directory final views power-shift > $(LOGS)/build_caulk_zf.log 2>&1 || status=1; \
 	taskset -c 0-3 bash -c 'status=0; \
@@ -544,8 +624,9 @@ signoff:
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$grade || status=1; \
+	wait $$compact || status=1; \
 	grep -a -E '^(FAIL|ERROR)' $(LOGS)/build_caulk_zf.log; \
-	for level in caulk_zf caulk_zf_eco caulk_zf_150; do \
+	for level in caulk_zf caulk_zf_eco caulk_zf_150 caulk_zf_compact; do \
 	    echo "== $$level"; grep -a -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|checks|eco checks|build/power)' $(LOGS)/signoff_$$level.log; \
 	done; \
 	exit $$status
@@ -557,4 +638,14 @@ signoff:
 # make g150-TARGET runs TARGET for the grade, on the patched sources.
 g150-%: FORCE
 	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory GRADE=150 $*
+	$(MAKE) --no-print-directory DERIVATIVE=150 $*
+
+# ------------------------------------------------------------------------------
+# Compact derivative
+# ------------------------------------------------------------------------------
+
+# make compact-TARGET runs TARGET for the compact derivative, on the
+# netlist of the 1.1 ECO's synthesis.
+compact-%: FORCE
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory DERIVATIVE=compact $*

@@ -45,10 +45,14 @@ lassign [cell_figures] cells cell_area
 # ------------------------------------------------------------------------------
 
 # Derived in the floorplan document from the first synthesis: 4:1 at 52%.
-# The core edges lie on whole sites and rows from the die origin, so that
-# the tracks below fall on the cell grid.
+# The compact derivative gives its slot in FLOOR_DIE_UM. The core edges lie
+# on whole sites and rows from the die origin, so that the tracks below
+# fall on the cell grid.
 set die_width    3008.64
 set die_height    752.22
+if {[info exists ::env(FLOOR_DIE_UM)]} {
+    lassign $::env(FLOOR_DIE_UM) die_width die_height
+}
 set margin_x       11.52
 set margin_y       11.34
 
@@ -287,5 +291,98 @@ dict for {bank name} $banks {
     }
     lappend boxes $edges
 }
+
+# ------------------------------------------------------------------------------
+# Zones after scan against their free rows
+# ------------------------------------------------------------------------------
+
+# Every flip-flop becomes its scan twin in the next stage, so each unit's
+# area is counted with the twins' area. The free rows of a zone are its
+# rows' length inside the zone's x span, keep-outs and macros cut away.
+# LAYER_TABLE_ZONE names the zone that takes the layer table.
+set scan_growth {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set layer_table_zone centre
+if {[info exists ::env(LAYER_TABLE_ZONE)]} {
+    set layer_table_zone $::env(LAYER_TABLE_ZONE)
+}
+
+set column_right [list]
+foreach x $column_x {
+    lappend column_right [expr {$x + $sram_width}]
+}
+set zone_edges [list \
+    west     $core_left [lindex $column_x 0] \
+    column_0 [lindex $column_x 0] [expr {([lindex $column_right 0] + [lindex $column_x 1]) / 2}] \
+    column_1 [expr {([lindex $column_right 0] + [lindex $column_x 1]) / 2}] $centre_left \
+    centre   $centre_left $centre_right \
+    column_2 $centre_right [expr {([lindex $column_right 2] + [lindex $column_x 3]) / 2}] \
+    column_3 [expr {([lindex $column_right 2] + [lindex $column_x 3]) / 2}] [lindex $column_right 3] \
+    east     [lindex $column_right 3] $core_right]
+
+proc zone_of_x {x} {
+    foreach {zone left right} $::zone_edges {
+        if {$x >= $left && $x < $right} {
+            return $zone
+        }
+    }
+    return east
+}
+
+set scan_area [dict create]
+foreach {zone left right} $zone_edges {
+    dict set scan_area $zone 0
+    dict set free_area $zone 0
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set path [split $name /]
+    set unit [expr {[llength $path] > 1 ? [lindex $path 0] : "top"}]
+    if {[regexp {^g_(bank|lane)\[(\d+)\]} $unit -> kind bank]} {
+        set zone column_[expr {$bank / 2}]
+    } elseif {$unit eq "layer_table"} {
+        set zone $layer_table_zone
+    } elseif {[dict exists $zone_of $unit]} {
+        set zone west
+    } else {
+        set zone centre
+    }
+    set cell [$master getName]
+    if {[dict exists $scan_growth $cell]} {
+        set master [[ord::get_db] findMaster [dict get $scan_growth $cell]]
+    }
+    dict set scan_area $zone [expr {[dict get $scan_area $zone] + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach {zone left right} $zone_edges {
+        set span [expr {min([$box xMax] / 1000.0, $right) - max([$box xMin] / 1000.0, $left)}]
+        if {$span > 0} {
+            dict set free_area $zone [expr {[dict get $free_area $zone] + $span * [$box dy] / 1000.0}]
+        }
+    }
+}
+
+set report [open $pnr_dir/2_1_floorplan.zones w]
+puts $report [format "%-9s %9s %9s %11s %11s %7s" zone x_left x_right scan_um2 free_um2 density]
+set total_scan 0
+set total_free 0
+foreach {zone left right} $zone_edges {
+    set area [dict get $scan_area $zone]
+    set free [dict get $free_area $zone]
+    set total_scan [expr {$total_scan + $area}]
+    set total_free [expr {$total_free + $free}]
+    puts $report [format "%-9s %9.2f %9.2f %11.0f %11.0f %6.1f%%" $zone $left $right $area $free \
+        [expr {$free > 0 ? 100.0 * $area / $free : 0}]]
+}
+puts $report [format "%-9s %9s %9s %11.0f %11.0f %6.1f%%" core "" "" $total_scan $total_free \
+    [expr {100.0 * $total_scan / $total_free}]]
+close $report
 
 save_stage 2_1_floorplan
