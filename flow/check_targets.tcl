@@ -73,13 +73,56 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # After placement the cells must leave room for the tree, hold buffers and
-# diodes; the routed layout only has to stay routable.
+# diodes; the routed layout only has to stay routable. The compact
+# derivative has ceilings of its own (UTILIZATION_PLACED_MAX,
+# UTILIZATION_FINAL_MAX), derived in the specification from its core.
+set placed_ceiling 65.0
+set final_ceiling  70.0
+if {[info exists ::env(UTILIZATION_PLACED_MAX)]} {
+    set placed_ceiling $::env(UTILIZATION_PLACED_MAX)
+    set final_ceiling  $::env(UTILIZATION_FINAL_MAX)
+}
 if {[string match 6_* [file tail $placed_db]]} {
-    verdict [expr {$placed_utilization <= 70.0}] utilization_final \
-        [format "%.1f%% after routing, at most 70" $placed_utilization]
+    verdict [expr {$placed_utilization <= $final_ceiling}] utilization_final \
+        [format "%.1f%% after routing, at most %s" $placed_utilization $final_ceiling]
 } else {
-    verdict [expr {$placed_utilization <= 65.0}] utilization_placed \
-        [format "%.1f%% after scan and repair, at most 65" $placed_utilization]
+    verdict [expr {$placed_utilization <= $placed_ceiling}] utilization_placed \
+        [format "%.1f%% after scan and repair, at most %s" $placed_utilization $placed_ceiling]
+}
+
+# cell area by zone as placed, against the zones' free rows at the floorplan
+set zones_file [file join [file dirname $placed_db] 2_1_floorplan.zones]
+if {[file isfile $zones_file]} {
+    set channel [open $zones_file]
+    set zone_rows {}
+    foreach line [lrange [split [read $channel] \n] 1 end] {
+        if {[llength $line] == 6} {
+            lappend zone_rows $line
+        }
+    }
+    close $channel
+    set placed_area [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        foreach row $zone_rows {
+            lassign $row zone left right
+            if {$x >= $left && $x < $right} {
+                dict incr placed_area $zone [expr {round([um [$master getWidth]] * [um [$master getHeight]])}]
+                break
+            }
+        }
+    }
+    foreach row $zone_rows {
+        lassign $row zone left right planned free planned_density
+        set area [expr {[dict exists $placed_area $zone] ? [dict get $placed_area $zone] : 0}]
+        puts [format "zone %-9s placed %8d um2, %5.1f%% of its free rows, %s at the floorplan" \
+            $zone $area [expr {100.0 * $area / $free}] $planned_density]
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -25,7 +25,7 @@ set limits {
 }
 set port_share 0.15
 
-# The 150 MHz grade (CLOCK_GRADE=150) has clk budgets of its own. Its
+# The 150 MHz grade (CLOCK_BUDGETS=150) has clk budgets of its own. Its
 # register paths are closed to an ideal margin of the global skew plus
 # 0.10 ns (0.45 ns at slow), so that skew is taken over the register clock
 # pins alone. Each SRAM read keeps 0.70 ns of ideal margin at 6.66 ns, less
@@ -37,15 +37,26 @@ set grade_limits {
     fast {skew 0.15 read_skew 0.25 insertion 1.40}
 }
 
-set grade ""
-if {[info exists ::env(CLOCK_GRADE)]} {
-    set grade $::env(CLOCK_GRADE)
+# The compact derivative (CLOCK_BUDGETS=compact) has clk budgets of its
+# own, derived by the rule of section 9.2 from its own clock diagnosis.
+set compact_limits {
+    slow {skew 0.39 insertion 3.85}
+    typ  {skew 0.25 insertion 2.40}
+    fast {skew 0.17 insertion 1.65}
 }
-if {$grade ni {"" 150}} {
-    utl::error FLW 180 "CLOCK_GRADE $grade is neither empty nor 150"
+
+set budgets ""
+if {[info exists ::env(CLOCK_BUDGETS)]} {
+    set budgets $::env(CLOCK_BUDGETS)
 }
-if {$grade ne ""} {
+if {$budgets ni {"" 150 compact}} {
+    utl::error FLW 180 "CLOCK_BUDGETS $budgets is neither empty, 150 nor compact"
+}
+set grade [expr {$budgets eq "150" ? "150" : ""}]
+if {$budgets eq "150"} {
     dict set limits clk $grade_limits
+} elseif {$budgets eq "compact"} {
+    dict set limits clk $compact_limits
 }
 
 # CLOCK_LIMIT_SCALE only tightens the limits, to show that the check fails.

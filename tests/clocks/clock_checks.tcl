@@ -16,15 +16,17 @@ set modes   {func shift}
 set threads 2
 set jobs    2
 
-# 137 MHz levels with CLOCK_GRADE empty, the 150 MHz grade with 150
-set grade ""
-if {[info exists ::env(CLOCK_GRADE)]} {
-    set grade $::env(CLOCK_GRADE)
+# 137 MHz levels with CLOCK_BUDGETS empty, the 150 MHz grade with 150 and
+# the compact derivative with compact
+set budgets ""
+if {[info exists ::env(CLOCK_BUDGETS)]} {
+    set budgets $::env(CLOCK_BUDGETS)
 }
-if {$grade ni {"" 150}} {
-    puts stderr "clock_checks: CLOCK_GRADE $grade is neither empty nor 150"
+if {$budgets ni {"" 150 compact}} {
+    puts stderr "clock_checks: CLOCK_BUDGETS $budgets is neither empty, 150 nor compact"
     exit 2
 }
+set grade [expr {$budgets eq "150" ? "150" : ""}]
 set banks 8
 
 set ::env(CLOCK_DB)   $database
@@ -158,6 +160,8 @@ puts $handle "database $database"
 puts $handle "parasitics $spef"
 if {$grade ne ""} {
     puts $handle "grade $grade MHz"
+} elseif {$budgets ne ""} {
+    puts $handle "budgets $budgets"
 }
 foreach line [concat $lines $failures] {
     puts $handle $line

@@ -85,8 +85,30 @@ if {[setting SLICE_UPDATE 0] eq "1"} {
     puts "reference $reference_file rewritten"
 }
 
+# A reference that is itself a sites list (the compact derivative's) is
+# compared line by line.
 set reference [dict create]
-if {[file isfile $reference_file]} {
+if {[file extension $reference_file] eq ".txt"} {
+    if {![file isfile $reference_file]} {
+        utl::error FLW 93 "no reference sites list at $reference_file"
+    }
+    set channel [open $reference_file r]
+    fconfigure $channel -translation binary
+    set reference_lines [lsearch -all -inline -not -regexp [split [string trimright [read $channel] \n] \n] {^#}]
+    close $channel
+    set first_difference ""
+    for {set index 0} {$index < max([llength $lines], [llength $reference_lines])} {incr index} {
+        if {[lindex $lines $index] ne [lindex $reference_lines $index]} {
+            set first_difference "first difference at line [expr {$index + 1}]: '[lindex $lines $index]'"
+            break
+        }
+    }
+    dict set reference sha256 [expr {$first_difference eq "" ? $digest : "differs"}]
+    dict set reference lines [llength $reference_lines]
+    if {$first_difference ne ""} {
+        puts $first_difference
+    }
+} elseif {[file isfile $reference_file]} {
     set channel [open $reference_file r]
     foreach line [split [read $channel] \n] {
         if {[llength $line] == 2 && ![string match #* $line]} {
