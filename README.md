@@ -218,11 +218,14 @@ The build uses the tools of the chip machine as installed: Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Tcl 8.6 and the IHP SG13G2
 PDK (`$PDK_ROOT/ihp-sg13g2`). Sign-off is the installed command
-`signoff`, a tool the project needs, configured in
+`signoff`, a tool the project needs, configured for each level:
 `signoff/caulk_zf.toml` (revision 1.0) and `signoff/caulk_zf_eco.toml`
 (revision 1.1), both with the locked limits in
-`signoff/caulk_zf.limits.toml`. Only its verdict SIGNOFF PASS counts as
-signed off. The ECO patches are applied with `patch`.
+`signoff/caulk_zf.limits.toml`; `signoff/caulk_zf_150.toml` (the
+150 MHz grade) with those in `signoff/caulk_zf_150.limits.toml`; and
+`signoff/caulk_zf_compact.toml` (the compact derivative) with those in
+`signoff/caulk_zf_compact.limits.toml`. Only its verdict SIGNOFF PASS
+counts as signed off. The ECO patches are applied with `patch`.
 
 ## Build and test
 
