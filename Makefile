@@ -73,6 +73,9 @@ export UTILIZATION_FINAL_MAX  := 75.0
 
 # the compact's own slice sites, committed as written by its slice stage
 SLICE_REFERENCE := tests/slices/compact_slice_sites.txt
+
+PIN_TABLE_LEF := views/compact/caulk_zf.lef
+PIN_TABLE_DOC := doc/pins_compact.rst
 else
 $(error DERIVATIVE is empty, 150 or compact, not $(DERIVATIVE))
 endif
@@ -262,9 +265,13 @@ congestion-image: $(PNR)/5_1_grt.odb
 	QT_QPA_PLATFORM=offscreen timeout 900 taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -gui flow/congestion_image.tcl \
 	    > $(PNR)/5_1_grt_congestion.log 2>&1
 
-# Pin and supply tables of the integration notes, from the committed LEF.
-pin-table: views/caulk_zf.lef flow/pin_table.py
-	python3 flow/pin_table.py views/caulk_zf.lef doc/pins.rst
+# Pin and supply tables of the integration notes, from the committed LEF
+# (the compact derivative's from its own).
+PIN_TABLE_LEF ?= views/caulk_zf.lef
+PIN_TABLE_DOC ?= doc/pins.rst
+
+pin-table: $(PIN_TABLE_LEF) flow/pin_table.py
+	python3 flow/pin_table.py $(PIN_TABLE_LEF) $(PIN_TABLE_DOC)
 
 # Where the clk tree's insertion and skew come from, slow and fast
 # (flow/clock_diagnosis.tcl), on the final database.

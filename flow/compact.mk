@@ -28,3 +28,14 @@ export LANE_STRIP_ROWS     := 14
 # ideal-clock margin of the register paths, so that the skew budget at slow,
 # this margin less 0.10 ns, covers the tree (specification, section 12.8)
 export PLACE_SETUP_MARGIN  := 0.55
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Setup on global route estimates that detailed routing starts from
+# (flow/detail_route.tcl). On the compact's own first route (run r40) the
+# worst endpoints of every unit came out 0.57 to 0.63 ns better extracted
+# than on the estimates for register paths, and 0.21 ns better for the
+# track input, the smallest gain.
+export ROUTE_SETUP_GATE := -0.20

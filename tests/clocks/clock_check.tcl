@@ -38,11 +38,14 @@ set grade_limits {
 }
 
 # The compact derivative (CLOCK_BUDGETS=compact) has clk budgets of its
-# own, derived by the rule of section 9.2 from its own clock diagnosis.
+# own, derived by the rule of section 9.2 from its own clock diagnosis
+# (section 12.8). Its register paths are repaired to a 0.55 ns ideal
+# margin at placement, so the smallest margin, and with it the skew
+# budget, is larger than 1.0's.
 set compact_limits {
-    slow {skew 0.39 insertion 3.85}
-    typ  {skew 0.25 insertion 2.40}
-    fast {skew 0.17 insertion 1.65}
+    slow {skew 0.63 insertion 3.85}
+    typ  {skew 0.39 insertion 2.40}
+    fast {skew 0.26 insertion 1.65}
 }
 
 set budgets ""
