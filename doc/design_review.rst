@@ -13,7 +13,7 @@ The plan was read against the requirements alone, and each fault below was
 shown by a concrete failing case. The plan was then changed as the fix
 column says. The last column names the testbench run (``+test=NAME``) or
 the layout run that covers the case. The state of each row is given in
-section 6.
+section 7.
 
 The findings of the first review are given in the table below.
 
@@ -256,7 +256,72 @@ G9    Placement repair to the 0.45 ns margin      medium    The grade's placemen
       path and left it at -0.599 ns (run r24).              sizing (specification 11.5)
 ====  ==========================================  ========  ==========================================  ==============================
 
-6 State
+6 Review of the compact derivative
+==================================
+
+The plan of the compact derivative (specification section 12) and its
+limits were read against the requirements, the plan and the measured
+floorplan, clock and routing figures of the released block, across
+budgets, limits and mode changes, and operation. Each fault below was
+shown by a failing case, and the plan was changed as the fix column says.
+The outline was kept. Rows C4 to C6 were found in the compact's runs.
+
+The findings are given in the table below.
+
+====  ==========================================  ========  ==========================================  ==============================
+No    Failing case                                Severity  Fix                                         Test or run
+====  ==========================================  ========  ==========================================  ==============================
+C1    The compact could not be placed with 1.0's  high      Zones budgeted after scan against all free  first global placement of the
+      settings, and the spill was under-sized.              rows, and 120,000 to 140,000 um² leaves     compact with its density and
+      Snapped to rows, the core is 2,816.64 x               the centre. The placer's density and        zone densities (run r36,
+      684.18 um and the band 389.34 um. The                 padding are derived from the whole core     runs/compact_r36.rst),
+      centre's units fill 78.5% of its 655,300              (specification 12.3 and 12.4)               floorplan target check
+      um² of free rows before scan, and a spill                                                         (``make compact-check-targets``)
+      of 80,000 to 100,000 um² leaves it at 73
+      to 77% after scan. The movable cells after
+      scan with the one-site padding need 0.665
+      of the free rows, so placement at 1.0's
+      density of 0.60 aborts (GPL-0302).
+C2    Spilling the slot contexts lengthened the   high      The slot contexts stay whole in the centre  placed and routed timing of
+      worst register paths. They run through the            between the vote sequencer and the refit.   the slot-select paths with
+      combinational slot context read (vote                 The layer table (registered read before     their ideal margins (run r36
+      sequencer ``vs_slot`` to ``hit_z``, 0.470             the transform, written from the west        and the routed run), clock
+      ns of ideal margin, and refit slot select             register port) leaves the centre for the    check against the compact's
+      to the context word). A spill 650 um from             band of column 1. The skew budget is        derived budgets
+      the vote sequencer adds a select and data             derived again from the compact's clock      (``make compact-checks``)
+      round trip of about 1,300 um, about 0.55              diagnosis by the rule of specification 9.2
+      ns, so the margin falls below zero. The               (specification 12.8)
+      spill had been chosen for the fewest paths
+      into the lanes, which is not what binds.
+C3    The utilization ceilings were derived from  low       Start at 59.6%. Ceilings of 75% after       floorplan and final target
+      a core that the rows cannot give. The                 routing and 70% after placement (row C6),   checks on the compact
+      unsnapped core height of 687.32 um gave               derived in specification 12.5 from the
+      about 72% after routing. In the snapped               snapped core
+      core, 1.1's routed area gives 72.5% and
+      the grade's 73.5%, so a 72% ceiling fails
+      at 1.1's growth.
+C4    The layer table takes 176,000 um² after     medium    A placement region sized by its fill        run r36 (zone report at the
+      scan (146,248 um² before), not the 123,000            (0.55) covers the bands of columns 0 and 1  floorplan, placed zone
+      um² planned. That is 5% more than the                 and 208 um of the centre's band             densities)
+      whole band of column 1 (167,438 um² of                (specification 12.3)
+      free rows), so it cannot stand in column 1
+      alone.
+C5    The placer keeps every other cell out of a  high      The region leaves a lane strip of 14 rows   run r36 (global and legal
+      region, and repair buffers join none. A               (52.92 um) along each macro row for the     placement)
+      region over the whole band of columns 0               slices, the lanes and the repair buffers,
+      and 1, lanes included, at a fill of 0.62,             at a fill of 0.55 (specification 12.3 and
+      diverged (overflow 0.198) and left 488                12.4)
+      cells that legal placement could not
+      place, with west units pushed over the
+      macro rows.
+C6    The placed ceiling rested on 67.3% for      low       Ceiling after placement of 70%, derived in  floorplan target check
+      1.0's placed area in this core. The placed            specification 12.5                          (``make compact-check-targets``)
+      area of 1.0's release build (1,329,986
+      um²) is 69.0% of it, so a 69% ceiling
+      fails at 1.0's area.
+====  ==========================================  ========  ==========================================  ==============================
+
+7 State
 =======
 
 The state of each row is given in the table below. Bench runs are those
@@ -346,4 +411,18 @@ G7    r31: ``trk_valid`` keeps 0.988 ns at slow on the routed grade, against
 G8    runs r23 to r28 (runs/grade_r22_r29.rst); the flow keeps r23's mapping
 G9    r27: placed worst slack +0.298 ns after the chains were removed, against
       -0.599 ns in r24
+C1    closed by the placement of r36: the layer table region and a density of 0.70
+      without padding, global placement converged at iteration 944, placed zone
+      densities 43.8% to 71.0% (specification 12.4)
+C2    r36 placed with ideal clocks: worst register path +0.228 ns at slow,
+      ``refit/rf_slot[1]`` to ``refit/word[47]``, no vote sequencer path below 0.6
+      ns. Open until the routed run and the clock check against the derived budgets
+C3    closed in specification 12.5. The placed check passes in r36 at 69.0% against
+      70%
+C4    closed. r36: the region holds the table's 7,775 cells (168,195 um² after scan)
+      from x 90.32 to 1,168.88, and columns 0 and 1 are placed at 58.3% and 71.0%
+C5    closed. r36 converged at iteration 944 with the lane strips, and legal
+      placement placed every cell
+C6    closed in specification 12.5. r36 places at 69.0% (1,330,020 um²) against the
+      ceiling of 70%
 ====  ==============================================================================

@@ -219,3 +219,69 @@ the lower half of its band and back west along the upper half, so both
 ends lie near the scan pins. A synchronizer's first stage is always
 followed by its second stage, so no chain ends on a first stage. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+10 Compact derivative
+=====================
+
+The compact derivative places revision 1.1's netlist in a slot of 2,840 x
+710 um (specification, section 12). Its floorplan follows the rules of
+sections 2 to 9 on the smaller outline. The main figures are given in the
+table below beside those of release 1.0.
+
+=============================  ===============================  ===============================
+Item                           Release 1.0                      Compact
+=============================  ===============================  ===============================
+Die                            3,008.64 x 752.22 um             2,840.00 x 710.00 um
+Core                           2,985.60 x 729.54 um             2,816.64 x 684.18 um
+Core area                      2,178,115 um²                    1,927,089 um²
+Rows                           193                              181
+Band between the keep-outs     115 rows (434.70 um)             103 rows (389.34 um)
+North row (R0), pin edge       y 601.02                         y 555.66
+South row (MX), pin edge       y 151.20                         y 151.20
+Bank columns, x (um)           100.32, 540.48, 2,107.20,        100.32, 540.48, 1,938.24,
+                               2,547.36                         2,378.40
+Centre, x (um)                 960.43 to 2,107.20               960.43 to 1,938.24
+Centre width                   1,146.77 um                      977.81 um
+Starting utilization           52.7%                            59.6%
+=============================  ===============================  ===============================
+
+The starting utilizations count the released netlists before scan, 1.0's
+(688,046 um²) and 1.1's (688,287 um²), with the macros. The margins, the
+keep-outs, the column step and the pair gap are those of release 1.0, so
+the whole loss of length comes out of the centre and the loss of height
+out of the band.
+
+The zones keep their order along x. Their cell areas after scan against
+their free rows are given in the specification (section 12.3). The centre
+cannot hold the layer table, which leaves it for a placement region over
+the bands of bank columns 0 and 1, from x 90.32 to 1,168.88 and y 211.68
+to 495.18, at a fill of 0.55. The region leaves a lane strip of 14 rows
+(52.92 um) along each macro row, where the slices, the lanes and the
+repair buffers are placed. The slot contexts stay in the centre. Global
+placement runs at a density of 0.70 without padding (specification,
+section 12.4).
+
+The pins keep the sides, order, layers and pitches of section 5, in
+groups centred as the table below gives.
+
+===========================================  =====  ======  =====  ===========
+Ports                                        Edge   Layer   Pitch  Centre
+===========================================  =====  ======  =====  ===========
+``trk_valid``, ``trk_last``,                 north  Metal4  4.80   x 1,449.34
+``trk_ready``, ``trk_data``
+``res_valid``, ``res_ready``,                south  Metal4  4.80   x 1,449.34
+``res_data``
+``rst_n``, ``clk``, ``cfg_clk``,             west   Metal3  10.08  y 355.00
+``cfg_rst_n``
+``cfg_req``, ``cfg_we``, ``cfg_ack``,        west   Metal3  3.36   y 545.00
+``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
+``test_mode``, ``scan_en``, ``scan_in``,     west   Metal3  5.04   y 205.00
+``scan_out``
+===========================================  =====  ======  =====  ===========
+
+The stream pins lie in the middle of the centre zone. On the west edge the
+clocks and resets stand at the middle, the register port 190 um above it
+and test 150 um below, as in 1.0. The power grid, clock structure, bank
+slices and scan chains follow sections 6 to 9, found by query on the new
+macro places. The slice sites of the compact are committed as its
+reference (``tests/slices/compact_slice_sites.txt``).

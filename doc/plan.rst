@@ -866,3 +866,305 @@ The RTL is not changed for the grade. If the register paths cannot be
 closed by implementation after three different, well-founded attempts,
 the grade stays pending with its best slack, and its run record names the
 RTL change that its worst paths call for.
+
+12 Compact derivative
+=====================
+
+The compact derivative is revision 1.1's netlist placed and routed again
+at 137 MHz, for a chip with less room, in a slot of the same 4:1 shape
+that is 10.9% smaller than the outline of release 1.0. Its sign-off level
+is ``caulk_zf_compact``. The floorplan is derived again from the data
+flow, with the rules of release 1.0 wherever the slot allows them, and is
+given beside 1.0's in the floorplan document (Caulk-ZF floorplan, section
+10). The released levels ``caulk_zf``, ``caulk_zf_eco`` and
+``caulk_zf_150`` stay as they are.
+
+12.1 Targets
+------------
+
+The targets of the compact derivative are given in the table below beside
+those of revision 1.1.
+
+=============================  ===============================  ===============================
+Item                           ``caulk_zf_eco`` (1.1)           ``caulk_zf_compact``
+=============================  ===============================  ===============================
+Outline                        3,008.64 x 752.22 um             slot of 2,840 x 710 um (4:1)
+Die area (``die_area_um2``)    at most 2,263,160 um²            at most 2,016,400 um²
+Starting utilization           52.7%                            59.6% (12.2)
+Utilization after placement    at most 65%                      at most 70% (12.5)
+Utilization after routing      at most 70%                      at most 75% (12.5)
+Pins                           sides, order, layers and         the same (12.6)
+                               pitches of release 1.0
+Netlist                        patched RTL synthesized with     the netlist that
+                               the settings of release 1.0      ``caulk_zf_eco`` names
+=============================  ===============================  ===============================
+
+Every other target is that of revision 1.1: the function and ``ID``
+(0x435A0101), the clocks, the port budgets and uncertainties, the modes,
+the static IR drop, the routing layers, the track interval and latency,
+and the slice rule. The level is configured in
+``signoff/caulk_zf_compact.toml``, which includes the locked limits
+``signoff/caulk_zf_compact.limits.toml``.
+
+12.2 Outline and macro rows
+---------------------------
+
+With the margins of release 1.0, 24 sites (11.52 um) in x and 3 rows
+(11.34 um) in y, the slot snaps to the core given in the table below.
+
+=======================  ==============================================
+Item                     Value
+=======================  ==============================================
+Die                      2,840.00 x 710.00 um, 2,016,400 um²
+Core                     2,816.64 x 684.18 um, 1,927,089 um²
+Core corners             (11.52, 11.34) to (2,828.16, 695.52) um
+Sites and rows           5,868 sites, 181 rows
+=======================  ==============================================
+
+The macros (419.95 x 136.97 um) keep the rules of release 1.0. Each pin
+edge lies on a row boundary 37 rows (139.86 um) from the core edge, which
+puts the north row (R0) at y 555.66 and the south row (MX) at y 14.23. The
+bank columns stand at x 100.32, 540.48, 1,938.24 and 2,378.40. The two
+columns of each pair keep 1.0's step of 440.16 um and gap of 20.16 um, and
+column 3 stands as far from the east core edge as in 1.0.
+
+The slot is about 170 um shorter than 1.0's outline, and the whole loss
+comes out of the centre, which runs from x 960.43 to 1,938.24 (977.81 um,
+against 1,146.77 um in 1.0). The band between the keep-outs keeps 103
+rows (389.34 um), against 115 in 1.0.
+
+The cells of the 1.1 netlist after synthesis, without the buffers that
+ABC inserts, take 688,287 um² (run r36), and the macros 460,164 um². Over
+the compact core they start at (688,287 + 460,164) / 1,927,089 = 59.6%.
+The starting utilization is set by the slot, not by the cells. The 52%
+target from which release 1.0 derived its outline (Caulk-ZF floorplan,
+section 2) does not apply.
+
+12.3 Zones after scan
+---------------------
+
+The zones keep the order of release 1.0 along x. The floorplan stage
+(``flow/floorplan.tcl``) writes a zone report, ``2_1_floorplan.zones``,
+which sets each zone's cell area after scan replacement against the
+zone's free rows, with every flip-flop counted as its scan twin. The
+report of run r36 is given in the table below, with the layer table
+counted in column 1.
+
+==========  =======================  ================  ================  =========
+Zone        x (um)                   After scan (um²)  Free rows (um²)   Density
+==========  =======================  ================  ================  =========
+West        11.52 to 100.32          27,886            57,783            48.3%
+Column 0    100.32 to 530.38         38,970            167,438           23.3%
+Column 1    530.38 to 960.43         215,322           167,438           128.6%
+Centre      960.43 to 1,938.24       437,546           663,039           66.0%
+Column 2    1,938.24 to 2,368.30     39,884            167,438           23.8%
+Column 3    2,368.30 to 2,798.35     41,027            167,438           24.5%
+East        2,798.35 to 2,828.16     0                 11,606            0%
+Core                                 800,635           1,402,179         57.1%
+==========  =======================  ================  ================  =========
+
+The units of the 1.1 netlist, after the ABC buffers are removed and
+before scan replacement, are given in the table below as the floorplan
+stage of run r36 reports them, by the zone that release 1.0 gave them.
+
+==============  ==============================  ============
+Zone            Unit                            Area (um²)
+==============  ==============================  ============
+West            ``cfg_port``                    6,606
+West            ``cfg_regs``                    16,395
+West            ``clk_reset_sync``              105
+West            ``cfg_reset_sync``              105
+West            top level                       610
+Bank columns    ``g_bank``, eight banks         62,502
+Bank columns    ``g_lane``, eight lanes         75,446
+Centre          ``trk_in``                      26,552
+Centre          ``slot_ctx``                    131,265
+Centre          ``layer_table``                 146,248
+Centre          ``hit_xform``                   40,739
+Centre          ``vote_seq``                    8,268
+Centre          ``peak_search``                 68,528
+Centre          ``centroid``                    14,285
+Centre          ``refit``                       86,699
+Centre          ``res_out``                     3,934
+==============  ==============================  ============
+
+The centre's units take 526,517 um². Counted by the rule of release 1.0,
+over the centre's full height within its side keep-outs (655,300 um²),
+they fill 80.3% before scan, where 1.0's zones were sized for 60% at
+most. The layer table therefore leaves the centre. With scan it takes
+176,000 um², against the estimate of about 123,000 um² on which the
+compact was planned. That is 5% more than the whole band of column 1
+(167,438 um² of free rows), so the table cannot stand in column 1 alone.
+
+The table is held by a placement region, which the global placement
+stage (``flow/global_place.tcl``) makes over the band of the bank columns
+that ``LAYER_TABLE_COLUMNS`` names, 0 and 1 for the compact. The placer
+keeps every other cell out of a region, and repair buffers join none. The
+region therefore leaves 14 rows (52.92 um) free along each macro row for
+the slices, the lanes and the repair buffers. It starts at the west
+keep-out of column 0 (x 90.32) and runs east until it holds the table at
+a fill of 0.55. The region of run r36 is given in the table below.
+
+=======================  ==============================================
+Item                     Value
+=======================  ==============================================
+x                        90.32 to 1,168.88 um
+y                        211.68 to 495.18 um
+Lane strips              14 rows (52.92 um) along each macro row
+Members                  7,775 cells of the layer table, 168,195 um²
+                         after scan
+Fill                     0.55
+=======================  ==============================================
+
+The region reaches 208 um into the centre's band. The table's 112
+constant registers are left out of it, so the placer puts them between
+the table and the hit transform that they feed. The table is written
+from the register port in the west zone and read by the hit transform
+through its registered constants, so its write path runs where it ran in
+release 1.0.
+
+The slot contexts stay whole in the centre, between the vote sequencer
+and the refit, because their reads are combinational on the block's worst
+register paths (12.8). No region holds them. Their connections keep them
+there, as the placed zone densities of 12.4 show. The rest of the
+centre's cells spill into the band of column 2, which its lanes fill to
+24% only.
+
+12.4 Placement density and padding
+----------------------------------
+
+The movable cells after scan come to 745,259 um² in the placer's count
+for run r36 without padding, against about 1,375,000 um² of free rows
+outside the macros, keep-outs and slices, a ratio of 0.54. Release 1.0's
+padding of one site on each side would add about 156,000 um² and bring
+the ratio to about 0.66, above 1.0's density of 0.60, so the placer
+aborts with 1.0's settings. The placer's allowance for pin density adds a
+further 59,643 um².
+
+The compact therefore places at a density of 0.70 without padding. In
+run r36 the placer starts the top level at 60.5% of its space and the
+layer table region at 57.2%, and its timing-driven step raises the cell
+area by 5.9%.
+
+A first attempt, with the region over the whole band of columns 0 and 1,
+lanes included, at a fill of 0.62, diverged (overflow 0.198). Legal
+placement then left 488 cells that it could not place, with west units
+pushed over the macro rows. With the lane strips and a fill of 0.55,
+global placement converged at iteration 944 and every cell was placed
+legally.
+
+The placed zone densities of run r36, the cell area of each zone over
+its free rows, are given in the table below beside those of the
+floorplan stage (12.3).
+
+==========  ==============  ==============
+Zone        Floorplan       Placed, r36
+==========  ==============  ==============
+West        48.3%           47.1%
+Column 0    23.3%           58.3%
+Column 1    128.6%          71.0%
+Centre      66.0%           65.9%
+Column 2    23.8%           67.8%
+Column 3    24.5%           43.8%
+==========  ==============  ==============
+
+The layer table is spread over columns 0 and 1, and column 2 takes the
+centre's spill. The centre stays at its floorplan density with the slot
+contexts in it.
+
+12.5 Utilization ceilings
+-------------------------
+
+The placed design area of release 1.0 (1,329,986 um² in its release
+build) is 69.0% of the compact core, and the compact places at 69.0%
+(1,330,020 um², run r36). The routed area of revision 1.1, 64.1% of 1.0's
+core (1,396,172 um²), is 72.5% of the compact core.
+
+The ceiling after routing is 75%, which leaves 2.5 points over the growth
+of revision 1.1. The ceiling after placement is 70%, one point over the
+measured placement. It leaves 5 points for the clock tree, hold buffers
+and diodes, where release 1.0 grew by 3.4 points of this core from
+placement to routing.
+
+12.6 Pins
+---------
+
+The pins keep the sides, order, layers and pitches of release 1.0
+(Caulk-ZF floorplan, section 5). They lie on Metal4 on the north and
+south edges and on Metal3 on the west edge, at 4.80 um for the streams,
+10.08 um for the clocks and resets, 3.36 um for the register port and
+5.04 um for test. The stream groups are centred on the centre zone, at x
+1,449.34. The west groups stand about the middle of the west edge (y 355)
+as in 1.0, with the clocks and resets at the middle, the register port
+190 um above it and test 150 um below.
+
+12.7 Power grid
+---------------
+
+The grid keeps the rules of release 1.0 (Caulk-ZF floorplan, section 6)
+and is found by query on the new core. Metal1 carries the rails. Metal5
+carries stripes of 2.0 um at a pitch of 30.24 um from an offset of 6.0
+um, which join the macros' Metal4 supply pins. TopMetal1 carries stripes
+of 2.2 um at a pitch of 75.6 um from an offset of 13.6 um, and these are
+the block's supply pins.
+
+12.8 Clock tree and budgets
+---------------------------
+
+The clock tree stage builds the trunk, splits and taps of release 1.0,
+found by query on the new macro places. The trunk is shorter, because the
+centre is.
+
+The budgets of section 9.2 rest on the margins of the 1.0 layout, so the
+compact's budgets are derived again by the rule of that section from its
+own clock diagnosis. The skew at slow stays below the smallest ideal
+margin less 0.10 ns. The skew at fast and typical follows by the ratio of
+the mean insertions. The insertion follows from the 15% port share,
+against the 0.25 ns that hold repair takes from the minimum port delays
+at fast.
+
+Placed with ideal clocks (run r36, slow corner, 5% OCV, uncertainty
+included), the worst register path runs from the refit's slot select to
+the context word (``refit/rf_slot[1]`` to ``refit/word[47]``) at +0.228
+ns. No path of the vote sequencer lies below 0.6 ns.
+
+The figures of the compact's budgets are set from the clock diagnosis of
+its routed block.
+
+12.9 Power
+----------
+
+The power of the func workload is expected near revision 1.1's 49.3 mW
+at typical (run r18), a little less for the shorter wires. The static
+drop of the grid is expected near 0.1%. Both figures are estimates until
+the routed compact is measured.
+
+12.10 Build and sign-off
+------------------------
+
+The compact is built in ``build/compact`` from the same netlist as the
+1.1 ECO, with its floorplan, placement and routing settings in
+``flow/compact.mk``. It is not synthesized again. The make targets
+``compact-TARGET`` run ``make eco-synth`` and then TARGET for the
+compact. A script that the released levels also use changes only if
+their builds stay byte for byte those of the ``make signoff`` run of
+release 1.2 (r32).
+
+The project's own checks run on the compact with the targets given in
+the table below.
+
+=============================  ==============================================
+Check                          Target on the compact
+=============================  ==============================================
+Scan shift simulation          every chain shifts
+Four-state simulation          revision 1.1 (``ID`` 0x435A0101)
+Slice check                    the compact's committed site list,
+                               ``tests/slices/compact_slice_sites.txt``
+Clock check                    the budgets of 12.8, with the port share
+Floorplan and final targets    59.6% within 2 at the floorplan, at most 70%
+                               after placement and 75% after routing
+=============================  ==============================================
+
+If the compact cannot be closed in its slot after three different,
+well-founded attempts, it stays pending with its best figures and their
+cause, and the released levels are unaffected.

@@ -12,8 +12,10 @@
 export FLOOR_DIE_UM     := 2840.00 710.00
 export LAYER_TABLE_ZONE := column_1
 
+# 7 threads on any core, so that the compact shares the machine with the
+# other levels in make signoff and its runs repeat
 override THREADS := 7
-override CPUS    := 8-14
+override CPUS    := 0-14
 
 # ------------------------------------------------------------------------------
 # Placement
