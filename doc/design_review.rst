@@ -264,7 +264,7 @@ limits were read against the requirements, the plan and the measured
 floorplan, clock and routing figures of the released block, across
 budgets, limits and mode changes, and operation. Each fault below was
 shown by a failing case, and the plan was changed as the fix column says.
-The outline was kept. Rows C4 to C6 were found in the compact's runs.
+The outline was kept. Rows C4 to C8 were found in the compact's runs.
 
 The findings are given in the table below.
 
@@ -273,9 +273,9 @@ No    Failing case                                Severity  Fix                 
 ====  ==========================================  ========  ==========================================  ==============================
 C1    The compact could not be placed with 1.0's  high      Zones budgeted after scan against all free  first global placement of the
       settings, and the spill was under-sized.              rows, and 120,000 to 140,000 um² leaves     compact with its density and
-      Snapped to rows, the core is 2,816.64 x               the centre. The placer's density and        zone densities (run r36,
-      684.18 um and the band 389.34 um. The                 padding are derived from the whole core     runs/compact_r36.rst),
-      centre's units fill 78.5% of its 655,300              (specification 12.3 and 12.4)               floorplan target check
+      Snapped to rows, the core is 2,816.64 x               the centre. The placer's density and        zone densities (runs r36 and
+      684.18 um and the band 389.34 um. The                 padding are derived from the whole core     r37, placed zone densities of
+      centre's units fill 78.5% of its 655,300              (specification 12.3 and 12.4)               r40), floorplan target check
       um² of free rows before scan, and a spill                                                         (``make compact-check-targets``)
       of 80,000 to 100,000 um² leaves it at 73
       to 77% after scan. The movable cells after
@@ -284,11 +284,11 @@ C1    The compact could not be placed with 1.0's  high      Zones budgeted after
       density of 0.60 aborts (GPL-0302).
 C2    Spilling the slot contexts lengthened the   high      The slot contexts stay whole in the centre  placed and routed timing of
       worst register paths. They run through the            between the vote sequencer and the refit.   the slot-select paths with
-      combinational slot context read (vote                 The layer table (registered read before     their ideal margins (run r36
-      sequencer ``vs_slot`` to ``hit_z``, 0.470             the transform, written from the west        and the routed run), clock
-      ns of ideal margin, and refit slot select             register port) leaves the centre for the    check against the compact's
-      to the context word). A spill 650 um from             band of column 1. The skew budget is        derived budgets
-      the vote sequencer adds a select and data             derived again from the compact's clock      (``make compact-checks``)
+      combinational slot context read (vote                 The layer table (registered read before     their ideal margins (run r40),
+      sequencer ``vs_slot`` to ``hit_z``, 0.470             the transform, written from the west        clock check against the
+      ns of ideal margin, and refit slot select             register port) leaves the centre for the    compact's derived budgets
+      to the context word). A spill 650 um from             band of column 1. The skew budget is        (``make compact-checks``)
+      the vote sequencer adds a select and data             derived again from the compact's clock
       round trip of about 1,300 um, about 0.55              diagnosis by the rule of specification 9.2
       ns, so the margin falls below zero. The               (specification 12.8)
       spill had been chosen for the fewest paths
@@ -300,14 +300,14 @@ C3    The utilization ceilings were derived from  low       Start at 59.6%. Ceil
       core, 1.1's routed area gives 72.5% and
       the grade's 73.5%, so a 72% ceiling fails
       at 1.1's growth.
-C4    The layer table takes 176,000 um² after     medium    A placement region sized by its fill        run r36 (zone report at the
-      scan (146,248 um² before), not the 123,000            (0.55) covers the bands of columns 0 and 1  floorplan, placed zone
-      um² planned. That is 5% more than the                 and 208 um of the centre's band             densities)
-      whole band of column 1 (167,438 um² of                (specification 12.3)
+C4    The layer table takes 176,000 um² after     medium    A placement region sized by its fill        runs r37 (region) and r40
+      scan (146,248 um² before), not the 123,000            (0.55) covers the bands of columns 0 and 1  (zone report at the
+      um² planned. That is 5% more than the                 and 208 um of the centre's band             floorplan, placed zone
+      whole band of column 1 (167,438 um² of                (specification 12.3)                        densities)
       free rows), so it cannot stand in column 1
       alone.
-C5    The placer keeps every other cell out of a  high      The region leaves a lane strip of 14 rows   run r36 (global and legal
-      region, and repair buffers join none. A               (52.92 um) along each macro row for the     placement)
+C5    The placer keeps every other cell out of a  high      The region leaves a lane strip of 14 rows   runs r36 and r37 (global and
+      region, and repair buffers join none. A               (52.92 um) along each macro row for the     legal placement)
       region over the whole band of columns 0               slices, the lanes and the repair buffers,
       and 1, lanes included, at a fill of 0.62,             at a fill of 0.55 (specification 12.3 and
       diverged (overflow 0.198) and left 488                12.4)
@@ -319,6 +319,19 @@ C6    The placed ceiling rested on 67.3% for      low       Ceiling after placem
       area of 1.0's release build (1,329,986
       um²) is 69.0% of it, so a 69% ceiling
       fails at 1.0's area.
+C7    The region held through legal placement,    medium    The region is removed once global           placement and clock tree of
+      which also keeps every other cell out of              placement ends, and legal placement, the    runs r39 and r40
+      it. The buffers of the table's gated                  clock tree and repair treat the band like
+      clocks and the repair buffers on its nets             any other (specification 12.3)
+      could not be placed beside its cells, and
+      legal placement failed on 102 cells (run
+      r38).
+C8    The compact's tree misses 1.0's skew        medium    Placement repairs the register paths to a   clock check of
+      budgets: 0.415, 0.254 and 0.173 ns at                 0.55 ns ideal margin (specification         ``make compact-checks``
+      slow, typical and fast against 0.39, 0.25             12.4). The skew budgets, 0.63, 0.39 and
+      and 0.17 ns (run r40).                                0.26 ns, are derived from the compact's
+                                                            own clock diagnosis by the rule of
+                                                            specification 9.2 (specification 12.8)
 ====  ==========================================  ========  ==========================================  ==============================
 
 7 State
@@ -411,18 +424,26 @@ G7    r31: ``trk_valid`` keeps 0.988 ns at slow on the routed grade, against
 G8    runs r23 to r28 (runs/grade_r22_r29.rst); the flow keeps r23's mapping
 G9    r27: placed worst slack +0.298 ns after the chains were removed, against
       -0.599 ns in r24
-C1    closed by the placement of r36: the layer table region and a density of 0.70
-      without padding, global placement converged at iteration 944, placed zone
-      densities 43.8% to 71.0% (specification 12.4)
-C2    r36 placed with ideal clocks: worst register path +0.228 ns at slow,
-      ``refit/rf_slot[1]`` to ``refit/word[47]``, no vote sequencer path below 0.6
-      ns. Open until the routed run and the clock check against the derived budgets
-C3    closed in specification 12.5. The placed check passes in r36 at 69.0% against
-      70%
-C4    closed. r36: the region holds the table's 7,775 cells (168,195 um² after scan)
-      from x 90.32 to 1,168.88, and columns 0 and 1 are placed at 58.3% and 71.0%
-C5    closed. r36 converged at iteration 944 with the lane strips, and legal
+C1    closed. r37 converged at iteration 944 with the layer table region and a
+      density of 0.70 without padding. r40 placed the zones at 43.7% to 71.1% of
+      their free rows, the east zone at 2.3% (specification 12.4)
+C2    closed. Routed in r40, the refit's slot select to the context word keeps
+      0.787 ns of ideal margin at slow and the vote sequencer's slot select to
+      ``hit_z`` 1.259 ns, against 0.49 and 0.470 ns in 1.0 and 1.1 (specification
+      12.8)
+C3    closed. r40 stands at 69.0% after placement against 70% and at 72.4% after
+      routing against 75%
+C4    closed. r37: the region holds the table's 7,775 cells (168,195 um² after
+      scan) from x 90.32 to 1,168.88. r40: 84% of the table in columns 0 and 1,
+      which are placed at 58.3% and 71.1%
+C5    closed. r37 converged at iteration 944 with the lane strips, and legal
       placement placed every cell
-C6    closed in specification 12.5. r36 places at 69.0% (1,330,020 um²) against the
+C6    closed in specification 12.5. r40 places at 69.0% (1,329,649 um²) against the
       ceiling of 70%
+C7    closed. r39 and r40 passed legal placement and the clock tree with the region
+      removed after global placement (r40: 281 balance buffers, 371 leaf buffers)
+C8    closed. r40's clock check passes against the compact's budgets: skew 0.415 /
+      0.254 / 0.173 ns against 0.63 / 0.39 / 0.26 ns, latest insertion 2.921 /
+      1.849 / 1.258 ns against 3.85 / 2.40 / 1.65 ns, port setup 0.738 ns at
+      ``trk_valid`` against 0.438 ns, port hold 0.367 ns at fast against 0.189 ns
 ====  ==============================================================================

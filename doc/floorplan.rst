@@ -257,9 +257,11 @@ cannot hold the layer table, which leaves it for a placement region over
 the bands of bank columns 0 and 1, from x 90.32 to 1,168.88 and y 211.68
 to 495.18, at a fill of 0.55. The region leaves a lane strip of 14 rows
 (52.92 um) along each macro row, where the slices, the lanes and the
-repair buffers are placed. The slot contexts stay in the centre. Global
-placement runs at a density of 0.70 without padding (specification,
-section 12.4).
+repair buffers are placed. The region holds only through global
+placement, and legal placement, the clock tree and repair treat the band
+like any other (specification, section 12.3). The slot contexts stay in
+the centre. Global placement runs at a density of 0.70 without padding
+(specification, section 12.4).
 
 The pins keep the sides, order, layers and pitches of section 5, in
 groups centred as the table below gives.

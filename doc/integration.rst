@@ -11,8 +11,8 @@ test the block. Every figure names the run that measured it. The figures
 of sections 1 to 8 are those of revision 1.0, from run r12, which the
 release builds of 1.0 (run r13, commit 4395ba6) and of 1.1 (run r18)
 repeated byte for byte (runs/runs.rst), as did the release build of 1.2
-(run r32). Section 9 gives what revision 1.1 changes, and section 10 the
-150 MHz grade.
+(run r32). Section 9 gives what revision 1.1 changes, section 10 the
+150 MHz grade and section 11 the compact derivative.
 
 1 Placement in the chip
 =======================
@@ -367,3 +367,108 @@ chains, stitched by location on its own placement: chain 0 of 86 on
 510 (run r31). A load of the longest chain takes 511 shift cycles,
 20.4 us at 25 MHz. The order of the flip-flops in each chain is the
 grade's own, so the grade needs test patterns of its own.
+
+11 Compact derivative
+=====================
+
+The compact derivative (level ``caulk_zf_compact``, specification section
+12) is revision 1.1's function at 137 MHz, placed and routed again for a
+chip with less room, in a slot of 2,840 x 710 um. It is not
+interchangeable with the 1.0 outline. Its outline, its pin offsets and the
+number and length of its supply stripes differ from those of sections 1
+and 2, so the chip's floorplan must give it a slot of its own. Its views
+come from ``make compact-views`` into build/compact/views/, and its LEF
+and Liberty views are committed in views/compact/.
+
+11.1 Outline and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the sides, order, layers and pitches of release 1.0
+(section 1). The stream groups are centred on the compact's centre zone,
+and the west groups stand about the middle of the west edge. The tables
+below are written by ``make compact-pin-table`` from the committed
+abstract (views/compact/caulk_zf.lef).
+
+.. include:: pins_compact.rst
+
+11.2 Supply
+~~~~~~~~~~~
+
+The supply pins are the TopMetal1 stripes of the table above, found by
+query on the compact's core. They keep the width, the pitch and the x
+positions of section 2 and run north to south over the whole core, 37 of
+VDD and 38 of VSS. The chip's TopMetal2 grid must strap to every stripe
+of each net, as for release 1.0.
+
+The static IR drop limit is 2% per rail, shared between the block and the
+chip as in section 2. The compact's own drop is given in the README with
+the release run that measured it, and the rest of the 2% is the chip's.
+
+11.3 Port budgets
+~~~~~~~~~~~~~~~~~
+
+The port budgets are those of the 137 MHz block (section 4), given in the
+table below.
+
+============================================  ==============
+Interface                                     Budget
+============================================  ==============
+Track stream in and out (``trk_*``)           2.9 ns
+Result stream in and out (``res_*``)          2.9 ns
+Minimum input and output delay                0.1 / 0.0 ns
+Register port (``cfg_*``, on ``cfg_clk``)     11 ns
+============================================  ==============
+
+Each port path carries 15% of its clock's latest insertion as slack at
+every corner, as in section 4. The clock check of run r40 finds 0.738 ns
+of setup at ``trk_valid`` at slow against 0.438 ns, 0.367 ns of hold at
+``trk_data[7]`` at fast against 0.189 ns, and 0.786 ns of hold at
+``res_ready`` at slow against 0.438 ns. On ``cfg_clk`` the hold slack is
+0.120 ns at ``cfg_wdata[21]`` at fast against 0.033 ns.
+
+11.4 Clocks
+~~~~~~~~~~~
+
+The compact's clock arrivals and skew are given in the table below (run
+r40, ``make compact-clock-check``).
+
+=========================  ================  ================  ================
+Figure                     Slow              Typical           Fast
+=========================  ================  ================  ================
+``clk`` mean, latest       2.705, 2.921 ns   1.707, 1.849 ns   1.153, 1.258 ns
+``clk`` skew               0.415 ns          0.254 ns          0.173 ns
+``cfg_clk`` latest         0.531 ns          0.332 ns          0.218 ns
+``cfg_clk`` skew           0.023 ns          0.017 ns          0.013 ns
+=========================  ================  ================  ================
+
+The chip balances the block's mean ``clk`` arrival against the
+neighbours' registers as in section 4. The compact's mean arrival is
+0.13, 0.08 and 0.06 ns earlier than that of release 1.0 (2.83, 1.79 and
+1.21 ns) at slow, typical and fast, so the chip's balance for the compact
+differs from that for release 1.0 and the 150 MHz grade. The skew lies
+within the compact's own budgets (specification section 12.8).
+
+11.5 Power
+~~~~~~~~~~
+
+The power of the func workload at slow, typical and fast is given in the
+README with the release run that measured it (runs/).
+
+11.6 Scan chains
+~~~~~~~~~~~~~~~~
+
+The compact holds the same 7,740 scan flip-flops as revision 1.1 in 16
+chains, stitched by location on its own placement: chain 0 of 86 on
+``cfg_clk``, and on ``clk`` chains 4, 8, 12 and 15 of 511 and the rest of
+510 (run r40, floorplan target check). A load of the longest chain takes
+511 shift cycles, 20.4 us at 25 MHz. The order of the flip-flops in each
+chain is the compact's own, so the compact needs test patterns of its
+own.
+
+11.7 Views
+~~~~~~~~~~
+
+``make compact-views`` writes the views of section 8 from the compact's
+routed database into build/compact/views/, under the same file names. The
+LEF and the Liberty views are committed in views/compact/, and sign-off's
+``rebuilt`` check of the level holds them to each new build.

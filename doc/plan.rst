@@ -934,11 +934,11 @@ against 1,146.77 um in 1.0). The band between the keep-outs keeps 103
 rows (389.34 um), against 115 in 1.0.
 
 The cells of the 1.1 netlist after synthesis, without the buffers that
-ABC inserts, take 688,287 um² (run r36), and the macros 460,164 um². Over
-the compact core they start at (688,287 + 460,164) / 1,927,089 = 59.6%.
-The starting utilization is set by the slot, not by the cells. The 52%
-target from which release 1.0 derived its outline (Caulk-ZF floorplan,
-section 2) does not apply.
+ABC inserts, take 688,287 um², and the macros 460,164 um² (floorplan
+stage, run r40). Over the compact core they start at (688,287 + 460,164) /
+1,927,089 = 59.6%. The starting utilization is set by the slot, not by
+the cells. The 52% target from which release 1.0 derived its outline
+(Caulk-ZF floorplan, section 2) does not apply.
 
 12.3 Zones after scan
 ---------------------
@@ -947,8 +947,8 @@ The zones keep the order of release 1.0 along x. The floorplan stage
 (``flow/floorplan.tcl``) writes a zone report, ``2_1_floorplan.zones``,
 which sets each zone's cell area after scan replacement against the
 zone's free rows, with every flip-flop counted as its scan twin. The
-report of run r36 is given in the table below, with the layer table
-counted in column 1.
+report is the same in every run of the compact. That of run r40 is given
+in the table below, with the layer table counted in column 1.
 
 ==========  =======================  ================  ================  =========
 Zone        x (um)                   After scan (um²)  Free rows (um²)   Density
@@ -965,7 +965,7 @@ Core                                 800,635           1,402,179         57.1%
 
 The units of the 1.1 netlist, after the ABC buffers are removed and
 before scan replacement, are given in the table below as the floorplan
-stage of run r36 reports them, by the zone that release 1.0 gave them.
+stage of run r40 reports them, by the zone that release 1.0 gave them.
 
 ==============  ==============================  ============
 Zone            Unit                            Area (um²)
@@ -996,14 +996,15 @@ most. The layer table therefore leaves the centre. With scan it takes
 compact was planned. That is 5% more than the whole band of column 1
 (167,438 um² of free rows), so the table cannot stand in column 1 alone.
 
-The table is held by a placement region, which the global placement
-stage (``flow/global_place.tcl``) makes over the band of the bank columns
-that ``LAYER_TABLE_COLUMNS`` names, 0 and 1 for the compact. The placer
-keeps every other cell out of a region, and repair buffers join none. The
-region therefore leaves 14 rows (52.92 um) free along each macro row for
-the slices, the lanes and the repair buffers. It starts at the west
-keep-out of column 0 (x 90.32) and runs east until it holds the table at
-a fill of 0.55. The region of run r36 is given in the table below.
+During global placement the table is held by a placement region, which
+the global placement stage (``flow/global_place.tcl``) makes over the
+band of the bank columns that ``LAYER_TABLE_COLUMNS`` names, 0 and 1 for
+the compact. The global placer keeps every other cell out of a region,
+and repair buffers join none. The region therefore leaves 14 rows
+(52.92 um) free along each macro row for the slices, the lanes and the
+repair buffers. It starts at the west keep-out of column 0 (x 90.32) and
+runs east until it holds the table at a fill of 0.55. The region of run
+r37 is given in the table below.
 
 =======================  ==============================================
 Item                     Value
@@ -1016,25 +1017,36 @@ Members                  7,775 cells of the layer table, 168,195 um²
 Fill                     0.55
 =======================  ==============================================
 
+The region holds only through global placement, and the stage removes it
+once global placement ends. Legal placement also keeps every other cell
+out of a region, and in run r38 it failed on 102 cells that had to stand
+beside the table, among them the buffers of the table's gated word clocks
+and the placement stage's repair buffers on its nets. Legal placement,
+the clock tree and repair therefore treat the band like any other.
+
 The region reaches 208 um into the centre's band. The table's 112
 constant registers are left out of it, so the placer puts them between
 the table and the hit transform that they feed. The table is written
 from the register port in the west zone and read by the hit transform
 through its registered constants, so its write path runs where it ran in
-release 1.0.
+release 1.0. In run r40, 84% of the table's cell area stands in the bands
+of columns 0 and 1 (48% in column 1 and 36% in column 0). The other 16%
+stands in the centre, which holds the constant registers and the
+region's part of the centre's band.
 
 The slot contexts stay whole in the centre, between the vote sequencer
 and the refit, because their reads are combinational on the block's worst
 register paths (12.8). No region holds them. Their connections keep them
-there, as the placed zone densities of 12.4 show. The rest of the
-centre's cells spill into the band of column 2, which its lanes fill to
-24% only.
+there, and in run r40 99% of their area stands in the centre, between x
+1,250 and 1,947 um. The rest of the centre's cells spill into the band of
+column 2, which its lanes fill to 24% only. The peak search stands 78% in
+that band (run r40).
 
-12.4 Placement density and padding
-----------------------------------
+12.4 Placement density, padding and repair
+------------------------------------------
 
 The movable cells after scan come to 745,259 um² in the placer's count
-for run r36 without padding, against about 1,375,000 um² of free rows
+without padding (run r37), against about 1,375,000 um² of free rows
 outside the macros, keep-outs and slices, a ratio of 0.54. Release 1.0's
 padding of one site on each side would add about 156,000 um² and bring
 the ratio to about 0.66, above 1.0's density of 0.60, so the placer
@@ -1042,30 +1054,44 @@ aborts with 1.0's settings. The placer's allowance for pin density adds a
 further 59,643 um².
 
 The compact therefore places at a density of 0.70 without padding. In
-run r36 the placer starts the top level at 60.5% of its space and the
-layer table region at 57.2%, and its timing-driven step raises the cell
-area by 5.9%.
+run r37 the placer starts the top level at 60.5% of its space and the
+layer table region at 57.2%.
 
-A first attempt, with the region over the whole band of columns 0 and 1,
-lanes included, at a fill of 0.62, diverged (overflow 0.198). Legal
-placement then left 488 cells that it could not place, with west units
-pushed over the macro rows. With the lane strips and a fill of 0.55,
-global placement converged at iteration 944 and every cell was placed
-legally.
+A first attempt (run r36), with the region over the whole band of columns
+0 and 1, lanes included, at a fill of 0.62, diverged (overflow 0.198).
+Legal placement then left 488 cells that it could not place, with west
+units pushed over the macro rows. With the lane strips and a fill of 0.55
+(run r37), global placement converged at iteration 944 and every cell was
+placed legally.
 
-The placed zone densities of run r36, the cell area of each zone over
-its free rows, are given in the table below beside those of the
-floorplan stage (12.3).
+Without a margin, placement ended at +0.228 ns with ideal clocks at slow
+on the refit's slot select to the context word (run r37), and at
++0.200 ns in run r39. By the rule of section 9.2 the latter leaves a skew
+budget of 0.10 ns at slow, below the 0.230 ns that the tree of run r39
+gave on placement estimates. Placement therefore repairs setup to an
+ideal-clock margin of 0.55 ns (``PLACE_SETUP_MARGIN`` in
+``flow/compact.mk``), so that the skew budget at slow, that margin less
+0.10 ns, covers the tree.
+The mechanism is that of the 150 MHz grade, which repairs to 0.45 ns
+(11.5). Trials on the global placement of run r39 ended at 0.458 ns with
+a margin of 0.45 ns and at 0.551 ns with 0.55 ns, with the design area
+unchanged (1,329,609 and 1,329,649 um², against 1,329,561 um² without a
+margin). Run r40 places at +0.551 ns with 1,329,649 um².
+
+The placed zone densities of run r40, the cell area of each zone over its
+free rows, are given in the table below beside those of the floorplan
+stage (12.3).
 
 ==========  ==============  ==============
-Zone        Floorplan       Placed, r36
+Zone        Floorplan       Placed, r40
 ==========  ==============  ==============
-West        48.3%           47.1%
+West        48.3%           46.2%
 Column 0    23.3%           58.3%
-Column 1    128.6%          71.0%
+Column 1    128.6%          71.1%
 Centre      66.0%           65.9%
-Column 2    23.8%           67.8%
-Column 3    24.5%           43.8%
+Column 2    23.8%           67.6%
+Column 3    24.5%           43.7%
+East        0%              2.3%
 ==========  ==============  ==============
 
 The layer table is spread over columns 0 and 1, and column 2 takes the
@@ -1077,14 +1103,15 @@ contexts in it.
 
 The placed design area of release 1.0 (1,329,986 um² in its release
 build) is 69.0% of the compact core, and the compact places at 69.0%
-(1,330,020 um², run r36). The routed area of revision 1.1, 64.1% of 1.0's
+(1,329,649 um², run r40). The routed area of revision 1.1, 64.1% of 1.0's
 core (1,396,172 um²), is 72.5% of the compact core.
 
 The ceiling after routing is 75%, which leaves 2.5 points over the growth
 of revision 1.1. The ceiling after placement is 70%, one point over the
 measured placement. It leaves 5 points for the clock tree, hold buffers
 and diodes, where release 1.0 grew by 3.4 points of this core from
-placement to routing.
+placement to routing. The routed compact stands at 72.4% (1,395,687 um²,
+run r40), also 3.4 points above its placement.
 
 12.6 Pins
 ---------
@@ -1113,33 +1140,185 @@ the block's supply pins.
 
 The clock tree stage builds the trunk, splits and taps of release 1.0,
 found by query on the new macro places. The trunk is shorter, because the
-centre is.
+centre is. The buffers that the tree's balance and leaf trim added in run
+r40 are given in the table below beside those of release 1.0 and the
+150 MHz grade (run r32).
+
+=======================  ==============  ==============  ==============
+Buffers                  Release 1.0     150 MHz grade   Compact, r40
+=======================  ==============  ==============  ==============
+Group balance            380             352             281
+Leaf trim                104             778             371
+=======================  ==============  ==============  ==============
+
+The group balance took three rounds and left the group means at slow
+between 2.643 and 2.738 ns. The leaf trim gave buffers to 321 of the
+1,417 leaves in its first round. The groups are balanced at slow only. At
+fast the centre's branch has a mean arrival of 1.192 ns and bank 2's of
+1.292 ns.
+
+The worst register paths of revision 1.1 run from a slot select through
+the combinational slot context read. Their ideal-clock margins at slow
+are given in the table below. The compact's placed figures are those of
+the placement stage, the refit's routed figure that of the clock
+diagnosis (``flow/clock_diagnosis.tcl``), and the vote sequencer's routed
+figure that of ``flow/endpoints.tcl`` with ideal clocks.
+
+==================================  ==============  ============  ============
+Path, ideal margin at slow          Release 1.0     Compact,      Compact,
+                                    (9.2)           placed, r40   routed, r40
+==================================  ==============  ============  ============
+Refit slot select to the context    0.49 ns (r10)   0.551 ns      0.787 ns
+word (``refit/rf_slot`` to
+``refit/word``)
+Vote sequencer slot select to       0.470 ns (r12)  above 1.5 ns  1.259 ns
+``hit_z`` (``vote_seq/vs_slot`` to
+``vote_seq/hit_z``)
+==================================  ==============  ============  ============
+
+The placed refit path stands at the margin to which placement repairs it
+(12.4). ``flow/endpoints.tcl`` gives the routed refit path 0.865 ns with
+ideal clocks. Both paths keep more margin than in release 1.0, so the
+layer table's move out of the centre costs them nothing.
 
 The budgets of section 9.2 rest on the margins of the 1.0 layout, so the
 compact's budgets are derived again by the rule of that section from its
-own clock diagnosis. The skew at slow stays below the smallest ideal
-margin less 0.10 ns. The skew at fast and typical follows by the ratio of
-the mean insertions. The insertion follows from the 15% port share,
-against the 0.25 ns that hold repair takes from the minimum port delays
-at fast.
+own clock diagnosis. The margins that the diagnosis gave on the routed
+block of run r40 are given in the table below. The two port paths have no
+ideal margin, and their slack is given.
 
-Placed with ideal clocks (run r36, slow corner, 5% OCV, uncertainty
-included), the worst register path runs from the refit's slot select to
-the context word (``refit/rf_slot[1]`` to ``refit/word[47]``) at +0.228
-ns. No path of the vote sequencer lies below 0.6 ns.
+==============================  ============  ===================================
+Path kind, setup at slow        Margin (ns)   Worst path
+==============================  ============  ===================================
+Register to register            0.787         ``refit/rf_slot[0]`` to
+                                              ``refit/word[46]``
+SRAM read to ``rd_q``           1.332         bank 3 ``B_DOUT[10]``
+Register to SRAM input          3.341         peak search to bank 6 ``B_MEN``
+Track input to register         0.738         ``trk_valid`` (slack)
+Register to output              2.308         lane 3 to ``scan_out[1]`` (slack)
+==============================  ============  ===================================
 
-The figures of the compact's budgets are set from the clock diagnosis of
-its routed block.
+Skew at slow. The skew stays below the smallest margin, 0.738 ns at the
+track input, less the 0.10 ns reserve. That gives 0.638 ns, taken as
+0.63 ns.
+
+Skew at typical and fast. The mean insertions of the clock check of run
+r40 are 2.705, 1.707 and 1.153 ns at slow, typical and fast. Slow lies at
+1.58 times typical and 2.35 times fast, which gives 0.39 ns at typical
+and 0.26 ns at fast, rounded down.
+
+Insertion. The 15% port share against the 0.25 ns of port hold repair
+bounds the insertion at fast to 1.67 ns, taken as 1.65 ns, as in section
+9.2. Typical and slow lie at 1.48 and 2.35 times fast in run r40, the
+same ratios as in release 1.0, so the budgets stay 2.40 and 3.85 ns.
+
+The ``cfg_clk`` budgets stay as in section 9.2. The skew budgets of the
+compact are larger than 1.0's, because placement repairs the register
+paths to a 0.55 ns ideal margin, and the smallest margin is then the
+track input's slack. The budgets are given in the table below. The clock
+check of ``make compact-checks`` (``CLOCK_BUDGETS=compact``) holds the
+routed compact to them at each corner in both modes, and checks the 15%
+share at the ports.
+
+=======================  ==========  ==========  ==========
+Budget                   slow        typical     fast
+=======================  ==========  ==========  ==========
+``clk`` skew             0.63 ns     0.39 ns     0.26 ns
+``clk`` insertion        3.85 ns     2.40 ns     1.65 ns
+``cfg_clk`` skew         0.10 ns     0.10 ns     0.10 ns
+``cfg_clk`` insertion    1.00 ns     0.70 ns     0.50 ns
+Port slack               15% of the  15% of the  15% of the
+                         insertion   insertion   insertion
+=======================  ==========  ==========  ==========
+
+The figures that the clock check measured on run r40 are given in the
+table below.
+
+=========================  ================  ================  ================
+Figure                     Slow              Typical           Fast
+=========================  ================  ================  ================
+``clk`` skew               0.415 ns          0.254 ns          0.173 ns
+``clk`` mean, latest       2.705, 2.921 ns   1.707, 1.849 ns   1.153, 1.258 ns
+``cfg_clk`` skew           0.023 ns          0.017 ns          0.013 ns
+``cfg_clk`` latest         0.531 ns          0.332 ns          0.218 ns
+=========================  ================  ================  ================
+
+Each skew lies just over the budget of release 1.0 (0.39, 0.25 and
+0.17 ns) and inside the compact's own. The spread lies in the centre,
+0.409 ns at slow, from the centroid's registers at 2.506 ns to slot
+context registers at 2.921 ns. The skew at slow grew from 0.230 ns on the
+placement estimates of run r39 to 0.415 ns extracted, where 1.0's grew
+from 0.204 ns (run r11) to 0.333 ns (run r12). The fast skew of 0.173 ns
+comes mostly from the spread of the group means at fast, 0.10 ns between
+the centre's branch and bank 2's.
+
+At the ports the clock check of run r40 finds 0.738 ns of setup at
+``trk_valid`` at slow against the 0.438 ns that the share asks, and
+0.367 ns of hold at ``trk_data[7]`` at fast against 0.189 ns. ``cfg_clk``
+keeps 0.120 ns of hold at ``cfg_wdata[21]`` at fast against 0.033 ns.
 
 12.9 Power
 ----------
 
 The power of the func workload is expected near revision 1.1's 49.3 mW
 at typical (run r18), a little less for the shorter wires. The static
-drop of the grid is expected near 0.1%. Both figures are estimates until
-the routed compact is measured.
+drop of the grid is expected near 0.1%. Both figures are estimates. The
+measured figures are given in the integration notes (Caulk-ZF integration
+notes, sections 11.2 and 11.5).
 
-12.10 Build and sign-off
+12.10 Routing start gate
+------------------------
+
+Global routing of run r40 ended without overflow. Its usage by layer is
+given in the table below beside that of release 1.0 (run r32).
+
+==============  ==============  ==============
+Layer           Release 1.0     Compact, r40
+==============  ==============  ==============
+Metal2          63.17%          63.18%
+Metal3          58.07%          58.57%
+Metal4          22.42%          25.93%
+Metal5          20.27%          24.87%
+Total           34.87%          37.60%
+Wire length     4,234,341 um    4,015,958 um
+==============  ==============  ==============
+
+The congestion map was read along the SRAM rows and at the centre's
+edges before the detailed route (run record of r40, section 2). No tile
+overflowed, and the densest region is the band of columns 0 and 1, where
+the layer table stands, as in release 1.0.
+
+Detailed routing starts only when setup on the global-route estimates
+is at or above a gate (``flow/detail_route.tcl``). The gate of release
+1.0 is -0.2 ns and that of the 150 MHz grade -0.4 ns. The compact's gate
+is set from its own first route. The worst
+endpoint of each unit on the global-route estimates of run r40 and on its
+extracted routed database, before the routed ECO stage, is given in the
+table below, at slow with propagated clocks (``flow/endpoints.tcl``).
+
+==================================  ==========  ==========  ==========
+Worst endpoint, unit                Estimates   Extracted   Gain
+==================================  ==========  ==========  ==========
+``refit``, register to register     +0.066 ns   +0.691 ns   0.63 ns
+``cfg_regs``, register to register  +0.115 ns   +0.686 ns   0.57 ns
+``trk_in``, ``trk_valid`` to        +0.528 ns   +0.736 ns   0.21 ns
+register
+==================================  ==========  ==========  ==========
+
+The estimates are pessimistic by 0.57 to 0.63 ns on the register paths
+and by 0.21 ns at the track input. A path that starts routing at the gate
+must still meet on the extracted wires, so the gate lies no lower than
+the smallest gain below zero, -0.21 ns, and is taken as -0.20 ns
+(``ROUTE_SETUP_GATE`` in ``flow/compact.mk``). It equals 1.0's gate in
+value but rests on the compact's own figures. The
+grade's -0.4 ns would let an input path fail. Run r40 started its
+detailed route from +0.07 ns on the estimates, before the gate was set.
+
+Detailed routing of run r40 took 1,130 s and ended with no violation and
+no antenna net. The routed ECO stage (1,146 s) resized one clock leaf
+driver and added two buffers for fanout.
+
+12.11 Build and sign-off
 ------------------------
 
 The compact is built in ``build/compact`` from the same netlist as the
@@ -1164,6 +1343,14 @@ Clock check                    the budgets of 12.8, with the port share
 Floorplan and final targets    59.6% within 2 at the floorplan, at most 70%
                                after placement and 75% after routing
 =============================  ==============================================
+
+Run r40 built the compact to GDS. It is the development build whose LEF
+and Liberty views are committed, and every own check passed on it. A
+sign-off run by hand on its database passed every check of the level
+other than ``rebuilt`` and DRC. ``rebuilt`` failed only because the
+compact's views were not yet committed at that point. The DRC result and
+the sign-off of the compact from a clean checkout are given by the release
+run in runs/ and the README.
 
 If the compact cannot be closed in its slot after three different,
 well-founded attempts, it stays pending with its best figures and their

@@ -420,12 +420,12 @@ seen to fail.
 ==================  ============================================  ====================================
 Make target         Check on the grade                            Broken input that failed
 ==================  ============================================  ====================================
-``clock-check``     ``CLOCK_GRADE=150``: skew over the register   limits scaled to 0.5 (30 misses), a
-                    clock pins, read skew from each bank's        read skew budget of 0.018 ns (banks
-                    ``B_CLK`` to its 16 ``rd_q`` registers, and   0, 4, 6 and 7 missed at slow), a
-                    insertion, against the budgets of the         ninth bank, a broken ``rd_q`` name,
-                    specification (section 11.4), with the port   the mode file given as the grade
-                    share as in section 7                         file, a grade of 160
+``clock-check``     ``CLOCK_BUDGETS=150``: skew over the          limits scaled to 0.5 (30 misses), a
+                    register clock pins, read skew from each      read skew budget of 0.018 ns (banks
+                    bank's ``B_CLK`` to its 16 ``rd_q``           0, 4, 6 and 7 missed at slow), a
+                    registers, and insertion, against the         ninth bank, a broken ``rd_q`` name,
+                    budgets of the specification (section         the mode file given as the grade
+                    11.4), with the port share as in section 7    file, a grade of 160
 ``final-targets``   as in section 7, with the grade's starting    (the check of section 7)
                     utilization of 53% within 2
 ``pin-check``       the pin and supply tables of the grade's      the 1.1 LEF with ``trk_data[5]``
@@ -439,3 +439,60 @@ against the 1.0 site list run as in section 7. The failing inputs of the
 clock check were run on the routed 1.1 block, where the grade's check
 otherwise passed, and the 137 MHz output of the check was compared line
 for line with that of the script before the change and found equal.
+
+10 Compact derivative
+=====================
+
+10.1 Testbench
+--------------
+
+The compact derivative runs the testbench of revision 1.1 unchanged, on
+the 1.1 RTL and on its own final netlist. Sign-off's level
+``caulk_zf_compact`` reads the design description of ``caulk_zf_eco``
+(``eco/design.json``), so it runs every bench run of revision 1.1 with
+``clk`` at 7.30 ns. The RTL and the bench are those of revision 1.1, so
+the bench, coverage and mutant checks are those of section 8, and the
+mutants of the compact's sign-off run are drawn from revision 1.1's RTL.
+A sign-off run by hand on the database of run r40 passed the bench (16
+of 16 items), coverage, mutants and the gate-level runs (24 of 24). The
+track interval and latency measured on the compact's netlist are given in
+the README with the release run that measured them (runs/).
+
+10.2 Checks of the compact's layout
+-----------------------------------
+
+``make compact-checks`` runs the checks of section 7 on the compact's
+final database, with the compact's own site list, budgets and ceilings.
+The scan shift simulation goes through all 16 chains of the compact's
+netlist, and the four-state simulation has the expectations of revision
+1.1. The checks that differ, and the placed target check that CI runs
+(``make compact-check-targets``), are given in the table below, each with
+the broken input on which it was seen to fail. Every broken input was run
+on the databases of run r40, where each check otherwise passed.
+
+==================  ============================================  ====================================
+Make target         Check on the compact                          Broken input that failed
+==================  ============================================  ====================================
+``slice-check``     every sliced register within 5 um of its      a reference with one site moved
+                    site, and the site list equal, line by line,  0.48 um (``slice_reproduction``
+                    to the committed list                         missed), a reference without its
+                    ``tests/slices/compact_slice_sites.txt``      last line (871 lines), no
+                                                                  reference file (FLW-0093)
+``clock-check``     ``CLOCK_BUDGETS=compact``: skew and           ``CLOCK_LIMIT_SCALE=0.6`` (12
+                    insertion against the budgets of the          misses), ``CLOCK_BUDGETS=compactx``
+                    specification (section 12.8), with the port   (refused, exit 2)
+                    share as in section 7
+``check-targets``   the placed design at 70% of the core at       ``UTILIZATION_PLACED_MAX=65``
+                    most (``UTILIZATION_PLACED_MAX``)             (69.0% missed)
+``final-targets``   as in section 7, with the starting            ``UTILIZATION_FINAL_MAX=70``
+                    utilization of 59.6% within 2 and 75% of      (72.4% missed)
+                    the core at most after routing
+                    (``UTILIZATION_FINAL_MAX``)
+==================  ============================================  ====================================
+
+On run r40 the slice check found all 872 registers at 0.000 um from their
+sites, with the list equal to the reference, and the final targets found
+72.4% after routing. The clock scripts took ``CLOCK_BUDGETS`` in place of
+``CLOCK_GRADE``. Their output on the 137 MHz block and on the 150 MHz
+grade was then compared line for line with that of the scripts before the
+change and found equal.

@@ -86,7 +86,7 @@ global_placement -timing_driven -routability_driven -density $density \
 # The region has done its work once the table is placed. Legal placement
 # keeps every other cell out of a region, so the clock buffers of the
 # table's gated clocks and the repair buffers on its nets, which join no
-# region, could not stand beside its cells (run r37), and it is removed.
+# region, could not stand beside its cells (run r38), and it is removed.
 if {[info exists region]} {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region

@@ -6,10 +6,11 @@ into a histogram of z0 against cot θ held in eight two-port SRAMs, finds
 the peak, refits a line through the nearest candidates and returns z0 and
 cot θ. The block is hardened flat on IHP SG13G2 as the level `caulk_zf`,
 with the compute clock `clk` at 137 MHz and the register port on its own
-clock `cfg_clk`. Revision 1.1 is an ECO of it (level `caulk_zf_eco`), and
-a 150 MHz grade of revision 1.1 fills the same slot (level
-`caulk_zf_150`). The chip carries four copies, one for each azimuthal
-quadrant.
+clock `cfg_clk`. Revision 1.1 is an ECO of it (level `caulk_zf_eco`), a
+150 MHz grade of revision 1.1 fills the same slot (level `caulk_zf_150`),
+and a compact derivative of revision 1.1 fills a slot of 2,840 x 710 um
+(level `caulk_zf_compact`). The chip carries four copies, one for each
+azimuthal quadrant.
 
 ![Routed block, run r12](runs/layout_r12_small.png)
 
@@ -20,6 +21,8 @@ release 1.1 changes 118 cells and 341 nets of it, which the picture of
 run r18 (runs/layout_r18_eco.png) does not show apart at this scale. The
 150 MHz grade of release 1.2 is placed and routed afresh in the same
 outline (runs/layout_r31_g150.png, run r31, whose layout r32 rebuilt).
+The compact derivative of release 1.3 is placed and routed afresh in its
+smaller slot (runs/layout_r40_compact.png, run r40).
 
 ## Release 1.2
 
