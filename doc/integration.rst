@@ -401,8 +401,9 @@ VDD and 38 of VSS. The chip's TopMetal2 grid must strap to every stripe
 of each net, as for release 1.0.
 
 The static IR drop limit is 2% per rail, shared between the block and the
-chip as in section 2. The compact's own drop is given in the README with
-the release run that measured it, and the rest of the 2% is the chip's.
+chip as in section 2. The compact's own drop is 0.098% on VDD and 0.093%
+on VSS (run r41), which leaves the chip 1.902% and 1.907% of the 2% per
+rail.
 
 11.3 Port budgets
 ~~~~~~~~~~~~~~~~~
@@ -451,8 +452,21 @@ within the compact's own budgets (specification section 12.8).
 11.5 Power
 ~~~~~~~~~~
 
-The power of the func workload at slow, typical and fast is given in the
-README with the release run that measured it (runs/).
+The power of the func workload on the compact is given in the table
+below, measured as in section 3, beside that of revision 1.1 in the 1.0
+outline.
+
+=========  ==========  ==========  ==========  =======
+Level      Slow        Typical     Fast        Run
+=========  ==========  ==========  ==========  =======
+1.1        40.28 mW    49.28 mW    60.56 mW    r41
+Compact    40.41 mW    49.46 mW    60.81 mW    r41
+=========  ==========  ==========  ==========  =======
+
+The compact's wires are 6.4% shorter, but its clock tree holds more
+buffers, so its power is 0.4% higher at typical. The shift mode's
+vectorless estimate by ``make compact-power-shift`` is 39.4 mW at
+typical (39.5 mW for the 1.0 block, run r41).
 
 11.6 Scan chains
 ~~~~~~~~~~~~~~~~

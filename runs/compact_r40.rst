@@ -29,6 +29,15 @@ slot contexts stood 99% in the centre (x 1,250 to 1,947 um), the layer
 table 84% in columns 0 and 1, and the peak search 78% in the band of
 column 2, where the centre's surplus went.
 
+The slot-select paths of C2 kept their margins with ideal clocks at slow:
+the refit slot select to the context word (``refit/rf_slot`` to
+``refit/word``) at +0.551 ns, the margin that placement repaired to, and
+the vote sequencer's slot select to ``hit_z`` (``vote_seq/vs_slot`` to
+``vote_seq/hit_z``) above 1.5 ns (``flow/endpoints.tcl``, no vote
+sequencer endpoint below 1.5 ns). Routed and extracted they stand at
+0.865 and 1.259 ns with ideal clocks (0.787 ns for the refit path in the
+clock diagnosis, section 4), against 0.49 and 0.470 ns in 1.1.
+
 The clock tree balanced its groups with 281 buffers in three rounds (means
 at slow 2.643 to 2.738 ns) and trimmed 321 of its 1,417 leaves in the
 first round, 371 buffers in all (1.0: 380 and 104, the 150 MHz grade: 352

@@ -40,44 +40,65 @@ not kept. r32 is the ``make signoff`` of release 1.2, one row a level,
 and r33 to r35 are its release runs. runs/signoff.csv holds the figures
 of r32 at the three levels (those of 1.0 and 1.1 equal r18's).
 
-=====  =======  ============  ========  =========  ========  ================  =====  ==========  =====================
-Run    Commit   Stage         WNS (ns)  TNS (ns)   Hold(ns)  Overflow          DRC    Area (um2)  Record
-=====  =======  ============  ========  =========  ========  ================  =====  ==========  =====================
-r01    e4f4ec8  synthesis     n/a       n/a        n/a       n/a               n/a    1,237,953   first_synthesis.rst
-r02    d14a8d4  synthesis     n/a       n/a        n/a       n/a               n/a    1,163,562   lane_count.rst
-r03    d14a8d4  placement     -2.139    -133.03    +0.023    congestion 1.029  n/a    1,300,917   placement.rst
-r04    aa3fd16  placement     +0.185    0.00       +0.040    congestion 1.044  n/a    1,296,933   placement.rst
-r05    aa3fd16  sign-off      -0.749    -3.06      +0.051    0                 0      1,365,586   first_full_pass.rst
-r06    67c594e  sign-off      -1.389    -31.0      -0.057    0                 0      1,375,152   second_pass.rst
-r07    1107a00  sign-off      -1.198    -18.07     +0.050    0                 0      1,383,161   third_pass.rst
-r08    02ca090  sign-off      +0.809    0.00       +0.049    0                 0      1,405,539   fourth_pass.rst
-r09    f8a7991  sign-off      +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
-r10    e5d8098  sign-off      +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
-r11    418471e  global rte    +0.05     0.00       +0.07     0                 n/a    1,395,030   clock_tree.rst
-r12    06c140e  sign-off      +0.497    0.00       +0.062    0                 0      1,395,262   signoff_r12.rst
-r13    4395ba6  sign-off      +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
-r14    4395ba6  release       +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
-r15    ba0316f  sign-off      +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
-r16    n/a      1.1 ECO       n/a       n/a        n/a       n/a               0      1,396,491   eco_r16_r17.rst
-r17    0dc394c  1.1 sign-off  +0.497    0.00       +0.061    n/a               0      1,396,491   eco_r16_r17.rst
-r18    6266a7f  sign-off      +0.497    0.00       +0.062    0                 0      1,395,262   release_r18.rst
-r18    6266a7f  1.1 sign-off  +0.497    0.00       +0.061    n/a               0      1,396,491   release_r18.rst
-r19    6266a7f  1.1 release   +0.497    0.00       +0.061    n/a               0      1,396,491   release_r18.rst
-r20    6266a7f  release       +0.497    0.00       +0.062    0                 0      1,395,262   release_r18.rst
-r22    n/a      150 timing    -0.143    -0.14      +0.061    n/a               n/a    1,396,491   grade_r22_r29.rst
-r23    n/a      150 place     +0.011    0.00       +0.028    n/a               n/a    n/a         grade_r22_r29.rst
-r24    n/a      150 place     -0.599    -0.60      +0.03     n/a               n/a    1,343,636   grade_r22_r29.rst
-r25    n/a      150 place     +0.151    0.00       +0.03     n/a               n/a    1,343,186   grade_r22_r29.rst
-r26    n/a      150 place     -0.855    -7.57      +0.02     n/a               n/a    1,329,719   grade_r22_r29.rst
-r27    n/a      150 place     +0.298    0.00       +0.03     n/a               n/a    1,343,282   grade_r22_r29.rst
-r28    n/a      150 place     -0.267    -0.82      +0.02     n/a               n/a    1,359,261   grade_r22_r29.rst
-r29    n/a      150 global    -0.31     -3.03      +0.06     0                 n/a    1,412,351   grade_r22_r29.rst
-r30    n/a      150 route     +0.356    0.00       +0.056    0                 0      n/a         grade_r30_r31.rst
-r31    d52ea17  150 final     +0.43     0.00       +0.06     0                 0      1,416,460   grade_r30_r31.rst
-r32    d52ea17  sign-off      +0.497    0.00       +0.062    0                 0      1,395,262   release_r32.rst
-r32    d52ea17  1.1 sign-off  +0.497    0.00       +0.061    n/a               0      1,396,491   release_r32.rst
-r32    d52ea17  150 sign-off  +0.428    0.00       +0.063    0                 0      1,416,460   release_r32.rst
-r33    d52ea17  150 release   +0.428    0.00       +0.063    0                 0      1,416,460   release_r32.rst
-r34    d52ea17  release       +0.497    0.00       +0.062    0                 0      1,395,262   release_r32.rst
-r35    d52ea17  1.1 release   +0.497    0.00       +0.061    n/a               0      1,396,491   release_r32.rst
-=====  =======  ============  ========  =========  ========  ================  =====  ==========  =====================
+From r36 on, the runs of the compact derivative carry ``compact`` in the
+stage column. r36 to r39 placed it, with the flow's placed figures as up
+to r04 (r36 and r38 failed, r39's row gives the flow's figures after the
+tree), and r40 built it to GDS and ran its sign-off by hand, on working
+copies between the commits that record them. r41 is the ``make signoff``
+of release 1.3, one row a level, and r42 to r45 are its release runs.
+runs/signoff.csv holds the figures of r41 at the four levels.
+
+=====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================
+Run    Commit   Stage             WNS (ns)  TNS (ns)   Hold(ns)  Overflow          DRC    Area (um2)  Record
+=====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================
+r01    e4f4ec8  synthesis         n/a       n/a        n/a       n/a               n/a    1,237,953   first_synthesis.rst
+r02    d14a8d4  synthesis         n/a       n/a        n/a       n/a               n/a    1,163,562   lane_count.rst
+r03    d14a8d4  placement         -2.139    -133.03    +0.023    congestion 1.029  n/a    1,300,917   placement.rst
+r04    aa3fd16  placement         +0.185    0.00       +0.040    congestion 1.044  n/a    1,296,933   placement.rst
+r05    aa3fd16  sign-off          -0.749    -3.06      +0.051    0                 0      1,365,586   first_full_pass.rst
+r06    67c594e  sign-off          -1.389    -31.0      -0.057    0                 0      1,375,152   second_pass.rst
+r07    1107a00  sign-off          -1.198    -18.07     +0.050    0                 0      1,383,161   third_pass.rst
+r08    02ca090  sign-off          +0.809    0.00       +0.049    0                 0      1,405,539   fourth_pass.rst
+r09    f8a7991  sign-off          +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
+r10    e5d8098  sign-off          +0.507    0.00       +0.057    0                 0      1,401,108   signoff_r09.rst
+r11    418471e  global rte        +0.05     0.00       +0.07     0                 n/a    1,395,030   clock_tree.rst
+r12    06c140e  sign-off          +0.497    0.00       +0.062    0                 0      1,395,262   signoff_r12.rst
+r13    4395ba6  sign-off          +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
+r14    4395ba6  release           +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
+r15    ba0316f  sign-off          +0.497    0.00       +0.062    0                 0      1,395,262   release_r13.rst
+r16    n/a      1.1 ECO           n/a       n/a        n/a       n/a               0      1,396,491   eco_r16_r17.rst
+r17    0dc394c  1.1 sign-of    f  +0.497    0.00       +0.061    n/a               0      1,396,491   eco_r16_r17.rst
+r18    6266a7f  sign-off          +0.497    0.00       +0.062    0                 0      1,395,262   release_r18.rst
+r18    6266a7f  1.1 sign-of    f  +0.497    0.00       +0.061    n/a               0      1,396,491   release_r18.rst
+r19    6266a7f  1.1 release       +0.497    0.00       +0.061    n/a               0      1,396,491   release_r18.rst
+r20    6266a7f  release           +0.497    0.00       +0.062    0                 0      1,395,262   release_r18.rst
+r22    n/a      150 timing        -0.143    -0.14      +0.061    n/a               n/a    1,396,491   grade_r22_r29.rst
+r23    n/a      150 place         +0.011    0.00       +0.028    n/a               n/a    n/a         grade_r22_r29.rst
+r24    n/a      150 place         -0.599    -0.60      +0.03     n/a               n/a    1,343,636   grade_r22_r29.rst
+r25    n/a      150 place         +0.151    0.00       +0.03     n/a               n/a    1,343,186   grade_r22_r29.rst
+r26    n/a      150 place         -0.855    -7.57      +0.02     n/a               n/a    1,329,719   grade_r22_r29.rst
+r27    n/a      150 place         +0.298    0.00       +0.03     n/a               n/a    1,343,282   grade_r22_r29.rst
+r28    n/a      150 place         -0.267    -0.82      +0.02     n/a               n/a    1,359,261   grade_r22_r29.rst
+r29    n/a      150 global        -0.31     -3.03      +0.06     0                 n/a    1,412,351   grade_r22_r29.rst
+r30    n/a      150 route         +0.356    0.00       +0.056    0                 0      n/a         grade_r30_r31.rst
+r31    d52ea17  150 final         +0.43     0.00       +0.06     0                 0      1,416,460   grade_r30_r31.rst
+r32    d52ea17  sign-off          +0.497    0.00       +0.062    0                 0      1,395,262   release_r32.rst
+r32    d52ea17  1.1 sign-of    f  +0.497    0.00       +0.061    n/a               0      1,396,491   release_r32.rst
+r32    d52ea17  150 sign-of    f  +0.428    0.00       +0.063    0                 0      1,416,460   release_r32.rst
+r33    d52ea17  150 release       +0.428    0.00       +0.063    0                 0      1,416,460   release_r32.rst
+r34    d52ea17  release           +0.497    0.00       +0.062    0                 0      1,395,262   release_r32.rst
+r35    d52ea17  1.1 release       +0.497    0.00       +0.061    n/a               0      1,396,491   release_r32.rst
+r36    n/a      compact place     n/a       n/a        n/a       overflow 0.198    n/a    n/a         compact_r36_r39.rst
+r37    n/a      compact place     +0.228    0.00       +0.02     congestion 1.020  n/a    1,330,020   compact_r36_r39.rst
+r38    n/a      compact tree      n/a       n/a        n/a       n/a               n/a    n/a         compact_r36_r39.rst
+r39    n/a      compact tree      +0.12     0.00       +0.09     n/a               n/a    1,392,853   compact_r36_r39.rst
+r40    aef2399  compact final     +0.704    0.00       +0.054    0                 0      1,395,687   compact_r40.rst
+r41    9aaa90b  sign-off          +0.497    0.00       +0.062    0                 0      1,395,262   release_r41.rst
+r41    9aaa90b  1.1 sign-off      +0.497    0.00       +0.061    n/a               0      1,396,491   release_r41.rst
+r41    9aaa90b  150 sign-off      +0.428    0.00       +0.063    0                 0      1,416,460   release_r41.rst
+r41    9aaa90b  compact sign-off  +0.704    0.00       +0.054    0                 0      1,395,687   release_r41.rst
+r42    9aaa90b  compact release   +0.704    0.00       +0.054    0                 0      1,395,687   release_r41.rst
+r43    9aaa90b  release           +0.497    0.00       +0.062    0                 0      1,395,262   release_r41.rst
+r44    9aaa90b  1.1 release       +0.497    0.00       +0.061    n/a               0      1,396,491   release_r41.rst
+r45    9aaa90b  150 release       +0.428    0.00       +0.063    0                 0      1,416,460   release_r41.rst
+=====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================

@@ -29,6 +29,21 @@ caulk_zf_150,setup_slack_ns,0.42783
 caulk_zf_150,synth_cells,44627
 caulk_zf_150,timed_endpoints,47113
 caulk_zf_150,wire_length_um,3.2877e+06
+caulk_zf_compact,bench_idle_latency_cycles,220
+caulk_zf_compact,bench_track_interval_cycles,136
+caulk_zf_compact,cell_area_um2,935523
+caulk_zf_compact,core_area_um2,1.92709e+06
+caulk_zf_compact,die_area_um2,2.0164e+06
+caulk_zf_compact,excepted_endpoints,15520
+caulk_zf_compact,exceptions,10
+caulk_zf_compact,hold_slack_ns,0.054454
+caulk_zf_compact,max_delays_ns,7.3
+caulk_zf_compact,period_ns,7.3
+caulk_zf_compact,power_mw,49.4633
+caulk_zf_compact,setup_slack_ns,0.703603
+caulk_zf_compact,synth_cells,44480
+caulk_zf_compact,timed_endpoints,47110
+caulk_zf_compact,wire_length_um,3.03884e+06
 caulk_zf_eco,bench_idle_latency_cycles,220
 caulk_zf_eco,bench_track_interval_cycles,136
 caulk_zf_eco,cell_area_um2,936327

@@ -24,6 +24,71 @@ outline (runs/layout_r31_g150.png, run r31, whose layout r32 rebuilt).
 The compact derivative of release 1.3 is placed and routed afresh in its
 smaller slot (runs/layout_r40_compact.png, run r40).
 
+## Release 1.3
+
+Release 1.3 is the compact derivative of revision 1.1, the sign-off level
+`caulk_zf_compact`. It is revision 1.1's netlist, the one that the 1.1
+ECO's synthesis writes and `caulk_zf_eco` names, placed and routed afresh
+at 137 MHz in a 4:1 slot of 2,840 x 710 um, 10.9% less area than the 1.0
+outline, for a chip with less room (specification section 12, integration
+notes section 11). Its floorplan is derived again from the data flow: the
+bank columns keep their width, the whole loss of length comes out of the
+centre, the layer table leaves the centre for the bands of columns 0 and
+1, held there by a placement region through global placement, and the
+slot contexts stay whole in the centre. It builds in `build/compact` with
+the settings of `flow/compact.mk`, by the targets `make compact-*`. The
+1.0, 1.1 and 1.2 levels keep building as released.
+
+Release 1.3 is commit 9aaa90b. From a clean checkout of that commit,
+`make signoff` (run r41) built all four levels and gave SIGNOFF PASS at
+`caulk_zf`, `caulk_zf_eco`, `caulk_zf_150` and `caulk_zf_compact`, with
+every own check of every level passing. The release runs `signoff run
+signoff/NAME.toml --release` of each level on that build (runs r42 to
+r45) gave SIGNOFF PASS with nothing pending (runs/release_r41.rst). The
+1.0, 1.1 and 1.2 builds of r41 equal those of r32 byte for byte in their
+DEF, netlists and views, and in their SPEF and GDS apart from the dates
+that these carry. The compact of r41 equals the development build r40,
+from which its views were committed, in the same way, and it reads the
+very netlist that `caulk_zf_eco` names.
+
+Closed in 1.3:
+
+- the specification of the compact: targets beside 1.1's, the outline
+  snapped to sites and rows, the zones after scan against their free
+  rows, the layer table region and its lane strips, the placer's density
+  and margin, the utilization ceilings of 70% placed and 75% routed, the
+  pins, the grid, the clock budgets derived from its own diagnosis and
+  the routing start gate from its own global-route estimates against
+  extraction (doc/plan.rst section 12); review rows C1 to C8
+  (doc/design_review.rst);
+- the compact's floorplan, placement, clock tree, routing and routed ECO
+  stage, its views (LEF and Liberty in `views/compact/`), its slice site
+  list (`tests/slices/compact_slice_sites.txt`), its pin table
+  (`doc/pins_compact.rst`), its own checks and the records of runs r36
+  to r45;
+- `make signoff` builds and signs off all four levels in three lanes, and
+  CI runs the flows of 1.0, the grade and the compact through placement
+  side by side.
+
+Open in 1.3:
+
+- the compact's `clk` skew (0.415, 0.254 and 0.173 ns at slow, typical
+  and fast, run r40) lies within its own budgets (0.63, 0.39 and 0.26 ns)
+  but just over 1.0's (0.39, 0.25 and 0.17 ns). Its budgets are larger
+  because its register paths are repaired to a 0.55 ns ideal margin; the
+  tree's groups are balanced at slow only, and at fast their means differ
+  by 0.10 ns;
+- the compact's scan chains are stitched on its own placement, so it
+  needs test patterns of its own; as before, no pattern generation or
+  fault simulation was run;
+- the compact is not interchangeable with the 1.0 outline: its pins lie
+  at other offsets, its supply stripes are fewer and shorter, and its
+  mean `clk` arrival is 0.06 to 0.13 ns earlier than 1.0's;
+- the mutant draw at `--seed 3` of the 1.1 bench (25 of 30, run r21)
+  stands as listed, since the compact runs the 1.1 bench, which was
+  locked for this release;
+- the open items of 1.0 below still hold for the compact.
+
 ## Release 1.2
 
 Release 1.2 is the 150 MHz grade of revision 1.1, the sign-off level
@@ -147,53 +212,55 @@ The hand-off set of each revision and the targets that build it are
 given below. `make signoff` builds all of them from a clean checkout, with
 the sign-off runs and the own checks. doc/integration.rst gives the chip
 team the pins, supplies, IR-drop shares, power per mode and corner, views
-by mode and corner, clock insertion and test, what 1.1 changes and the
-150 MHz grade's budgets.
+by mode and corner, clock insertion and test, what 1.1 changes, the
+150 MHz grade's budgets and the compact derivative's slot, pins and
+clocks.
 
-| Item                                   | 1.0: target and place | 1.1: target and place | 1.2, 150 MHz: target and place |
-|----------------------------------------|-----------------------|-----------------------|--------------------------------|
-| GDS                                    | `make views`, `build/views/caulk_zf.gds` | `make eco-views`, `build/eco/views/caulk_zf.gds` | `make g150-views`, `build/g150/views/caulk_zf.gds` |
-| Abstract LEF                           | `build/views/caulk_zf.lef`, committed in `views/` | `build/eco/views/caulk_zf.lef`, committed in `views/1.1/` | `build/g150/views/caulk_zf.lef`, committed in `views/150/` |
-| Liberty, func at slow, typical, fast   | `build/views/caulk_zf_func_{slow,typ,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` |
-| Liberty, shift at slow and fast        | `build/views/caulk_zf_shift_{slow,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` |
-| Routed netlist                         | `build/views/caulk_zf.v` | `build/eco/views/caulk_zf.v` | `build/g150/views/caulk_zf.v` |
-| SPEF at slow, typical, fast            | `build/views/caulk_zf_{slow,typ,fast}.spef` | `build/eco/views/caulk_zf_{slow,typ,fast}.spef` | `build/g150/views/caulk_zf_{slow,typ,fast}.spef` |
-| SDC of each mode                       | `build/views/caulk_zf_{func,shift}.sdc` | `build/eco/views/caulk_zf_{func,shift}.sdc` | `build/g150/views/caulk_zf_{func,shift}.sdc` |
-| Slice placement script                 | `flow/slices.tcl` | `flow/slices.tcl` (the ECO keeps the sites) | `flow/slices.tcl` (the same sites) |
-| Pin and supply tables                  | `make pin-table`, `doc/pins.rst` | the same pins | the same pins, `make g150-pin-check` |
+| Item                                   | 1.0: target and place | 1.1: target and place | 1.2, 150 MHz: target and place | 1.3, compact: target and place |
+|----------------------------------------|-----------------------|-----------------------|--------------------------------|---------------------------------|
+| GDS                                    | `make views`, `build/views/caulk_zf.gds` | `make eco-views`, `build/eco/views/caulk_zf.gds` | `make g150-views`, `build/g150/views/caulk_zf.gds` | `make compact-views`, `build/compact/views/caulk_zf.gds` |
+| Abstract LEF                           | `build/views/caulk_zf.lef`, committed in `views/` | `build/eco/views/caulk_zf.lef`, committed in `views/1.1/` | `build/g150/views/caulk_zf.lef`, committed in `views/150/` | `build/compact/views/caulk_zf.lef`, committed in `views/compact/` |
+| Liberty, func at slow, typical, fast   | `build/views/caulk_zf_func_{slow,typ,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` | `build/compact/views/`, committed in `views/compact/` |
+| Liberty, shift at slow and fast        | `build/views/caulk_zf_shift_{slow,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` | `build/compact/views/`, committed in `views/compact/` |
+| Routed netlist                         | `build/views/caulk_zf.v` | `build/eco/views/caulk_zf.v` | `build/g150/views/caulk_zf.v` | `build/compact/views/caulk_zf.v` |
+| SPEF at slow, typical, fast            | `build/views/caulk_zf_{slow,typ,fast}.spef` | `build/eco/views/caulk_zf_{slow,typ,fast}.spef` | `build/g150/views/caulk_zf_{slow,typ,fast}.spef` | `build/compact/views/caulk_zf_{slow,typ,fast}.spef` |
+| SDC of each mode                       | `build/views/caulk_zf_{func,shift}.sdc` | `build/eco/views/caulk_zf_{func,shift}.sdc` | `build/g150/views/caulk_zf_{func,shift}.sdc` | `build/compact/views/caulk_zf_{func,shift}.sdc` |
+| Slice placement script                 | `flow/slices.tcl` | `flow/slices.tcl` (the ECO keeps the sites) | `flow/slices.tcl` (the same sites) | `flow/slices.tcl` (sites of its own, `tests/slices/compact_slice_sites.txt`) |
+| Pin and supply tables                  | `make pin-table`, `doc/pins.rst` | the same pins | the same pins, `make g150-pin-check` | `make compact-pin-table`, `doc/pins_compact.rst` |
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-in the table below. Figures are sign-off's and the own checks' of run r32
-(commit d52ea17), whose 1.0 and 1.1 blocks equal those of r18, r12 and
-r13 byte for byte, unless another run is named. The 150 MHz grade is held
-to the targets of specification section 11 where they differ, which its
-column gives.
+in the table below. Figures are sign-off's and the own checks' of run r41
+(commit 9aaa90b), whose 1.0 and 1.1 blocks equal those of r32, r18, r12
+and r13 and whose grade equals r32's, byte for byte, unless another run
+is named. The 150 MHz grade is held to the targets of specification
+section 11 and the compact to those of section 12 where they differ,
+which their columns give.
 
-| Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | 1.2, 150 MHz, measured           | Run |
-|---------------------------------|---------------------|-----------------------------------|----------------------------------|----------------------------------|-----|
-| Track interval, eight hits      | 192 cycles at most  | 136 cycles on RTL, synthesized and final netlist | 136 cycles on patched RTL, synthesized and final netlist | 136 cycles on the 1.1 RTL, the grade's synthesized and final netlist | r32 |
-| Latency of a lone track         | 288 cycles at most  | 220 cycles                        | 220 cycles                       | 220 cycles (1,465 ns)            | r32 |
-| `clk` setup, slow               | slack 0 or more at 7.30 ns (6.66 ns for 1.2) | +0.497 ns (func), +2.448 ns (shift) | +0.497 ns (func), +2.443 ns (shift) | +0.428 ns (func), +0.751 ns (shift) | r32 |
-| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | +0.061 ns (fast)                 | +0.063 ns (fast)                 | r32 |
-| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | 135 ps                           | 114 ps                           | r32 |
-| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2); 1.2: 0.35 / 0.22 / 0.15 ns over the registers (spec. 11.4) | 0.333 / 0.202 / 0.136 ns | 0.333 / 0.201 / 0.135 ns | 0.339 / 0.202 / 0.124 ns | r32 |
-| SRAM read skew, `B_CLK` to `rd_q` | 1.2: 0.60 / 0.38 / 0.25 ns (spec. 11.4) | n/a                  | n/a                              | 0.020 / 0.014 / 0.010 ns, worst bank | r32 |
-| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2); 1.2: 3.20 / 2.05 / 1.40 ns | 3.00 / 1.90 / 1.27 ns | 3.00 / 1.90 / 1.27 ns | 2.98 / 1.88 / 1.26 ns | r32 |
-| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | hold 0.265 ns at fast, at `res_data[48]` (0.191 needed) | setup 0.988 ns at `trk_valid` at slow (0.447 needed), hold 0.363 ns at fast (0.189 needed) | r32 |
-| Register paths' ideal-clock margin | 1.2: skew budget plus 0.10 ns, 0.45 ns at slow (spec. 11.4) | n/a | n/a                          | 0.534 ns                         | r31 |
-| Size                            | about 42,600 synthesized cells (spec. 1); 1.2: counted at first synthesis (spec. 11.5) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | 44,480 synthesized, 41,631 logic cells, 54,007 placed | 44,627 synthesized, 41,348 logic cells, 55,008 placed | r32 |
-| ECO goals                       | ceilings of spec. 10.4 | n/a                            | 118 cells added (174), 31 removed (31), 0 resized, 0 moved, 341 nets rerouted (450) | n/a | r18 |
-| Frozen layout                   | ports, pins, outline, placement, clock tree | n/a         | unchanged but the listed exceptions | n/a (the pins equal 1.1's, `make g150-pin-check`) | r32 |
-| Outline                         | 4:1, 52% start (1.2: 53%), at most 2,263,160 um2 | 3008.64 x 752.22 um (2,263,159 um2), 64.1% after routing | the same outline | the same outline, 53.1% start, 65.0% after routing | r32 |
-| Sliced register to its site     | 5 um at most        | 0 um for all 872, site list reproduced | 0 um for all 872 | 0 um for all 872, the same site list | r32 |
-| Mutants caught                  | 85% and 70%         | 100% and 85%                      | 100% and 85%                     | 100% and 85% (the 1.1 RTL)       | r32 |
-| Coverage, lines and branches    | 90%                 | 99.7% and 98.7%                   | 99.7% and 99.6% (patched RTL)    | 99.7% and 99.6%                  | r32 |
-| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | 0.121% VDD, 0.103% VSS           | r32 |
-| Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | 45.34 / 55.51 / 68.17 mW | r32 |
-| DRC, LVS, antenna               | clean               | clean                             | clean                            | clean                            | r32 |
-| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | r32 to r35 |
+| Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | 1.2, 150 MHz, measured           | 1.3, compact, measured | Run |
+|---------------------------------|---------------------|-----------------------------------|----------------------------------|----------------------------------|------------------------| ----- |
+| Track interval, eight hits      | 192 cycles at most  | 136 cycles on RTL, synthesized and final netlist | 136 cycles on patched RTL, synthesized and final netlist | 136 cycles on the 1.1 RTL, the grade's synthesized and final netlist | 136 cycles on the 1.1 RTL, the 1.1 synthesized netlist and the compact's final netlist | r41 |
+| Latency of a lone track         | 288 cycles at most  | 220 cycles                        | 220 cycles                       | 220 cycles (1,465 ns)            | 220 cycles | r41 |
+| `clk` setup, slow               | slack 0 or more at 7.30 ns (6.66 ns for 1.2) | +0.497 ns (func), +2.448 ns (shift) | +0.497 ns (func), +2.443 ns (shift) | +0.428 ns (func), +0.751 ns (shift) | +0.704 ns (func), +2.778 ns (shift) | r41 |
+| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | +0.061 ns (fast)                 | +0.063 ns (fast)                 | +0.054 ns (fast) | r41 |
+| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | 135 ps                           | 114 ps                           | 112 ps | r41 |
+| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2); 1.2: 0.35 / 0.22 / 0.15 ns over the registers (spec. 11.4) | 0.333 / 0.202 / 0.136 ns | 0.333 / 0.201 / 0.135 ns | 0.339 / 0.202 / 0.124 ns | 0.415 / 0.254 / 0.173 ns, against its own 0.63 / 0.39 / 0.26 ns (spec. 12.8) | r41 |
+| SRAM read skew, `B_CLK` to `rd_q` | 1.2: 0.60 / 0.38 / 0.25 ns (spec. 11.4) | n/a                  | n/a                              | 0.020 / 0.014 / 0.010 ns, worst bank | n/a | r41 |
+| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2); 1.2: 3.20 / 2.05 / 1.40 ns | 3.00 / 1.90 / 1.27 ns | 3.00 / 1.90 / 1.27 ns | 2.98 / 1.88 / 1.26 ns | 2.92 / 1.85 / 1.26 ns | r41 |
+| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | hold 0.265 ns at fast, at `res_data[48]` (0.191 needed) | setup 0.988 ns at `trk_valid` at slow (0.447 needed), hold 0.363 ns at fast (0.189 needed) | setup 0.738 ns at `trk_valid` at slow (0.438 needed), hold 0.367 ns at fast (0.189 needed) | r41 |
+| Register paths' ideal-clock margin | 1.2: skew budget plus 0.10 ns, 0.45 ns at slow (spec. 11.4) | n/a | n/a                          | 0.534 ns (r31) | 0.787 ns (r40, which r41 repeats), repaired to 0.55 ns at placement (spec. 12.8) | r31, r40 |
+| Size                            | about 42,600 synthesized cells (spec. 1); 1.2: counted at first synthesis (spec. 11.5) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | 44,480 synthesized, 41,631 logic cells, 54,007 placed | 44,627 synthesized, 41,348 logic cells, 55,008 placed | the 1.1 netlist: 44,480 synthesized, 41,631 logic cells, 54,021 placed | r41 |
+| ECO goals                       | ceilings of spec. 10.4 | n/a                            | 118 cells added (174), 31 removed (31), 0 resized, 0 moved, 341 nets rerouted (450) | n/a | n/a | r18 |
+| Frozen layout                   | ports, pins, outline, placement, clock tree | n/a         | unchanged but the listed exceptions | n/a (the pins equal 1.1's, `make g150-pin-check`) | n/a | r41 |
+| Outline                         | 4:1, 52% start (1.2: 53%), at most 2,263,160 um2; 1.3: 2,016,400 um2, 59.6% start, 70% placed, 75% routed | 3008.64 x 752.22 um (2,263,159 um2), 64.1% after routing | the same outline | the same outline, 53.1% start, 65.0% after routing | 2840.00 x 710.00 um (2,016,400 um2, at most 2,016,400), 59.6% start, 69.0% placed (at most 70), 72.4% after routing (at most 75) | r41 |
+| Sliced register to its site     | 5 um at most        | 0 um for all 872, site list reproduced | 0 um for all 872 | 0 um for all 872, the same site list | 0 um for all 872, its own site list reproduced | r41 |
+| Mutants caught                  | 85% and 70%         | 100% and 85%                      | 100% and 85%                     | 100% and 85% (the 1.1 RTL)       | 100% and 85% (the 1.1 RTL) | r41 |
+| Coverage, lines and branches    | 90%                 | 99.7% and 98.7%                   | 99.7% and 99.6% (patched RTL)    | 99.7% and 99.6%                  | 99.7% and 99.6% | r41 |
+| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | 0.121% VDD, 0.103% VSS           | 0.098% VDD, 0.093% VSS | r41 |
+| Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | 45.34 / 55.51 / 68.17 mW | 40.41 / 49.46 / 60.81 mW | r41 |
+| DRC, LVS, antenna               | clean               | clean                             | clean                            | clean                            | clean | r41 |
+| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | r41 to r45 |
 
 Sign-off's power check judges the typical corner, at which the figure is
 recorded in runs/signoff.csv; the slow and fast figures come from the
@@ -236,39 +303,50 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/caulk_zf.toml --only
-lock,design,bench,coverage,mutants`, the same on the patched sources of
-revision 1.1 (`make eco-src`, then `signoff run signoff/caulk_zf_eco.toml
---only lock,design,bench,coverage,mutants`), the lock and design checks of
-the 150 MHz grade, the 1.0 flow from synthesis through placement (`make
+It writes the patched sources of revision 1.1 (`make eco-src`), then
+runs three flow lanes side by side, each into a log of its own under
+`build/ci/`: the 1.0 flow from synthesis through placement (`make
 place`), `signoff run --early` on its placed database and the floorplan
-and scan target check (`make check-targets`), then the same three steps
-for the grade (`make g150-place`, `--early` on `build/g150/pnr/3_place.odb`,
-`make g150-check-targets`). It took 17.7 minutes on 8 threads with an
-empty HOME on a clean clone of commit 950865b, beside other runs.
+and scan target check (`make check-targets`); the same three steps for
+the 150 MHz grade (`make g150-place`, `--early` on
+`build/g150/pnr/3_place.odb`, `make g150-check-targets`); and the same
+for the compact derivative after the synthesis of the patched RTL that
+it takes (`make compact-place`, `--early` on
+`build/compact/pnr/3_place.odb`, `make compact-check-targets`). Beside
+them it runs `signoff run signoff/caulk_zf.toml --only
+lock,design,bench,coverage,mutants`, the same for revision 1.1
+(`signoff/caulk_zf_eco.toml`), and the lock and design checks of the
+grade and of the compact. It prints each lane's log and fails if any step
+failed. It took 12.5 minutes with an empty HOME on a clean clone of
+commit b75e0dd, beside the four release runs of release 1.3 (9.6 minutes
+on commit aef2399 beside a detailed route on 7 cores).
 
 The sign-off build is:
 
     make signoff
 
-It removes every build result, then runs two lanes side by side. The
-grade's lane, on cores 8 to 14 with 7 threads, builds the grade from
-synthesis to GDS (`make g150-final`), its views (`make g150-views`) and
-scan shift power estimate, runs its sign-off (`signoff run
-signoff/caulk_zf_150.toml --record`), its own checks (`make g150-checks`)
-and its power corners. The other lane, on cores 0 to 7, builds 1.0 to
-GDS with 8 threads (`make final`), its views and scan shift power
-estimate, and then splits in two: the sign-off run of 1.0 (`--record`),
-its own checks (`make checks`) and power corners on cores 0 to 3; and
-the synthesis of the patched RTL, the ECO stages (`make eco-final`, 8
-threads as released), the 1.1 views, the sign-off run of 1.1
-(`--record`), its own checks (`make eco-checks`) and power corners on
-cores 4 to 7. It fails if any sign-off run or own check fails, after all
-of them have run. Its run time was 138 minutes on 15 cores (r32), which
-ended inside a session with room for the three release runs after it
-(r33 to r35, about 20 minutes side by side). Earlier, two levels took 91
-minutes (r18), and 146 minutes were seen for 1.0 alone on another
-machine of this kind.
+It removes every build result, writes the patched sources, then runs
+three lanes side by side. The grade's lane, on cores 8 to 14 with 7
+threads, builds the grade from synthesis to GDS (`make g150-final`), its
+views (`make g150-views`) and scan shift power estimate, runs its
+sign-off (`signoff run signoff/caulk_zf_150.toml --record`), its own
+checks (`make g150-checks`) and its power corners. The compact's lane,
+with 7 threads on any core, does the same for the compact (`make
+compact-final`, `compact-views`, `compact-power-shift`, `signoff run
+signoff/caulk_zf_compact.toml --record`, `make compact-checks` and its
+power corners), after the synthesis of the patched RTL, which the ECO
+then shares. The third lane, on cores 0 to 7, builds 1.0 to GDS with 8
+threads (`make final`), its views and scan shift power estimate, and
+then splits in two: the sign-off run of 1.0 (`--record`), its own checks
+(`make checks`) and power corners on cores 0 to 3; and the ECO stages
+(`make eco-final`, 8 threads as released), the 1.1 views, the sign-off
+run of 1.1 (`--record`), its own checks (`make eco-checks`) and power
+corners on cores 4 to 7. Every level keeps the thread count of its
+release build, so that it repeats. It fails if any sign-off run or own
+check fails, after all of them have run. Its run time was 112 minutes on
+15 cores for the four levels (r41), and the four release runs after it
+(r42 to r45) took 22 minutes side by side, 134 minutes in all. Three levels took
+138 minutes (r32) and two 91 minutes (r18).
 
 Each stage of the flow saves a database under `build/pnr/` and is redone
 only when the content of its inputs changes. The stages are `synth`,
@@ -283,22 +361,33 @@ leaves and in the scan chains, repair of the new nets), `eco-route`,
 `eco-repair` (judged and repaired on extracted wires) and `eco-final`
 (refill, database, SPEF, GDS and picture). The grade runs the stages of
 1.0 under `build/g150/pnr/` with its own settings, which the Makefile
-sets for `GRADE=150`: the synthesis script and units of
-`flow/grade_150.mk`, the constraints file `constraints/grade_150.sdc`,
-placement repair to a 0.45 ns margin with the repair's buffer chains
-removed, and detailed routing from -0.4 ns on global route estimates.
+sets for `DERIVATIVE=150` (or `GRADE=150`): the synthesis script and
+units of `flow/grade_150.mk`, the constraints file
+`constraints/grade_150.sdc`, placement repair to a 0.45 ns margin with
+the repair's buffer chains removed, and detailed routing from -0.4 ns on
+global route estimates. The compact runs the same stages under
+`build/compact/pnr/` for `DERIVATIVE=compact`, from the netlist of the
+1.1 ECO's synthesis, with the settings of `flow/compact.mk`: the slot,
+the layer table region with its lane strips and fill, a placement
+density of 0.70 without padding, placement repair to a 0.55 ns margin
+and detailed routing from -0.20 ns on global route estimates. Every
+stage of a derivative also takes its settings file as an input.
+`make compact-congestion-image` draws the global route congestion map of
+a level for its run record.
 
 The own checks are listed below, each with its make target. Each one was
 seen to fail on a broken input (doc/verification.rst sections 7 and 9).
-`make eco-checks` runs them all on the 1.1 layout, and `make g150-checks`
-on the grade's, with the grade's clock budgets and the pin check.
+`make eco-checks` runs them all on the 1.1 layout, `make g150-checks`
+on the grade's, with the grade's clock budgets and the pin check, and
+`make compact-checks` on the compact's, with its own clock budgets, site
+list and utilization ceilings.
 
 | Target          | Check                                                          |
 |-----------------|----------------------------------------------------------------|
 | `scan-sim`      | a pattern shifted through all 16 scan chains and read back     |
 | `xcheck-sim`    | four-state Icarus simulation, no control output unknown after reset |
 | `slice-check`   | every sliced register within 5 um of its scripted site, site list equal to the committed reference |
-| `clock-check`   | clock skew and insertion at each corner and mode against the budgets of the specification (section 9.2, for the grade section 11.4 with the SRAM read skew of each bank), and the port slack for the chip's residual |
+| `clock-check`   | clock skew and insertion at each corner and mode against the budgets of the specification (section 9.2, for the grade section 11.4 with the SRAM read skew of each bank, for the compact section 12.8), and the port slack for the chip's residual |
 | `final-targets` | outline, utilization, macros, keep-outs, pins, layers, supplies, scan chains |
 | `pin-check`     | the grade only: its pin and supply tables equal to those of the 1.1 LEF |
 
@@ -318,18 +407,18 @@ writes where the tree's insertion and skew come from, at slow and fast
 | `model/`              | bit-exact reference model and case generator (Tcl)    |
 | `tests/cases/`        | test inputs and expected results, written by the model |
 | `constraints/`        | SDC by clock and interface, modes `func` and `shift`, the grade file `grade_150.sdc` |
-| `flow/`               | ORFS synthesis settings of 1.0 and of the grade, and the project's stages |
+| `flow/`               | ORFS synthesis settings of 1.0 and of the grade, the compact's flow settings (`compact.mk`), and the project's stages |
 | `flow/slices.tcl`     | slice placement script of the bank registers          |
-| `signoff/`            | sign-off configurations of the three levels, locked limits, pending list |
+| `signoff/`            | sign-off configurations of the four levels, locked limits, pending list |
 | `design_150.json`     | design description of the 150 MHz grade              |
 | `doc/`                | specification, interface, floorplan, review, verification, integration |
-| `views/`              | committed LEF and Liberty views of 1.0, of 1.1 in `views/1.1/` and of the grade in `views/150/` |
+| `views/`              | committed LEF and Liberty views of 1.0, of 1.1 in `views/1.1/`, of the grade in `views/150/` and of the compact in `views/compact/` |
 | `eco/`                | revision 1.1: patches, ECO stages, the 1.1 design description |
 | `runs/`               | run table, records, sign-off figures and layout picture |
 
 ## State
 
-Release 1.2 stands at commit d52ea17, release 1.1 at commit 6266a7f and
-release 1.0 at commit 4395ba6, all three signed off (see the release
-sections). The design review table (doc/design_review.rst) gives the
+Release 1.3 stands at commit 9aaa90b, release 1.2 at commit d52ea17,
+release 1.1 at commit 6266a7f and release 1.0 at commit 4395ba6, all
+four signed off (see the release sections). The design review table (doc/design_review.rst) gives the
 state of each finding. signoff/pending is empty.
