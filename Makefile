@@ -12,6 +12,7 @@ CPUS     ?= 0-7
 SDC      ?= constraints/caulk_zf.sdc
 ECO      := $(BUILD)/eco
 ECO_SRC  := $(ECO)/src
+LP_SRC   := $(BUILD)/lp/src
 RTL      := $(sort $(wildcard rtl/*.v))
 SDCS     := $(sort $(wildcard constraints/*.sdc))
 
@@ -76,9 +77,26 @@ SLICE_REFERENCE := tests/slices/compact_slice_sites.txt
 
 PIN_TABLE_LEF := views/compact/caulk_zf.lef
 PIN_TABLE_DOC := doc/pins_compact.rst
+else ifeq ($(DERIVATIVE),lp)
+LEVEL_BUILD  := $(BUILD)/lp
+SYNTH_CONFIG := flow/config.mk
+SYNTH_FILES  := flow/config.mk
+SYNTH_RTL     = $(addprefix $(LP_SRC)/,$(RTL))
+GRADE_SDC    :=
+GRADE_CHECKS := pin-check
+LEVEL_SETTINGS := flow/lp.mk
+include $(LEVEL_SETTINGS)
+export REVISION  := 1.1
+
+# 1.0's clock budgets (Caulk-ZF specification, section 9.2)
+CLOCK_BUDGET_SET :=
+
+# 1.0's slice sites with the bank registers that the low-power RTL adds
+SLICE_REFERENCE := tests/slices/lp_slice_sites.txt
 else
-$(error DERIVATIVE is empty, 150 or compact, not $(DERIVATIVE))
+$(error DERIVATIVE is empty, 150, compact or lp, not $(DERIVATIVE))
 endif
+CLOCK_BUDGET_SET ?= $(DERIVATIVE)
 
 SYNTH    := $(LEVEL_BUILD)/synth
 PNR      := $(LEVEL_BUILD)/pnr
@@ -430,6 +448,31 @@ eco-cases:
 	    | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*$$/\1 \2/' > eco/cases.patch
 
 # ------------------------------------------------------------------------------
+# Low-power implementation: patched sources
+# ------------------------------------------------------------------------------
+
+# The low-power RTL is revision 1.1's patched sources with the patches of
+# lp/ applied on top, in a copy of their own.
+LP_PATCHES := lp/rtl.patch
+
+.PHONY: lp-src
+
+ifeq ($(DERIVATIVE),)
+$(eval $(call stamp,lp_src,$(LP_PATCHES) $(STAMPS)/eco_src.sha256,))
+
+lp-src: $(LP_SRC)/applied
+
+$(LP_SRC)/applied: $(STAMPS)/lp_src.sha256 $(ECO_SRC)/applied
+	rm -rf $(LP_SRC)
+	@mkdir -p $(LP_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $(LP_SRC)/
+	for patch in $(LP_PATCHES); do \
+	    patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
+	done
+	touch $@
+endif
+
+# ------------------------------------------------------------------------------
 # Revision 1.1: ECO stages on the routed 1.0 block
 # ------------------------------------------------------------------------------
 
@@ -543,7 +586,7 @@ slice-check: $(FINAL_ODB)
 	    $(OPENROAD) -log $(CHECKS)/slice_check.log tests/slices/slice_check.tcl
 
 clock-check: $(FINAL_ODB)
-	CLOCK_BUDGETS=$(DERIVATIVE) tclsh tests/clocks/clock_checks.tcl $(FINAL_ODB) $(dir $(FINAL_ODB))6_final.spef \
+	CLOCK_BUDGETS=$(CLOCK_BUDGET_SET) tclsh tests/clocks/clock_checks.tcl $(FINAL_ODB) $(dir $(FINAL_ODB))6_final.spef \
 	    $(CHECKS)/clocks
 
 final-targets: $(FINAL_ODB)
@@ -656,3 +699,13 @@ g150-%: FORCE
 compact-%: FORCE
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory DERIVATIVE=compact $*
+
+# ------------------------------------------------------------------------------
+# Low-power implementation
+# ------------------------------------------------------------------------------
+
+# make lp-TARGET runs TARGET for the low-power implementation of revision
+# 1.1, on its patched sources.
+lp-%: FORCE
+	$(MAKE) --no-print-directory eco-src lp-src
+	$(MAKE) --no-print-directory DERIVATIVE=lp $*

@@ -1,0 +1,19 @@
+# ==============================================================================
+# lp.mk : flow settings of the low-power implementation
+# ==============================================================================
+
+# The low-power RTL is synthesized with revision 1.1's settings
+# (flow/config.mk) and placed and routed through 1.0's stages in 1.0's
+# outline, with 1.0's pins, grid, macro places and slice sites.
+
+# 7 threads on any core, so that the level shares the machine with the
+# other levels in make signoff and its runs repeat
+override THREADS := 7
+override CPUS    := 0-14
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# starting utilization in 1.0's outline, from the level's first synthesis
+UTILIZATION := 52.0
