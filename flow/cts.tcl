@@ -437,13 +437,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc group_means {} {
+proc group_means {{corner slow}} {
     set by_name [clock_arrivals clk]
     set means [dict create]
     dict for {group entry} $::groups {
         set figures [clock_group_figures $by_name [lindex $entry 1]]
-        if {[dict exists $figures slow]} {
-            dict set means $group [lindex [dict get $figures slow] 1]
+        if {[dict exists $figures $corner]} {
+            dict set means $group [lindex [dict get $figures $corner] 1]
         }
     }
     return $means
@@ -454,34 +454,113 @@ set step        120e-12
 set tolerance   60e-12
 set delay_count 0
 set target      ""
-for {set round 1} {$round <= 6} {incr round} {
-    set means [group_means]
-    if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}[dict values $means]]
-    }
-    set early 0
-    set added 0
-    dict for {group mean} $means {
-        set lag [expr {$target - $mean}]
-        if {$lag <= $tolerance} {
-            continue
+
+# The low-power level balances its groups at slow and fast together
+# (CLOCK_BALANCE_CORNERS), because its gated groups differ in depth and
+# wire and a balance at slow alone left a derivative's group means 0.10 ns
+# apart at fast. A group gets the buffer count that leaves the smaller
+# share of the skew budget (0.39 ns slow, 0.17 ns fast) at its worse
+# corner, without passing any corner's target by more than its tolerance;
+# a buffer of the balance cell takes about 120 ps at slow and 50 ps at
+# fast. A group allowed past the slow target drew the leaf trim's target
+# up with it, and 1,126 leaves were padded in the trial.
+set balance_corners slow
+if {[info exists ::env(CLOCK_BALANCE_CORNERS)] && $::env(CLOCK_BALANCE_CORNERS) ne ""} {
+    set balance_corners $::env(CLOCK_BALANCE_CORNERS)
+}
+if {$balance_corners eq "slow"} {
+    for {set round 1} {$round <= 6} {incr round} {
+        set means [group_means]
+        if {$target eq ""} {
+            set target [tcl::mathfunc::max {*}[dict values $means]]
         }
-        set count [expr {int(round($lag / $step))}]
-        if {$count == 0} {
-            continue
+        set early 0
+        set added 0
+        dict for {group mean} $means {
+            set lag [expr {$target - $mean}]
+            if {$lag <= $tolerance} {
+                continue
+            }
+            set count [expr {int(round($lag / $step))}]
+            if {$count == 0} {
+                continue
+            }
+            delay_ahead [lindex [dict get $groups $group] 0] $count clk_delay delay_count
+            incr early
+            incr added $count
         }
-        delay_ahead [lindex [dict get $groups $group] 0] $count clk_delay delay_count
-        incr early
-        incr added $count
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set earliest [tcl::mathfunc::min {*}[dict values $means]]
+        puts [format "clock balance round %2d: target %.3f ns, group means %.3f to %.3f ns, %d groups given %d buffers" \
+            $round [expr {$target * 1e9}] [expr {$earliest * 1e9}] [expr {$latest * 1e9}] $early $added]
+        if {$early == 0} {
+            break
+        }
+        estimate_parasitics -placement
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    puts [format "clock balance round %2d: target %.3f ns, group means %.3f to %.3f ns, %d groups given %d buffers" \
-        $round [expr {$target * 1e9}] [expr {$earliest * 1e9}] [expr {$latest * 1e9}] $early $added]
-    if {$early == 0} {
-        break
+} else {
+    set corner_step   [dict create slow 120e-12 fast 50e-12]
+    set corner_budget [dict create slow 0.39e-9 fast 0.17e-9]
+    set corner_tolerance [dict create slow 60e-12 fast 25e-12]
+    set corner_target [dict create]
+    for {set round 1} {$round <= 6} {incr round} {
+        set corner_means [dict create]
+        foreach corner $balance_corners {
+            dict set corner_means $corner [group_means $corner]
+            if {![dict exists $corner_target $corner]} {
+                dict set corner_target $corner [tcl::mathfunc::max {*}[dict values [dict get $corner_means $corner]]]
+            }
+        }
+        set early 0
+        set added 0
+        dict for {group entry} $groups {
+            set best_count 0
+            set best_share 1e9
+            for {set count 0} {$count <= 12} {incr count} {
+                set share 0.0
+                foreach corner $balance_corners {
+                    set lag [expr {[dict get $corner_target $corner] - [dict get $corner_means $corner $group]}]
+                    set left [expr {$lag - $count * [dict get $corner_step $corner]}]
+                    if {$count > 0 && $left < -[dict get $corner_tolerance $corner]} {
+                        set share 1e9
+                    }
+                    set share [expr {max($share, abs($left) / [dict get $corner_budget $corner])}]
+                }
+                if {$share < $best_share - 1e-6} {
+                    set best_share $share
+                    set best_count $count
+                }
+            }
+            if {$best_count == 0} {
+                continue
+            }
+            delay_ahead [lindex $entry 0] $best_count clk_delay delay_count
+            incr early
+            incr added $best_count
+        }
+        foreach corner $balance_corners {
+            set values [dict values [dict get $corner_means $corner]]
+            puts [format "clock balance round %2d %-4s: target %.3f ns, group means %.3f to %.3f ns" \
+                $round $corner [expr {[dict get $corner_target $corner] * 1e9}] \
+                [expr {[tcl::mathfunc::min {*}$values] * 1e9}] [expr {[tcl::mathfunc::max {*}$values] * 1e9}]]
+        }
+        puts "clock balance round $round: $early groups given $added buffers"
+        if {$early == 0} {
+            break
+        }
+        estimate_parasitics -placement
     }
     estimate_parasitics -placement
+    foreach corner $balance_corners {
+        dict set corner_means $corner [group_means $corner]
+    }
+    dict for {group entry} $groups {
+        set line [format "clock group %-44s" $group]
+        foreach corner $balance_corners {
+            append line [format " %s %.3f ns" $corner [expr {[dict get $corner_means $corner $group] * 1e9}]]
+        }
+        puts $line
+    }
 }
 puts "clock balance: $delay_count buffers"
 

@@ -17,3 +17,11 @@ override CPUS    := 0-14
 
 # starting utilization in 1.0's outline, from the level's first synthesis
 UTILIZATION := 52.0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# the groups of the tree, gated ones among them, balanced at slow and fast
+# together against 1.0's skew budgets (specification, section 9.2)
+export CLOCK_BALANCE_CORNERS := slow fast

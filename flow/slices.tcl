@@ -124,6 +124,13 @@ for {set bank 0} {$bank < 8} {incr bank} {
         [list $ctrl wr_en_q] [list $ctrl fwd_sel_q] {*}[bus $ctrl wr_addr_q 8] \
         [list $ctrl wb1_valid] {*}[bus $ctrl wb1_addr 8]
 
+    # The low-power RTL holds each scan read for its deferred clear. Its
+    # registers follow the others, so that the sites of the released
+    # levels stay as they were.
+    if {[dict exists $registers "$ctrl/scan_valid"]} {
+        lappend names [list $ctrl scan_valid] {*}[bus $ctrl scan_addr 8] [list $ctrl wr_scan_q]
+    }
+
     set pitch 17.76
     set per_row 7
     set first_x [expr {([pin_x $macro B_ADDR\[0\]] + [pin_x $macro A_ADDR\[0\]]) / 2 - ($per_row - 1) * $pitch / 2}]
