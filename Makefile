@@ -370,6 +370,12 @@ ci:
 	    signoff run signoff/caulk_zf_compact.toml --early $(BUILD)/compact/pnr/3_place.odb || status=1; \
 	    $(MAKE) --no-print-directory compact-check-targets || status=1; \
 	    exit $$status' > $(CI_LOGS)/caulk_zf_compact.log 2>&1 & compact=$$!; \
+	bash -c 'status=0; \
+	    $(MAKE) --no-print-directory lp-place || status=1; \
+	    signoff run signoff/caulk_zf_lp.toml --early $(BUILD)/lp/pnr/3_place.odb || status=1; \
+	    $(MAKE) --no-print-directory lp-check-targets || status=1; \
+	    signoff run signoff/caulk_zf_lp.toml --only lock,design,bench,mutants -j 4 || status=1; \
+	    exit $$status' > $(CI_LOGS)/caulk_zf_lp.log 2>&1 & lowpower=$$!; \
 	status=0; \
 	signoff run signoff/caulk_zf.toml --only lock,design,bench,coverage,mutants -j $(THREADS) || status=1; \
 	signoff run signoff/caulk_zf_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) || status=1; \
@@ -378,17 +384,18 @@ ci:
 	wait $$first || status=1; \
 	wait $$grade || status=1; \
 	wait $$compact || status=1; \
-	for level in caulk_zf caulk_zf_150 caulk_zf_compact; do \
+	wait $$lowpower || status=1; \
+	for level in caulk_zf caulk_zf_150 caulk_zf_compact caulk_zf_lp; do \
 	    echo "== flow of $$level through placement"; cat $(CI_LOGS)/$$level.log; \
 	done; \
-	for level in caulk_zf caulk_zf_150 caulk_zf_compact; do \
+	for level in caulk_zf caulk_zf_150 caulk_zf_compact caulk_zf_lp; do \
 	    echo "== $$level"; grep -a -E "^(PASS|FAIL|ERROR|SIGNOFF|check_targets)" $(CI_LOGS)/$$level.log; \
 	done; \
 	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/orfs $(BUILD)/views $(BUILD)/sims \
-	    $(BUILD)/checks $(ECO) $(BUILD)/g150 $(BUILD)/compact
+	    $(BUILD)/checks $(ECO) $(BUILD)/g150 $(BUILD)/compact $(BUILD)/lp
 
 # ------------------------------------------------------------------------------
 # Revision 1.1: patched sources and their synthesis
@@ -658,6 +665,12 @@ signoff:
 	    $(MAKE) --no-print-directory compact-checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_compact THREADS=7 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf_compact.log 2>&1 & compact=$$!; \
+	taskset -c 0-14 bash -c 'status=0; \
+	    $(MAKE) --no-print-directory lp-final lp-views lp-power-shift || status=1; \
+	    signoff run signoff/caulk_zf_lp.toml --record -j 7 || status=1; \
+	    $(MAKE) --no-print-directory lp-checks || status=1; \
+	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_lp THREADS=7 || status=1; \
+	    exit $$status' > $(LOGS)/signoff_caulk_zf_lp.log 2>&1 & lowpower=$$!; \
 	status=0; \
 	taskset -c 0-7 $(MAKE) --no-print-directory final views power-shift > $(LOGS)/build_caulk_zf.log 2>&1 || status=1; \
 	taskset -c 0-3 bash -c 'status=0; \
@@ -675,8 +688,9 @@ signoff:
 	wait $$second || status=1; \
 	wait $$grade || status=1; \
 	wait $$compact || status=1; \
+	wait $$lowpower || status=1; \
 	grep -a -E '^(FAIL|ERROR)' $(LOGS)/build_caulk_zf.log; \
-	for level in caulk_zf caulk_zf_eco caulk_zf_150 caulk_zf_compact; do \
+	for level in caulk_zf caulk_zf_eco caulk_zf_150 caulk_zf_compact caulk_zf_lp; do \
 	    echo "== $$level"; grep -a -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|checks|eco checks|build/power)' $(LOGS)/signoff_$$level.log; \
 	done; \
 	exit $$status

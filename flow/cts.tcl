@@ -617,6 +617,59 @@ proc pure_leaf {name} {
     return 1
 }
 
+# The tree builder drives every leaf with sg13g2_buf_8, whose clock power
+# is the largest group of the 1.1 block (specification, section 13.2).
+# For the low-power level (CLOCK_LEAF_CELL) a leaf that is earlier than
+# the latest leaf takes the smaller cell where its sinks then arrive no
+# later than the latest leaf and no sink's slew passes the worst clock-pin
+# slew of the tree as built, so the smaller cell stands in for some of the
+# trim's buffers. Leaves swapped before the balance drew the trim's target
+# up and took 1,791 trim buffers in the trial.
+if {[info exists ::env(CLOCK_LEAF_CELL)] && $::env(CLOCK_LEAF_CELL) ne ""} {
+    set leaf_cell $::env(CLOCK_LEAF_CELL)
+    set means [leaf_means]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set worst_slew 0.0
+    set candidates {}
+    dict for {name mean} $means {
+        set inst [$block findInst $name]
+        set sinks {}
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend sinks [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            }
+        }
+        foreach sink $sinks {
+            set worst_slew [expr {max($worst_slew, [get_property [get_pins $sink] slew_max])}]
+        }
+        if {[[$inst getMaster] getName] eq "sg13g2_buf_8" && [pure_leaf $name]} {
+            lappend candidates [list $name $sinks]
+        }
+    }
+    foreach candidate $candidates {
+        replace_cell [lindex $candidate 0] $leaf_cell
+    }
+    set after [leaf_means]
+    set kept 0
+    foreach candidate $candidates {
+        lassign $candidate name sinks
+        set late [expr {[dict get $after $name] > $latest}]
+        foreach sink $sinks {
+            if {$late || [get_property [get_pins $sink] slew_max] > $worst_slew} {
+                set late 1
+                break
+            }
+        }
+        if {$late} {
+            replace_cell $name sg13g2_buf_8
+            incr kept
+        }
+    }
+    puts [format "clock leaf drivers: %d of %d leaves given %s, %d kept sg13g2_buf_8, latest leaf %.3f ns, worst sink slew %.3f ns" \
+        [expr {[llength $candidates] - $kept}] [llength $candidates] $leaf_cell $kept [expr {$latest * 1e9}] $worst_slew]
+    estimate_parasitics -placement
+}
+
 set leaf_window 0.14e-9
 set leaf_count  0
 set leaf_target ""

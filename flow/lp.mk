@@ -16,7 +16,8 @@ override CPUS    := 0-14
 # ------------------------------------------------------------------------------
 
 # starting utilization in 1.0's outline, from the level's first synthesis
-UTILIZATION := 52.0
+# (53.1%, specification section 13)
+UTILIZATION := 53.0
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -25,3 +26,6 @@ UTILIZATION := 52.0
 # the groups of the tree, gated ones among them, balanced at slow and fast
 # together against 1.0's skew budgets (specification, section 9.2)
 export CLOCK_BALANCE_CORNERS := slow fast
+
+# leaf drivers of the tree given sg13g2_buf_4 where the sinks' slew allows
+export CLOCK_LEAF_CELL := sg13g2_buf_4
