@@ -83,7 +83,7 @@ SYNTH_CONFIG := flow/config.mk
 SYNTH_FILES  := flow/config.mk
 SYNTH_RTL     = $(addprefix $(LP_SRC)/,$(RTL))
 GRADE_SDC    :=
-GRADE_CHECKS := pin-check
+GRADE_CHECKS := pin-check count-check
 LEVEL_SETTINGS := flow/lp.mk
 include $(LEVEL_SETTINGS)
 export REVISION  := 1.1
@@ -570,6 +570,32 @@ scan-sim: $(SIM_ODB)
 
 xcheck-sim: $(SIM_ODB)
 	tclsh tests/xcheck/xcheck_sim.tcl $(SIM_ODB) $(SIMS)/xcheck_$(SIM_STAGE)
+
+# Macro accesses and gated clock edges of the workload run, on the RTL
+# (COUNT_RTL) and on the netlist of SIM_ODB, each in lock step with the
+# RTL of revision 1.1 and against the model's figures of COUNT_LEVEL (1.1
+# or lp).
+ifeq ($(DERIVATIVE),lp)
+COUNT_LEVEL ?= lp
+else
+COUNT_LEVEL ?= 1.1
+endif
+ifeq ($(COUNT_LEVEL),lp)
+COUNT_RTL ?= $(LP_SRC)/rtl
+else
+COUNT_RTL ?= $(ECO_SRC)/rtl
+endif
+
+.PHONY: count-check
+
+count-check: $(SIM_ODB) $(ECO_SRC)/applied
+	@status=0; \
+	tclsh tests/power/count_check.tcl $(COUNT_LEVEL) $(COUNT_RTL) $(ECO_SRC) \
+	    $(SIMS)/count_rtl || status=1; \
+	tclsh tests/power/count_check.tcl $(COUNT_LEVEL) $(SIM_ODB) $(ECO_SRC) \
+	    $(SIMS)/count_$(SIM_STAGE) || status=1; \
+	if [ $$status -ne 0 ]; then echo "count-check: FAIL at level $(COUNT_LEVEL), RTL $(COUNT_RTL) or $(SIM_ODB)"; exit 1; fi; \
+	echo "count-check: PASS at level $(COUNT_LEVEL), RTL $(COUNT_RTL) and $(SIM_ODB)"
 
 # ------------------------------------------------------------------------------
 # Own checks of the final layout
