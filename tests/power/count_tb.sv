@@ -116,12 +116,11 @@ module count_tb;
     logic [31:0] due;
     logic [7:0]  addr;
     logic [15:0] data;
-    logic        scan;
   } write_t;
 
   int unsigned writes     [0:7];
   int unsigned reads      [0:7];
-  int unsigned suppressed [0:7];
+  int unsigned left_out   [0:7];
   int unsigned still_due  [0:7];
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -134,14 +133,14 @@ module count_tb;
     initial begin
       writes[b]     = 0;
       reads[b]      = 0;
-      suppressed[b] = 0;
+      left_out[b] = 0;
       still_due[b]  = 0;
       for (int a = 0; a < 256; a++) known[a] = 1'b0;
     end
 
     // A write of 1.1 that the design leaves out must find its word there.
     function automatic void settle(write_t entry);
-      suppressed[b]++;
+      left_out[b]++;
       if (!known[entry.addr])
         miss($sformatf("bank %0d: write of %h to word %0d left out, word never written",
                        b, entry.data, entry.addr));
@@ -158,7 +157,6 @@ module count_tb;
         // 1.1 writes, due with the design's own delay
         // A write after a scan read is the clear of that row.
         if (ref_a_en[b]) begin
-          entry.scan = scan_previous;
           entry.due  = cycles + (scan_previous ? clear_lag : 0);
           entry.addr = ref_a_addr[b];
           entry.data = ref_a_din[b];
@@ -223,7 +221,7 @@ module count_tb;
     for (int b = 0; b < 8; b++) due += still_due[b];
     $display("COUNT window %0d cycles, clear lag %0d", cycles, clear_lag);
     for (int b = 0; b < 8; b++)
-      $display("COUNT bank %0d writes %0d reads %0d left_out %0d", b, writes[b], reads[b], suppressed[b]);
+      $display("COUNT bank %0d writes %0d reads %0d left_out %0d", b, writes[b], reads[b], left_out[b]);
     $display("COUNT words differing from 1.1 at the end %0d", words_differing());
     $display("COUNT writes of 1.1 still due %0d", due);
     $display("COUNT misses %0d", misses);
