@@ -13,6 +13,10 @@ if {$level ni {1.1 lp}} {
     exit 2
 }
 set design    [file normalize $design]
+if {![file exists $design]} {
+    puts "count-check: FAIL $design does not exist"
+    exit 1
+}
 set reference [file normalize $reference]
 set build_dir [file normalize $build_dir]
 set here      [file normalize [file dirname [info script]]]
@@ -113,6 +117,7 @@ if {[file extension $design] eq ".odb"} {
         puts "count-check: FAIL no RTL in $design"
         exit 1
     }
+
     set stubs $build_dir/gate_stubs.v
     set handle [open $stubs w]
     puts $handle "(* blackbox *) module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK); endmodule"
@@ -295,7 +300,7 @@ file delete -force $object_dir
 # The C++ is built unoptimized. An optimized build of a netlist takes many
 # times longer than the few seconds that it saves in the run.
 set status [catch {
-    exec verilator --binary --timing --build-jobs 4 --verilate-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+    exec timeout 3600 verilator --binary --timing --build-jobs 4 --verilate-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
         --output-split 5000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
         -DFUNCTIONAL --top-module count_tb -Mdir $object_dir -I$build_dir \
         $here/count_tb.sv $reference/tb/czf_tb.sv {*}$design_files {*}$renamed \
@@ -312,7 +317,7 @@ set compiled [clock milliseconds]
 
 # The bench reads its case files from the project root.
 set clear_lag [expr {$level eq "lp" ? 1 : 0}]
-catch {exec $object_dir/Vcount_tb +test=workload +clear_lag=$clear_lag +period_ns=7.3 \
+catch {exec timeout 600 $object_dir/Vcount_tb +test=workload +clear_lag=$clear_lag +period_ns=7.3 \
            > $build_dir/count_tb.log 2>@1}
 set handle [open $build_dir/count_tb.log]
 set log [read $handle]
