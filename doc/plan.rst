@@ -1355,3 +1355,297 @@ run in runs/ and the README.
 If the compact cannot be closed in its slot after three different,
 well-founded attempts, it stays pending with its best figures and their
 cause, and the released levels are unaffected.
+
+13 Low-power implementation
+===========================
+
+The low-power implementation is revision 1.1's function with less power,
+cycle for cycle the same at every port. Its sign-off level is
+``caulk_zf_lp``. The RTL change is one patch on top of revision 1.1's
+patches (``lp/rtl.patch``), which ``make lp-src`` applies to a copy of the
+1.1 sources, so the 1.0 sources and the 1.1 patches stay as they are. The
+patch leaves a macro write out when it would store the word already there,
+and gates the clocks of five units while they are idle. The block is built
+at 137 MHz in the 1.0 outline with revision 1.1's pins and supply stripes,
+so a chip can take it in the same slot as revision 1.1 or the 150 MHz
+grade. The released levels stay as they are.
+
+13.1 Targets
+------------
+
+The targets of the low-power implementation are given in the table below
+beside those of revision 1.1.
+
+=====================================  ==============================  ==============================
+Item                                   ``caulk_zf_eco`` (1.1)          ``caulk_zf_lp``
+=====================================  ==============================  ==============================
+Power of the func workload at typical  49.28 mW (run r41)              at most 42.4 mW, 14.0% less
+(``power_mw``)
+Power at slow and fast                 40.28 and 60.56 mW (r41)        recorded
+Function at the ports, ``ID``          revision 1.1, 0x435A0101        unchanged
+Clocks                                 ``clk`` 7.30 ns, ``cfg_clk``    unchanged
+                                       20.0 ns
+Port budgets, modes, static IR drop    those of revision 1.1           unchanged
+Track interval and latency             136 and 220 cycles (limits      unchanged
+                                       192 and 288)
+Outline                                3,008.64 x 752.22 um            the same
+Pins, supply stripes, macro places     those of releases 1.0 and 1.1   the same, with the added
+and slice sites                                                        sliced registers (13.4)
+=====================================  ==============================  ==============================
+
+The power goal is locked in ``signoff/caulk_zf_lp.limits.toml`` with every
+137 MHz limit of revision 1.1, and the level is configured in
+``signoff/caulk_zf_lp.toml``. The locked 1.1 testbench must pass unchanged
+on the low-power RTL and both netlists.
+
+13.2 Where the power goes
+-------------------------
+
+Sign-off's power check of run r41 split the power of the released 1.1
+block at typical as given in the table below. The workload run lasts
+9,143 ``clk`` cycles, a window of 66,746.26 ns.
+
+==============================  ============
+Group                           Power (mW)
+==============================  ============
+Sequential (flip-flops)         18.56
+Clock, tree buffers             14.79
+Clock, gates                    0.25
+Macros                          12.86
+Combinational                   2.83
+Total                           49.28
+==============================  ============
+
+The clock group, 15.04 mW, holds the tree buffers and the gates. Of the
+tree's 14.79 mW, its 1,969 ``sg13g2_buf_8`` leaf and trunk buffers take
+12.15 mW. Leakage, 0.013 mW, lies within the groups.
+
+The flip-flop power of each unit, from the per-instance table of the same
+run grouped by module, is given in the table below with the clock that
+each unit's flip-flops take in revision 1.1.
+
+=========================================  ==========  ==========  ==========================================
+Unit                                       Flip-flops  Power (mW)  Clock in revision 1.1
+=========================================  ==========  ==========  ==========================================
+Bank controllers (``czf_bank_ctrl`` x 8)   768         4.82        free-running
+Peak search (``czf_peak_search``)          667         3.94        free-running
+Vote lanes (``czf_vote_lane`` x 8)         744         1.92        gated, one gate a lane
+Track input (``czf_trk_in``)               322         1.63        free-running
+Hit transform (``czf_hit_xform``)          279         1.59        free-running
+Refit (``czf_refit``)                      585         1.15        gated by the refit's own gate, which
+                                                                   also clocks its two dividers
+Register block (``czf_cfg_regs``)          184         1.06        free-running
+Vote sequencer (``czf_vote_seq``)          137         0.73        free-running
+Layer table (``czf_layer_table``)          2,002       0.67        gated, one gate a word and one for the
+                                                                   transform constants, apart from the
+                                                                   word select and read registers
+Slot contexts (``czf_slot_ctx``)           1,800       0.53        gated, one gate a header and a hit,
+                                                                   apart from the slot flags and counts
+Result output (``czf_res_out``)            56          0.27        free-running
+Register port (``czf_cfg_port``)           84          0.18        ``cfg_clk``, free-running
+=========================================  ==========  ==========  ==========================================
+
+The bank controllers, the peak search, the track input, the hit
+transform, the register block and the vote sequencer run on the free
+``clk`` and hold 2,357 flip-flops, which take 13.77 mW. A flip-flop's clock pin takes about 30 fJ a cycle at typical,
+about 4 uW at 137 MHz whether its data changes or not, so these units pay
+for every idle cycle. The clock tree takes almost a third of the power,
+most of it in the leaf buffers. The macros come third, and their figure
+is the one that sign-off charges (13.3).
+
+13.3 Macro accesses
+-------------------
+
+The macro accesses of the workload were counted by an RTL simulation of
+the workload run (the access and edge count check, ``make count-check``),
+in its window of 9,104 ``clk`` cycles from the release of ``rst_n``. The
+counts per bank are given in the table below.
+
+======  ======================  ======================  ======================
+Bank    Port A writes, 1.1      Port B reads, both      Port A writes,
+                                                        low-power
+======  ======================  ======================  ======================
+0       5,598                   5,342                   3,134
+1       5,592                   5,336                   3,088
+2       5,571                   5,315                   3,041
+3       5,555                   5,299                   3,034
+4       5,529                   5,273                   2,970
+5       5,478                   5,222                   2,920
+6       5,445                   5,189                   2,877
+7       5,415                   5,159                   2,837
+Total   44,183                  42,135                  23,901
+======  ======================  ======================  ======================
+
+The workload holds 48 tracks. Over the eight banks, the initial clear
+writes 2,048 words, the votes read and write 17,559 words, and the scans
+read and clear 24,576 rows (48 tracks x 64 rows x 8 banks). Of the votes,
+12,317 set a bit that their word did not yet hold, and 9,536 rows are
+non-zero when they are scanned. The low-power block therefore writes
+2,048 + 12,317 + 9,536 = 23,901 words, 20,282 fewer than revision 1.1.
+Port B reads are unchanged.
+
+Each port's clock pin is charged by the state of its enables on the edge.
+The energies of the macro's typical Liberty that apply are given in the
+table below. Port A has ``A_MEN`` and ``A_WEN`` tied to one net and
+``A_REN`` low, and port B has ``B_MEN`` and ``B_REN`` tied and ``B_WEN``
+low.
+
+=============================================  ============
+State on the clock edge                        Energy (pJ)
+=============================================  ============
+``MEN`` and ``WEN`` high (write)               18.4562
+``MEN`` and ``REN`` high (read)                14.192
+``MEN``, ``WEN`` and ``REN`` low (idle)        0
+``MEN`` low, ``WEN`` high                      0.492
+``MEN`` low, ``REN`` high                      0.2984
+=============================================  ============
+
+By access count, the power is the writes times 18.4562 pJ plus the reads
+times 14.192 pJ over the 66,746 ns window. An idle edge costs nothing,
+because the tied enables fall together. The last two states of the table
+never occur at the tied pins. The power by access count is 12.22 mW for
+the writes and 8.96 mW for the reads of revision 1.1, 21.2 mW in all, and
+6.61 mW and 8.96 mW for the low-power block, 15.6 mW in all.
+
+Sign-off weighs each state by the product of the duties of its pins, as
+if they were independent (Caulk-ZF design review, row L2). With each
+bank's write duty d taken over the 9,143 cycles of the run (0.592 to
+0.612 for revision 1.1), the write state is charged d² and the state with
+``MEN`` low and ``WEN`` high d(1 - d), and port B likewise. This gives
+7.38 mW for the writes, 5.16 mW for the reads and 0.21 mW for the two
+mixed states of revision 1.1, 12.75 mW in all, against the 12.86 mW that
+sign-off measured in run r41. The low-power block comes to 2.16, 5.16
+and 0.20 mW, 7.52 mW in all. These figures rest on the macro's typical
+Liberty alone and are estimates. The address and data pins' own small
+terms are left out.
+
+13.4 Write suppression
+----------------------
+
+Port A of a bank is written only when the write changes the word. Two
+rules leave a write out, and each drops ``A_MEN`` and ``A_WEN`` together,
+since the wrapper ties them to one net.
+
+A vote is held when its bit is already set in the merged word, the word
+that revision 1.1 writes back before the OR with the vote mask (``rd_q``,
+or the forwarded word where an earlier write matches). The write stage
+tests the merged word against ``wr_mask_q`` in the write-back cycle
+(``vote_held``).
+
+In revision 1.1 a scan clear enters the write stage on the edge of its
+read and writes zero one edge later, when the row is only on ``B_DOUT``.
+The low-power block registers the scan read (``scan_valid`` and
+``scan_addr``) on the edge of the read, and enters the write stage one
+edge later with ``wr_scan_q`` set, when the row stands in ``rd_q``. The
+clear is left out when ``rd_q`` is zero and is otherwise written two
+edges after its read, as a vote's write is. Nothing but ``rd_q`` follows
+``B_DOUT``, so the read path keeps its margin of about 1.3 ns at slow. A
+scan owns every bank, so a scan clear and a vote never meet in the write
+stage.
+
+The initial clear after reset keeps revision 1.1's timing (``sc_clear``,
+one edge after its issue) and writes every word, because the contents
+are unknown after power-up.
+
+A write that is left out would have stored the word already there, so
+every read returns what it returns in revision 1.1, and every port stays
+as in revision 1.1. The clear of a row lands one edge later than in 1.1,
+but no read of that row can fall in between, because the slot is not
+voted again before its result has freed it. ``wr_en_q`` and ``wb1_valid``
+keep marking the write whether or not the port is enabled, so the
+forwarding takes the same words as in revision 1.1.
+
+The added registers are ``scan_valid``, ``scan_addr`` (8 bits) and
+``wr_scan_q`` in each bank, 80 flip-flops in all. They join the bank's
+address and control slices after 1.0's registers, so the sites of the
+released levels are unchanged, and their sites join the level's own
+slice site list (952 registers against 872).
+
+From the counts of 13.3, the suppression saves 5.6 mW by access count
+(21.2 to 15.6 mW) and 5.2 mW as sign-off counts (12.75 to 7.52 mW). Both
+are estimates on the typical Liberty.
+
+13.5 Clock gates
+----------------
+
+Five register groups that are idle for a known share of the workload are
+clocked through ``czf_clock_gate`` (``sg13g2_slgcp_1``), with ``scan_en``
+as the test enable, so every gate is open during scan shift. Each enable
+is made of signals that the unit already has. The gates are given in the
+table below with their edges on the workload run, counted by the count
+check, and their open share of the run's 9,143 cycles.
+
+==============  ============================  ==========  =================================  =======  =======
+Gate            Registers                     Flip-flops  Enable                             Edges    Open
+==============  ============================  ==========  =================================  =======  =======
+``scan_gate``   peak search: bank column and  601         ``start``, ``tag_read[3]`` to      3,264    35.7%
+                centre row registers,                     ``tag_read[5]`` or ``out_go``
+                running best, peak word
+``xform_gate``  hit transform, apart from     278         ``raw_valid`` or any bit of        2,529    27.7%
+                ``xf_we``                                 ``step``
+``input_gate``  track parser and raw hit      253         ``buffer_pop`` or ``queue_pop``    726      7.9%
+                queue, apart from the skid
+                buffer
+``seq_gate``    vote sequencer broadcast      117         ``issue``, ``hit_valid`` or any    3,262    35.7%
+                words, centre and columns                 bit of ``bc_valid``
+``count_gate``  register block counters       96          ``ctl_clear``, ``hdr_we``,         52       0.6%
+                                                          ``res_pulse`` or ``drop_pulse``
+==============  ============================  ==========  =================================  =======  =======
+
+The peak search's gate gives 68 edges for each of the 48 scans, and
+``pk_valid`` stays on ``clk``. The hit transform keeps ``xf_we`` on
+``clk``, because it falls after step 10, when the gate may already be
+closed. Between votes the broadcast words hold their last
+value instead of following the slot context. The lanes carry them only
+to bank addresses that are never used without their valid bit.
+
+The gates remove 9.06 million idle flip-flop clock cycles from the run
+(the flip-flops of each gate times its closed cycles). At 30 fJ a cycle
+that is 0.27 uJ, or 4.1 mW over the window: 1.59 mW in the peak search,
+0.96 mW in the track input, 0.83 mW in the hit transform, 0.39 mW in the
+counters and 0.31 mW in the vote sequencer. The 80 added bank flip-flops
+run on the free clock and cost about 0.3 mW at the same rate (0.5 mW at
+the bank controllers' measured 6.3 uW a flip-flop). Weighted instead by
+each unit's measured power a flip-flop in 13.2 (5.1 to 5.9 uW, which
+includes data activity that a gate does not remove), the gates would
+save at most 5.6 mW. Leaf buffers behind a gate stop with it, which these
+figures leave out. All of them are estimates.
+
+The bank controllers are not gated, although they take the largest
+flip-flop power. Their registers load on every read and on every write
+that revision 1.1 makes, so a bank is busy for 59 to 61% of the run
+(5,415 to 5,598 of the 9,143 cycles), and a gate on its registers could
+save at most about 1.2 mW at 4 uW a flip-flop. The read path does not
+rule a gate out. Nothing but ``rd_q`` may follow ``B_DOUT``, but a gate
+sits in the clock path and adds no logic to the read. Its delay falls on the capture
+side of the read, and the tree balances it against ``B_CLK`` like any
+other branch. A gate would split each bank's branch, however, with the
+macro's clock pins ahead of it and the slice registers behind it, and
+the bank groups of the clock tree would then have to hold the read skew
+across the gate at slow and fast. The patch leaves the bank branches as
+they are.
+
+13.6 Timing of the new enables
+------------------------------
+
+The new enables lengthen the paths into the macros' write enable and
+into the gates. The write enable now depends on ``rd_q`` or the forwarded
+word through the 16-bit test of ``vote_held`` and ``clear_idle``. With
+ideal clocks at slow, the level's synthesis (run r47) gives the write
+enable 5.24 ns of slack, against 6.27 ns in revision 1.1, and the gate
+enables 4.87 to 5.15 ns. A gate's clock pin stands ahead of its sinks in
+the tree, so its enable loses the insertion below the gate, which only the
+placed and routed figures include.
+
+13.7 Synthesis
+--------------
+
+The low-power RTL is synthesized with revision 1.1's settings
+(``flow/config.mk``). The level's first synthesis (run r47) gives 45,325
+cells in the synthesis report, against 44,480 for revision 1.1 by
+sign-off's count (r41). Sign-off's count leaves the eight macros out,
+and the report counts them. A fresh synthesis of the 1.1 sources gives
+44,488 in the report, which is r41's netlist with its macros. The
+low-power netlist therefore holds 837 more cells, 1.9% more, for the 80
+bank flip-flops, the write enable terms, the five gates and their
+enables.
