@@ -37,6 +37,11 @@ Result word bit 48          reserved, zero                 ``accept``
 Result word bits 63:49      reserved, zero                 reserved, zero
 ==========================  =============================  ==============================
 
+The low-power implementation of revision 1.1 (specification section 13)
+changes nothing that this document gives. Its ports, register map, ``ID``
+(0x435A0101) and timing are those of revision 1.1, and every statement
+made here for revision 1.1 holds for it.
+
 2 Ports
 =======
 
