@@ -496,3 +496,141 @@ sites, with the list equal to the reference, and the final targets found
 ``CLOCK_GRADE``. Their output on the 137 MHz block and on the 150 MHz
 grade was then compared line for line with that of the scripts before the
 change and found equal.
+
+11 Low-power implementation
+===========================
+
+11.1 Testbench
+--------------
+
+The low-power implementation runs the testbench of revision 1.1
+unchanged, on the low-power RTL (``make lp-src``) and on the level's
+synthesized and final netlists. Sign-off's level ``caulk_zf_lp`` reads
+``lp/design.json``, which names every bench run of revision 1.1 with
+``clk`` at 7.30 ns. The bench check passed on the patched RTL (commit
+5f1930e), with ``FIGURE track_interval_cycles 136`` and ``FIGURE
+idle_latency_cycles 220``, the figures of revision 1.1, and the ports of
+all twelve runs equalled those of revision 1.1 in every cycle. The
+gate-level runs on both netlists belong to the level's first build (run
+r47) and its sign-off.
+
+11.2 Access and edge count check
+--------------------------------
+
+The changes are invisible at the ports, so the testbench cannot see
+whether they act. The count check (``make count-check``, tests/power/)
+runs the ``workload`` run of the locked testbench with revision 1.1's RTL
+beside the design. Both take the testbench's own inputs, and revision
+1.1's modules are renamed so that both designs stand in one simulation.
+The check runs on the RTL (``COUNT_RTL``) and on the netlist of a
+database (``SIM_ODB``), the final database in ``make lp-checks``, and
+takes the level's expected figures (``COUNT_LEVEL=lp``). From the release
+of ``rst_n`` to the end of the run (a window of 9,104 ``clk`` cycles) it
+checks the following in every cycle:
+
+- the outputs of both streams and the register port equal revision 1.1's
+- port B of each bank reads the words that revision 1.1 reads, and
+  returns the same data
+- ``A_MEN`` equals ``A_WEN`` and ``B_MEN`` equals ``B_REN``
+- every write of the design matches, in address and data, a write of
+  revision 1.1 that is due in that cycle, a scan clear being due one
+  edge later at level lp
+- every write of revision 1.1 that the design leaves out finds its word
+  already stored
+
+At the end no word of any macro may differ from revision 1.1's and no
+write of revision 1.1 may still be due. The writes and reads of each bank
+must equal the figures that ``tests/power/count_model.tcl`` derives from
+the reference model and the workload cases: 256 + votes + 64 x scans
+writes in revision 1.1, and 256 + votes that change their word + rows
+that are non-zero at their scan in the low-power block. The clock edges
+of every gate must equal its row of ``tests/power/groups.txt``. The 111
+gates of revision 1.1 take the model's event counts or the count measured
+on the 1.1 RTL, and the five gates of the low-power block the count
+measured on its RTL. A gate of the design without a row fails the check,
+as does a missing database or RTL folder. The build and the run are
+bounded by time-outs of an hour and ten minutes.
+
+On the low-power RTL the check passes with the writes and reads of
+specification 13.3 (23,901 writes, 42,135 reads), 20,282 writes left out
+and every one of them found in place, and the edges of specification
+13.5. Revision 1.1's RTL and released netlist pass at level 1.1 (commit
+b9630d1). The
+broken inputs on which the check was seen to fail are given in the table
+below. Each was run on the RTL, and the figures are those of bank 0
+where a bank is named. No broken netlist was run, so the netlist half of
+the check has not been seen to fail.
+
+=======================================  ================================================
+Broken input                             Failure
+=======================================  ================================================
+Vote suppression off                     ``bank 0: 3788 writes, expected 3134``
+Scan clear suppression off               ``bank 0: 4944 writes, expected 3134``
+Scan clear decided one edge early        ``word 0 left out, word holds 8000``, and the
+(from the previous row's ``rd_q``)       testbench fails at track 12
+A gate enable stuck at 1 (each gate)     the gate's edges, for the peak search
+                                         ``peak_search: 9104 edges, expected 3264``
+Figures of revision 1.1 against the      the writes of every bank
+low-power RTL (``COUNT_LEVEL=1.1``)
+``scan_active`` stuck at 1 (mutant 20    ``peak_search: 9104 edges, expected 3264``
+of 11.3)
+``hit_sl[1]`` of the vote sequencer      46,417 lock-step misses (words written with
+inverted (mutant 6 of 11.3)              other bits than revision 1.1's), with the
+                                         testbench passing
+=======================================  ================================================
+
+11.3 Mutants and coverage
+-------------------------
+
+Sign-off's mutant check runs on the patched RTL. At the default draw it
+catches 26 of 30 mutants over all modules, exactly at the bar of 26, and
+17 of 20 in control logic, against a bar of 14 (run by hand on commit
+6ea2593, ``signoff run signoff/caulk_zf_lp.toml --only mutants``). One
+control mutant (108, ``res_out.take`` stuck at 1 in the free slot) was
+proved equivalent and replaced. Coverage reaches 99.73% of the lines and
+99.62% of the branches (commit 5f1930e).
+
+The draw moves with the patch, since it comes from each expression's
+text, so it differs from that of revision 1.1 in section 8.2. Seven
+mutants survive. Mutant 20 lies in the new logic, and the others lie in
+logic of revision 1.1, two of them in registers that the patch moved to a
+gated clock. None changes what the ports show, for the reasons in the
+table below, and the design and the draw are left as they are.
+
+==========================================  ==========================================================
+Mutant                                      Reason no legal input shows it, and the check that sees it
+==========================================  ==========================================================
+20: ``peak_search.scan_active`` stuck at 1  The peak search's gate stays open, so the registers
+(new logic)                                 behind it are clocked on every edge, as they are on
+                                            ``clk`` in revision 1.1. The count check sees it
+                                            through the gate's edges (9,104 against 3,264, run by
+                                            hand on a copy of the patched RTL).
+6: ``vote_seq.hit_sl[1]`` inverted          Every vote's superlayer bit 1 is inverted, so the
+                                            superlayers are exchanged in pairs in every cell.
+                                            The mapping is one to one, so every cell's count, the
+                                            peak, the centroid and the refit (which reads the slot
+                                            context, not the histogram) are unchanged. The count
+                                            check sees it, because the written words differ from
+                                            revision 1.1's (46,417 misses on a copy of the patched
+                                            RTL).
+13: ``hit_xform.add_s0`` without reset      It is loaded on every open edge of the transform's
+                                            gated clock, and the first open edge after a reset
+                                            comes with the next hit. Its start value then reaches
+                                            only the product formed during step 2, which no step
+                                            reads. No own check sees it.
+5: ``centroid.cot_try3[5]`` stuck at 0      A radix-4 remainder is below the weight W of the 3x3
+                                            neighbourhood, and W is at most 36. Bit 5 can be set
+                                            only when W is 33 or more, which no case of the
+                                            testbench holds. No own check sees it.
+100: ``cfg_port`` starts a transfer         as in section 6 (the synchronized acknowledge is always
+without the synchronized acknowledge low    low by the time the next request can start)
+101: ``g_lane[4].vote_lane.vt_valid``       as in section 6 (cleared by the first ``clk`` edge of
+without reset                               the reset, while every register that takes the read is
+                                            held in reset)
+102: a scan start without the idle state    as in section 6 (a slot under the scan pointer is never
+                                            marked voted outside the idle state)
+==========================================  ==========================================================
+
+The scores stand exactly at the bar of 26 in the first draw. A further
+survivor, in a later draw or from a change that moves this one, takes
+the mutant check below its bar, which then stands as a listed miss.
