@@ -13,7 +13,7 @@ The plan was read against the requirements alone, and each fault below was
 shown by a concrete failing case. The plan was then changed as the fix
 column says. The last column names the testbench run (``+test=NAME``) or
 the layout run that covers the case. The state of each row is given in
-section 7.
+section 8.
 
 The findings of the first review are given in the table below.
 
@@ -334,7 +334,93 @@ C8    The compact's tree misses 1.0's skew        medium    Placement repairs th
                                                             specification 9.2 (specification 12.8)
 ====  ==========================================  ========  ==========================================  ==============================
 
-7 State
+7 Review of the low-power implementation
+========================================
+
+The plan of the low-power implementation (specification section 13) and
+its locked power goal were read against the requirements, the plan, the
+released RTL and the macro's Liberty, across operation, limits and mode
+changes, and budgets. Rows L1 to L3 were each shown by a failing case,
+and the plan was changed as the fix column says. The goal was derived
+again before it was locked. Rows L4 and L5 were found in the work, and
+rows L6 to L9 by reading the patch and the count check.
+
+The findings are given in the table below.
+
+====  ==========================================  ========  ==========================================  ==============================
+No    Failing case                                Severity  Fix                                         Test or run
+====  ==========================================  ========  ==========================================  ==============================
+L1    The scan clear could not see the row that   high      The clear is decided from ``rd_q``'s zero   locked 1.1 bench on the
+      it was meant to skip. In 1.1 it writes                test and written one edge later, two edges  patched RTL and netlists
+      one edge after its read, when the row is              after its read as a vote's write is         (``workload``, ``reuse``);
+      only on ``B_DOUT``. A zero test on the                (``scan_valid``, ``scan_addr``,             count check with each
+      merged word drops every clear. One on                 ``wr_scan_q``). The initial clear keeps     suppression off and with the
+      ``rd_q`` decides the clear of row 10 by               1.1's timing and writes every word. The     clear decided one edge early
+      row 9, so the first non-zero row after a              added registers join the slices             (verification 11.2)
+      zero row stays set and the slot's next                (specification 13.4)
+      use finds stale bits. A test of
+      ``B_DOUT`` leaves under 1 ns at slow for
+      a 16-input OR after the pin.
+L2    Sign-off charges the macros' tied enables   high      The split is counted as sign-off counts     r41's split by group and by
+      as independent pins, so the goal rested on            it, and the goal is locked at 42.4 mW.      unit (specification 13.2);
+      the wrong split. ``A_MEN`` and ``A_WEN``              The macro power by access count is given    sign-off's power check on the
+      are one net, and a write duty d is                    beside sign-off's figure (specification     low-power block
+      charged as d². The macros of 1.1 come to              13.3)
+      about 12.8 mW, not 21.2 mW, and the
+      suppression saves about 5.2 mW as
+      sign-off counts, which left the first
+      forecast 0.05 mW inside a goal of
+      42.0 mW.
+L3    A mutant of the new enables that changes    medium    Sign-off's mutant check runs on the         mutants on the patched RTL at
+      nothing at the ports cannot be caught by              patched RTL from the first patch. A         the default draw (verification
+      the locked bench, and a check that counts             survivor is listed with its reason and the  11.3); count check with each
+      macro accesses cannot see the gating. An              own check that detects it, and neither the  gate enable stuck at 1
+      enable stuck at "write" or a gate enable              design nor the draw is changed. The count
+      stuck at 1 leaves every port as in 1.1,               check also counts each gate's clock edges
+      and 1.1's draw stood at 30 of 30 and 17
+      of 20 against bars of 26 and 14.
+L4    At the default draw the patched RTL keeps   medium    Each survivor is listed with its mutation   mutants on the patched RTL
+      seven survivors, 26 of 30 and 17 of 20,               and reason (verification 11.3). The count   (commit 6ea2593); count check
+      exactly at the bar of 26. Mutant 20                   check fails on mutants 20 and 6. Design,    on copies of the patched RTL
+      (``scan_active`` stuck at 1) lies in the              testbench and draw are unchanged            with mutants 20 and 6
+      new logic and changes no port. Mutants 6
+      and 13 lie in registers that the patch
+      moved to a gated clock.
+L5    The clock tree stage added about 1,930      high
+      leaf trim buffers on the low-power
+      netlist, against 104 on 1.0, about 6 mW
+      at 3.3 uW each, because the leaves spread
+      from 2.9 to 3.2 ns at slow.
+L6    The netlist half of the count check has     low       Open. A broken netlist, such as one with a  count check on a broken
+      not been seen to fail. Every broken input             gate enable tied high, run through the      netlist
+      was run on the RTL, and the netlist half              netlist half would show it
+      has its own probes (escaped macro and gate
+      names), cell models and gate list.
+L7    The memory checks of the count check run    low       None. The rules act on each write alone,    count check (``workload``)
+      on the workload alone. Each left-out write            from the bank's own registers, and the
+      is checked against the stored word, and               workload reuses each slot 12 times with
+      the contents against 1.1's, only with                 votes and scans interleaved
+      ``res_ready`` high and no gaps. In the
+      other runs a wrongly dropped write shows
+      only where it changes a result, and a
+      stale bit that moves neither the peak,
+      its neighbourhood nor the tie order
+      changes none.
+L8    The edge figures of the five new gates      low       None. Specification 13.5 relates the        count check
+      are the counts that the low-power RTL                 figures to each unit's activity (the peak
+      gave (``rtl:N``). The count check holds               search's 68 edges a scan)
+      every netlist and later RTL to them, but
+      not each enable to its unit's idle time,
+      so an enable that was wider than needed
+      when the figure was taken passes.
+L9    The patch gates 1,345 flip-flops, not the   low       None. A bank is busy for 59 to 61% of the   sign-off's power check on the
+      2,000 planned, and leaves the bank                    workload, so a gate there saves at most     low-power block
+      controllers (768 flip-flops, 4.82 mW, the             about 1.2 mW, and the five gates give
+      largest share) on the free clock, though              about 4.1 mW against the 2 mW planned
+      the plan named them.                                  (specification 13.5)
+====  ==========================================  ========  ==========================================  ==============================
+
+8 State
 =======
 
 The state of each row is given in the table below. Bench runs are those
@@ -446,4 +532,21 @@ C8    closed. r40's clock check passes against the compact's budgets: skew 0.415
       0.254 / 0.173 ns against 0.63 / 0.39 / 0.26 ns, latest insertion 2.921 /
       1.849 / 1.258 ns against 3.85 / 2.40 / 1.65 ns, port setup 0.738 ns at
       ``trk_valid`` against 0.438 ns, port hold 0.367 ns at fast against 0.189 ns
+L1    the locked bench passes on the patched RTL with 136 and 220 cycles (commit
+      5f1930e). The count check passes on it and failed with either suppression off
+      and with the clear decided one edge early. The netlists come with run r47
+L2    specification 13.2 and 13.3 give r41's split and the macro power both ways
+      (1.1: 21.2 mW by access count, 12.75 mW as sign-off counts). Sign-off's power
+      check of the low-power block comes with run r47. Open
+L3    mutants on the patched RTL: 26 of 30 and 17 of 20 at the default draw (commit
+      6ea2593). The count check failed with each gate enable stuck at 1
+L4    listed in verification 11.3, with the mutant check passing exactly at the bar.
+      The count check fails on mutant 20 (the peak search's gate gives 9,104 edges
+      against 3,264) and on mutant 6 (46,417 lock-step misses)
+L5    open
+L6    open
+L7    not changed
+L8    not changed
+L9    not changed. The gate estimate of specification 13.5 awaits sign-off's power
+      check of run r47
 ====  ==============================================================================
