@@ -62,6 +62,73 @@ proc zone_x {zone} {
 set band_y [expr {[[$block getDieArea] dy] / 2.0 / $dbu}]
 
 # ------------------------------------------------------------------------------
+# Gate clones
+# ------------------------------------------------------------------------------
+
+# A clock gate named in CLOCK_GATE_CLONES (the low-power level's peak
+# search gate, whose 601 registers spread over 1,400 um of the centre and
+# columns 2 and 3) gets a clone for each zone of its registers. The gate
+# keeps the zone with the most registers and moves to their centroid. Each
+# clone takes the gate's inputs and the registers of its own zone, and
+# stands at their centroid. With one gate the tree builder ran 620 um of
+# wire to the far registers, which came 0.2 ns later than the rest of the
+# tree and drew the leaf trim's target up with them.
+if {[info exists ::env(CLOCK_GATE_CLONES)]} {
+    foreach gate_name $::env(CLOCK_GATE_CLONES) {
+        set gate [$block findInst $gate_name]
+        if {$gate eq "NULL"} {
+            utl::error FLW 53 "gate clones: no instance $gate_name"
+        }
+        set gclk [[$gate findITerm GCLK] getNet]
+        set by_zone [dict create]
+        foreach iterm [$gclk getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                dict lappend by_zone [zone_at $x] [list $iterm $x $y]
+            }
+        }
+        set home ""
+        dict for {zone sinks} $by_zone {
+            if {$home eq "" || [llength $sinks] > [llength [dict get $by_zone $home]]} {
+                set home $zone
+            }
+        }
+        dict for {zone sinks} $by_zone {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach sink $sinks {
+                set sum_x [expr {$sum_x + [lindex $sink 1]}]
+                set sum_y [expr {$sum_y + [lindex $sink 2]}]
+            }
+            set x [expr {round($sum_x / [llength $sinks] * $dbu)}]
+            set y [expr {round($sum_y / [llength $sinks] * $dbu)}]
+            if {$zone eq $home} {
+                $gate setLocation $x $y
+                puts [format "clock gate %s: %d registers in %s" $gate_name [llength $sinks] $zone]
+                continue
+            }
+            set clone [odb::dbInst_create $block [$gate getMaster] ${gate_name}_$zone]
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            foreach pin {CLK GATE SCE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$gclk getName]_$zone]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach sink $sinks {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+            puts [format "clock gate %s: clone %s with %d registers" $gate_name ${gate_name}_$zone [llength $sinks]]
+        }
+    }
+    detailed_placement
+}
+
+# ------------------------------------------------------------------------------
 # Trunk buffers
 # ------------------------------------------------------------------------------
 
@@ -460,10 +527,14 @@ set target      ""
 # wire and a balance at slow alone left a derivative's group means 0.10 ns
 # apart at fast. A group gets the buffer count that leaves the smaller
 # share of the skew budget (0.39 ns slow, 0.17 ns fast) at its worse
-# corner, without passing any corner's target by more than its tolerance;
-# a buffer of the balance cell takes about 120 ps at slow and 50 ps at
-# fast. A group allowed past the slow target drew the leaf trim's target
-# up with it, and 1,126 leaves were padded in the trial.
+# corner, without passing the slow target by more than 60 ps; a buffer of
+# the balance cell takes about 120 ps at slow and 50 ps at fast. A group
+# allowed past the slow target drew the leaf trim's target up with it,
+# and 1,126 leaves were padded in the trial. The fast target is no limit,
+# because gated and deep groups come later at slow than their fast
+# arrival predicts: held under both targets, the low-power level's groups
+# stood 0.20 ns apart at slow and 0.03 ns at fast, and took 837 leaf trim
+# buffers.
 set balance_corners slow
 if {[info exists ::env(CLOCK_BALANCE_CORNERS)] && $::env(CLOCK_BALANCE_CORNERS) ne ""} {
     set balance_corners $::env(CLOCK_BALANCE_CORNERS)
@@ -501,7 +572,7 @@ if {$balance_corners eq "slow"} {
 } else {
     set corner_step   [dict create slow 120e-12 fast 50e-12]
     set corner_budget [dict create slow 0.39e-9 fast 0.17e-9]
-    set corner_tolerance [dict create slow 60e-12 fast 25e-12]
+    set corner_tolerance [dict create slow 60e-12 fast 1e-9]
     set corner_target [dict create]
     for {set round 1} {$round <= 6} {incr round} {
         set corner_means [dict create]
@@ -649,20 +720,34 @@ if {[info exists ::env(CLOCK_LEAF_CELL)] && $::env(CLOCK_LEAF_CELL) ne ""} {
     foreach candidate $candidates {
         replace_cell [lindex $candidate 0] $leaf_cell
     }
-    set after [leaf_means]
+
+    # A leaf put back loads its parent again and delays its siblings, so
+    # the check repeats until no swapped leaf is late.
     set kept 0
-    foreach candidate $candidates {
-        lassign $candidate name sinks
-        set late [expr {[dict get $after $name] > $latest}]
-        foreach sink $sinks {
-            if {$late || [get_property [get_pins $sink] slew_max] > $worst_slew} {
-                set late 1
-                break
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        estimate_parasitics -placement
+        set after [leaf_means]
+        set reverted 0
+        foreach candidate $candidates {
+            lassign $candidate name sinks
+            if {[[[$block findInst $name] getMaster] getName] ne $leaf_cell} {
+                continue
+            }
+            set late [expr {[dict get $after $name] > $latest}]
+            foreach sink $sinks {
+                if {$late || [get_property [get_pins $sink] slew_max] > $worst_slew} {
+                    set late 1
+                    break
+                }
+            }
+            if {$late} {
+                replace_cell $name sg13g2_buf_8
+                incr reverted
             }
         }
-        if {$late} {
-            replace_cell $name sg13g2_buf_8
-            incr kept
+        incr kept $reverted
+        if {$reverted == 0} {
+            break
         }
     }
     puts [format "clock leaf drivers: %d of %d leaves given %s, %d kept sg13g2_buf_8, latest leaf %.3f ns, worst sink slew %.3f ns" \
@@ -670,7 +755,13 @@ if {[info exists ::env(CLOCK_LEAF_CELL)] && $::env(CLOCK_LEAF_CELL) ne ""} {
     estimate_parasitics -placement
 }
 
+# The low-power level narrows the window (CLOCK_LEAF_WINDOW, in ns), since
+# its groups stand further apart at slow after the balance at both
+# corners, and its skew at the tree was 0.25 ns against 1.0's 0.20 ns.
 set leaf_window 0.14e-9
+if {[info exists ::env(CLOCK_LEAF_WINDOW)] && $::env(CLOCK_LEAF_WINDOW) ne ""} {
+    set leaf_window [expr {$::env(CLOCK_LEAF_WINDOW) * 1e-9}]
+}
 set leaf_count  0
 set leaf_target ""
 for {set round 1} {$round <= 3} {incr round} {

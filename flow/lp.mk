@@ -27,5 +27,13 @@ UTILIZATION := 53.0
 # together against 1.0's skew budgets (specification, section 9.2)
 export CLOCK_BALANCE_CORNERS := slow fast
 
+# The peak search gate's registers span the centre and columns 2 and 3, so
+# the gate is cloned per zone (specification, section 13.8).
+export CLOCK_GATE_CLONES := peak_search/scan_gate/gate_cell
+
 # leaf drivers of the tree given sg13g2_buf_4 where the sinks' slew allows
 export CLOCK_LEAF_CELL := sg13g2_buf_4
+
+# leaf trim window (ns), narrower than 1.0's 0.14 ns, since the groups
+# balanced at both corners stand further apart at slow
+export CLOCK_LEAF_WINDOW := 0.10

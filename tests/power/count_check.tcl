@@ -175,6 +175,9 @@ set probed {}
 set listed {}
 foreach row $rows {
     lassign $row group rtl_path netlist_cell
+    if {!$netlist && $rtl_path eq "-"} {
+        continue
+    }
     set name [expr {$netlist ? $netlist_cell : $rtl_path}]
     lappend listed $name
     if {$name ni $present} {
