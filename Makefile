@@ -346,10 +346,12 @@ $(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
 check-targets: $(PNR)/3_place.odb
 	UTILIZATION_TARGET=$(UTILIZATION) $(OPENROAD) -log $(PNR)/check_targets.log flow/check_targets.tcl
 
-# The flows of 1.0, the grade and the compact through placement run in
-# three lanes beside the testbench checks, each into a log of its own,
-# which is printed when all have ended. The patched sources are written
-# first, so that no two lanes write them at once.
+# The flows of 1.0, the grade, the compact and the low-power level through
+# placement run in four lanes beside the testbench checks, each into a log
+# of its own, which is printed when all have ended. The low-power lane
+# also runs that level's lock, design, testbench and mutant checks. The
+# patched sources are written first, so that no two lanes write them at
+# once.
 CI_LOGS := $(BUILD)/ci
 
 ci:
@@ -660,19 +662,20 @@ eco-checks: $(ECO_PNR)/6_final.odb
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
 	echo "eco checks: all passed"
 
-# From a clean build, three lanes run side by side. The patched sources
+# From a clean build, four lanes run side by side. The patched sources
 # are written first, so that no two lanes write them at once. The grade's
 # lane (cores 8 to 14) builds the 150 MHz grade to GDS, its views, its
 # sign-off run, recorded, its own checks and power corners. The compact's
 # lane does the same for the compact derivative, with 7 threads on any
-# core, after the synthesis of the patched RTL that the ECO shares. The
-# third lane (cores 0 to 7) builds 1.0 to GDS and its views, then splits
-# in two: the sign-off run of 1.0, recorded, its own checks and power
-# corners on cores 0 to 3; and the ECO of 1.1, its views, its sign-off
-# run, recorded, its own checks and power corners on cores 4 to 7. Every
-# level keeps the thread count of its release build, so that it repeats.
-# Every run and check goes ahead when one fails, and the target fails at
-# the end.
+# core, after the synthesis of the patched RTL that the ECO shares, and
+# the low-power lane for the low-power implementation, also with 7
+# threads on any core. The fourth lane (cores 0 to 7) builds 1.0 to GDS
+# and its views, then splits in two: the sign-off run of 1.0, recorded,
+# its own checks and power corners on cores 0 to 3; and the ECO of 1.1,
+# its views, its sign-off run, recorded, its own checks and power corners
+# on cores 4 to 7. Every level keeps the thread count of its release
+# build, so that it repeats. Every run and check goes ahead when one
+# fails, and the target fails at the end.
 LOGS := $(BUILD)/logs
 
 signoff:
