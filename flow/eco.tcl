@@ -56,8 +56,12 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d slew or capacitance violations" \
     $worst_setup $worst_hold $electrical]
 
+# A level that balances its clock at slow and fast (CLOCK_BALANCE_CORNERS,
+# the low-power level) always takes the tap balance below.
+set tap_balance [expr {[info exists ::env(CLOCK_BALANCE_CORNERS)] && $::env(CLOCK_BALANCE_CORNERS) ne ""}]
+
 if {$worst_setup >= 0 && $worst_hold >= $hold_margin && $electrical == 0
-    && [dict size $slow_clock_drivers] == 0} {
+    && [dict size $slow_clock_drivers] == 0 && !$tap_balance} {
     puts "eco: nothing to repair"
     save_stage 5_3_eco
     return
@@ -94,6 +98,84 @@ foreach name [dict keys $slow_clock_drivers] {
     }
     replace_cell $cell [lindex $sizes [expr {$index + 1}]]
     puts "eco: $name $master to [lindex $sizes [expr {$index + 1}]]"
+}
+
+# ------------------------------------------------------------------------------
+# Tap balance
+# ------------------------------------------------------------------------------
+
+# The tree is balanced on placement estimates. On the low-power level's
+# extracted wires (run r49) the groups of the two east taps came 0.14 to
+# 0.21 ns earlier at slow than on the estimates and those of the west
+# 0.01 to 0.08 ns, which took the skew from 0.250 to 0.417 ns at slow and
+# from 0.167 to 0.202 ns at fast. Each tap gets, ahead of its input, the
+# number of buffers of sg13g2_buf_2 that leaves the smaller share of the
+# skew budget (0.39 ns slow, 0.17 ns fast) between its mean and the
+# latest tap's, at its worse corner.
+if {$tap_balance} {
+    source [file dirname [info script]]/clock_tree.tcl
+    set by_name [clock_arrivals clk]
+    set tap_means [dict create]
+    foreach zone {column_0 column_1 centre column_2 column_3} {
+        set tap [$block findInst clk_tap_$zone]
+        if {$tap eq "NULL"} {
+            utl::error FLW 82 "tap balance: no clk_tap_$zone"
+        }
+        set figures [clock_group_figures $by_name [clock_sinks_below [[$tap findITerm X] getNet]]]
+        foreach corner {slow fast} {
+            if {![dict exists $figures $corner]} {
+                utl::error FLW 83 "tap balance: no $corner arrivals below clk_tap_$zone"
+            }
+            dict set tap_means $zone $corner [lindex [dict get $figures $corner] 1]
+        }
+    }
+    set tap_step   [dict create slow 120e-12 fast 50e-12]
+    set tap_budget [dict create slow 0.39e-9 fast 0.17e-9]
+    set tap_target [dict create]
+    foreach corner {slow fast} {
+        set values {}
+        dict for {zone means} $tap_means {
+            lappend values [dict get $means $corner]
+        }
+        dict set tap_target $corner [tcl::mathfunc::max {*}$values]
+    }
+    set tap_buffers 0
+    dict for {zone means} $tap_means {
+        set best_count 0
+        set best_share 1e9
+        for {set count 0} {$count <= 4} {incr count} {
+            set share 0.0
+            foreach corner {slow fast} {
+                set left [expr {[dict get $tap_target $corner] - [dict get $means $corner]
+                    - $count * [dict get $tap_step $corner]}]
+                set share [expr {max($share, abs($left) / [dict get $tap_budget $corner])}]
+            }
+            if {$share < $best_share - 1e-6} {
+                set best_share $share
+                set best_count $count
+            }
+        }
+        puts [format "eco: tap %-8s slow %.3f ns fast %.3f ns, %d buffers" $zone \
+            [expr {[dict get $means slow] * 1e9}] [expr {[dict get $means fast] * 1e9}] $best_count]
+        set pin [[$block findInst clk_tap_$zone] findITerm A]
+        lassign [[$pin getInst] getLocation] x y
+        set net [$pin getNet]
+        for {set index 0} {$index < $best_count} {incr index} {
+            incr tap_buffers
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_tap_delay_$tap_buffers]
+            $buffer setLocation $x [expr {$y + round(4 * ($index + 1) * [$block getDbUnitsPerMicron])}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block clk_tap_delay_${tap_buffers}_out]
+            $net setSigType CLOCK
+            [$buffer findITerm X] connect $net
+        }
+        if {$best_count > 0} {
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+    puts "eco: tap balance, $tap_buffers buffers"
 }
 
 # Setup by sizing and pin swaps alone, since a new net has no extracted
