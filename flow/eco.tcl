@@ -108,73 +108,96 @@ foreach name [dict keys $slow_clock_drivers] {
 # extracted wires (run r49) the groups of the two east taps came 0.14 to
 # 0.21 ns earlier at slow than on the estimates and those of the west
 # 0.01 to 0.08 ns, which took the skew from 0.250 to 0.417 ns at slow and
-# from 0.167 to 0.202 ns at fast. Each tap gets, ahead of its input, the
-# number of buffers of sg13g2_buf_2 that leaves the smaller share of the
-# skew budget (0.39 ns slow, 0.17 ns fast) between its mean and the
-# latest tap's, at its worse corner.
+# from 0.167 to 0.202 ns at fast. Each tap gets, ahead of its input, 0 to
+# 3 buffers of sg13g2_buf_2 (about 120 ps at slow and 50 ps at fast), the
+# counts that leave the smaller share of the skew budget (0.39 ns slow,
+# 0.17 ns fast) at the worse corner over all sinks. The arrivals are
+# taken on the routed wires without the corner scaling, as the clock
+# check reads them; balanced on the scaled wires of the repair (run r49,
+# means alone) the centre came 0.15 ns late.
 if {$tap_balance} {
     source [file dirname [info script]]/clock_tree.tcl
+    foreach corner {slow fast} {
+        read_spef -corner $corner $pnr_dir/5_2_route.spef
+    }
     set by_name [clock_arrivals clk]
-    set tap_means [dict create]
-    foreach zone {column_0 column_1 centre column_2 column_3} {
+    set zones {column_0 column_1 centre column_2 column_3}
+    set tap_range [dict create]
+    foreach zone $zones {
         set tap [$block findInst clk_tap_$zone]
         if {$tap eq "NULL"} {
             utl::error FLW 82 "tap balance: no clk_tap_$zone"
         }
-        set figures [clock_group_figures $by_name [clock_sinks_below [[$tap findITerm X] getNet]]]
+        set sinks [clock_sinks_below [[$tap findITerm X] getNet]]
         foreach corner {slow fast} {
-            if {![dict exists $figures $corner]} {
+            set values {}
+            foreach sink $sinks {
+                if {[dict exists $by_name $sink $corner]} {
+                    lappend values [dict get $by_name $sink $corner]
+                }
+            }
+            if {[llength $values] == 0} {
                 utl::error FLW 83 "tap balance: no $corner arrivals below clk_tap_$zone"
             }
-            dict set tap_means $zone $corner [lindex [dict get $figures $corner] 1]
+            dict set tap_range $zone $corner [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
         }
+        puts [format "eco: tap %-8s slow %.3f to %.3f ns, fast %.3f to %.3f ns" $zone \
+            {*}[lmap value [concat [dict get $tap_range $zone slow] [dict get $tap_range $zone fast]] {expr {$value * 1e9}}]]
     }
+
     set tap_step   [dict create slow 120e-12 fast 50e-12]
     set tap_budget [dict create slow 0.39e-9 fast 0.17e-9]
-    set tap_target [dict create]
-    foreach corner {slow fast} {
-        set values {}
-        dict for {zone means} $tap_means {
-            lappend values [dict get $means $corner]
+    set best_counts {}
+    set best_share 1e9
+    set best_total 0
+    for {set code 0} {$code < 1024} {incr code} {
+        set counts {}
+        for {set index 0} {$index < 5} {incr index} {
+            lappend counts [expr {($code >> (2 * $index)) & 3}]
         }
-        dict set tap_target $corner [tcl::mathfunc::max {*}$values]
+        set share 0.0
+        foreach corner {slow fast} {
+            set low 1.0
+            set high 0.0
+            foreach zone $zones count $counts {
+                lassign [dict get $tap_range $zone $corner] minimum maximum
+                set shift [expr {$count * [dict get $tap_step $corner]}]
+                set low [expr {min($low, $minimum + $shift)}]
+                set high [expr {max($high, $maximum + $shift)}]
+            }
+            set share [expr {max($share, ($high - $low) / [dict get $tap_budget $corner])}]
+        }
+        set total [tcl::mathop::+ {*}$counts]
+        if {$share < $best_share - 1e-6 || (abs($share - $best_share) <= 1e-6 && $total < $best_total)} {
+            set best_share $share
+            set best_counts $counts
+            set best_total $total
+        }
     }
+    puts [format "eco: tap buffers %s, %.2f of the skew budget at the worse corner" $best_counts $best_share]
+
     set tap_buffers 0
-    dict for {zone means} $tap_means {
-        set best_count 0
-        set best_share 1e9
-        for {set count 0} {$count <= 4} {incr count} {
-            set share 0.0
-            foreach corner {slow fast} {
-                set left [expr {[dict get $tap_target $corner] - [dict get $means $corner]
-                    - $count * [dict get $tap_step $corner]}]
-                set share [expr {max($share, abs($left) / [dict get $tap_budget $corner])}]
-            }
-            if {$share < $best_share - 1e-6} {
-                set best_share $share
-                set best_count $count
-            }
-        }
-        puts [format "eco: tap %-8s slow %.3f ns fast %.3f ns, %d buffers" $zone \
-            [expr {[dict get $means slow] * 1e9}] [expr {[dict get $means fast] * 1e9}] $best_count]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach zone $zones count $best_counts {
         set pin [[$block findInst clk_tap_$zone] findITerm A]
         lassign [[$pin getInst] getLocation] x y
         set net [$pin getNet]
-        for {set index 0} {$index < $best_count} {incr index} {
+        for {set index 0} {$index < $count} {incr index} {
             incr tap_buffers
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_tap_delay_$tap_buffers]
-            $buffer setLocation $x [expr {$y + round(4 * ($index + 1) * [$block getDbUnitsPerMicron])}]
+            $buffer setLocation $x [expr {$y + round(4 * ($index + 1) * $dbu)}]
             $buffer setPlacementStatus PLACED
             [$buffer findITerm A] connect $net
             set net [odb::dbNet_create $block clk_tap_delay_${tap_buffers}_out]
             $net setSigType CLOCK
             [$buffer findITerm X] connect $net
         }
-        if {$best_count > 0} {
+        if {$count > 0} {
             $pin disconnect
             $pin connect $net
         }
     }
+    read_corner_spefs $pnr_dir/5_2_route.spef
     puts "eco: tap balance, $tap_buffers buffers"
 }
 
