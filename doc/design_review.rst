@@ -386,14 +386,16 @@ L4    At the default draw the patched RTL keeps   medium    Each survivor is lis
       new logic and changes no port. Mutants 6
       and 13 lie in registers that the patch
       moved to a gated clock.
-L5    The clock tree stage added about 1,930      high
-      leaf trim buffers on the low-power
-      netlist, against 104 on 1.0, about 6 mW
-      at 3.3 uW each, because the leaves spread
-      from 2.9 to 3.2 ns at slow.
-L6    The netlist half of the count check has     low       Open. A broken netlist, such as one with a  count check on a broken
-      not been seen to fail. Every broken input             gate enable tied high, run through the      netlist
-      was run on the RTL, and the netlist half              netlist half would show it
+L5    The clock tree stage added about 1,930      high      The peak search's gate is cloned per zone,  r47 and the trials of r48
+      leaf trim buffers on the low-power                    the balance at both corners no longer       (runs/lowpower_r46_r50.rst);
+      netlist, against 104 on 1.0, about 6 mW               holds groups under the fast target,         clock check of the level
+      at 3.3 uW each, because the leaves spread             swapped leaf cells are checked again after
+      from 2.9 to 3.2 ns at slow. The late                  each put-back, and the trim window is
+      leaves were the peak search gate's,                   0.10 ns (specification 13.8): 384 trim
+      620 um of wire from their driver.                     buffers
+L6    The netlist half of the count check has     low       A netlist of r49 with the centre clone's    count check on that broken
+      not been seen to fail. Every broken input             ``GATE`` moved to its ``SCE`` net failed    netlist (run r49)
+      was run on the RTL, and the netlist half              with "peak_centre: 0 edges, expected 3264"
       has its own probes (escaped macro and gate
       names), cell models and gate list.
 L7    The memory checks of the count check run    low       None. The rules act on each write alone,    count check (``workload``)

@@ -1649,3 +1649,62 @@ and the report counts them. A fresh synthesis of the 1.1 sources gives
 low-power netlist therefore holds 837 more cells, 1.9% more, for the 80
 bank flip-flops, the write enable terms, the five gates and their
 enables.
+
+13.8 Clock tree
+---------------
+
+The tree keeps 1.0's trunk, branches, gate branches and leaf trim, and
+its groups are balanced at slow and fast together against 1.0's skew
+budgets of 0.39 ns at slow and 0.17 ns at fast (section 9.2). Four
+settings of ``flow/lp.mk`` adapt it to the gated netlist. Each was chosen
+from the tree of run r47 and the trials of r48.
+
+==============================  ==============================================
+Setting                         Effect
+==============================  ==============================================
+``CLOCK_GATE_CLONES``           The peak search's gate is cloned for each
+                                zone that holds its registers (71 in the
+                                centre, 320 in column 2, 210 in column 3). The
+                                gate keeps the largest part and moves to its
+                                centroid. Each clone takes the gate's
+                                ``GATE``, ``SCE`` and ``CLK`` nets.
+``CLOCK_BALANCE_CORNERS``       Each group gets the buffer count that leaves
+                                the smaller share of the skew budget at its
+                                worse corner, without passing the slow
+                                target by more than 60 ps.
+``CLOCK_LEAF_CELL``             A leaf driver earlier than the latest leaf
+                                takes ``sg13g2_buf_4`` where its sinks stay
+                                no later than the latest leaf and within the
+                                tree's worst clock-pin slew.
+``CLOCK_LEAF_WINDOW``           The leaf trim pads leaves more than 0.10 ns
+                                earlier than the latest leaf, against 0.14 ns
+                                for 1.0.
+==============================  ==============================================
+
+With one gate the peak search's tree ran 620 um of wire to its western
+registers, whose leaves came 0.2 ns later than the rest of the tree and
+set the leaf trim's target, so that 1,799 trim buffers were added (r47).
+The gated and deeper groups are later at slow than their fast arrival
+predicts (the slot contexts' hit gates at 3.02 ns slow and 1.35 ns fast,
+the bank branches at 2.82 and 1.35 ns), so a balance held under both
+corners' targets left the groups 0.20 ns apart at slow. The smaller leaf
+cell takes 2.4 mW less in the tree's own figure at slow, and the
+narrower window keeps the skew at the tree to 0.229 ns at slow, since
+1.0's skew grew from 0.204 to 0.333 ns and the compact's from 0.230 to
+0.415 ns between the tree and the extracted layout.
+
+The tree is balanced on placement estimates. On the extracted wires of
+r49 the groups of the east taps (columns 2 and 3) came 0.14 to 0.21 ns
+earlier at slow and the west ones 0.01 to 0.08 ns, and the skew rose to
+0.417 ns at slow and 0.202 ns at fast. The routed ECO stage of a level
+that balances both corners therefore balances the five taps of the
+trunk again on the routed wires, as the clock check reads them: each tap
+gets 0 to 3 buffers of ``sg13g2_buf_2`` ahead of its input, the counts
+that leave the smaller share of the budget at the worse corner over all
+sinks. The released levels do not set ``CLOCK_BALANCE_CORNERS``, and
+their stages run as released.
+
+Power recovery by cell sizing (``repair_timing -recover_power``) was tried
+on a tree of r48. It cut the combinational group by 1.4% at the tool's
+default activity, which is about 0.05 mW of the workload's 2.83 mW, and
+took 0.07 ns of setup slack, so it is left out of the flow.
