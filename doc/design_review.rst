@@ -539,16 +539,18 @@ L1    the locked bench passes on the patched RTL with 136 and 220 cycles (commit
       and with the clear decided one edge early. The netlists come with run r47
 L2    specification 13.2 and 13.3 give r41's split and the macro power both ways
       (1.1: 21.2 mW by access count, 12.75 mW as sign-off counts). Sign-off's power
-      check of the low-power block comes with run r47. Open
+      check of the low-power block gave 35.46 mW at typical, 7.62 mW of it in the
+      macros (run r50); integration notes section 12 gives both figures. Closed
 L3    mutants on the patched RTL: 26 of 30 and 17 of 20 at the default draw (commit
       6ea2593). The count check failed with each gate enable stuck at 1
 L4    listed in verification 11.3, with the mutant check passing exactly at the bar.
       The count check fails on mutant 20 (the peak search's gate gives 9,104 edges
       against 3,264) and on mutant 6 (46,417 lock-step misses)
-L5    open
-L6    open
+L5    closed by specification 13.8: 384 trim buffers (r50), skew 0.365 / 0.198 /
+      0.124 ns against 0.39 / 0.25 / 0.17 ns in the clock check of r50
+L6    closed: a broken netlist of r49 failed the count check
 L7    not changed
 L8    not changed
-L9    not changed. The gate estimate of specification 13.5 awaits sign-off's power
-      check of run r47
+L9    not changed. Sign-off's power check of r50 gave 4.84 mW less sequential
+      power than 1.1's, at the top of the estimate of specification 13.5
 ====  ==============================================================================

@@ -1708,3 +1708,61 @@ Power recovery by cell sizing (``repair_timing -recover_power``) was tried
 on a tree of r48. It cut the combinational group by 1.4% at the tool's
 default activity, which is about 0.05 mW of the workload's 2.83 mW, and
 took 0.07 ns of setup slack, so it is left out of the flow.
+
+13.9 Utilization and result
+---------------------------
+
+The low-power netlist fills 53.1% of 1.0's core at the floorplan (starting
+target 53.0%, against 52.7% for revision 1.1), 62% after placement and
+64.4% after routing (run r50), against 64.1% for revision 1.1 after
+routing. The ceilings of 1.0 apply (70% after routing).
+
+The forecast of the plan was 41.95 mW as sign-off counts, from 5.2 mW of
+write suppression and about 2 mW of gating, with the implementation as
+the margin. Sign-off's power check on the development build (run r50)
+gave 35.46 mW at typical. The table below gives its split beside 1.1's.
+
+==================  ==========  ==========  ==========
+Group (mW)          1.1 (r41)   r50         Change
+==================  ==========  ==========  ==========
+Macros              12.86       7.62        -5.24
+Sequential          18.56       13.72       -4.84
+Clock               15.04       11.25       -3.79
+Combinational       2.83        2.87        +0.04
+Total               49.28       35.46       -13.82
+==================  ==========  ==========  ==========
+
+The macros saved what 13.3 estimated as sign-off counts. The gates saved
+4.84 mW of flip-flop power, at the top of the range of 13.5, and the
+clock group 3.79 mW, from the smaller leaf cell and the leaves behind the
+new gates, which stop with them. The release figures at every corner are
+given in the integration notes (section 12) and the release record.
+
+13.10 Build and sign-off
+------------------------
+
+The level builds in ``build/lp`` with ``flow/lp.mk``, by the targets
+``make lp-TARGET``, which write revision 1.1's patched sources, apply
+``lp/rtl.patch`` to a copy of them (``make lp-src``) and run TARGET. The
+outline, pins, grid, macro places, slice sites and scan rules are 1.0's,
+found by query. A script that the released levels also use changes only
+where they do not set the level's variables, and their builds must stay
+byte for byte those of r41.
+
+The project's own checks run on the level with the targets given in the
+table below.
+
+=============================  ==============================================
+Check                          Target on the low-power block
+=============================  ==============================================
+Scan shift simulation          every chain shifts
+Four-state simulation          revision 1.1 (``ID`` 0x435A0101)
+Slice check                    the level's committed site list,
+                               ``tests/slices/lp_slice_sites.txt`` (952)
+Clock check                    1.0's budgets of 9.2, with the port share
+Floorplan and final targets    53.0% within 2 at the floorplan, at most 70%
+                               after routing
+Pin check                      pin and supply tables equal views/1.1's LEF
+Access and edge count check    writes, reads and gate edges of the workload
+                               on the RTL and the final netlist
+=============================  ==============================================

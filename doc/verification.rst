@@ -511,8 +511,8 @@ synthesized and final netlists. Sign-off's level ``caulk_zf_lp`` reads
 5f1930e), with ``FIGURE track_interval_cycles 136`` and ``FIGURE
 idle_latency_cycles 220``, the figures of revision 1.1, and the ports of
 all twelve runs equalled those of revision 1.1 in every cycle. The
-gate-level runs on both netlists belong to the level's first build (run
-r47) and its sign-off.
+gate-level runs on both netlists are those of sign-off's run on the
+release build (run r51).
 
 11.2 Access and edge count check
 --------------------------------
@@ -558,8 +558,12 @@ and every one of them found in place, and the edges of specification
 b9630d1). The
 broken inputs on which the check was seen to fail are given in the table
 below. Each was run on the RTL, and the figures are those of bank 0
-where a bank is named. No broken netlist was run, so the netlist half of
-the check has not been seen to fail.
+where a bank is named, apart from the last row, which was run on a
+netlist. The check passed on the final netlists of runs r49 and r50, the
+second and third clones of the peak search's gate (``gate_cell_centre``
+and ``gate_cell_column_3``, which the clock tree stage makes) counting
+3,264 edges each, as the gate does. They are rows of ``groups.txt`` that
+hold for netlists alone.
 
 =======================================  ================================================
 Broken input                             Failure
@@ -577,6 +581,8 @@ of 11.3)
 ``hit_sl[1]`` of the vote sequencer      46,417 lock-step misses (words written with
 inverted (mutant 6 of 11.3)              other bits than revision 1.1's), with the
                                          testbench passing
+The centre clone's ``GATE`` moved to     ``peak_centre: 0 edges, expected 3264`` and 38
+its ``SCE`` net in r49's final netlist   lock-step misses
 =======================================  ================================================
 
 11.3 Mutants and coverage
