@@ -674,8 +674,11 @@ eco-checks: $(ECO_PNR)/6_final.odb
 # its own checks and power corners on cores 0 to 3; and the ECO of 1.1,
 # its views, its sign-off run, recorded, its own checks and power corners
 # on cores 4 to 7. Every level keeps the thread count of its release
-# build, so that it repeats. Every run and check goes ahead when one
-# fails, and the target fails at the end.
+# build, so that it repeats. The sign-off runs of the three derivative
+# lanes take a lock and run one at a time, because five sign-off runs at
+# once, with their DRC and power tools, ran out of the machine's 48 GB in
+# r51 and the kernel ended three of them. Every run and check goes ahead
+# when one fails, and the target fails at the end.
 LOGS := $(BUILD)/logs
 
 signoff:
@@ -684,19 +687,19 @@ signoff:
 	$(MAKE) --no-print-directory eco-src
 	@taskset -c 8-14 bash -c 'status=0; \
 	    $(MAKE) --no-print-directory g150-final g150-views g150-power-shift || status=1; \
-	    signoff run signoff/caulk_zf_150.toml --record -j 7 || status=1; \
+	    flock $(LOGS)/signoff.lock signoff run signoff/caulk_zf_150.toml --record -j 7 || status=1; \
 	    $(MAKE) --no-print-directory g150-checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_150 THREADS=7 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf_150.log 2>&1 & grade=$$!; \
 	taskset -c 0-14 bash -c 'status=0; \
 	    $(MAKE) --no-print-directory compact-final compact-views compact-power-shift || status=1; \
-	    signoff run signoff/caulk_zf_compact.toml --record -j 7 || status=1; \
+	    flock $(LOGS)/signoff.lock signoff run signoff/caulk_zf_compact.toml --record -j 7 || status=1; \
 	    $(MAKE) --no-print-directory compact-checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_compact THREADS=7 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf_compact.log 2>&1 & compact=$$!; \
 	taskset -c 0-14 bash -c 'status=0; \
 	    $(MAKE) --no-print-directory lp-final lp-views lp-power-shift || status=1; \
-	    signoff run signoff/caulk_zf_lp.toml --record -j 7 || status=1; \
+	    flock $(LOGS)/signoff.lock signoff run signoff/caulk_zf_lp.toml --record -j 7 || status=1; \
 	    $(MAKE) --no-print-directory lp-checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_lp THREADS=7 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf_lp.log 2>&1 & lowpower=$$!; \

@@ -486,3 +486,107 @@ own.
 routed database into build/compact/views/, under the same file names. The
 LEF and the Liberty views are committed in views/compact/, and sign-off's
 ``rebuilt`` check of the level holds them to each new build.
+
+12 Low-power implementation
+===========================
+
+The low-power implementation (level ``caulk_zf_lp``, specification
+section 13) is revision 1.1's function at 137 MHz with less power, cycle
+for cycle the same at every port. It takes revision 1.1's slot: the
+outline, the pins and the supply stripes equal those of revision 1.1
+(``make lp-pin-check`` compares its LEF with views/1.1/'s), so the tables
+of sections 1 and 2 hold for it unchanged. Its views come from ``make
+lp-views`` into build/lp/views/ under the file names of section 8, and
+its LEF and Liberty views are committed in views/lp/.
+
+12.1 Power
+~~~~~~~~~~
+
+The power of the func workload on the low-power block is given in the
+table below, measured as in section 3, beside that of revision 1.1.
+
+==============  ==========  ==========  ==========  =======
+Level           Slow        Typical     Fast        Run
+==============  ==========  ==========  ==========  =======
+1.1             40.28 mW    49.28 mW    60.56 mW    r41
+Low-power       29.10 mW    35.46 mW    43.60 mW    r51
+==============  ==========  ==========  ==========  =======
+
+The shift mode's vectorless estimate by ``make lp-power-shift`` is
+39.2 mW at typical (39.5 mW for the 1.0 block), because scan shift opens
+every gate.
+
+Sign-off charges each macro's clock-pin power by the duties of its
+enable pins as if they were independent, while ``A_MEN`` and ``A_WEN``
+are one net, as are ``B_MEN`` and ``B_REN`` (specification 13.3). The
+chip's power budget should therefore take the macros by access count.
+The table below gives the workload's macro power both ways, from the
+accesses that the count check counts on the RTL (writes at 18.4562 pJ
+and reads at 14.192 pJ, the macro's typical Liberty, over the run of
+9,143 ``clk`` cycles).
+
+==============  ==========  ==========  ============  ===============  =======
+Level           Writes      Reads       By count      Sign-off, typ    Run
+==============  ==========  ==========  ============  ===============  =======
+1.0, 1.1        44,183      42,135      21.2 mW       12.86 mW         r51
+1.2, 150 MHz    44,183      42,135      23.2 mW       not split        r41
+1.3, compact    44,183      42,135      21.2 mW       12.86 mW         r51
+Low-power       23,901      42,135      15.6 mW       7.62 mW          r51
+==============  ==========  ==========  ============  ===============  =======
+
+The count check runs revision 1.1's RTL. The 1.0 RTL was not counted.
+Revision 1.1's patches change only the top level, the register block and
+the result output, not the banks, the votes or the scans, and the
+workload's inputs are the same, so 1.0 is taken at 1.1's counts. The
+grade runs the same cycles at 6.66 ns (60.9 us), and the compact is 1.1's
+netlist. Where the chip takes the block's power from sign-off's figure,
+it should add the difference of the two columns, 8.3 mW for 1.0, 1.1 and
+the compact and 8.0 mW for the low-power block at typical. The grade's
+sign-off figure was not split into its groups in this release.
+
+12.2 Supply
+~~~~~~~~~~~
+
+The static IR drop of the low-power block is 0.076% on VDD and 0.076% on
+VSS (run r51), against 0.090% and 0.092% for revision 1.1, which leaves
+the chip the rest of the 2% per rail as in section 2.
+
+12.3 Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power block's clock arrivals and skew are given in the table
+below (run r51, ``make lp-clock-check``).
+
+=========================  ================  ================  ================
+Figure                     Slow              Typical           Fast
+=========================  ================  ================  ================
+``clk`` mean, latest       3.044, 3.245 ns   1.920, 2.027 ns   1.293, 1.351 ns
+``clk`` skew               0.365 ns          0.198 ns          0.124 ns
+``cfg_clk`` latest         0.493 ns          0.308 ns          0.204 ns
+``cfg_clk`` skew           0.022 ns          0.017 ns          0.013 ns
+=========================  ================  ================  ================
+
+The skew and latest insertion lie within 1.0's budgets (0.39, 0.25 and
+0.17 ns, 3.85, 2.40 and 1.65 ns). The mean ``clk`` arrival is 0.21, 0.13
+and 0.08 ns later than that of release 1.0 (2.83, 1.79 and 1.21 ns) at
+slow, typical and fast, because the gated groups are deeper and the tree
+is balanced at both corners. The chip's balance of the block's mean
+arrival against the neighbours' registers (section 4) must therefore be
+set for the low-power block where it replaces revision 1.1. The port
+budgets of section 4 hold: the clock check of run r51 finds 0.656 ns of
+setup at ``trk_valid`` at slow against 0.487 ns, 0.370 ns of hold at
+``scan_in[12]`` at fast against 0.203 ns, and on ``cfg_clk`` 0.127 ns of
+hold at ``cfg_wdata[18]`` at fast against 0.031 ns.
+
+12.4 Scan chains and test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power block holds 7,823 scan flip-flops in 16 chains, stitched
+by location on its own placement: chain 0 of 86 on ``cfg_clk``, and on
+``clk`` chains 1, 6 and 11 of 515 and the rest of 516 (run r50,
+floorplan target check). A load of the longest chain takes 517 shift
+cycles, 20.7 us at 25 MHz. The order of the flip-flops is the block's
+own, so it needs test patterns of its own. Every clock gate takes
+``scan_en`` as its test enable and is open during shift. The peak
+search's gate stands three times in the layout (the gate and its clones
+of specification 13.8), each with the same enables.

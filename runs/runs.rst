@@ -48,6 +48,16 @@ copies between the commits that record them. r41 is the ``make signoff``
 of release 1.3, one row a level, and r42 to r45 are its release runs.
 runs/signoff.csv holds the figures of r41 at the four levels.
 
+From r46 on, the runs of the low-power implementation carry ``lp`` in the
+stage column. r46 ran revision 1.1's netlist to the clock tree with the
+first balance at both corners, and its figures are the flow's after the
+tree. r47 built the low-power block to the clock tree, r48 ran the clock
+tree stage alone on r47's placement in seven tries (the row gives try F,
+which the level kept), r49 routed try E to GDS by hand and r50 built the
+level with make, all on working copies between the commits that record
+them; their rows give the flow's figures. r51 is the ``make signoff`` of
+release 1.4, one row a level, and r52 to r56 are its release runs.
+
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================
 Run    Commit   Stage             WNS (ns)  TNS (ns)   Hold(ns)  Overflow          DRC    Area (um2)  Record
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================
@@ -101,4 +111,9 @@ r42    9aaa90b  compact release   +0.704    0.00       +0.054    0              
 r43    9aaa90b  release           +0.497    0.00       +0.062    0                 0      1,395,262   release_r41.rst
 r44    9aaa90b  1.1 release       +0.497    0.00       +0.061    n/a               0      1,396,491   release_r41.rst
 r45    9aaa90b  150 release       +0.428    0.00       +0.063    0                 0      1,416,460   release_r41.rst
+r46    67c484f  lp 1.1 tree       n/a       n/a        n/a       n/a               n/a    n/a         lowpower_r46_r50.rst
+r47    6ea2593  lp tree           +0.05     0.00       +0.08     n/a               n/a    1,413,935   lowpower_r46_r50.rst
+r48    n/a      lp tree           +0.09     0.00       +0.08     n/a               n/a    1,400,154   lowpower_r46_r50.rst
+r49    n/a      lp final          +0.27     0.00       +0.02     0                 0      1,401,190   lowpower_r46_r50.rst
+r50    585afb7  lp final          +0.08     0.00       +0.05     0                 0      1,403,540   lowpower_r46_r50.rst
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================
