@@ -56,7 +56,10 @@ tree stage alone on r47's placement in seven tries (the row gives try F,
 which the level kept), r49 routed try E to GDS by hand and r50 built the
 level with make, all on working copies between the commits that record
 them; their rows give the flow's figures. r51 is the ``make signoff`` of
-release 1.4, one row a level, and r52 to r56 are its release runs.
+release 1.4, which was ended during its sign-off runs and whose sign-off
+was run again on its build; it has a row for each level whose recorded
+sign-off passed. r52 to r56 are its release runs. runs/signoff.csv holds
+the low-power block's figures of r51 beside those of r41.
 
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================
 Run    Commit   Stage             WNS (ns)  TNS (ns)   Hold(ns)  Overflow          DRC    Area (um2)  Record
@@ -116,4 +119,12 @@ r47    6ea2593  lp tree           +0.05     0.00       +0.08     n/a            
 r48    n/a      lp tree           +0.09     0.00       +0.08     n/a               n/a    1,400,154   lowpower_r46_r50.rst
 r49    n/a      lp final          +0.27     0.00       +0.02     0                 0      1,401,190   lowpower_r46_r50.rst
 r50    585afb7  lp final          +0.08     0.00       +0.05     0                 0      1,403,540   lowpower_r46_r50.rst
+r51    1f432e2  sign-off          +0.497    0.00       +0.062    0                 0      1,395,262   release_r51.rst
+r51    1f432e2  compact sign-off  +0.704    0.00       +0.054    0                 0      1,395,687   release_r51.rst
+r51    1f432e2  lp sign-off       +0.341    0.00       +0.054    0                 0      1,403,540   release_r51.rst
+r52    1f432e2  compact release   +0.704    0.00       +0.054    0                 0      1,395,687   release_r51.rst
+r53    1f432e2  release           +0.497    0.00       +0.062    0                 0      1,395,262   release_r51.rst
+r54    1f432e2  lp release        +0.341    0.00       +0.054    0                 0      1,403,540   release_r51.rst
+r55    1f432e2  1.1 release       +0.497    0.00       +0.061    n/a               0      1,396,491   release_r51.rst
+r56    1f432e2  150 release       +0.428    0.00       +0.063    0                 0      1,416,460   release_r51.rst
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================

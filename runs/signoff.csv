@@ -59,3 +59,18 @@ caulk_zf_eco,setup_slack_ns,0.497425
 caulk_zf_eco,synth_cells,44480
 caulk_zf_eco,timed_endpoints,47111
 caulk_zf_eco,wire_length_um,3.24649e+06
+caulk_zf_lp,bench_idle_latency_cycles,220
+caulk_zf_lp,bench_track_interval_cycles,136
+caulk_zf_lp,cell_area_um2,943376
+caulk_zf_lp,core_area_um2,2.17811e+06
+caulk_zf_lp,die_area_um2,2.26316e+06
+caulk_zf_lp,excepted_endpoints,15688
+caulk_zf_lp,exceptions,10
+caulk_zf_lp,hold_slack_ns,0.054131
+caulk_zf_lp,max_delays_ns,7.3
+caulk_zf_lp,period_ns,7.3
+caulk_zf_lp,power_mw,35.4647
+caulk_zf_lp,setup_slack_ns,0.340877
+caulk_zf_lp,synth_cells,45317
+caulk_zf_lp,timed_endpoints,47623
+caulk_zf_lp,wire_length_um,3.3739e+06

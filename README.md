@@ -8,9 +8,10 @@ cot θ. The block is hardened flat on IHP SG13G2 as the level `caulk_zf`,
 with the compute clock `clk` at 137 MHz and the register port on its own
 clock `cfg_clk`. Revision 1.1 is an ECO of it (level `caulk_zf_eco`), a
 150 MHz grade of revision 1.1 fills the same slot (level `caulk_zf_150`),
-and a compact derivative of revision 1.1 fills a slot of 2,840 x 710 um
-(level `caulk_zf_compact`). The chip carries four copies, one for each
-azimuthal quadrant.
+a compact derivative of revision 1.1 fills a slot of 2,840 x 710 um
+(level `caulk_zf_compact`), and a low-power implementation of revision
+1.1 fills the 1.0 slot with 28% less power (level `caulk_zf_lp`). The
+chip carries four copies, one for each azimuthal quadrant.
 
 ![Routed block, run r12](runs/layout_r12_small.png)
 
@@ -22,7 +23,96 @@ run r18 (runs/layout_r18_eco.png) does not show apart at this scale. The
 150 MHz grade of release 1.2 is placed and routed afresh in the same
 outline (runs/layout_r31_g150.png, run r31, whose layout r32 rebuilt).
 The compact derivative of release 1.3 is placed and routed afresh in its
-smaller slot (runs/layout_r40_compact.png, run r40).
+smaller slot (runs/layout_r40_compact.png, run r40), and the low-power
+implementation of release 1.4 in the 1.0 outline
+(runs/layout_r50_lp.png, run r50, whose layout r51 rebuilt).
+
+## Release 1.4
+
+Release 1.4 is the low-power implementation of revision 1.1, the sign-off
+level `caulk_zf_lp`. It is revision 1.1's function, cycle for cycle the
+same at every port (`ID` 0x435A0101), at 137 MHz in the 1.0 outline with
+1.1's pins and supply stripes, so the chip can take it in 1.1's slot
+(specification section 13, integration notes section 12). Its RTL is
+`lp/rtl.patch` on top of revision 1.1's patches, applied by `make lp-src`
+to a copy: port A of a bank is left idle where a vote's bit is already
+set or a scanned row is already zero, the scan clear being decided from
+`rd_q` and written one edge later, and five idle units (peak search, hit
+transform, track input, vote sequencer, register counters) are clocked
+through `czf_clock_gate`. It builds in `build/lp` with the settings of
+`flow/lp.mk`, by the targets `make lp-*`: 1.1's synthesis settings, then
+1.0's stages, with the peak search's gate cloned per zone, the tree
+balanced at slow and fast, smaller leaf drivers where they fit, and the
+trunk's taps balanced again on the routed wires. The 1.0 to 1.3 levels
+keep building as released.
+
+The func workload takes 35.46 mW at typical against the goal of 42.4 mW
+and 1.1's 49.28 mW (29.10 mW at slow, 43.60 mW at fast, run r51): the
+macros 5.24 mW less, the flip-flops 4.84 mW and the clock tree 3.79 mW.
+By access count the macros take 15.6 mW against 1.1's 21.2 mW, which the
+chip's power budget should use (integration notes section 12.1).
+
+Release 1.4 is commit 1f432e2. From a clean checkout of that commit,
+`make signoff` (run r51) built all five levels to GDS and their views,
+but it was ended during its sign-off runs, 158 minutes after its start,
+when the shell that ran it was restarted. Its sign-off runs, own checks
+and power corners were then run on the same build with the Makefile's
+commands. Every own check of every level passed and the power corners of
+the released levels equal r41's. The sign-off runs with `--record` gave
+SIGNOFF PASS at `caulk_zf`, `caulk_zf_compact` and `caulk_zf_lp`, and the
+release runs `signoff run signoff/NAME.toml --release` on that build
+(runs r52 to r56) gave SIGNOFF PASS at all five levels with nothing
+pending (runs/release_r51.rst). The
+sign-off runs of 1.1 and the grade with `--record` were ended by the
+kernel for want of memory and were not run again; their release runs
+stand for them. The builds of the released levels equal those of release
+1.3: the DEF of their clock tree stage byte for byte that of a build of
+release 1.3's commit, and their LEF and Liberty views byte for byte the
+committed ones. The low-power block of r51 equals the development build
+r50, from which its views were committed.
+
+Closed in 1.4:
+
+- the power split of the released 1.1 block by group and by unit, the
+  macro accesses counted on the RTL and the macro power both ways, the
+  write suppression, the clock gates, the timing of the new enables, the
+  clock tree settings, the utilization and the result against the
+  forecast (doc/plan.rst section 13); review rows L1 to L9
+  (doc/design_review.rst); verification section 11;
+- the access and edge count check (`make count-check`, tests/power/) on
+  the RTL and the final netlist, seen to fail with each suppression off,
+  with the clear decided one edge early, with a gate enable stuck at 1
+  and on a broken netlist;
+- the level's views (LEF and Liberty in `views/lp/`), its slice site
+  list (`tests/slices/lp_slice_sites.txt`), its own checks and the
+  records of runs r46 to r56;
+- `make signoff` builds and signs off all five levels in four lanes, and
+  CI runs the flows of all four layouts through placement and the
+  low-power level's lock, design, bench and mutant checks.
+
+Open in 1.4:
+
+- `make signoff` has not run through in one piece for release 1.4: r51
+  built every level but was ended during its sign-off runs, the second
+  run of its sign-off lost three runs to the machine's memory, and the
+  recorded sign-off of 1.1 and the grade was not run again (their
+  release runs passed). The lock that now runs the derivative lanes'
+  sign-off one at a time (commit 1b6ce63) has not been run;
+- the mutant check of the low-power RTL passes exactly at its bar (26 of
+  30 and 17 of 20 at the default draw); mutant 20 (`scan_active` stuck at
+  1) changes no port and is seen only by the count check, and mutants 13
+  and 5 by no check (doc/verification.rst section 11.3);
+- the low-power block's mean `clk` arrival is 0.21, 0.13 and 0.08 ns later
+  than 1.0's at slow, typical and fast, so the chip's balance must be set
+  for it where it replaces 1.1; its scan chains are stitched on its own
+  placement and need test patterns of their own;
+- the tree is balanced on placement estimates, and the east taps come
+  0.14 to 0.21 ns earlier on the routed wires; the routed ECO stage
+  corrects this at the taps only, and the skew at slow (0.365 ns) is the
+  closest figure to its budget (0.39 ns);
+- the seed 3 mutant draw of the 1.1 bench (25 of 30, run r21) stands as
+  listed;
+- the open items of 1.0 below still hold for the low-power block.
 
 ## Release 1.3
 
@@ -213,20 +303,21 @@ given below. `make signoff` builds all of them from a clean checkout, with
 the sign-off runs and the own checks. doc/integration.rst gives the chip
 team the pins, supplies, IR-drop shares, power per mode and corner, views
 by mode and corner, clock insertion and test, what 1.1 changes, the
-150 MHz grade's budgets and the compact derivative's slot, pins and
+150 MHz grade's budgets, the compact derivative's slot, pins and
+clocks, and the low-power block's power, macro power by access count and
 clocks.
 
-| Item                                   | 1.0: target and place | 1.1: target and place | 1.2, 150 MHz: target and place | 1.3, compact: target and place |
-|----------------------------------------|-----------------------|-----------------------|--------------------------------|---------------------------------|
-| GDS                                    | `make views`, `build/views/caulk_zf.gds` | `make eco-views`, `build/eco/views/caulk_zf.gds` | `make g150-views`, `build/g150/views/caulk_zf.gds` | `make compact-views`, `build/compact/views/caulk_zf.gds` |
-| Abstract LEF                           | `build/views/caulk_zf.lef`, committed in `views/` | `build/eco/views/caulk_zf.lef`, committed in `views/1.1/` | `build/g150/views/caulk_zf.lef`, committed in `views/150/` | `build/compact/views/caulk_zf.lef`, committed in `views/compact/` |
-| Liberty, func at slow, typical, fast   | `build/views/caulk_zf_func_{slow,typ,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` | `build/compact/views/`, committed in `views/compact/` |
-| Liberty, shift at slow and fast        | `build/views/caulk_zf_shift_{slow,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` | `build/compact/views/`, committed in `views/compact/` |
-| Routed netlist                         | `build/views/caulk_zf.v` | `build/eco/views/caulk_zf.v` | `build/g150/views/caulk_zf.v` | `build/compact/views/caulk_zf.v` |
-| SPEF at slow, typical, fast            | `build/views/caulk_zf_{slow,typ,fast}.spef` | `build/eco/views/caulk_zf_{slow,typ,fast}.spef` | `build/g150/views/caulk_zf_{slow,typ,fast}.spef` | `build/compact/views/caulk_zf_{slow,typ,fast}.spef` |
-| SDC of each mode                       | `build/views/caulk_zf_{func,shift}.sdc` | `build/eco/views/caulk_zf_{func,shift}.sdc` | `build/g150/views/caulk_zf_{func,shift}.sdc` | `build/compact/views/caulk_zf_{func,shift}.sdc` |
-| Slice placement script                 | `flow/slices.tcl` | `flow/slices.tcl` (the ECO keeps the sites) | `flow/slices.tcl` (the same sites) | `flow/slices.tcl` (sites of its own, `tests/slices/compact_slice_sites.txt`) |
-| Pin and supply tables                  | `make pin-table`, `doc/pins.rst` | the same pins | the same pins, `make g150-pin-check` | `make compact-pin-table`, `doc/pins_compact.rst` |
+| Item                                   | 1.0: target and place | 1.1: target and place | 1.2, 150 MHz: target and place | 1.3, compact: target and place | 1.4, low-power: target and place |
+|----------------------------------------|-----------------------|-----------------------|--------------------------------|---------------------------------|---------------------------------|
+| GDS                                    | `make views`, `build/views/caulk_zf.gds` | `make eco-views`, `build/eco/views/caulk_zf.gds` | `make g150-views`, `build/g150/views/caulk_zf.gds` | `make compact-views`, `build/compact/views/caulk_zf.gds` | `make lp-views`, `build/lp/views/caulk_zf.gds` |
+| Abstract LEF                           | `build/views/caulk_zf.lef`, committed in `views/` | `build/eco/views/caulk_zf.lef`, committed in `views/1.1/` | `build/g150/views/caulk_zf.lef`, committed in `views/150/` | `build/compact/views/caulk_zf.lef`, committed in `views/compact/` | `build/lp/views/caulk_zf.lef`, committed in `views/lp/` |
+| Liberty, func at slow, typical, fast   | `build/views/caulk_zf_func_{slow,typ,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` | `build/compact/views/`, committed in `views/compact/` | `build/lp/views/`, committed in `views/lp/` |
+| Liberty, shift at slow and fast        | `build/views/caulk_zf_shift_{slow,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` | `build/compact/views/`, committed in `views/compact/` | `build/lp/views/`, committed in `views/lp/` |
+| Routed netlist                         | `build/views/caulk_zf.v` | `build/eco/views/caulk_zf.v` | `build/g150/views/caulk_zf.v` | `build/compact/views/caulk_zf.v` | `build/lp/views/caulk_zf.v` |
+| SPEF at slow, typical, fast            | `build/views/caulk_zf_{slow,typ,fast}.spef` | `build/eco/views/caulk_zf_{slow,typ,fast}.spef` | `build/g150/views/caulk_zf_{slow,typ,fast}.spef` | `build/compact/views/caulk_zf_{slow,typ,fast}.spef` | `build/lp/views/caulk_zf_{slow,typ,fast}.spef` |
+| SDC of each mode                       | `build/views/caulk_zf_{func,shift}.sdc` | `build/eco/views/caulk_zf_{func,shift}.sdc` | `build/g150/views/caulk_zf_{func,shift}.sdc` | `build/compact/views/caulk_zf_{func,shift}.sdc` | `build/lp/views/caulk_zf_{func,shift}.sdc` |
+| Slice placement script                 | `flow/slices.tcl` | `flow/slices.tcl` (the ECO keeps the sites) | `flow/slices.tcl` (the same sites) | `flow/slices.tcl` (sites of its own, `tests/slices/compact_slice_sites.txt`) | `flow/slices.tcl` (1.0's sites and the added bank registers, `tests/slices/lp_slice_sites.txt`) |
+| Pin and supply tables                  | `make pin-table`, `doc/pins.rst` | the same pins | the same pins, `make g150-pin-check` | `make compact-pin-table`, `doc/pins_compact.rst` | the same pins, `make lp-pin-check` |
 
 ## Targets and results
 
@@ -234,33 +325,34 @@ The targets of the specification are compared with the measured results
 in the table below. Figures are sign-off's and the own checks' of run r41
 (commit 9aaa90b), whose 1.0 and 1.1 blocks equal those of r32, r18, r12
 and r13 and whose grade equals r32's, byte for byte, unless another run
-is named. The 150 MHz grade is held to the targets of specification
+is named. The low-power column is that of runs r51 and r54 (commit
+1f432e2), whose build equals r50's. The 150 MHz grade is held to the targets of specification
 section 11 and the compact to those of section 12 where they differ,
 which their columns give.
 
-| Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | 1.2, 150 MHz, measured           | 1.3, compact, measured | Run |
-|---------------------------------|---------------------|-----------------------------------|----------------------------------|----------------------------------|------------------------| ----- |
-| Track interval, eight hits      | 192 cycles at most  | 136 cycles on RTL, synthesized and final netlist | 136 cycles on patched RTL, synthesized and final netlist | 136 cycles on the 1.1 RTL, the grade's synthesized and final netlist | 136 cycles on the 1.1 RTL, the 1.1 synthesized netlist and the compact's final netlist | r41 |
-| Latency of a lone track         | 288 cycles at most  | 220 cycles                        | 220 cycles                       | 220 cycles (1,465 ns)            | 220 cycles | r41 |
-| `clk` setup, slow               | slack 0 or more at 7.30 ns (6.66 ns for 1.2) | +0.497 ns (func), +2.448 ns (shift) | +0.497 ns (func), +2.443 ns (shift) | +0.428 ns (func), +0.751 ns (shift) | +0.704 ns (func), +2.778 ns (shift) | r41 |
-| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | +0.061 ns (fast)                 | +0.063 ns (fast)                 | +0.054 ns (fast) | r41 |
-| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | 135 ps                           | 114 ps                           | 112 ps | r41 |
-| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2); 1.2: 0.35 / 0.22 / 0.15 ns over the registers (spec. 11.4) | 0.333 / 0.202 / 0.136 ns | 0.333 / 0.201 / 0.135 ns | 0.339 / 0.202 / 0.124 ns | 0.415 / 0.254 / 0.173 ns, against its own 0.63 / 0.39 / 0.26 ns (spec. 12.8) | r41 |
-| SRAM read skew, `B_CLK` to `rd_q` | 1.2: 0.60 / 0.38 / 0.25 ns (spec. 11.4) | n/a                  | n/a                              | 0.020 / 0.014 / 0.010 ns, worst bank | n/a | r41 |
-| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2); 1.2: 3.20 / 2.05 / 1.40 ns | 3.00 / 1.90 / 1.27 ns | 3.00 / 1.90 / 1.27 ns | 2.98 / 1.88 / 1.26 ns | 2.92 / 1.85 / 1.26 ns | r41 |
-| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | hold 0.265 ns at fast, at `res_data[48]` (0.191 needed) | setup 0.988 ns at `trk_valid` at slow (0.447 needed), hold 0.363 ns at fast (0.189 needed) | setup 0.738 ns at `trk_valid` at slow (0.438 needed), hold 0.367 ns at fast (0.189 needed) | r41 |
-| Register paths' ideal-clock margin | 1.2: skew budget plus 0.10 ns, 0.45 ns at slow (spec. 11.4) | n/a | n/a                          | 0.534 ns (r31) | 0.787 ns (r40, which r41 repeats), repaired to 0.55 ns at placement (spec. 12.8) | r31, r40 |
-| Size                            | about 42,600 synthesized cells (spec. 1); 1.2: counted at first synthesis (spec. 11.5) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | 44,480 synthesized, 41,631 logic cells, 54,007 placed | 44,627 synthesized, 41,348 logic cells, 55,008 placed | the 1.1 netlist: 44,480 synthesized, 41,631 logic cells, 54,021 placed | r41 |
-| ECO goals                       | ceilings of spec. 10.4 | n/a                            | 118 cells added (174), 31 removed (31), 0 resized, 0 moved, 341 nets rerouted (450) | n/a | n/a | r18 |
-| Frozen layout                   | ports, pins, outline, placement, clock tree | n/a         | unchanged but the listed exceptions | n/a (the pins equal 1.1's, `make g150-pin-check`) | n/a | r41 |
-| Outline                         | 4:1, 52% start (1.2: 53%), at most 2,263,160 um2; 1.3: 2,016,400 um2, 59.6% start, 70% placed, 75% routed | 3008.64 x 752.22 um (2,263,159 um2), 64.1% after routing | the same outline | the same outline, 53.1% start, 65.0% after routing | 2840.00 x 710.00 um (2,016,400 um2, at most 2,016,400), 59.6% start, 69.0% placed (at most 70), 72.4% after routing (at most 75) | r41 |
-| Sliced register to its site     | 5 um at most        | 0 um for all 872, site list reproduced | 0 um for all 872 | 0 um for all 872, the same site list | 0 um for all 872, its own site list reproduced | r41 |
-| Mutants caught                  | 85% and 70%         | 100% and 85%                      | 100% and 85%                     | 100% and 85% (the 1.1 RTL)       | 100% and 85% (the 1.1 RTL) | r41 |
-| Coverage, lines and branches    | 90%                 | 99.7% and 98.7%                   | 99.7% and 99.6% (patched RTL)    | 99.7% and 99.6%                  | 99.7% and 99.6% | r41 |
-| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | 0.121% VDD, 0.103% VSS           | 0.098% VDD, 0.093% VSS | r41 |
-| Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | 45.34 / 55.51 / 68.17 mW | 40.41 / 49.46 / 60.81 mW | r41 |
-| DRC, LVS, antenna               | clean               | clean                             | clean                            | clean                            | clean | r41 |
-| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | r41 to r45 |
+| Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | 1.2, 150 MHz, measured           | 1.3, compact, measured | 1.4, low-power, measured | Run |
+|---------------------------------|---------------------|-----------------------------------|----------------------------------|----------------------------------|------------------------|------------------------| ----- |
+| Track interval, eight hits      | 192 cycles at most  | 136 cycles on RTL, synthesized and final netlist | 136 cycles on patched RTL, synthesized and final netlist | 136 cycles on the 1.1 RTL, the grade's synthesized and final netlist | 136 cycles on the 1.1 RTL, the 1.1 synthesized netlist and the compact's final netlist | 136 cycles on the low-power RTL, synthesized and final netlist | r41 |
+| Latency of a lone track         | 288 cycles at most  | 220 cycles                        | 220 cycles                       | 220 cycles (1,465 ns)            | 220 cycles | 220 cycles | r41 |
+| `clk` setup, slow               | slack 0 or more at 7.30 ns (6.66 ns for 1.2) | +0.497 ns (func), +2.448 ns (shift) | +0.497 ns (func), +2.443 ns (shift) | +0.428 ns (func), +0.751 ns (shift) | +0.704 ns (func), +2.778 ns (shift) | +0.341 ns (func), +2.526 ns (shift) | r41 |
+| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | +0.061 ns (fast)                 | +0.063 ns (fast)                 | +0.054 ns (fast) | +0.054 ns (fast) | r41 |
+| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | 135 ps                           | 114 ps                           | 112 ps | 114 ps | r41 |
+| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2); 1.2: 0.35 / 0.22 / 0.15 ns over the registers (spec. 11.4) | 0.333 / 0.202 / 0.136 ns | 0.333 / 0.201 / 0.135 ns | 0.339 / 0.202 / 0.124 ns | 0.415 / 0.254 / 0.173 ns, against its own 0.63 / 0.39 / 0.26 ns (spec. 12.8) | 0.365 / 0.198 / 0.124 ns (1.0's budgets) | r41 |
+| SRAM read skew, `B_CLK` to `rd_q` | 1.2: 0.60 / 0.38 / 0.25 ns (spec. 11.4) | n/a                  | n/a                              | 0.020 / 0.014 / 0.010 ns, worst bank | n/a | n/a | r41 |
+| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2); 1.2: 3.20 / 2.05 / 1.40 ns | 3.00 / 1.90 / 1.27 ns | 3.00 / 1.90 / 1.27 ns | 2.98 / 1.88 / 1.26 ns | 2.92 / 1.85 / 1.26 ns | 3.25 / 2.03 / 1.35 ns | r41 |
+| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | hold 0.265 ns at fast, at `res_data[48]` (0.191 needed) | setup 0.988 ns at `trk_valid` at slow (0.447 needed), hold 0.363 ns at fast (0.189 needed) | setup 0.738 ns at `trk_valid` at slow (0.438 needed), hold 0.367 ns at fast (0.189 needed) | setup 0.656 ns at `trk_valid` at slow (0.487 needed), hold 0.370 ns at fast (0.203 needed) | r41 |
+| Register paths' ideal-clock margin | 1.2: skew budget plus 0.10 ns, 0.45 ns at slow (spec. 11.4) | n/a | n/a                          | 0.534 ns (r31) | 0.787 ns (r40, which r41 repeats), repaired to 0.55 ns at placement (spec. 12.8) | n/a | r31, r40 |
+| Size                            | about 42,600 synthesized cells (spec. 1); 1.2: counted at first synthesis (spec. 11.5) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | 44,480 synthesized, 41,631 logic cells, 54,007 placed | 44,627 synthesized, 41,348 logic cells, 55,008 placed | the 1.1 netlist: 44,480 synthesized, 41,631 logic cells, 54,021 placed | counted at first synthesis (spec. 13.7): 45,317 synthesized, 42,440 logic cells, 55,506 placed | r41 |
+| ECO goals                       | ceilings of spec. 10.4 | n/a                            | 118 cells added (174), 31 removed (31), 0 resized, 0 moved, 341 nets rerouted (450) | n/a | n/a | n/a | r18 |
+| Frozen layout                   | ports, pins, outline, placement, clock tree | n/a         | unchanged but the listed exceptions | n/a (the pins equal 1.1's, `make g150-pin-check`) | n/a | n/a (the pins equal 1.1's, `make lp-pin-check`) | r41 |
+| Outline                         | 4:1, 52% start (1.2: 53%), at most 2,263,160 um2; 1.3: 2,016,400 um2, 59.6% start, 70% placed, 75% routed | 3008.64 x 752.22 um (2,263,159 um2), 64.1% after routing | the same outline | the same outline, 53.1% start, 65.0% after routing | 2840.00 x 710.00 um (2,016,400 um2, at most 2,016,400), 59.6% start, 69.0% placed (at most 70), 72.4% after routing (at most 75) | the 1.0 outline, 53.1% start, 64.4% after routing | r41 |
+| Sliced register to its site     | 5 um at most        | 0 um for all 872, site list reproduced | 0 um for all 872 | 0 um for all 872, the same site list | 0 um for all 872, its own site list reproduced | 0 um for all 952, its own site list reproduced | r41 |
+| Mutants caught                  | 85% and 70%         | 100% and 85%                      | 100% and 85%                     | 100% and 85% (the 1.1 RTL)       | 100% and 85% (the 1.1 RTL) | 86.7% and 85% (26 of 30, 17 of 20) | r41 |
+| Coverage, lines and branches    | 90%                 | 99.7% and 98.7%                   | 99.7% and 99.6% (patched RTL)    | 99.7% and 99.6%                  | 99.7% and 99.6% | 99.7% and 99.6% (low-power RTL) | r41 |
+| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | 0.121% VDD, 0.103% VSS           | 0.098% VDD, 0.093% VSS | 0.076% VDD, 0.076% VSS | r41 |
+| Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | 45.34 / 55.51 / 68.17 mW | 40.41 / 49.46 / 60.81 mW | 29.10 / 35.46 / 43.60 mW (goal at most 42.4 mW at typical) | r41 |
+| DRC, LVS, antenna               | clean               | clean                             | clean                            | clean                            | clean | clean | r41 |
+| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`--record` on r51's build, `--release`) | r41 to r45; low-power r51, r54 |
 
 Sign-off's power check judges the typical corner, at which the figure is
 recorded in runs/signoff.csv; the slow and fast figures come from the
@@ -294,7 +386,9 @@ PDK (`$PDK_ROOT/ihp-sg13g2`). Sign-off is the installed command
 `signoff/caulk_zf.limits.toml`; `signoff/caulk_zf_150.toml` (the
 150 MHz grade) with those in `signoff/caulk_zf_150.limits.toml`; and
 `signoff/caulk_zf_compact.toml` (the compact derivative) with those in
-`signoff/caulk_zf_compact.limits.toml`. Only its verdict SIGNOFF PASS
+`signoff/caulk_zf_compact.limits.toml`; and `signoff/caulk_zf_lp.toml`
+(the low-power implementation) with those in
+`signoff/caulk_zf_lp.limits.toml`. Only its verdict SIGNOFF PASS
 counts as signed off. The ECO patches are applied with `patch`.
 
 ## Build and test
@@ -304,29 +398,32 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It writes the patched sources of revision 1.1 (`make eco-src`), then
-runs three flow lanes side by side, each into a log of its own under
+runs four flow lanes side by side, each into a log of its own under
 `build/ci/`: the 1.0 flow from synthesis through placement (`make
 place`), `signoff run --early` on its placed database and the floorplan
 and scan target check (`make check-targets`); the same three steps for
 the 150 MHz grade (`make g150-place`, `--early` on
-`build/g150/pnr/3_place.odb`, `make g150-check-targets`); and the same
-for the compact derivative after the synthesis of the patched RTL that
-it takes (`make compact-place`, `--early` on
-`build/compact/pnr/3_place.odb`, `make compact-check-targets`). Beside
-them it runs `signoff run signoff/caulk_zf.toml --only
+`build/g150/pnr/3_place.odb`, `make g150-check-targets`); the same for
+the compact derivative after the synthesis of the patched RTL that it
+takes (`make compact-place`, `--early` on
+`build/compact/pnr/3_place.odb`, `make compact-check-targets`); and the
+same for the low-power implementation (`make lp-place`, `--early` on
+`build/lp/pnr/3_place.odb`, `make lp-check-targets`), followed by
+`signoff run signoff/caulk_zf_lp.toml --only lock,design,bench,mutants`.
+Beside them it runs `signoff run signoff/caulk_zf.toml --only
 lock,design,bench,coverage,mutants`, the same for revision 1.1
 (`signoff/caulk_zf_eco.toml`), and the lock and design checks of the
 grade and of the compact. It prints each lane's log and fails if any step
-failed. It took 12.5 minutes with an empty HOME on a clean clone of
-commit b75e0dd, beside the four release runs of release 1.3 (9.6 minutes
-on commit aef2399 beside a detailed route on 7 cores).
+failed. It took 16.3 minutes with an empty HOME on a clean clone of
+commit 585afb7, beside the routed ECO stage of the low-power block on 7
+threads (12.5 minutes for three flow lanes on commit b75e0dd).
 
 The sign-off build is:
 
     make signoff
 
 It removes every build result, writes the patched sources, then runs
-three lanes side by side. The grade's lane, on cores 8 to 14 with 7
+four lanes side by side. The grade's lane, on cores 8 to 14 with 7
 threads, builds the grade from synthesis to GDS (`make g150-final`), its
 views (`make g150-views`) and scan shift power estimate, runs its
 sign-off (`signoff run signoff/caulk_zf_150.toml --record`), its own
@@ -335,18 +432,29 @@ with 7 threads on any core, does the same for the compact (`make
 compact-final`, `compact-views`, `compact-power-shift`, `signoff run
 signoff/caulk_zf_compact.toml --record`, `make compact-checks` and its
 power corners), after the synthesis of the patched RTL, which the ECO
-then shares. The third lane, on cores 0 to 7, builds 1.0 to GDS with 8
-threads (`make final`), its views and scan shift power estimate, and
-then splits in two: the sign-off run of 1.0 (`--record`), its own checks
-(`make checks`) and power corners on cores 0 to 3; and the ECO stages
-(`make eco-final`, 8 threads as released), the 1.1 views, the sign-off
-run of 1.1 (`--record`), its own checks (`make eco-checks`) and power
-corners on cores 4 to 7. Every level keeps the thread count of its
-release build, so that it repeats. It fails if any sign-off run or own
-check fails, after all of them have run. Its run time was 112 minutes on
-15 cores for the four levels (r41), and the four release runs after it
-(r42 to r45) took 22 minutes side by side, 134 minutes in all. Three levels took
-138 minutes (r32) and two 91 minutes (r18).
+then shares. The low-power lane, also with 7 threads on any core, does
+the same for the low-power implementation (`make lp-final`, `lp-views`,
+`lp-power-shift`, `signoff run signoff/caulk_zf_lp.toml --record`, `make
+lp-checks` and its power corners). The fourth lane, on cores 0 to 7,
+builds 1.0 to GDS with 8 threads (`make final`), its views and scan
+shift power estimate, and then splits in two: the sign-off run of 1.0
+(`--record`), its own checks (`make checks`) and power corners on cores
+0 to 3; and the ECO stages (`make eco-final`, 8 threads as released), the
+1.1 views, the sign-off run of 1.1 (`--record`), its own checks (`make
+eco-checks`) and power corners on cores 4 to 7. Every level keeps the
+thread count of its release build, so that it repeats. It fails if any
+sign-off run or own check fails, after all of them have run. The sign-off
+runs of the three derivative lanes take a lock (`flock`) and run one at a
+time. In r51 (commit 1f432e2, before the lock) the five levels reached
+GDS and views after 87 to 116 minutes with all routing lanes at once, and
+five sign-off runs at once later ran out of the machine's 48 GB, so
+that the kernel ended three of them. The sign-off runs, own checks and
+power corners of r51 were therefore run again on its build, and the five
+release runs (r52 to r56) took 16 to 20 minutes each, partly side by
+side (runs/release_r51.rst). The target with the lock has not yet been
+run through in full; by r51's stage times it should take about three
+hours. r41 took 112 minutes for four levels, r32 138 minutes for three
+and r18 91 minutes for two.
 
 Each stage of the flow saves a database under `build/pnr/` and is redone
 only when the content of its inputs changes. The stages are `synth`,
@@ -371,16 +479,21 @@ global route estimates. The compact runs the same stages under
 the layer table region with its lane strips and fill, a placement
 density of 0.70 without padding, placement repair to a 0.55 ns margin
 and detailed routing from -0.20 ns on global route estimates. Every
-stage of a derivative also takes its settings file as an input.
+stage of a derivative also takes its settings file as an input. The
+low-power implementation runs them under `build/lp/pnr/` for
+`DERIVATIVE=lp`, from its own synthesis of the patched sources with
+1.1's settings, with the settings of `flow/lp.mk` (specification 13.8).
 `make compact-congestion-image` draws the global route congestion map of
 a level for its run record.
 
 The own checks are listed below, each with its make target. Each one was
-seen to fail on a broken input (doc/verification.rst sections 7 and 9).
+seen to fail on a broken input (doc/verification.rst sections 7, 9 and 11).
 `make eco-checks` runs them all on the 1.1 layout, `make g150-checks`
-on the grade's, with the grade's clock budgets and the pin check, and
+on the grade's, with the grade's clock budgets and the pin check,
 `make compact-checks` on the compact's, with its own clock budgets, site
-list and utilization ceilings.
+list and utilization ceilings, and `make lp-checks` on the low-power
+block's, with 1.0's clock budgets, its own site list, the pin check and
+the count check.
 
 | Target          | Check                                                          |
 |-----------------|----------------------------------------------------------------|
@@ -389,7 +502,8 @@ list and utilization ceilings.
 | `slice-check`   | every sliced register within 5 um of its scripted site, site list equal to the committed reference |
 | `clock-check`   | clock skew and insertion at each corner and mode against the budgets of the specification (section 9.2, for the grade section 11.4 with the SRAM read skew of each bank, for the compact section 12.8), and the port slack for the chip's residual |
 | `final-targets` | outline, utilization, macros, keep-outs, pins, layers, supplies, scan chains |
-| `pin-check`     | the grade only: its pin and supply tables equal to those of the 1.1 LEF |
+| `pin-check`     | the grade and the low-power block: pin and supply tables equal to those of the 1.1 LEF |
+| `count-check`   | the low-power block: macro writes and reads per bank and clock edges per gate on the workload, RTL and final netlist, against the model and revision 1.1 in lock step |
 
 The SDC sets no slew limit on clock paths, so the project has no clock
 slew script; sign-off judges the clock-pin slew. The block is flat, so
@@ -403,22 +517,23 @@ writes where the tree's insertion and skew come from, at slow and fast
 |-----------------------|-------------------------------------------------------|
 | `rtl/`                | RTL, one module per file, top `caulk_zf`              |
 | `tb/`                 | self-checking testbench                               |
-| `tests/`              | cases, scan, four-state, slice and clock checks        |
+| `tests/`              | cases, scan, four-state, slice, clock and count checks |
 | `model/`              | bit-exact reference model and case generator (Tcl)    |
 | `tests/cases/`        | test inputs and expected results, written by the model |
 | `constraints/`        | SDC by clock and interface, modes `func` and `shift`, the grade file `grade_150.sdc` |
-| `flow/`               | ORFS synthesis settings of 1.0 and of the grade, the compact's flow settings (`compact.mk`), and the project's stages |
+| `flow/`               | ORFS synthesis settings of 1.0 and of the grade, the compact's and the low-power block's flow settings (`compact.mk`, `lp.mk`), and the project's stages |
 | `flow/slices.tcl`     | slice placement script of the bank registers          |
-| `signoff/`            | sign-off configurations of the four levels, locked limits, pending list |
+| `signoff/`            | sign-off configurations of the five levels, locked limits, pending list |
 | `design_150.json`     | design description of the 150 MHz grade              |
 | `doc/`                | specification, interface, floorplan, review, verification, integration |
-| `views/`              | committed LEF and Liberty views of 1.0, of 1.1 in `views/1.1/`, of the grade in `views/150/` and of the compact in `views/compact/` |
+| `views/`              | committed LEF and Liberty views of 1.0, of 1.1 in `views/1.1/`, of the grade in `views/150/`, of the compact in `views/compact/` and of the low-power block in `views/lp/` |
 | `eco/`                | revision 1.1: patches, ECO stages, the 1.1 design description |
+| `lp/`                 | low-power implementation: RTL patch, design description |
 | `runs/`               | run table, records, sign-off figures and layout picture |
 
 ## State
 
-Release 1.3 stands at commit 9aaa90b, release 1.2 at commit d52ea17,
-release 1.1 at commit 6266a7f and release 1.0 at commit 4395ba6, all
-four signed off (see the release sections). The design review table (doc/design_review.rst) gives the
+Release 1.4 stands at commit 1f432e2, release 1.3 at commit 9aaa90b,
+release 1.2 at commit d52ea17, release 1.1 at commit 6266a7f and release
+1.0 at commit 4395ba6, all five signed off (see the release sections). The design review table (doc/design_review.rst) gives the
 state of each finding. signoff/pending is empty.
