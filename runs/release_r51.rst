@@ -182,7 +182,8 @@ slow higher than 1.1's, both within 1.0's budgets.
   recorded sign-off runs of 1.1 and the grade ended early and were not
   run again.
 - ``make signoff`` with the lock on the derivative lanes' sign-off runs
-  (commit 1b6ce63) has not been run.
+  (commit 1b6ce63) had not been run when this record was written; run
+  r57 later ran it through (runs/release_r57.rst).
 - No test patterns were generated and no fault simulation was run for
   the low-power block's scan chains, as for the earlier releases.
 - The macro power by access count rests on the macro's typical Liberty

@@ -58,8 +58,11 @@ level with make, all on working copies between the commits that record
 them; their rows give the flow's figures. r51 is the ``make signoff`` of
 release 1.4, which was ended during its sign-off runs and whose sign-off
 was run again on its build; it has a row for each level whose recorded
-sign-off passed. r52 to r56 are its release runs. runs/signoff.csv holds
-the low-power block's figures of r51 beside those of r41.
+sign-off passed. r52 to r56 are its release runs. r57 is the ``make
+signoff`` of release 1.4 that ran through in one piece, one row a level,
+and r58 to r62 are its release runs. runs/signoff.csv holds the
+low-power block's figures of r51 beside those of r41; r57 wrote the same
+figures at all five levels.
 
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================
 Run    Commit   Stage             WNS (ns)  TNS (ns)   Hold(ns)  Overflow          DRC    Area (um2)  Record
@@ -127,4 +130,14 @@ r53    1f432e2  release           +0.497    0.00       +0.062    0              
 r54    1f432e2  lp release        +0.341    0.00       +0.054    0                 0      1,403,540   release_r51.rst
 r55    1f432e2  1.1 release       +0.497    0.00       +0.061    n/a               0      1,396,491   release_r51.rst
 r56    1f432e2  150 release       +0.428    0.00       +0.063    0                 0      1,416,460   release_r51.rst
+r57    0a6a48b  sign-off          +0.497    0.00       +0.062    0                 0      1,395,262   release_r57.rst
+r57    0a6a48b  1.1 sign-off      +0.497    0.00       +0.061    n/a               0      1,396,491   release_r57.rst
+r57    0a6a48b  150 sign-off      +0.428    0.00       +0.063    0                 0      1,416,460   release_r57.rst
+r57    0a6a48b  compact sign-off  +0.704    0.00       +0.054    0                 0      1,395,687   release_r57.rst
+r57    0a6a48b  lp sign-off       +0.341    0.00       +0.054    0                 0      1,403,540   release_r57.rst
+r58    0a6a48b  release           +0.497    0.00       +0.062    0                 0      1,395,262   release_r57.rst
+r59    0a6a48b  lp release        +0.341    0.00       +0.054    0                 0      1,403,540   release_r57.rst
+r60    0a6a48b  1.1 release       +0.497    0.00       +0.061    n/a               0      1,396,491   release_r57.rst
+r61    0a6a48b  150 release       +0.428    0.00       +0.063    0                 0      1,416,460   release_r57.rst
+r62    0a6a48b  compact release   +0.704    0.00       +0.054    0                 0      1,395,687   release_r57.rst
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================

@@ -52,24 +52,23 @@ macros 5.24 mW less, the flip-flops 4.84 mW and the clock tree 3.79 mW.
 By access count the macros take 15.6 mW against 1.1's 21.2 mW, which the
 chip's power budget should use (integration notes section 12.1).
 
-Release 1.4 is commit 1f432e2. From a clean checkout of that commit,
-`make signoff` (run r51) built all five levels to GDS and their views,
-but it was ended during its sign-off runs, 158 minutes after its start,
-when the shell that ran it was restarted. Its sign-off runs, own checks
-and power corners were then run on the same build with the Makefile's
-commands. Every own check of every level passed and the power corners of
-the released levels equal r41's. The sign-off runs with `--record` gave
-SIGNOFF PASS at `caulk_zf`, `caulk_zf_compact` and `caulk_zf_lp`, and the
-release runs `signoff run signoff/NAME.toml --release` on that build
-(runs r52 to r56) gave SIGNOFF PASS at all five levels with nothing
-pending (runs/release_r51.rst). The
-sign-off runs of 1.1 and the grade with `--record` were ended by the
-kernel for want of memory and were not run again; their release runs
-stand for them. The builds of the released levels equal those of release
-1.3: the DEF of their clock tree stage byte for byte that of a build of
-release 1.3's commit, and their LEF and Liberty views byte for byte the
-committed ones. The low-power block of r51 equals the development build
-r50, from which its views were committed.
+Release 1.4 is commit 0a6a48b. From a clean checkout of that commit,
+`make signoff` (run r57) built all five levels to GDS and their views,
+ran their sign-off runs with `--record`, every own check and the power
+corners in one piece in 211 minutes, and ended without error: SIGNOFF
+PASS at `caulk_zf`, `caulk_zf_eco`, `caulk_zf_150`, `caulk_zf_compact`
+and `caulk_zf_lp`, with the lock check passing, and every own check of
+every level passed. The release runs `signoff run signoff/NAME.toml
+--release` on that build (runs r58 to r62) gave SIGNOFF PASS at all five
+levels with nothing pending (runs/release_r57.rst). The LEF and Liberty
+views of every level equal the committed ones byte for byte, and the
+figures that r57 wrote to runs/signoff.csv equal the committed rows.
+Commit 0a6a48b differs from 1f432e2, where r51 first built the release,
+only in the Makefile's lock on the derivative lanes' sign-off runs and in
+documents and records; r51's build equals r57's, and its record
+(runs/release_r51.rst) compares the released levels' builds with those
+of release 1.3. The low-power block equals the development build r50,
+from which its views were committed.
 
 Closed in 1.4:
 
@@ -85,19 +84,14 @@ Closed in 1.4:
   and on a broken netlist;
 - the level's views (LEF and Liberty in `views/lp/`), its slice site
   list (`tests/slices/lp_slice_sites.txt`), its own checks and the
-  records of runs r46 to r56;
-- `make signoff` builds and signs off all five levels in four lanes, and
-  CI runs the flows of all four layouts through placement and the
-  low-power level's lock, design, bench and mutant checks.
+  records of runs r46 to r62;
+- `make signoff` builds and signs off all five levels in four lanes (run
+  r57, 211 minutes, with the five release runs 3 h 39 min), and CI runs
+  the flows of all four layouts through placement and the low-power
+  level's lock, design, bench and mutant checks.
 
 Open in 1.4:
 
-- `make signoff` has not run through in one piece for release 1.4: r51
-  built every level but was ended during its sign-off runs, the second
-  run of its sign-off lost three runs to the machine's memory, and the
-  recorded sign-off of 1.1 and the grade was not run again (their
-  release runs passed). The lock that now runs the derivative lanes'
-  sign-off one at a time (commit 1b6ce63) has not been run;
 - the mutant check of the low-power RTL passes exactly at its bar (26 of
   30 and 17 of 20 at the default draw); mutant 20 (`scan_active` stuck at
   1) changes no port and is seen only by the count check, and mutants 13
@@ -326,7 +320,8 @@ in the table below. Figures are sign-off's and the own checks' of run r41
 (commit 9aaa90b), whose 1.0 and 1.1 blocks equal those of r32, r18, r12
 and r13 and whose grade equals r32's, byte for byte, unless another run
 is named. The low-power column is that of runs r51 and r54 (commit
-1f432e2), whose build equals r50's. The 150 MHz grade is held to the targets of specification
+1f432e2), whose build equals r50's; r57 to r62 (commit 0a6a48b) gave the
+same figures. The 150 MHz grade is held to the targets of specification
 section 11 and the compact to those of section 12 where they differ,
 which their columns give.
 
@@ -352,7 +347,7 @@ which their columns give.
 | Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | 0.121% VDD, 0.103% VSS           | 0.098% VDD, 0.093% VSS | 0.076% VDD, 0.076% VSS | r41 |
 | Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | 45.34 / 55.51 / 68.17 mW | 40.41 / 49.46 / 60.81 mW | 29.10 / 35.46 / 43.60 mW (goal at most 42.4 mW at typical) | r41 |
 | DRC, LVS, antenna               | clean               | clean                             | clean                            | clean                            | clean | clean | r41 |
-| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`--record` on r51's build, `--release`) | r41 to r45; low-power r51, r54 |
+| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | r41 to r45; all five levels again r57 to r62 |
 
 Sign-off's power check judges the typical corner, at which the figure is
 recorded in runs/signoff.csv; the slow and fast figures come from the
@@ -445,15 +440,17 @@ eco-checks`) and power corners on cores 4 to 7. Every level keeps the
 thread count of its release build, so that it repeats. It fails if any
 sign-off run or own check fails, after all of them have run. The sign-off
 runs of the three derivative lanes take a lock (`flock`) and run one at a
-time. In r51 (commit 1f432e2, before the lock) the five levels reached
-GDS and views after 87 to 116 minutes with all routing lanes at once, and
-five sign-off runs at once later ran out of the machine's 48 GB, so
-that the kernel ended three of them. The sign-off runs, own checks and
-power corners of r51 were therefore run again on its build, and the five
-release runs (r52 to r56) took 16 to 20 minutes each, partly side by
-side (runs/release_r51.rst). The target with the lock has not yet been
-run through in full; by r51's stage times it should take about three
-hours. r41 took 112 minutes for four levels, r32 138 minutes for three
+time. r57 (commit 0a6a48b) ran it through in 211 minutes: the levels
+reached GDS after 67 (1.0) to 94 minutes (1.1) with all routing lanes at
+once, the lanes of 1.0, the low-power block, 1.1 and the grade ended
+after 120, 134, 144 and 175 minutes, and the compact's, whose sign-off
+run is the last under the lock, after 211. The five release runs took
+14 to 17 minutes each and ran on freed cores beside the target's last
+part, each once its level's recorded run had ended, so that all ended
+219 minutes after the start (runs/release_r57.rst). The machine's used
+memory, read eight times, was at most 26 GB of 48 GB. In r51 (commit 1f432e2,
+before the lock) five sign-off runs at once ran out of memory.
+r41 took 112 minutes for four levels, r32 138 minutes for three
 and r18 91 minutes for two.
 
 Each stage of the flow saves a database under `build/pnr/` and is redone
@@ -533,7 +530,8 @@ writes where the tree's insertion and skew come from, at slow and fast
 
 ## State
 
-Release 1.4 stands at commit 1f432e2, release 1.3 at commit 9aaa90b,
-release 1.2 at commit d52ea17, release 1.1 at commit 6266a7f and release
-1.0 at commit 4395ba6, all five signed off (see the release sections). The design review table (doc/design_review.rst) gives the
-state of each finding. signoff/pending is empty.
+Release 1.4 stands at commit 0a6a48b (its build equal to that of
+1f432e2), release 1.3 at commit 9aaa90b, release 1.2 at commit d52ea17,
+release 1.1 at commit 6266a7f and release 1.0 at commit 4395ba6, all five
+signed off (see the release sections). The design review table
+(doc/design_review.rst) gives the state of each finding. signoff/pending is empty.
