@@ -482,6 +482,32 @@ $(LP_SRC)/applied: $(STAMPS)/lp_src.sha256 $(ECO_SRC)/applied
 endif
 
 # ------------------------------------------------------------------------------
+# Revision 1.2, memory self-test: patched sources
+# ------------------------------------------------------------------------------
+
+# Revision 1.2 is the low-power sources with the patches of mbist/ applied
+# on top, in a copy of their own: RTL, model, testbench and case results.
+MBIST_SRC     := $(BUILD)/mbist/src
+MBIST_PATCHES := $(wildcard mbist/rtl.patch mbist/model.patch mbist/tb.patch mbist/cases.patch)
+
+.PHONY: mbist-src
+
+ifeq ($(DERIVATIVE),)
+$(eval $(call stamp,mbist_src,$(MBIST_PATCHES) $(STAMPS)/lp_src.sha256,))
+
+mbist-src: $(MBIST_SRC)/applied
+
+$(MBIST_SRC)/applied: $(STAMPS)/mbist_src.sha256 $(LP_SRC)/applied
+	rm -rf $(MBIST_SRC)
+	@mkdir -p $(MBIST_SRC)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/model $(LP_SRC)/tb $(LP_SRC)/tests $(MBIST_SRC)/
+	for patch in $(MBIST_PATCHES); do \
+	    patch -d $(MBIST_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
+	done
+	touch $@
+endif
+
+# ------------------------------------------------------------------------------
 # Revision 1.1: ECO stages on the routed 1.0 block
 # ------------------------------------------------------------------------------
 

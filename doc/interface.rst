@@ -19,23 +19,40 @@ in the specification (sections 4 and 5).
 1.1 Revisions
 -------------
 
-This document gives two revisions of the block. Revision 1.0 is the block
-as first released. Revision 1.1 adds a minimum superlayer count, set per
-block, and an ``accept`` bit in the result word, so that the trigger
+This document gives three revisions of the block. Revision 1.0 is the
+block as first released. Revision 1.1 adds a minimum superlayer count, set
+per block, and an ``accept`` bit in the result word, so that the trigger
 decision block can take one bit from each quadrant. Revision 1.1 is made
 as a change to the routed 1.0 block, so its ports, pins and timing
-interface are those of 1.0. Where the revisions differ, the text says so,
-and the differences are collected in the table below.
+interface are those of 1.0. Revision 1.2 adds a memory built-in self-test
+of the eight histogram SRAMs, started and read over the register port
+(section 8), and keeps the ports, pins and timing interface of 1.1. Where
+the revisions differ, the text says so, and the differences are collected
+in the table below.
 
-==========================  =============================  ==============================
-Item                        Revision 1.0                   Revision 1.1
-==========================  =============================  ==============================
-``ID`` (0x000)              0x435A0100                     0x435A0101
-``MIN_COUNT`` (0x006)       not decoded: reads zero,       bits 2:0 ``min_count``, RW,
-                            writes ignored                 reset 0 by ``rst_n``
-Result word bit 48          reserved, zero                 ``accept``
-Result word bits 63:49      reserved, zero                 reserved, zero
-==========================  =============================  ==============================
+==========================  ==================  ===================  =============================
+Item                        Revision 1.0        Revision 1.1         Revision 1.2
+==========================  ==================  ===================  =============================
+``ID`` (0x000)              0x435A0100          0x435A0101           0x435A0102
+``MIN_COUNT`` (0x006)       not decoded: reads  bits 2:0             as 1.1
+                            zero, writes        ``min_count``, RW,
+                            ignored             reset 0 by ``rst_n``
+Result word bit 48          reserved, zero      ``accept``           as 1.1
+Result word bits 63:49      reserved, zero      reserved, zero       reserved, zero
+``MBIST_CONTROL`` (0x200)   not decoded         not decoded          bit 0 ``start``, write 1 to
+                                                                     start a self-test, reads zero
+``MBIST_STATUS`` (0x201)    not decoded         not decoded          ``busy``, ``done``, ``pass``,
+                                                                     ``fail`` mask (8.3)
+``MBIST_RESULT_b``          not decoded         not decoded          per bank b: first failing
+(0x210 + 2b)                                                         read and fail count (8.3)
+``MBIST_SYNDROME_b``        not decoded         not decoded          per bank b: failing bits (8.3)
+(0x211 + 2b)
+``trk_ready``               3.3                 3.3                  also low from a self-test's
+                                                                     start to its end (8.4)
+==========================  ==================  ===================  =============================
+
+A block of revision 1.2 with no self-test started behaves at every port
+as revision 1.1 in every cycle, apart from the ``ID`` read.
 
 The low-power implementation of revision 1.1 (specification section 13)
 changes nothing that this document gives. Its ports, register map, ``ID``
@@ -215,24 +232,29 @@ transfer takes about 6 ``clk`` and 6 ``cfg_clk`` cycles.
 The registers are given in the table below. An address that is not listed
 reads as zero and ignores writes, and is acknowledged as usual.
 
-=========  ================  ====  ==========  =====================================
-Address    Name              Type  Reset       Function
-=========  ================  ====  ==========  =====================================
-0x000      ``ID``            RO    0x435A0100  block identifier and version;
-                                               0x435A0101 in revision 1.1
-0x001      ``CONTROL``       RW    0           bit 0 ``enable``, bit 1 ``clear``
-0x002      ``STATUS``        RO    0           bit 0 ``init_done``, bit 1 ``busy``,
-                                               bits 7:4 ``slot_busy``
-0x003      ``TRACK_COUNT``   RO    0           headers accepted
-0x004      ``RESULT_COUNT``  RO    0           results transferred
-0x005      ``DROP_COUNT``    RO    0           hits dropped
-0x006      ``MIN_COUNT``     RW    0           revision 1.1: bits 2:0 ``min_count``;
-                                               revision 1.0: reads zero
-0x100+4L   ``LAYER_L_W0``    RW    0           bits 15:0 ``S0``, 31:16 ``KS``
-0x101+4L   ``LAYER_L_W1``    RW    0           bits 15:0 ``W0``, 31:16 ``WP``
-0x102+4L   ``LAYER_L_W2``    RW    0           bits 15:0 ``KP``, 31:16 ``KZ``
-0x103+4L   ``LAYER_L_W3``    RW    0           bits 15:0 ``KD``, 31:16 read zero
-=========  ================  ====  ==========  =====================================
+=========  ====================  ====  ==========  =====================================
+Address    Name                  Type  Reset       Function
+=========  ====================  ====  ==========  =====================================
+0x000      ``ID``                RO    0x435A0100  block identifier and version;
+                                                   0x435A0101 in revision 1.1,
+                                                   0x435A0102 in revision 1.2
+0x001      ``CONTROL``           RW    0           bit 0 ``enable``, bit 1 ``clear``
+0x002      ``STATUS``            RO    0           bit 0 ``init_done``, bit 1 ``busy``,
+                                                   bits 7:4 ``slot_busy``
+0x003      ``TRACK_COUNT``       RO    0           headers accepted
+0x004      ``RESULT_COUNT``      RO    0           results transferred
+0x005      ``DROP_COUNT``        RO    0           hits dropped
+0x006      ``MIN_COUNT``         RW    0           revision 1.1: bits 2:0 ``min_count``;
+                                                   revision 1.0: reads zero
+0x100+4L   ``LAYER_L_W0``        RW    0           bits 15:0 ``S0``, 31:16 ``KS``
+0x101+4L   ``LAYER_L_W1``        RW    0           bits 15:0 ``W0``, 31:16 ``WP``
+0x102+4L   ``LAYER_L_W2``        RW    0           bits 15:0 ``KP``, 31:16 ``KZ``
+0x103+4L   ``LAYER_L_W3``        RW    0           bits 15:0 ``KD``, 31:16 read zero
+0x200      ``MBIST_CONTROL``     WO    0           revision 1.2: bit 0 ``start`` (8.3)
+0x201      ``MBIST_STATUS``      RO    0           revision 1.2: self-test status (8.3)
+0x210+2b   ``MBIST_RESULT``      RO    0           revision 1.2: bank b result (8.3)
+0x211+2b   ``MBIST_SYNDROME``    RO    0           revision 1.2: bank b failing bits
+=========  ====================  ====  ==========  =====================================
 
 ``enable`` lets ``trk_ready`` rise. While ``clear`` is 1 the three counters
 are held at zero. The counters are 32 bits and wrap. ``init_done`` is 1
@@ -297,6 +319,7 @@ Reset          Minimum length              Clears
   ``rst_n`` is asserted. An acknowledge that was already
   given stays high until ``cfg_req`` falls. ``cfg_ack`` is never withdrawn
   by ``rst_n``.
+* In revision 1.2 a self-test that waits or runs ends (8.5).
 
 ``cfg_rst_n`` alone (``rst_n`` high):
 
@@ -306,7 +329,8 @@ Reset          Minimum length              Clears
   completely or not at all. The ``clk`` side of the handshake is not reset
   and finishes its own cycle.
 * A request that is still high after the reset ends is performed once.
-  Registers have no side effects, so a repeated write is harmless.
+  Registers have no side effects, so a repeated write is harmless. The
+  one exception is ``MBIST_CONTROL.start`` in revision 1.2 (8.5).
 * Tracks and results are not affected. In revision 1.1 ``MIN_COUNT``
   keeps its value.
 
@@ -350,4 +374,160 @@ against ``MIN_COUNT``                         ``accept`` unchanged
 ``rst_n`` against ``MIN_COUNT``               revision 1.1: cleared to 0 with every
                                               other ``clk`` register
 ``cfg_rst_n`` against ``MIN_COUNT``           revision 1.1: unchanged
+Self-test start against a track in flight     revision 1.2: the track is taken whole
+                                              and gives its result; the test begins
+                                              when the block is idle (8.4)
+Self-test start during the initial clear      revision 1.2: the test begins after the
+                                              clear (8.4)
+Self-test start while a test waits or runs    revision 1.2: ignored
+Register access during a self-test            revision 1.2: served as usual; result
+                                              registers as 8.3
+``rst_n`` or ``cfg_rst_n`` against a          revision 1.2: as 8.5
+self-test
 ============================================  ==========================================
+
+8 Memory self-test (revision 1.2)
+=================================
+
+8.1 Function
+------------
+
+Revision 1.2 tests the eight histogram SRAMs in place. A start over the
+register port closes the track input at a track boundary, waits until the
+block is idle and then runs March C- on all eight banks at once, on
+``clk``, through each macro's own BIST port. The test runs twice, first
+with the checkerboard background and then with the solid background, and
+ends with every word of every bank zero. Each bank keeps its own result,
+which is read over the register port. The algorithm and its coverage are
+given in the specification (section 14).
+
+The normal sequence is given below.
+
+1. Write ``MBIST_CONTROL`` with bit 0 set.
+2. Read ``MBIST_STATUS`` until ``done`` is 1. The test takes 5,127
+   ``clk`` cycles (37.4 us at 137 MHz) once the block is idle (8.4).
+3. ``pass`` 1 means that every bank passed. Otherwise read
+   ``MBIST_RESULT_b`` and ``MBIST_SYNDROME_b`` of each bank b whose bit
+   is set in ``fail``.
+4. Set ``CONTROL.enable`` again if it was cleared. The track input reopens
+   by itself at the end of the test.
+
+8.2 Operations
+--------------
+
+Each bank runs the six March C- elements given in the table below. D is
+the data background of the address and ~D its complement. A read compares
+the word with the expected one.
+
+=======  =========  ==========================  ============
+Element  Addresses  Operations at each address  Cycles
+=======  =========  ==========================  ============
+0        0 to 255   write D                     256
+1        0 to 255   read D, write ~D            512
+2        0 to 255   read ~D, write D            512
+3        255 to 0   read D, write ~D            512
+4        255 to 0   read ~D, write D            512
+5        0 to 255   read D                      256
+=======  =========  ==========================  ============
+
+The first pass uses the checkerboard background (background 0): D is
+0x5555 at even addresses and 0xAAAA at odd ones. The second pass uses the
+solid background (background 1): D is 0x0000. One operation is made in
+every cycle, 2,560 per pass and 5,120 in all, in the order of the table.
+Writes use port A and reads port B. No cycle has both a read and a write.
+
+8.3 Registers
+-------------
+
+The self-test registers are given in the table below. They are cleared
+by ``rst_n`` and not by ``cfg_rst_n``. Fields not listed read as zero.
+
+===========  =====================  ======  ================================================
+Address      Register               Bits    Field
+===========  =====================  ======  ================================================
+0x200        ``MBIST_CONTROL``      0       ``start``: a write with this bit set starts a
+                                            test (8.4); reads zero
+0x201        ``MBIST_STATUS``       0       ``busy``: a test waits or runs
+                                    1       ``done``: the last test has ended
+                                    2       ``pass``: ``done`` and every bank passed
+                                    15:8    ``fail``: bit b set when bank b failed; valid
+                                            with ``done``, zero while ``busy``
+0x210 + 2b   ``MBIST_RESULT_b``     0       ``fail``: bank b had a failing read
+                                    11:4    ``address`` of the first failing read
+                                    12      ``background`` of the first failing read
+                                    15:13   ``element`` of the first failing read (1 to 5)
+                                    27:16   ``count``: failing reads, 0 to 2,560
+0x211 + 2b   ``MBIST_SYNDROME_b``   15:0    ``syndrome``: every bit that differed from the
+                                            expected word in any failing read
+===========  =====================  ======  ================================================
+
+A read is failing when the word read differs from the expected one in any
+bit. ``address``, ``background`` and ``element`` stay zero until the
+first failing read. The bank registers are cleared on the edge on which a
+test begins (8.4) and then follow the test, so a read during a test
+returns a value that they held between the request and its acknowledge.
+After the test they hold until the next test begins or ``rst_n``. A read
+of ``MBIST_RESULT_b`` or ``MBIST_SYNDROME_b`` takes up to two ``clk``
+cycles more than the read of another register, because the word comes
+from the bank's slices through registered stages. Reads and writes of
+every other register are served as usual during a test.
+
+8.4 Start, wait and end
+-----------------------
+
+Edges of ``clk`` are counted from the edge W on which the start write is
+performed, the edge on which a written register would take its value.
+
+* A start while a test waits or runs is ignored.
+* Otherwise the start is taken. On edge W+1 ``MBIST_STATUS`` becomes
+  ``busy`` 1, ``done`` 0, ``pass`` 0 and ``fail`` 0, and the track input
+  closes at the next track boundary. The stream is at a boundary when
+  every header transferred has been followed by its last beat. From edge
+  W+2 on, ``trk_ready`` is low after every edge at which the stream is at
+  a boundary, the beat transferred on that edge counted. A track whose
+  header has been transferred is therefore taken whole, and ``trk_ready``
+  falls on the edge that transfers its last beat.
+* The test begins on the first edge B, at W+3 or later, with ``trk_ready``
+  low, the input buffer empty, the initial memory clear ended, every slot
+  free and ``res_valid`` low in the cycle before it. Tracks in flight
+  finish and leave as usual, and a result that waits must be taken first.
+* Operation k of the 5,120 (8.2) is made by every macro on edge B+4+k.
+  The last is made on edge B+5,123.
+* On edge B+5,127 the test ends: ``busy`` becomes 0, ``done`` 1 and
+  ``pass`` and ``fail`` give the result, and the track input reopens.
+  ``trk_ready`` rises on edge B+5,128 at the earliest, under the rules
+  of 3.3.
+* Every word of every bank is zero after the test, as after the initial
+  clear.
+
+A block that is idle at the start, with ``CONTROL.enable`` 1 and
+``trk_valid`` low, gives B = W+3, and ``trk_ready`` is then low for
+exactly 5,129 ``clk`` cycles, from edge W+2 to edge W+5,131.
+
+8.5 Resets and the self-test
+----------------------------
+
+The effect of each reset on the self-test is given in the table below.
+
+================================  ===========================================================
+Event                             Outcome
+================================  ===========================================================
+``rst_n`` while a test runs       the test ends; the macros' test operations stop at once,
+                                  the test mode of the macros ends on the second ``clk`` edge
+                                  after ``rst_n`` falls, the self-test registers read as after
+                                  reset, and the initial clear after the release writes every
+                                  word; ``rst_n`` must last its minimum of 6.1 with ``clk``
+                                  running
+``rst_n`` while a test waits      the start is lost
+``cfg_rst_n`` alone during a      no effect on the test; its result can be read afterwards
+test
+A start write cut by              the request is performed again once both resets have ended
+``cfg_rst_n`` before its          (6.2): the repeated start is ignored while the first test
+acknowledge, with ``cfg_req``     waits or runs; otherwise a second test runs, closing the
+still high after the reset        track input again, and its result stands
+``test_mode`` 1                   the macros' test mode is held off; no test operation
+                                  reaches a macro
+================================  ===========================================================
+
+``MBIST_CONTROL.start`` is the one register bit with a side effect, so
+the repeat of a cut request that 6.2 describes is not harmless for it.
