@@ -13,7 +13,7 @@ The plan was read against the requirements alone, and each fault below was
 shown by a concrete failing case. The plan was then changed as the fix
 column says. The last column names the testbench run (``+test=NAME``) or
 the layout run that covers the case. The state of each row is given in
-section 8.
+section 9.
 
 The findings of the first review are given in the table below.
 
@@ -422,7 +422,60 @@ L9    The patch gates 1,345 flip-flops, not the   low       None. A bank is busy
       the plan named them.                                  (specification 13.5)
 ====  ==========================================  ========  ==========================================  ==============================
 
-8 State
+8 Review of the memory self-test
+================================
+
+The plan of revision 1.2 (specification section 14) was read against the
+requirements, the low-power implementation's RTL, the macro's Liberty and
+its datasheet, across the self-test's operation, resets, clocks and
+floorplan. Rows M1 to M5 were each shown by a failing case, and the plan
+was changed as the fix column says.
+
+The findings are given in the table below.
+
+====  ==========================================  ========  ==========================================  ==============================
+No    Failing case                                Severity  Fix                                         Test or run
+====  ==========================================  ========  ==========================================  ==============================
+M1    The compare could read a register whose     high      Every register that the test reads or       bench: a test that begins with
+      clock is gated off during the test. With              drives is clocked while it runs             ``rd_q`` holding another word
+      the bank controllers gated outside votes              (specification 14.7). ``rd_q`` and          than the first expected one;
+      and scans, ``rd_q`` would hold its last               ``trk_ready`` stay on ``clk``, and the      count check with the
+      word in a test: every checkerboard read               test's own gate opens with the start        self-test's gate at zero edges
+      and the 512 r1 reads of the solid                                                                 in the workload
+      background would fail on a good bank
+      (1,792 fails, mask 0xFF), and a stuck-at
+      1 bit that only an r0 read catches would
+      hide. A gated ``trk_ready`` could not
+      fall on a start until a beat opened its
+      gate, and that beat would be taken
+M2    A reset in mid-test broke the macro's       medium    The operation enables clear at once with    bench: ``rst_n`` alone in
+      ``BIST_EN`` rule, and an assertion                    ``rst_n``. ``BIST_EN`` falls through two    mid-test at its minimum length
+      disabled in reset would miss it. With an              unreset registers on ``clk``, on the        with the assertion active,
+      operation in every cycle, ``rst_n``                   second edge of the reset. ``rst_n`` lasts   then the workload; RTL and
+      clearing ``BIST_EN`` asynchronously                   8 ``clk`` cycles at least with the clock    netlists
+      switches the multiplexer in the cycle                 running. The assertion stays active
+      after an operation                                    through resets (specification 14.5)
+M3    The result read-out crossed the block in    medium    ``czf_mbist`` in the centre; one read-out   placed and routed timing of
+      one cycle. Bank 7's result registers sit              stage per bank column chooses one of its    the read-out paths at slow;
+      2,400 to 2,900 um from the register read              two banks, a second stage at the centre,    bench reads of every bank's
+      multiplexer in the west, 2.2 to 2.6 times             and the acknowledge comes later             result registers
+      the 1,100 um of section 9, for 328 bits               (specification 14.4)
+M4    The coverage statement left out each        low       The specification lists the functional      specification 14.9;
+      macro's functional input stage. A                     inputs, their multiplexer legs and their    integration notes 13.2; the
+      functional ``A_WEN`` leg of bank 3 stuck              hold delay cells as not tested, and the     bench's workload run on the
+      at 0 passes the test, which runs through              integration notes give a functional         netlists
+      ``A_BIST_*`` only, and scan does not                  sequence that covers them
+      reach it
+M5    The start bit broke the premise that a      low       The specification states the start bit's    bench: a start write cut by
+      repeated register write is harmless. A                side effect and the outcome (ignored        ``cfg_rst_n`` before its
+      start cut by ``cfg_rst_n`` before                     while the first test waits or runs,         acknowledge, with the request
+      ``cfg_ack`` and repeated after the first              otherwise a second test whose result        still high after the reset
+      test has ended runs a second test, which              stands), interface 8.5 and
+      overwrites the result and closes the                  specification 14.6
+      track input again
+====  ==========================================  ========  ==========================================  ==============================
+
+9 State
 =======
 
 The state of each row is given in the table below. Bench runs are those

@@ -590,3 +590,67 @@ own, so it needs test patterns of its own. Every clock gate takes
 ``scan_en`` as its test enable and is open during shift. The peak
 search's gate stands three times in the layout (the gate and its clones
 of specification 13.8), each with the same enables.
+
+13 Revision 1.2: memory self-test
+=================================
+
+Revision 1.2 (level ``caulk_zf_mbist``, specification section 14) is
+revision 1.1's function with a built-in self-test of the eight histogram
+SRAMs, implemented on the low-power block's sources. It takes revision
+1.1's slot and pins: no port is added, and the outline, pins and supply
+stripes equal those of revision 1.1 (``make mbist-pin-check`` compares
+its LEF with views/1.1/'s), so the tables of sections 1 and 2 hold for it
+unchanged. Its views come from ``make mbist-views`` into
+build/mbist/views/ under the file names of section 8, and its LEF and
+Liberty views are committed in views/mbist/.
+
+13.1 Self-test procedure
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A test is started and read over the register port (interface section 8).
+The sequence is given below.
+
+1. Write 0x00000001 to ``MBIST_CONTROL`` (0x200).
+2. Wait at least 37.5 us at 137 MHz, or read ``MBIST_STATUS`` (0x201)
+   until ``done`` (bit 1) is 1. The test takes 5,127 ``clk`` cycles once
+   the block is idle. A track in flight or a result that waits at the
+   result port delays its begin, and ``trk_ready`` stays low from the
+   track boundary to the end.
+3. ``pass`` (bit 2) is 1 when every bank passed. ``fail`` (bits 15:8)
+   has a bit for each failing bank b, whose ``MBIST_RESULT_b`` (0x210 +
+   2b) gives the address, background and March element of the first
+   failing read and the number of failing reads, and whose
+   ``MBIST_SYNDROME_b`` (0x211 + 2b) gives the failing bits.
+4. The block resumes the function by itself. Every histogram word is zero
+   after the test, as after the initial clear, and ``CONTROL``, the layer
+   table and ``MIN_COUNT`` keep their values.
+
+The result stays readable until the next test begins or ``rst_n``. A
+start during a test is ignored. ``rst_n`` during a test ends it, and the
+initial clear then writes every word. The chip's test controller should
+hold ``cfg_req`` low across a ``cfg_rst_n`` that cuts a start write,
+because a request still high after the reset starts a second test once
+the first has ended.
+
+13.2 What the test covers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test covers stuck-at, transition, address-decoder and the coupling
+faults between words that March C- detects, in the bits and port
+directions that the function uses (specification 14.9). It does not test
+port A reads, port B writes, the bit mask, retention or pattern-sensitive
+faults, and it does not reach each macro's functional inputs (``A_ADDR``,
+``A_DIN``, ``A_MEN``, ``A_WEN``, ``B_ADDR``, ``B_MEN``, ``B_REN``), their legs
+of the macro's input multiplexer or the hold delay cells in front of them.
+Scan does not reach them either, since the macros are outside the chains.
+
+These inputs are covered by a functional sequence after the self-test.
+Load the layer table, set ``CONTROL.enable`` and send tracks whose
+candidates vote into every bank, every track slot and both halves of the
+z0 bins, so that every column takes a vote in every slot, and check each
+result against the reference model. A bank whose functional write enable
+or address bit is stuck then gives a wrong peak or refit for the tracks
+that use it. The testbench's workload case is such a sequence for the
+banks: its 49 tracks use the four slots in turn, and every bank takes
+between 2,837 and 3,134 port A writes and between 5,159 and 5,342 port B
+reads in it on the low-power sources (specification 13.3).

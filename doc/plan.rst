@@ -1766,3 +1766,319 @@ Pin check                      pin and supply tables equal views/1.1's LEF
 Access and edge count check    writes, reads and gate edges of the workload
                                on the RTL and the final netlist
 =============================  ==============================================
+
+14 Revision 1.2: memory self-test
+=================================
+
+Revision 1.2 adds a memory built-in self-test of the eight histogram
+SRAMs. The macros had no production test, since every earlier level ties
+their BIST port off, the SRAMs are outside the scan chains and no register
+reads a histogram word back. A tester therefore reached the 32 macros of
+a four-block chip only through the vote and peak function. The self-test
+runs March C- on all eight banks at once through each macro's own BIST
+port, on ``clk``, and is started and read over the register port
+(interface section 8). Its sign-off level is ``caulk_zf_mbist``.
+
+Revision 1.2 is built on the low-power implementation's sources. The RTL
+change is a patch on top of the low-power patch (``mbist/rtl.patch``),
+which ``make mbist-src`` applies to a copy, with the model, testbench and
+case patches of the same folder. The 1.0 sources and the 1.1 and 1.4
+patches stay as they are. The block is built at 137 MHz in the 1.0
+outline with revision 1.1's pins and supply stripes, so a chip takes it in
+1.1's slot. With no test started, every port behaves as revision 1.1's in
+every cycle, and only the ``ID`` read differs.
+
+14.1 Targets
+------------
+
+The targets of revision 1.2 are given in the table below beside those of
+the low-power implementation.
+
+=====================================  ==============================  ==============================
+Item                                   ``caulk_zf_lp`` (1.4)           ``caulk_zf_mbist`` (1.2)
+=====================================  ==============================  ==============================
+Function, ``ID``                       revision 1.1, 0x435A0101        revision 1.1 and the
+                                                                       self-test, 0x435A0102
+Memory test                            none                            March C- with checkerboard
+                                                                       and solid backgrounds, all
+                                                                       banks at once, a result per
+                                                                       bank in registers
+Test time                                                              5,127 ``clk`` cycles from its
+                                                                       begin (14.3), 37.4 us
+Power of the func workload at typical  35.46 mW (run r57)              at most 42.4 mW (locked);
+(``power_mw``)                                                         expected within 0.5 mW of
+                                                                       1.4's
+Clocks, port budgets, uncertainties,   those of revision 1.1           unchanged
+modes, static IR drop, layers
+Track interval and latency             136 and 220 cycles (limits      unchanged
+                                       192 and 288)
+Outline, pins, supply stripes, macro   1.0's, LEF pins equal to        the same; no port is added
+places                                 views/1.1's
+Slice sites                            1.0's and 80 bank registers     1.4's and the bank-side
+                                                                       registers of the self-test
+Size                                   45,317 synthesized cells        about 2,000 more, counted at
+                                                                       synthesis (14.11)
+=====================================  ==============================  ==============================
+
+The limits are locked in ``signoff/caulk_zf_mbist.limits.toml``: the
+low-power implementation's, with the outline goal and the power goal of
+42.4 mW at typical. The level is configured in
+``signoff/caulk_zf_mbist.toml``.
+
+14.2 Test algorithm
+-------------------
+
+Each bank runs March C-, ⇕(w0) ⇑(r0, w1) ⇑(r1, w0) ⇓(r0, w1) ⇓(r1, w0)
+⇕(r0), where 0 stands for the data background D of the address and 1 for
+its complement. The two ⇕ elements run upwards. The test runs it twice,
+first with the checkerboard background (0x5555 at even addresses, 0xAAAA
+at odd ones), then with the solid background 0x0000, so it ends with
+every word zero, as the initial clear leaves the memory. The operations
+of one pass are given in interface section 8.2.
+
+One operation is issued in every cycle, in strict March order, so one
+pass takes 10 x 256 = 2,560 cycles and the test 5,120. A read is never
+issued in the cycle of a write, so no cycle reads and writes one address
+on the two ports, which the macro does not handle. Writes use port A and
+reads use port B, the ports and directions of the function. The eight
+banks run in lock step from one controller and see the same operation in
+the same cycle.
+
+A read is failing when its word differs from the expected one in any
+bit. Each bank records whether it failed, the address, background and
+element of its first failing read, the number of failing reads and the
+syndrome, which is the OR over every failing read of the word read XOR
+the expected word. A bank makes 2 x 5 x 256 = 2,560 reads, so a 12-bit
+count never overflows.
+
+14.3 Cycle count
+----------------
+
+The test begins on a ``clk`` edge B once the block is idle (14.6). Its
+edges are given in the table below. Operation k (0 to 5,119) is issued by
+the controller on edge B+1+k, passes the broadcast stage of its bank
+column and the bank's pin registers, and is made by every macro on edge
+B+4+k.
+
+==========================  ===========  ===========================================
+Event                       Edge         Note
+==========================  ===========  ===========================================
+Test begins                 B            controller's ``BIST_EN`` register rises;
+                                         bank result registers cleared
+``*_BIST_EN`` rises         B+2          at every macro, after two register stages
+First operation             B+4          one idle edge after the change (14.5)
+Last operation              B+5,123      5,120 operations
+Controller's ``BIST_EN``    B+5,123      
+register falls
+Last read in ``rd_q``       B+5,124
+Bank results final          B+5,125
+``*_BIST_EN`` falls         B+5,125      one idle edge after the last operation
+Fail flags at the column    B+5,126      column gather stage
+Test ends                   B+5,127      fail flags at the centre, ``done`` 1,
+                                         track input reopens
+==========================  ===========  ===========================================
+
+The test therefore takes 5,127 cycles from B, 5,120 operation cycles and
+a fixed overhead of 7: three before the first operation (two broadcast
+stages and the guard edge) and four after the last (``rd_q``, the result
+registers and the two gather stages). At 137 MHz this is 37.42 us. A start
+is taken on the edge after the write is performed (W+1), and on an idle
+block the test begins on W+3, so ``trk_ready`` is low for exactly 5,129
+cycles, from W+2 to W+5,131.
+
+14.4 Structure
+--------------
+
+The self-test is built from three parts, given in the table below. The
+controller sits in the centre, so its broadcast reaches the far bank
+column in one stage, as the vote broadcast does.
+
+=========================  ======================  ==============================================
+Part                       Place                   Function
+=========================  ======================  ==============================================
+``czf_mbist``              centre                  start, wait and end rules; element,
+                                                   background, polarity and address sequence;
+                                                   ``BIST_EN`` request; status; clock gate
+``czf_mbist_column`` x 4   band of each bank       broadcast stage of the operation, address,
+                           column                  background, polarity and element; gather
+                                                   stage of the two banks' fail flags; read-out
+                                                   stage of one result word of the two banks
+``czf_mbist_bank`` x 8     the bank's slices       pin registers of ``*_BIST_ADDR``,
+                                                   ``A_BIST_DIN``, the operation enables and
+                                                   ``*_BIST_EN``; expected word; compare with
+                                                   ``rd_q``; result registers
+=========================  ======================  ==============================================
+
+``czf_sram_2p256x16`` gains the BIST inputs. ``A_BIST_MEN`` and
+``A_BIST_WEN`` are one net from the write enable register, as ``A_MEN``
+and ``A_WEN`` are, and ``B_BIST_MEN`` and ``B_BIST_REN`` one net from the
+read enable register. One address register drives both ports' BIST
+address, because only one port operates in a cycle. ``A_BIST_BM`` is tied
+high like ``A_BM``, and ``B_BIST_DIN``, ``B_BIST_BM``, ``A_BIST_REN`` and
+``B_BIST_WEN`` are tied low, 50 tied pins per macro. ``A_BIST_CLK`` and
+``B_BIST_CLK`` are on the ``clk`` net of ``A_CLK`` and ``B_CLK``, so the
+macro's Liberty times the BIST inputs and the read data on one tree
+branch.
+
+The compare reads ``rd_q``, which already holds ``B_DOUT`` at the pins.
+It adds one load to each ``rd_q`` bit and no logic to the read or the
+write-back path. A result word travels to the register read multiplexer
+in the west through the read-out stage of its bank column, which chooses
+one of the column's two banks and one of its two words by the register
+address, and a second stage at the centre. A result read is therefore
+acknowledged up to two ``clk`` cycles later than another read, which the
+four-phase handshake absorbs.
+
+14.5 BIST_EN rule
+-----------------
+
+``*_BIST_EN`` switches the macro's input multiplexer, clock included. It
+has no timing check in the macro's Liberty, and the macro's datasheet
+allows no operation in the cycle before or after it changes. The pin is
+therefore driven by one register at each macro's pins, and the rule is
+kept by the sequence: no ``A_MEN``, ``B_MEN``, ``A_BIST_MEN`` or
+``B_BIST_MEN`` is high at the ``clk`` edge before, on or after the edge on
+which ``*_BIST_EN`` changes. The test begins only with the block idle, so
+the functional enables are low around the rise. The first operation is
+made two edges after the rise (14.3), and the pin falls two edges after
+the last operation.
+
+A reset keeps the rule too. ``rst_n`` clears the operation enable
+registers of the broadcast and the pins asynchronously, so operations
+stop at once. ``*_BIST_EN`` is not cleared by ``rst_n``. It follows the
+controller's register through the column stage and the pin register,
+which have no reset, so the pin falls on the second ``clk`` edge of the
+reset, two edges after the last operation was made. The minimum length of
+``rst_n`` is 8 ``clk`` cycles with ``clk`` running (interface section
+6.1), more than the three that this needs. The rule rests on this
+sequence and not on timing, so the testbench checks it at every macro, on
+the RTL and both netlists and through every reset.
+
+In test mode every ``*_BIST_EN`` is held low by ``test_mode`` after its
+register, so shift and capture never switch a macro's multiplexer.
+
+14.6 Control and the function
+-----------------------------
+
+A write of ``MBIST_CONTROL`` with bit 0 set starts a test. The rules are
+given below, and the edges in interface section 8.4.
+
+* A start closes the track input at a track boundary. A track whose
+  header has been transferred is taken whole, and ``trk_ready`` then stays
+  low until the test ends.
+* The test begins when the initial clear has ended, every slot is free,
+  the input buffer is empty and no result waits at the result port.
+  Tracks in flight finish and leave as usual. A start during the initial
+  clear waits for its end.
+* A start while a test waits or runs is ignored.
+* At the end every word is zero, the input reopens, and the result stays
+  until the next test begins or ``rst_n``.
+* Register accesses during a test are served as usual.
+
+The resets act as given in the table below.
+
+=============================  ==================================================================
+Reset                          Effect on the self-test
+=============================  ==================================================================
+``rst_n`` alone                the test ends: operations stop at once, ``*_BIST_EN`` falls on the
+                               second ``clk`` edge (14.5), status and results read as after reset,
+                               and the initial clear after the release writes every word; a start
+                               that waits is lost
+``cfg_rst_n`` alone            no effect; the test goes on and its result can be read afterwards
+Both                           as ``rst_n``; the register port front end is also reset
+=============================  ==================================================================
+
+The start bit is the one register bit with a side effect, so the harmless
+repeat of section 7 does not hold for it. A start write cut by
+``cfg_rst_n`` before its acknowledge is performed again if ``cfg_req`` is
+still high when both resets have ended. The repeated start is ignored if
+the first test still waits or runs. Otherwise a second test runs, closing
+the track input again, and its result stands. A controller that must not
+repeat a test drops ``cfg_req`` during ``cfg_rst_n``.
+
+14.7 Clocks of the self-test
+----------------------------
+
+Every register that the test reads or drives is clocked while it runs.
+The registers and their clocks are given in the table below.
+
+====================================================  =====================  ==============================
+Registers                                             Clock                  Reason
+====================================================  =====================  ==============================
+``rd_q`` (bank controllers)                           ``clk``                read by the compare; on
+                                                                             ``clk`` since 1.0
+``trk_ready`` (track input)                           ``clk``                falls on a start
+Start capture, ``busy``, ``done``, gate enable        ``clk``                seen while the gate is closed
+Controller's ``BIST_EN`` register, column stage,      ``clk``                must fall through a reset,
+pin register                                                                 which closes the gate
+Sequence, broadcast stages, pin registers,            ``test_gate``          open while a test waits or
+expected word, compare, results, gather and                                  runs and during a result read
+read-out stages
+====================================================  =====================  ==============================
+
+``test_gate`` is a ``czf_clock_gate`` in the controller with ``scan_en``
+as its test enable. Its enable is a ``clk`` register that is high from
+the edge on which a start is taken to the edge on which the test ends,
+and while a result read is in progress. The workload never starts a test
+or reads a result, so the gate gives no edge in it, the BIST pins stay
+constant, and the self-test adds leakage and the clock power of its few
+``clk`` registers to 1.4's power. The count check holds the gate to zero
+edges in the workload.
+
+14.8 Scan and test mode
+-----------------------
+
+Every added flip-flop is a scan flip-flop in the 16 chains, stitched by
+location as before. ``test_mode`` holds every ``*_BIST_EN`` low, so the
+macros stay outside the chains and their multiplexers never switch during
+shift or capture. The self-test is not a test of the scan logic, and the
+macros' functional input stage is not reached by scan.
+
+14.9 Coverage of the test
+-------------------------
+
+The test detects, in the bits and port directions that the function uses:
+
+* stuck-at 0 and 1 faults of a cell;
+* rising and falling transition faults;
+* address-decoder faults, an address that reaches another word among
+  them;
+* inversion and idempotent coupling faults between words that March C-
+  covers.
+
+It does not test port A reads, port B writes, write-through, the bit mask
+(it writes with every mask bit high), data retention, pattern-sensitive
+faults or coupling within a word beyond what the two backgrounds show.
+Nor does it test each macro's functional inputs (``A_ADDR``, ``A_DIN``,
+``A_MEN``, ``A_WEN``, ``B_ADDR``, ``B_MEN``, ``B_REN`` and their legs of the
+macro's input multiplexer) or the hold delay cells in front of them,
+because the test drives the BIST inputs only and the macros are outside
+the chains. For example a functional ``A_WEN`` leg of bank 3 stuck at 0
+passes the self-test, while columns 3, 11, 19 and 27 of the histogram
+then never take a vote. These inputs are covered by a functional sequence:
+tracks that vote into every bank, every slot and both halves of the bins,
+with the results checked against the model. The integration notes give
+the sequence (section 13).
+
+14.10 Timing, hold, sites and ties
+----------------------------------
+
+Each BIST pin lies beside the functional pin of the same bit along the
+macro's pin edge, and the BIST address and control pins lie beside the
+functional ones at the centre of the edge. The bank-side pin registers
+therefore join each bank's slices and the level's site list: bit i's data
+register in the row facing bit i's pins, after the four rows of 1.0's
+registers, and the address, enable and ``BIST_EN`` registers in the
+address rows after the low-power level's. The registered BIST inputs need
+hold delay as the functional macro inputs do (0.73 to 0.81 ns at slow for
+data, somewhat more for the address). The tie cells of the tied pins are
+placed by the flow beside the pins, a few pins to a cell, as for the
+ties of the earlier levels.
+
+No new path runs more than 1,100 um in one cycle apart from the
+register-port paths into the centre, which 1.0 already has. The broadcast
+reaches each bank column in one stage, the fail flags and result words
+come back through one stage at the column and one at the centre, and the
+start and status paths between the register block in the west and the
+controller in the centre are of the same kind as 1.0's control paths
+into the centre. Every path is timed as usual, with no exception.
