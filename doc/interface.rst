@@ -463,14 +463,17 @@ Address      Register               Bits    Field
 
 A read is failing when the word read differs from the expected one in any
 bit. ``address``, ``background`` and ``element`` stay zero until the
-first failing read. The bank registers are cleared on the edge on which a
-test begins (8.4) and then follow the test, so a read during a test
-returns a value that they held between the request and its acknowledge.
-After the test they hold until the next test begins or ``rst_n``. A read
-of ``MBIST_RESULT_b`` or ``MBIST_SYNDROME_b`` takes up to two ``clk``
-cycles more than the read of another register, because the word comes
-from the bank's slices through registered stages. Reads and writes of
-every other register are served as usual during a test.
+first failing read. The bank registers are cleared on edge B+2 of a test
+(8.4), before its first read, and then follow the test, so a read during
+a test returns a value that they held between the request and its
+acknowledge. After the test they hold until the next test or ``rst_n``.
+Once a start has been taken after ``rst_n``, a read of ``MBIST_RESULT_b``
+or ``MBIST_SYNDROME_b`` is acknowledged one ``clk`` cycle later than the
+read of another register, because the word comes from the bank's slices
+through registered stages. Before that the bank registers are zero, and
+such a read returns zero with the timing of any other read, as in
+revision 1.1. Reads and writes of every other register are served as
+usual during a test.
 
 8.4 Start, wait and end
 -----------------------

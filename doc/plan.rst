@@ -1863,9 +1863,9 @@ B+4+k.
 ==========================  ===========  ===========================================
 Event                       Edge         Note
 ==========================  ===========  ===========================================
-Test begins                 B            controller's ``BIST_EN`` register rises;
+Test begins                 B            controller's ``BIST_EN`` register rises
+``*_BIST_EN`` rises         B+2          at every macro, after two register stages;
                                          bank result registers cleared
-``*_BIST_EN`` rises         B+2          at every macro, after two register stages
 First operation             B+4          one idle edge after the change (14.5)
 Last operation              B+5,123      5,120 operations
 Controller's ``BIST_EN``    B+5,123      
@@ -1925,9 +1925,14 @@ It adds one load to each ``rd_q`` bit and no logic to the read or the
 write-back path. A result word travels to the register read multiplexer
 in the west through the read-out stage of its bank column, which chooses
 one of the column's two banks and one of its two words by the register
-address, and a second stage at the centre. A result read is therefore
-acknowledged up to two ``clk`` cycles later than another read, which the
-four-phase handshake absorbs.
+address, and a second stage at the centre. The address is registered at
+the centre on the edge on which the read is performed, the column stage
+loads on the next edge and the centre stage on the one after, so a result
+read is acknowledged one ``clk`` cycle later than another read, which the
+four-phase handshake absorbs. Until the first start after ``rst_n`` the
+result registers are zero, and a result read then takes the timing of
+any other read, so a block in which no test was started acknowledges
+every address as revision 1.1 does.
 
 14.5 BIST_EN rule
 -----------------

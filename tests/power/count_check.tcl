@@ -8,8 +8,8 @@ if {[llength $argv] != 4} {
     exit 2
 }
 lassign $argv level design reference build_dir
-if {$level ni {1.1 lp}} {
-    puts stderr "count-check: level $level is neither 1.1 nor lp"
+if {$level ni {1.1 lp mbist}} {
+    puts stderr "count-check: level $level is not 1.1, lp or mbist"
     exit 2
 }
 set design    [file normalize $design]
@@ -46,7 +46,10 @@ puts "count-check: level $level, [dict get $figures tracks] tracks and [dict get
 # Gate table
 # ------------------------------------------------------------------------------
 
-# Rows of level 1.1 stand for both levels, rows of level lp for lp alone.
+# Rows of level 1.1 stand for every level, rows of level lp for lp and
+# mbist, which is built on the low-power sources, and rows of level mbist
+# for mbist alone.
+set row_levels {1.1 {1.1 lp mbist} lp {lp mbist} mbist {mbist}}
 set rows {}
 set handle [open [file join $here groups.txt]]
 foreach line [split [read $handle] \n] {
@@ -59,7 +62,11 @@ foreach line [split [read $handle] \n] {
         continue
     }
     lassign $line group row_level rtl_path netlist_cell expected
-    if {$row_level eq "lp" && $level eq "1.1"} {
+    if {![dict exists $row_levels $row_level]} {
+        fault "groups.txt: $group has level $row_level, not 1.1, lp or mbist"
+        continue
+    }
+    if {$level ni [dict get $row_levels $row_level]} {
         continue
     }
     if {[regexp {^model:(\S+)$} $expected -> name]} {
@@ -318,8 +325,10 @@ if {$status || ![file executable $object_dir/Vcount_tb]} {
 }
 set compiled [clock milliseconds]
 
-# The bench reads its case files from the project root.
-set clear_lag [expr {$level eq "lp" ? 1 : 0}]
+# The bench reads its case files from the project root. Revision 1.2
+# keeps the low-power block's writes, scan clears one edge later included.
+set write_level [expr {$level eq "1.1" ? "1.1" : "lp"}]
+set clear_lag [expr {$write_level eq "lp" ? 1 : 0}]
 catch {exec timeout 600 $object_dir/Vcount_tb +test=workload +clear_lag=$clear_lag +period_ns=7.3 \
            > $build_dir/count_tb.log 2>@1}
 set handle [open $build_dir/count_tb.log]
@@ -364,7 +373,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
         fault "the count bench gives no counts for bank $bank"
         continue
     }
-    set expected_writes [dict get $figures writes_${level}_$bank]
+    set expected_writes [dict get $figures writes_${write_level}_$bank]
     set expected_reads  [dict get $figures reads_$bank]
     puts [format "%-6d %8d %8d %8d %8d %9d" $bank $writes $expected_writes $reads $expected_reads $left_out]
     if {$writes != $expected_writes} {
