@@ -93,8 +93,27 @@ CLOCK_BUDGET_SET :=
 
 # 1.0's slice sites with the bank registers that the low-power RTL adds
 SLICE_REFERENCE := tests/slices/lp_slice_sites.txt
+else ifeq ($(DERIVATIVE),mbist)
+LEVEL_BUILD  := $(BUILD)/mbist
+SYNTH_CONFIG := flow/config.mk
+SYNTH_FILES  := flow/config.mk
+SYNTH_RTL     = $(addprefix $(LEVEL_BUILD)/src/,$(MBIST_RTL))
+GRADE_SDC    :=
+GRADE_CHECKS := pin-check count-check
+LEVEL_SETTINGS := flow/mbist.mk
+include $(LEVEL_SETTINGS)
+export REVISION  := 1.2
+
+# 1.0's files and the self-test's modules, which mbist/rtl.patch adds
+MBIST_RTL := $(sort $(RTL) rtl/czf_mbist.v rtl/czf_mbist_column.v rtl/czf_mbist_bank.v)
+
+# 1.0's clock budgets (Caulk-ZF specification, section 9.2)
+CLOCK_BUDGET_SET :=
+
+# the low-power level's slice sites with the self-test's bank registers
+SLICE_REFERENCE := tests/slices/mbist_slice_sites.txt
 else
-$(error DERIVATIVE is empty, 150, compact or lp, not $(DERIVATIVE))
+$(error DERIVATIVE is empty, 150, compact, lp or mbist, not $(DERIVATIVE))
 endif
 CLOCK_BUDGET_SET ?= $(DERIVATIVE)
 
@@ -346,17 +365,17 @@ $(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
 check-targets: $(PNR)/3_place.odb
 	UTILIZATION_TARGET=$(UTILIZATION) $(OPENROAD) -log $(PNR)/check_targets.log flow/check_targets.tcl
 
-# The flows of 1.0, the grade, the compact and the low-power level through
-# placement run in four lanes beside the testbench checks, each into a log
-# of its own, which is printed when all have ended. The low-power lane
-# also runs that level's lock, design, testbench and mutant checks. The
-# patched sources are written first, so that no two lanes write them at
-# once.
+# The flows of 1.0, the grade, the compact, the low-power level and
+# revision 1.2 through placement run in five lanes beside the testbench
+# checks, each into a log of its own, which is printed when all have
+# ended. The low-power and 1.2 lanes also run their level's lock, design,
+# testbench and mutant checks. The patched sources are written first, so
+# that no two lanes write them at once.
 CI_LOGS := $(BUILD)/ci
 
 ci:
 	@mkdir -p $(CI_LOGS)
-	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-src lp-src mbist-src
 	@bash -c 'status=0; \
 	    $(MAKE) --no-print-directory place || status=1; \
 	    signoff run signoff/caulk_zf.toml --early $(PNR)/3_place.odb || status=1; \
@@ -378,6 +397,12 @@ ci:
 	    $(MAKE) --no-print-directory lp-check-targets || status=1; \
 	    signoff run signoff/caulk_zf_lp.toml --only lock,design,bench,mutants -j 4 || status=1; \
 	    exit $$status' > $(CI_LOGS)/caulk_zf_lp.log 2>&1 & lowpower=$$!; \
+	bash -c 'status=0; \
+	    $(MAKE) --no-print-directory mbist-place || status=1; \
+	    signoff run signoff/caulk_zf_mbist.toml --early $(BUILD)/mbist/pnr/3_place.odb || status=1; \
+	    $(MAKE) --no-print-directory mbist-check-targets || status=1; \
+	    signoff run signoff/caulk_zf_mbist.toml --only lock,design,bench,mutants -j 4 || status=1; \
+	    exit $$status' > $(CI_LOGS)/caulk_zf_mbist.log 2>&1 & selftest=$$!; \
 	status=0; \
 	signoff run signoff/caulk_zf.toml --only lock,design,bench,coverage,mutants -j $(THREADS) || status=1; \
 	signoff run signoff/caulk_zf_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) || status=1; \
@@ -387,17 +412,18 @@ ci:
 	wait $$grade || status=1; \
 	wait $$compact || status=1; \
 	wait $$lowpower || status=1; \
-	for level in caulk_zf caulk_zf_150 caulk_zf_compact caulk_zf_lp; do \
+	wait $$selftest || status=1; \
+	for level in caulk_zf caulk_zf_150 caulk_zf_compact caulk_zf_lp caulk_zf_mbist; do \
 	    echo "== flow of $$level through placement"; cat $(CI_LOGS)/$$level.log; \
 	done; \
-	for level in caulk_zf caulk_zf_150 caulk_zf_compact caulk_zf_lp; do \
+	for level in caulk_zf caulk_zf_150 caulk_zf_compact caulk_zf_lp caulk_zf_mbist; do \
 	    echo "== $$level"; grep -a -E "^(PASS|FAIL|ERROR|SIGNOFF|check_targets)" $(CI_LOGS)/$$level.log; \
 	done; \
 	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/orfs $(BUILD)/views $(BUILD)/sims \
-	    $(BUILD)/checks $(ECO) $(BUILD)/g150 $(BUILD)/compact $(BUILD)/lp
+	    $(BUILD)/checks $(ECO) $(BUILD)/g150 $(BUILD)/compact $(BUILD)/lp $(BUILD)/mbist
 
 # ------------------------------------------------------------------------------
 # Revision 1.1: patched sources and their synthesis
@@ -490,7 +516,7 @@ endif
 MBIST_SRC     := $(BUILD)/mbist/src
 MBIST_PATCHES := $(wildcard mbist/rtl.patch mbist/model.patch mbist/tb.patch mbist/cases.patch)
 
-.PHONY: mbist-src
+.PHONY: mbist-src mbist-cases
 
 ifeq ($(DERIVATIVE),)
 $(eval $(call stamp,mbist_src,$(MBIST_PATCHES) $(STAMPS)/lp_src.sha256,))
@@ -505,6 +531,23 @@ $(MBIST_SRC)/applied: $(STAMPS)/mbist_src.sha256 $(LP_SRC)/applied
 	    patch -d $(MBIST_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
 	done
 	touch $@
+
+# The self-test cases, the heavy tracks and the lone tracks' histograms
+# come from the patched model, once its hand-worked checks pass. This
+# target writes them again and renews mbist/cases.patch from them.
+MBIST_CASES := $(BUILD)/mbist/cases
+
+mbist-cases: $(LP_SRC)/applied
+	rm -rf $(MBIST_CASES)
+	@mkdir -p $(MBIST_CASES)/a/tests $(MBIST_CASES)/b/tests $(MBIST_CASES)/model
+	cp -r $(LP_SRC)/model/. $(MBIST_CASES)/model/
+	patch -d $(MBIST_CASES) -p1 --no-backup-if-mismatch -s < mbist/model.patch
+	tclsh $(MBIST_CASES)/model/check_model.tcl > $(MBIST_CASES)/check_model.log
+	tclsh $(MBIST_CASES)/model/gen_cases.tcl $(MBIST_CASES)/b/tests/cases > $(MBIST_CASES)/gen_cases.log
+	cp -r $(LP_SRC)/tests/cases $(MBIST_CASES)/a/tests/
+	{ echo "mbist/cases.patch : 1.2 self-test, heavy-track and histogram cases, written by make mbist-cases"; \
+	  cd $(MBIST_CASES) && diff -ruN a/tests/cases b/tests/cases; test $$? -le 1; } \
+	    | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*$$/\1 \2/' > mbist/cases.patch
 endif
 
 # ------------------------------------------------------------------------------
@@ -608,15 +651,19 @@ xcheck-sim: $(SIM_ODB)
 
 # Macro accesses and gated clock edges of the workload run, on the RTL
 # (COUNT_RTL) and on the netlist of SIM_ODB, each in lock step with the
-# RTL of revision 1.1 and against the model's figures of COUNT_LEVEL (1.1
-# or lp).
+# RTL of revision 1.1 and against the model's figures of COUNT_LEVEL (1.1,
+# lp or mbist).
 ifeq ($(DERIVATIVE),lp)
 COUNT_LEVEL ?= lp
+else ifeq ($(DERIVATIVE),mbist)
+COUNT_LEVEL ?= mbist
 else
 COUNT_LEVEL ?= 1.1
 endif
 ifeq ($(COUNT_LEVEL),lp)
 COUNT_RTL ?= $(LP_SRC)/rtl
+else ifeq ($(COUNT_LEVEL),mbist)
+COUNT_RTL ?= $(MBIST_SRC)/rtl
 else
 COUNT_RTL ?= $(ECO_SRC)/rtl
 endif
@@ -688,29 +735,30 @@ eco-checks: $(ECO_PNR)/6_final.odb
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
 	echo "eco checks: all passed"
 
-# From a clean build, four lanes run side by side. The patched sources
+# From a clean build, six lanes run side by side. The patched sources
 # are written first, so that no two lanes write them at once. The grade's
 # lane (cores 8 to 14) builds the 150 MHz grade to GDS, its views, its
 # sign-off run, recorded, its own checks and power corners. The compact's
 # lane does the same for the compact derivative, with 7 threads on any
-# core, after the synthesis of the patched RTL that the ECO shares, and
-# the low-power lane for the low-power implementation, also with 7
-# threads on any core. The fourth lane (cores 0 to 7) builds 1.0 to GDS
-# and its views, then splits in two: the sign-off run of 1.0, recorded,
-# its own checks and power corners on cores 0 to 3; and the ECO of 1.1,
-# its views, its sign-off run, recorded, its own checks and power corners
-# on cores 4 to 7. Every level keeps the thread count of its release
-# build, so that it repeats. The sign-off runs of the three derivative
-# lanes take a lock and run one at a time, because five sign-off runs at
-# once, with their DRC and power tools, ran out of the machine's 48 GB in
-# r51 and the kernel ended three of them. Every run and check goes ahead
-# when one fails, and the target fails at the end.
+# core, after the synthesis of the patched RTL that the ECO shares, the
+# low-power lane for the low-power implementation and the self-test lane
+# for revision 1.2, each also with 7 threads on any core. The sixth lane
+# (cores 0 to 7) builds 1.0 to GDS and its views, then splits in two: the
+# sign-off run of 1.0, recorded, its own checks and power corners on
+# cores 0 to 3; and the ECO of 1.1, its views, its sign-off run,
+# recorded, its own checks and power corners on cores 4 to 7. Every level
+# keeps the thread count of its release build, so that it repeats. The
+# sign-off runs of the four derivative lanes take a lock and run one at a
+# time, because five sign-off runs at once, with their DRC and power
+# tools, ran out of the machine's 48 GB in r51 and the kernel ended three
+# of them. Every run and check goes ahead when one fails, and the target
+# fails at the end.
 LOGS := $(BUILD)/logs
 
 signoff:
 	$(MAKE) clean-flow
 	@mkdir -p $(LOGS)
-	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-src lp-src mbist-src
 	@taskset -c 8-14 bash -c 'status=0; \
 	    $(MAKE) --no-print-directory g150-final g150-views g150-power-shift || status=1; \
 	    flock $(LOGS)/signoff.lock signoff run signoff/caulk_zf_150.toml --record -j 7 || status=1; \
@@ -729,6 +777,12 @@ signoff:
 	    $(MAKE) --no-print-directory lp-checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_lp THREADS=7 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf_lp.log 2>&1 & lowpower=$$!; \
+	taskset -c 0-14 bash -c 'status=0; \
+	    $(MAKE) --no-print-directory mbist-final mbist-views mbist-power-shift || status=1; \
+	    flock $(LOGS)/signoff.lock signoff run signoff/caulk_zf_mbist.toml --record -j 7 || status=1; \
+	    $(MAKE) --no-print-directory mbist-checks || status=1; \
+	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_mbist THREADS=7 || status=1; \
+	    exit $$status' > $(LOGS)/signoff_caulk_zf_mbist.log 2>&1 & selftest=$$!; \
 	status=0; \
 	taskset -c 0-7 $(MAKE) --no-print-directory final views power-shift > $(LOGS)/build_caulk_zf.log 2>&1 || status=1; \
 	taskset -c 0-3 bash -c 'status=0; \
@@ -747,8 +801,9 @@ signoff:
 	wait $$grade || status=1; \
 	wait $$compact || status=1; \
 	wait $$lowpower || status=1; \
+	wait $$selftest || status=1; \
 	grep -a -E '^(FAIL|ERROR)' $(LOGS)/build_caulk_zf.log; \
-	for level in caulk_zf caulk_zf_eco caulk_zf_150 caulk_zf_compact caulk_zf_lp; do \
+	for level in caulk_zf caulk_zf_eco caulk_zf_150 caulk_zf_compact caulk_zf_lp caulk_zf_mbist; do \
 	    echo "== $$level"; grep -a -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|checks|eco checks|build/power)' $(LOGS)/signoff_$$level.log; \
 	done; \
 	exit $$status
@@ -781,3 +836,12 @@ compact-%: FORCE
 lp-%: FORCE
 	$(MAKE) --no-print-directory eco-src lp-src
 	$(MAKE) --no-print-directory DERIVATIVE=lp $*
+
+# ------------------------------------------------------------------------------
+# Revision 1.2, memory self-test
+# ------------------------------------------------------------------------------
+
+# make mbist-TARGET runs TARGET for revision 1.2, on its patched sources.
+mbist-%: FORCE
+	$(MAKE) --no-print-directory eco-src lp-src mbist-src
+	$(MAKE) --no-print-directory DERIVATIVE=mbist $*

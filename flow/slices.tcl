@@ -131,6 +131,16 @@ for {set bank 0} {$bank < 8} {incr bank} {
         lappend names [list $ctrl scan_valid] {*}[bus $ctrl scan_addr 8] [list $ctrl wr_scan_q]
     }
 
+    # Revision 1.2 adds the self-test's registers at the BIST pins. They
+    # come last, each only where the level has it, for the same reason.
+    set bist "g_bank\[$bank\].mbist_bank"
+    foreach entry [list {*}[bus $bist bist_addr_q 8] [list $bist bist_write_q] \
+                       [list $bist bist_read_q] [list $bist bist_en_q]] {
+        if {[dict exists $registers [join $entry /]]} {
+            lappend names $entry
+        }
+    }
+
     set pitch 17.76
     set per_row 7
     set first_x [expr {([pin_x $macro B_ADDR\[0\]] + [pin_x $macro A_ADDR\[0\]]) / 2 - ($per_row - 1) * $pitch / 2}]
@@ -142,6 +152,14 @@ for {set bank 0} {$bank < 8} {incr bank} {
         place_register [find_register $prefix $name] $macro $row [expr {$first_x + $column * $pitch}]
         incr index
         incr placed
+    }
+
+    # self-test data of bit i in the row after wb1_data, facing A_BIST_DIN
+    for {set bit 0} {$bit < 16} {incr bit} {
+        if {[dict exists $registers "$bist/bist_din_q\[$bit\]"]} {
+            place_register [find_register $bist "bist_din_q\[$bit\]"] $macro 4 [pin_x $macro A_BIST_DIN\[$bit\]]
+            incr placed
+        }
     }
 }
 

@@ -26,10 +26,17 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # Simulation
 # ------------------------------------------------------------------------------
 
-# REVISION 1.1 expects that revision's ID and result word
+# REVISION 1.1 or 1.2 expects that revision's ID and result word
 set defines {-DFUNCTIONAL}
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "1.1"} {
-    lappend defines -DREVISION_1_1
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : ""}]
+switch -- $revision {
+    "" - 1.0 {}
+    1.1 { lappend defines -DREVISION_1_1 }
+    1.2 { lappend defines -DREVISION_1_2 }
+    default {
+        puts "xcheck: FAIL, no expectations for REVISION $revision"
+        exit 1
+    }
 }
 exec iverilog -g2012 -o $build_dir/xcheck_tb.vvp {*}$defines \
     -s xcheck_tb $here/xcheck_tb.v \

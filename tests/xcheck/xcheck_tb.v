@@ -14,8 +14,11 @@ module xcheck_tb;
   localparam integer WINDOW       = 400;
   localparam integer TIMEOUT      = 5000;
   localparam [7:0]   TRACK_ID     = 8'hA5;
-  // revision 1.1: ID and the accept bit at min_count 0
-`ifdef REVISION_1_1
+  // revisions 1.1 and 1.2: ID and the accept bit at min_count 0
+`ifdef REVISION_1_2
+  localparam [31:0]  ID_VALUE     = 32'h435A_0102;
+  localparam [63:0]  EMPTY_RESULT = {15'h0, 1'b1, 40'h0, TRACK_ID};
+`elsif REVISION_1_1
   localparam [31:0]  ID_VALUE     = 32'h435A_0101;
   localparam [63:0]  EMPTY_RESULT = {15'h0, 1'b1, 40'h0, TRACK_ID};
 `else
