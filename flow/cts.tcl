@@ -433,6 +433,7 @@ dict for {bank pins} $macro_clock_pins {
     set best_leaf {}
     set best_distance 1e9
     set leaf_distance 1e9
+    set parents {}
     foreach inst [$block getInsts] {
         set name [plain_name $inst]
         if {![string match "g_bank\\\[$bank\\\].bank_ctrl/*" $name] || [$inst getPlacementStatus] ne "FIRM"} {
@@ -446,6 +447,7 @@ dict for {bank pins} $macro_clock_pins {
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x / double($dbu) - $pin_x) + abs($y / double($dbu) - $pin_y)}]
         set parent [[$leaf findITerm A] getNet]
+        lappend parents [list $distance $parent]
         if {[fanout_of $parent] < 8 && $distance < $best_distance} {
             set best_distance $distance
             set best $parent
@@ -463,6 +465,35 @@ dict for {bank pins} $macro_clock_pins {
         }
         puts "clock macro bank $bank: [llength $pins] pins on leaf [$best_leaf getName]"
         continue
+    }
+
+    # With its BIST clocks on clk a macro has four clock pins, and where
+    # neither a parent nor a leaf has room for them they take a buffer of
+    # their own at the leaves' depth, fed by a second buffer from the net
+    # above the nearest full parent. The released levels never come here.
+    if {$best eq "" && [llength $pins] > 2} {
+        set fed 0
+        foreach candidate [lsort -real -index 0 $parents] {
+            set parent_driver [driver_of [lindex $candidate 1]]
+            if {$parent_driver eq "" || [$parent_driver findITerm A] eq "NULL"} {
+                continue
+            }
+            set above [[$parent_driver findITerm A] getNet]
+            if {$above ne "NULL" && [fanout_of $above] < 8} {
+                set offset [expr {$bank % 2 == 0 ? -10.0 : 10.0}]
+                set feed [add_buffer clk_macro_feed_$bank sg13g2_buf_4 $pin_x [expr {$pin_y + 2 * $offset}] $above]
+                set net [add_buffer clk_macro_bank_$bank sg13g2_buf_4 $pin_x [expr {$pin_y + $offset}] $feed]
+                foreach iterm $pins {
+                    $iterm connect $net
+                }
+                puts "clock macro bank $bank: [llength $pins] pins from [$above getName] through two buffers"
+                set fed 1
+                break
+            }
+        }
+        if {$fed} {
+            continue
+        }
     }
     if {$best eq ""} {
         utl::error FLW 50 "bank $bank: no leaf of its slice registers with room for the macro clock"
