@@ -2087,3 +2087,44 @@ come back through one stage at the column and one at the centre, and the
 start and status paths between the register block in the west and the
 controller in the centre are of the same kind as 1.0's control paths
 into the centre. Every path is timed as usual, with no exception.
+
+14.11 Synthesis and size
+------------------------
+
+Revision 1.2 is synthesized with revision 1.1's settings
+(``flow/config.mk``). Its first synthesis gives 49,592 cells by sign-off's
+count (49,600 in the synthesis report, which counts the macros), against
+45,317 for the low-power implementation: 4,275 more, or 9.4%. The
+self-test adds 1,037 flip-flops, given with its cells in the table below.
+
+=======================  ==========  ==========  ==============================================
+Module                   Instances   Cells each  Flip-flops each
+=======================  ==========  ==========  ==============================================
+``czf_mbist``            1           410         65: sequence, status, gate enable, read select
+``czf_mbist_column``     4           242         46: broadcast 15, ``BIST_EN`` copy 1, fail
+                                                 gather 2, read-out word 28
+``czf_mbist_bank``       8           357         98: pin registers 26, carried background and
+                                                 element 4, access and check stages 13 each,
+                                                 results 41
+Register block, track    1 each      +61         4
+input
+=======================  ==========  ==========  ==============================================
+
+The plan's estimate was about 2,000 cells. Most of the difference lies
+in the banks. Each keeps its own compare pipeline of two stages, which
+carries the address, background and element of every read beside the
+word for the first-failure capture, a 12-bit count and a 16-bit syndrome,
+and the 16 data registers at the pins are kept apart (synthesis would
+otherwise merge them into one register for the even bits and one for the
+odd bits, which would give up the slice placement at each pin).
+
+14.12 Utilization
+-----------------
+
+The netlist fills 56.6% of 1.0's core at the floorplan (47,548 cells,
+772,876 um²), against 53.1% for the low-power implementation, and this
+figure is the level's starting target. The low-power block grew from
+62% after placement to 64.4% after routing, 2.4 points. The level keeps
+1.0's ceiling of 70% after routing, and its ceiling after placement is
+that ceiling less the low-power block's growth, 67.5%. It placed at
+66.3% in its first placement (run r63).

@@ -627,7 +627,8 @@ Mutant                                      Reason no legal input shows it, and 
 5: ``centroid.cot_try3[5]`` stuck at 0      A radix-4 remainder is below the weight W of the 3x3
                                             neighbourhood, and W is at most 36. Bit 5 can be set
                                             only when W is 33 or more, which no case of the
-                                            testbench holds. No own check sees it.
+                                            testbench holds and, by the peak's tie rule, no
+                                            track can (section 12.3). No own check sees it.
 100: ``cfg_port`` starts a transfer         as in section 6 (the synchronized acknowledge is always
 without the synchronized acknowledge low    low by the time the next request can start)
 101: ``g_lane[4].vote_lane.vt_valid``       as in section 6 (cleared by the first ``clk`` edge of
@@ -640,3 +641,136 @@ without reset                               the reset, while every register that
 The scores stand exactly at the bar of 26 in the first draw. A further
 survivor, in a later draw or from a change that moves this one, takes
 the mutant check below its bar, which then stands as a listed miss.
+
+12 Revision 1.2: memory self-test
+=================================
+
+12.1 Testbench
+--------------
+
+Revision 1.2's testbench is revision 1.1's with a patch
+(``mbist/tb.patch``) that ``make mbist-src`` applies to a copy, as 1.1's
+patch is applied to 1.0's bench. The locked 1.1 bench stays as it is for
+the levels that run it. The patch expects ``ID`` 0x435A0102, adds the
+self-test cases and brings the bench's own simulation view of the macro
+(``tb/czf_sram_view.sv``), which sign-off's level ``caulk_zf_mbist``
+names as the macro's model. The view has the kit model's ports, the
+input multiplexer of ``*_BIST_EN`` with the clock among its inputs, the
+bit mask and no collision handling, and it holds the faults that the
+bench sets through its package ``czf_fault_pkg``. Each view finds its
+bank from its instance path (``g_bank[N]``), in the RTL and in the
+netlists. With no fault set it gave the same outputs as the kit's model
+over 200,000 random cycles in a scratch comparison, BIST_EN and clock
+switching, masks and collisions included. The view also checks the
+``BIST_EN`` rule at its own pins on every ``clk`` edge, through every
+reset: no ``A_MEN``, ``B_MEN``, ``A_BIST_MEN`` or ``B_BIST_MEN`` may be high
+at the edge before, on or after an edge on which ``A_BIST_EN`` or
+``B_BIST_EN`` changes. A violation is an ``$error``, which fails the run.
+
+Sign-off allows twelve runs, and every run of revision 1.1 stays, so each
+self-test case runs after the 1.1 test of one run, selected by an added
+plusarg. The ``workload`` run stays revision 1.1's alone, since the power
+check and the count check take its activity. The runs are given in the
+table below.
+
+==============================================  ==========================================================
+Run                                             Self-test cases after the 1.1 test
+==============================================  ==========================================================
+``+test=workload``                              none
+``+test=lone +mbist=idle``                      a fault-free test on the idle block after track traffic,
+                                                so that ``rd_q`` holds another word than the first
+                                                expected one (M1); ``trk_ready`` low for exactly 5,129
+                                                cycles (``FIGURE mbist_test_cycles``); every bank
+                                                passing and every word zero; the histogram cells of the
+                                                lone tracks against the model; a start while the test
+                                                runs
+``+test=backpressure +mbist=flight``            a start with tracks in flight and a result waiting; a
+                                                start while a test waits; ``rst_n`` while the start waits
+``+test=registers +mbist=registers``            the revision 1.2 register map; every bank's result
+                                                registers read during and after a test; other registers
+                                                during a test; test mode
+``+test=resets +mbist=resets``                  ``rst_n`` alone in mid-test at its minimum length of 8
+                                                cycles, then the workload (M2); a start during the
+                                                initial clear; ``cfg_rst_n`` alone in mid-test
+``+test=resets +seed=2 +mbist=cut``             a start write cut by ``cfg_rst_n`` before its
+                                                acknowledge with ``cfg_req`` still high after the reset
+                                                (M5): repeated while the first test runs and ignored;
+                                                cut before it was taken, one test; reset held past the
+                                                first test's end, a second test whose result stands
+``+test=reset_sweep +mbist=faults +part=0``     fault cases 0, 4, 8 and 12
+``+test=malformed +mbist=faults +part=1``       fault cases 1, 5, 9 and 13
+``+test=range +mbist=heavy``                    four tracks of 3x3 weight 32 (12.3)
+``+test=reuse +mbist=faults +part=2``           fault cases 2, 6, 10 and 14
+``+test=random +mbist=workload``                the workload after a test, with revision 1.1's results
+``+test=swap +mbist=faults +part=3``            fault cases 3, 7, 11 and 15
+==============================================  ==========================================================
+
+Every run ends with a fault-free test whose result and memory are
+checked. Between fault cases the bench removes the faults and clears the
+memory through its own view, because the model starts each case from a
+zero memory.
+
+12.2 Faults and the model
+-------------------------
+
+The reference model (``mbist/model.patch``) gives the self-test's
+operation sequence, its cycle count and the result registers of every
+bank for a memory with faults. ``make mbist-cases`` runs the model's own
+hand-worked checks and writes the sequence (``tests/cases/mbist.sequence``)
+and the sixteen fault cases with their expected registers
+(``tests/cases/mbist.faults``), from which ``mbist/cases.patch`` is made.
+The fault classes are stuck-at 0 and 1, rising and falling transition,
+inversion coupling (an aggressor transition up or down inverts the
+victim), idempotent coupling (an aggressor transition forces the victim
+to 0 or 1) and an address-decoder alias (every access to one address
+reaches the word of another). The cases place them in one bank, in two
+banks at once, within one word and between words, with first failures in
+elements 1 to 5 and in both backgrounds, and include a pair of stuck read
+data bits that fails every read (count 2,560) and a coupling that March
+C- does not detect, whose expected result is a pass.
+
+12.3 The heaviest neighbourhood
+-------------------------------
+
+The low-power release left a mutant of the centroid (bit 5 of the radix-4
+remainder stuck at 0) that no case reached, since no case held a 3x3
+weight of 33 or more. No track can. The peak is the first cell with the
+most superlayers in the order of lowest column, then lowest bin, so the
+four neighbours that come before it in that order, (c-1, b-1) to
+(c-1, b+1) and (c, b-1), hold fewer superlayers than the peak. With a
+peak of 4 they hold at most 3 each, which caps the weight at 4 x 3 +
+5 x 4 = 32. The ``heavy`` case therefore holds four tracks of weight 32,
+the largest possible, at different places of the histogram, with their
+results from the model. Sign-off's mutant check on the 1.2 RTL proved
+the mutant equivalent and replaced it.
+
+12.4 Results on the RTL
+-----------------------
+
+Sign-off's checks of level ``caulk_zf_mbist`` on the 1.2 RTL (``--only
+design,bench,coverage,mutants``, commit 1c1b89b) gave the figures in the
+table below.
+
+==================  ===================================================================
+Check               Result
+==================  ===================================================================
+design              pass
+bench               12 of 12 runs pass; ``FIGURE track_interval_cycles 136``,
+                    ``FIGURE idle_latency_cycles 220``, ``FIGURE mbist_test_cycles 5129``;
+                    13.5 s of RTL simulation for all runs
+coverage            99.77% of the lines (1,321 of 1,324) and 99.68% of the branches
+                    (618 of 620); the misses lie in logic of revision 1.0
+mutants             28 of 30 (bar 26) and 17 of 20 in control logic (bar 14)
+==================  ===================================================================
+
+The first mutant run kept six survivors. One, ``vote_seq.hit_sl[1]``
+inverted, exchanges the superlayers of every cell without changing a
+result, so the bench now checks the histogram cells of the lone tracks
+against the model, and the mutant is caught by ``+test=lone +mbist=idle``.
+The other five are survivors 13, 20, 100, 101 and 102 of the low-power
+release, whose reasons in section 11.3 still hold: no legal input shows
+them at the ports.
+
+The gate-level runs of the bench on the synthesized and final netlists
+are those of sign-off's full run on a routed build, recorded in the run
+records.

@@ -73,6 +73,20 @@ set band_y [expr {[[$block getDieArea] dy] / 2.0 / $dbu}]
 # stands at their centroid. With one gate the tree builder ran 620 um of
 # wire to the far registers, which came 0.2 ns later than the rest of the
 # tree and drew the leaf trim's target up with them.
+#
+# A gate named in CLOCK_GATE_CENTRE_SPLIT (revision 1.2's self-test gate)
+# also splits the centre in a west and an east half, since the centre is
+# 1,150 um wide and that gate's registers spread over all of it. In the first
+# tree of that level the gate stood at the centroid of its 405 centre
+# registers, and the read-out registers at the east end came 0.15 ns
+# later than the rest, which drew the leaf trim's target up to 3.165 ns
+# and gave 2,002 trim buffers.
+set centre_split {}
+if {[info exists ::env(CLOCK_GATE_CENTRE_SPLIT)]} {
+    set centre_split $::env(CLOCK_GATE_CENTRE_SPLIT)
+}
+set centre_middle [expr {($centre_left + $centre_right) / 2}]
+
 if {[info exists ::env(CLOCK_GATE_CLONES)]} {
     foreach gate_name $::env(CLOCK_GATE_CLONES) {
         set gate [$block findInst $gate_name]
@@ -86,7 +100,11 @@ if {[info exists ::env(CLOCK_GATE_CLONES)]} {
                 set box [[$iterm getInst] getBBox]
                 set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-                dict lappend by_zone [zone_at $x] [list $iterm $x $y]
+                set zone [zone_at $x]
+                if {$zone eq "centre" && [lsearch -exact $centre_split $gate_name] >= 0} {
+                    set zone [expr {$x < $centre_middle ? "centre_west" : "centre_east"}]
+                }
+                dict lappend by_zone $zone [list $iterm $x $y]
             }
         }
         set home ""

@@ -21,6 +21,11 @@ override CPUS    := 0-14
 # started at 53.1%.
 UTILIZATION := 56.6
 
+# 1.0's ceiling after routing, and after placement that ceiling less the
+# low-power block's growth from placement to routing (2.4 points)
+export UTILIZATION_PLACED_MAX := 67.5
+export UTILIZATION_FINAL_MAX  := 70.0
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -39,3 +44,7 @@ export CLOCK_LEAF_CELL := sg13g2_buf_4
 
 # leaf trim window (ns), as the low-power level's
 export CLOCK_LEAF_WINDOW := 0.10
+
+# The self-test gate's centre registers spread over the whole centre, so
+# its clones split the centre in two halves (specification, section 14).
+export CLOCK_GATE_CENTRE_SPLIT := mbist/test_gate/gate_cell
