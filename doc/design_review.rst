@@ -429,7 +429,9 @@ The plan of revision 1.2 (specification section 14) was read against the
 requirements, the low-power implementation's RTL, the macro's Liberty and
 its datasheet, across the self-test's operation, resets, clocks and
 floorplan. Rows M1 to M5 were each shown by a failing case, and the plan
-was changed as the fix column says.
+was changed as the fix column says. Rows M6 to M10 were found in the
+work: M6 while writing the bench, M7 to M9 in the flow and M10 in the
+RTL.
 
 The findings are given in the table below.
 
@@ -473,6 +475,41 @@ M5    The start bit broke the premise that a      low       The specification st
       test has ended runs a second test, which              stands), interface 8.5 and
       overwrites the result and closes the                  specification 14.6
       track input again
+M6    The bench was to hold a 3x3 weight of 33    low       None possible. The peak is the first cell   bench ``+test=range
+      or more, for the low-power release's                  of the most superlayers in column, then     +mbist=heavy`` with four tracks
+      surviving centroid mutant. No track can:              bin order, so the four neighbours before    of weight 32; sign-off's mutant
+      the four neighbours that come before the              it hold at most 3 each. The case holds      check on the 1.2 RTL
+      peak in the tie order hold fewer                      the largest weight, 32 (verification
+      superlayers than the peak, which caps                 12.3)
+      the weight at 4 x 3 + 5 x 4 = 32
+M7    With ``*_BIST_CLK`` on the net of           high      A macro with four clock pins takes a        runs r64 and r65; the
+      ``*_CLK`` each macro has four clock pins              buffer of its own fed through a second      low-power level's tree stage
+      on ``clk``. The clock tree stage hangs                buffer from the net above the nearest       on r57's placed database,
+      the pins on a parent or a leaf of the                 full parent (``flow/cts.tcl``); the         equal to r57's byte for byte
+      bank's slice registers with room, and                 released levels, with two pins, never
+      none had room for four, so the stage                  reach it
+      stopped (``FLW-0050``, bank 7)
+M8    The self-test synthesizes to 4,275 cells,   medium    The size is counted and explained           runs r63 and r65; the floorplan
+      twice the plan's estimate, and the level              (specification 14.11). The level keeps      and final target checks
+      placed at 66.3% against 1.0's ceiling of              1.0's ceiling of 70% after routing, and
+      65% after placement                                   its ceiling after placement is 67.5%,
+                                                            derived from the low-power block's growth
+                                                            (specification 14.12)
+M9    One self-test gate for the centre. Its      medium    The self-test gate's clones split the       run r65 against the first tree
+      405 centre registers spread over 1,150 um,            centre in a west and an east half           of r64
+      and the read-out registers at the east                (``CLOCK_GATE_CENTRE_SPLIT``): 855 trim
+      end came 0.15 ns late, which drew the                 buffers, skew at the tree 0.216 and
+      leaf trim's target to 3.165 ns: 2,002                 0.163 ns at slow and fast
+      trim buffers, skew at the tree 0.260 and
+      0.181 ns at slow and fast, over the
+      0.17 ns budget at fast
+M10   The bank result registers could not be      low       The specification gives the clear on        bench ``+test=registers
+      cleared on edge B, since no path from the             B+2, before the first read, and the         +mbist=registers``
+      centre reaches the banks in the cycle                 one-cycle longer result read only after a
+      before it, and a result read that is                  start (interface 8.3, specification 14.3
+      longer than other reads would change the              and 14.4)
+      timing of revision 1.1 at an address
+      that 1.1 answers with zero
 ====  ==========================================  ========  ==========================================  ==============================
 
 9 State
