@@ -87,6 +87,26 @@ global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
 
+# The new nets have no extracted wires in this session, so the setup
+# repair below times them on a wire load model. In run r65 a sg13g2_buf_1
+# that this repair put on the centre's reset net drove 0.11 pF at 0.70 ns
+# of slew once routed, and the reset bound failed by 0.42 ns. A level that
+# sets ECO_FANOUT_CELL (revision 1.2) gives every buffer inserted here at
+# least that cell.
+if {[info exists ::env(ECO_FANOUT_CELL)] && $::env(ECO_FANOUT_CELL) ne ""} {
+    set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set smallest [lsearch -exact $buffer_sizes $::env(ECO_FANOUT_CELL)]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $buffer_sizes $master]
+        if {![dict exists $before $name] && $index >= 0 && $index < $smallest} {
+            replace_cell [get_cells $name] $::env(ECO_FANOUT_CELL)
+            puts "eco: $name $master to $::env(ECO_FANOUT_CELL)"
+        }
+    }
+}
+
 # clock leaf buffers, one size up
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 foreach name [dict keys $slow_clock_drivers] {
