@@ -643,4 +643,27 @@ L7    not changed
 L8    not changed
 L9    not changed. Sign-off's power check of r50 gave 4.84 mW less sequential
       power than 1.1's, at the top of the estimate of specification 13.5
+M1    ``+test=lone +mbist=idle`` passes on the 1.2 RTL and both netlists of r66;
+      the count check passes with the self-test gate and its clones at zero
+      edges and fails with the gate's enable tied to 1
+M2    ``+test=resets +mbist=resets`` passes with the assertion active through
+      the reset, on the RTL and both netlists of r66
+M3    r63 at placement: +2.78 ns into the column read-out stage, +3.57 ns to
+      the centre stage, +3.82 ns into ``port_rdata`` at slow; sign-off's slack
+      check passes on r66; ``+test=registers +mbist=registers`` reads every
+      bank's result registers
+M4    closed in specification 14.9 and integration notes 13.2; the workload
+      run passes on both netlists of r66
+M5    ``+test=resets +seed=2 +mbist=cut`` passes on the RTL and both netlists
+M6    not possible as asked; ``+test=range +mbist=heavy`` holds four tracks of
+      weight 32, and sign-off proved the centroid mutant equivalent on the 1.2
+      RTL
+M7    closed: r64 to r66 built the tree; the low-power level's tree stage
+      repeats r57's byte for byte
+M8    closed by specification 14.12: 66.3% after placement (r63), 69.9% after
+      routing (r66), against 67.5% and 70%
+M9    closed: 855 trim buffers and a skew of 0.216 / 0.163 ns at the tree in
+      r65; 0.381 / 0.214 / 0.148 ns routed in r66
+M10   closed in the interface specification; ``+test=registers
+      +mbist=registers`` passes
 ====  ==============================================================================

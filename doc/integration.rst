@@ -654,3 +654,48 @@ that use it. The testbench's workload case is such a sequence for the
 banks: its 49 tracks use the four slots in turn, and every bank takes
 between 2,837 and 3,134 port A writes and between 5,159 and 5,342 port B
 reads in it on the low-power sources (specification 13.3).
+
+13.3 Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock arrivals and skew of the revision 1.2 block are given in the
+table below beside those of release 1.0 (section 4) and the low-power
+block (run r51), from the clock check of run r66 (``make
+mbist-clock-check``).
+
+==============================  ================  ================  ================
+Figure                          Slow              Typical           Fast
+==============================  ================  ================  ================
+``clk`` mean, 1.0               2.83 ns           1.79 ns           1.21 ns
+``clk`` mean, low-power         3.044 ns          1.920 ns          1.293 ns
+``clk`` mean, revision 1.2      3.094 ns          1.954 ns          1.321 ns
+``clk`` latest, revision 1.2    3.291 ns          2.072 ns          1.406 ns
+``clk`` skew, revision 1.2      0.381 ns          0.214 ns          0.148 ns
+``cfg_clk`` latest, skew        0.509, 0.014 ns   0.316, 0.011 ns   0.208, 0.010 ns
+==============================  ================  ================  ================
+
+The skew and latest insertion lie within 1.0's budgets (0.39, 0.25 and
+0.17 ns, 3.85, 2.40 and 1.65 ns), the skew at slow 9 ps inside. The mean
+``clk`` arrival is 0.26, 0.16 and 0.11 ns later than 1.0's and 0.05,
+0.03 and 0.03 ns later than the low-power block's at slow, typical and
+fast, so the chip's balance of the block's mean arrival against the
+neighbours' registers (section 4) must be set for revision 1.2 where it
+replaces revision 1.1 or the low-power block. The port budgets of
+section 4 hold: the clock check finds 0.701 ns of setup at ``trk_valid``
+at slow against 0.494 ns, 0.340 ns of hold at ``scan_out[4]`` at fast
+against 0.211 ns, and on ``cfg_clk`` 0.119 ns of hold at ``cfg_addr[4]``
+at fast against 0.031 ns.
+
+13.4 Scan chains and test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision 1.2 block holds 8,860 scan flip-flops in 16 chains,
+stitched by location on its own placement: chain 0 of 86 on ``cfg_clk``,
+and on ``clk`` chains 1 and 7 of 584, chain 9 of 586 and the rest of 585
+(run r66, final target check). A load of the longest chain takes 587
+shift cycles, 23.5 us at 25 MHz. The order of the flip-flops is the
+block's own, so it needs test patterns of its own. ``test_mode`` holds
+every macro's ``BIST_EN`` low, so scan shift and capture never switch a
+macro's input multiplexer. The self-test's gate stands six times in the
+layout, the gate and its clones for columns 0 to 3 and the east half of
+the centre, each with the same enables and ``scan_en`` as test enable.

@@ -2128,3 +2128,68 @@ figure is the level's starting target. The low-power block grew from
 1.0's ceiling of 70% after routing, and its ceiling after placement is
 that ceiling less the low-power block's growth, 67.5%. It placed at
 66.3% in its first placement (run r63).
+
+14.13 Clock tree and ECO stage
+------------------------------
+
+The tree keeps the low-power level's method: the groups balanced at slow
+and fast together against 1.0's skew budgets, the smaller leaf cell where
+it fits, the leaf trim window of 0.10 ns and the taps balanced again on
+the routed wires. Three changes serve revision 1.2, each set by the
+level alone, so the released levels' trees and ECO stages are unchanged
+(each was run on r57's databases of the low-power level and gave the
+same database byte for byte).
+
+* A macro's ``*_BIST_CLK`` pins join the ``clk`` net of its ``*_CLK``
+  pins, so a macro has four clock pins, and no leaf of its bank's slice
+  registers has room for them under the fanout limit of 8. They take a
+  buffer of their own at the leaves' depth, fed through a second buffer
+  from the net above the nearest full parent.
+* The self-test gate's registers span all eight banks and the centre, so
+  the gate is cloned per zone, as the peak search's gate is, and its
+  centre registers are split in a west and an east half. With one gate
+  for the 1,150 um centre the read-out registers at its east end came
+  0.15 ns late and drew the leaf trim up to 2,002 buffers (run r64).
+  Split, the trim takes 855 (run r65).
+* The routed ECO stage's design repair splits the few nets whose fanout
+  passes 8 with the router's antenna diodes counted, and its new buffers
+  are timed on a wire load model in that session. They take at least
+  sg13g2_buf_4, since a sg13g2_buf_1 of r65 drove 0.11 pF at 0.70 ns of
+  slew once routed.
+
+The level's tree and routed block are compared with the low-power
+block's in the run record (runs/mbist_r63_r65.rst). Its skew after
+routing is 0.381, 0.214 and 0.148 ns at slow, typical and fast against
+1.0's budgets of 0.39, 0.25 and 0.17 ns (run r66), the skew at slow being
+the figure closest to its limit.
+
+14.14 Build and sign-off
+------------------------
+
+The level builds in ``build/mbist`` with ``flow/mbist.mk``, by the
+targets ``make mbist-TARGET``, which write the patched sources of
+revisions 1.1 and 1.4, apply the patches of ``mbist/`` to a copy of the
+low-power sources (``make mbist-src``) and run TARGET. The outline, pins,
+grid, macro places, slice sites and scan rules are 1.0's, found by
+query, and the self-test's bank registers join the level's own site list
+(``tests/slices/mbist_slice_sites.txt``, 1,168 sites). A script that the
+released levels also use changes only where they do not set the level's
+variables.
+
+The project's own checks run on the level with the targets given in the
+table below.
+
+=============================  ==============================================
+Check                          Target on the revision 1.2 block
+=============================  ==============================================
+Scan shift simulation          every chain shifts
+Four-state simulation          revision 1.2 (``ID`` 0x435A0102)
+Slice check                    the level's committed site list (1,168)
+Clock check                    1.0's budgets of 9.2, with the port share
+Floorplan and final targets    56.6% within 2 at the floorplan, at most
+                               67.5% after placement and 70% after routing
+Pin check                      pin and supply tables equal views/1.1's LEF
+Access and edge count check    writes, reads and gate edges of the workload
+                               on the RTL and the final netlist, the
+                               self-test gate and its clones at zero edges
+=============================  ==============================================

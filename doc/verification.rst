@@ -771,6 +771,38 @@ The other five are survivors 13, 20, 100, 101 and 102 of the low-power
 release, whose reasons in section 11.3 still hold: no legal input shows
 them at the ports.
 
-The gate-level runs of the bench on the synthesized and final netlists
-are those of sign-off's full run on a routed build, recorded in the run
-records.
+Sign-off's full run on the routed block of run r66 (commit aaae976)
+passed the gate-level check: all twelve runs, fault cases included, on
+the synthesized and the final netlist, from random starts and from all
+ones (24 of 24 items, 582 s), with ``FIGURE track_interval_cycles 136``,
+``FIGURE idle_latency_cycles 220`` and ``FIGURE mbist_test_cycles 5129``
+from every start on both netlists. The ``BIST_EN``
+rule held at every macro in every run. The same run passed the bench,
+coverage and mutant checks with the figures above.
+
+12.5 Access and edge count check
+--------------------------------
+
+The count check takes level ``mbist`` for revision 1.2: the 1.2 RTL or a
+netlist runs the workload in lock step with revision 1.1's RTL, with the
+low-power block's write figures and clear timing, the rows of the
+low-power gates and a row for the self-test's gate, whose expected edges
+in the workload are zero. Rows that hold for netlists alone give the
+gate's clones of the layout (``test_column_0`` to ``test_column_3`` and
+``test_centre_east``), also at zero. It passed on the 1.2 RTL (bank 0
+with 3,134 writes and 5,342 reads, as the low-power block) and on the
+final netlist of run r66. It failed on the bad inputs given in the table
+below, each run on the RTL.
+
+=======================================  ================================================
+Bad input                                Failure
+=======================================  ================================================
+Self-test gate enable tied to 1          ``self_test: 9104 edges, expected 0``
+1.2 RTL run at level ``lp``              ``gate mbist.test_gate of the design has no row
+                                         in groups.txt``
+Low-power RTL run at level ``mbist``     ``gate self_test (mbist.test_gate) is not in the
+                                         design``
+=======================================  ================================================
+
+On r63's placed database, before the clock tree, the netlist run failed
+on the clone rows alone, since the clones do not yet exist there.

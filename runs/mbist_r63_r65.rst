@@ -147,3 +147,66 @@ the layer table stands in front of the macros and the self-test's data
 and address registers join the slices, rose most. The detailed route
 started from -0.04 ns on global route estimates, above the gate of
 -0.2 ns, and ended with no violation after 1,652 s.
+
+5 r65, routing and the routed ECO stage
+=======================================
+
+The routed ECO stage balanced the five trunk taps on the extracted wires
+with one buffer ahead of each east tap (0.92 of the skew budget at the
+worse corner), and its design repair split five nets that passed the
+fanout limit of 8 with the router's antenna diodes counted. Each of the
+five buffers was a sg13g2_buf_1, timed on a wire load model in that
+session, since its net had no extracted wire. Once routed and extracted,
+the one on the centre's reset net drove 0.11 pF at 0.70 ns of slew::
+
+     8    0.111    0.699    0.649    6.020 ^ fanout24399/X (sg13g2_buf_1)
+     7    0.056    0.132    0.458    6.478 ^ place17952/X (sg13g2_buf_4)
+
+and the path from ``test_mode`` through the reset bypass to the peak
+search's counters missed the flow's bound on the test pins (one ``clk``
+period, ``constraints/scan.sdc``) by 0.42 ns. That bound is the flow's
+alone: sign-off's modes hold ``test_mode`` by case analysis, and the
+reset's own recovery path through the same buffer kept +2.99 ns. Commit
+aaae976 gives the buffers of that repair at least sg13g2_buf_4 in the
+level that sets ``ECO_FANOUT_CELL`` (revision 1.2 alone), and r66 ran the
+ECO stage and the final stage again on r65's route. The low-power
+level's ECO stage, run with that script on r57's routed database, wrote
+a database equal to r57's byte for byte.
+
+6 r66, the routed block
+=======================
+
+The ECO stage took 2,231 s and the five buffers became sg13g2_buf_4::
+
+    eco: fanout24399 sg13g2_buf_1 to sg13g2_buf_4
+    eco: tap buffers 0 0 0 1 1, 0.92 of the skew budget at the worse corner
+
+After the final extraction the flow's own report, with the test pins'
+bound of ``constraints/scan.sdc`` in, gives -0.11 ns at slow, on
+``scan_en`` to the scan enables of bank 0's slice registers at the far
+west of the band, a path that sign-off's modes do not time (``scan_en``
+is 0 in ``func`` and 1 in ``shift``). Every ``clk`` register path meets
+with +0.38 ns or more. The block fills 69.9% of the core (1,521,795 um²),
+against the ceiling of 70%. The own checks of ``make mbist-checks``
+passed on the final database: the scan shift through all 16 chains
+(86 flip-flops on ``cfg_clk``, 584 to 586 on ``clk``, 8,860 in all), the
+four-state simulation of revision 1.2, the slice check (1,168 registers
+on their sites, the site list reproduced), the clock check against 1.0's
+budgets, the final targets, the pin check against views/1.1's LEF and the
+count check on the RTL and the final netlist, with the self-test gate and
+its five clones at zero edges in the workload.
+
+The clock check's figures are given in the table below beside the
+low-power block's (r51) and 1.0's budgets.
+
+===========================  ====================  ====================  ==================
+Figure                       r51 low-power         r66                   1.0's budget
+===========================  ====================  ====================  ==================
+``clk`` skew, slow           0.365 ns              0.381 ns              0.39 ns
+``clk`` skew, typical        0.198 ns              0.214 ns              0.25 ns
+``clk`` skew, fast           0.124 ns              0.148 ns              0.17 ns
+Latest insertion, slow       3.245 ns              3.291 ns              3.85 ns
+Mean insertion, slow         3.044 ns              3.094 ns
+Port setup at slow           0.656 ns at           0.701 ns at           0.494 ns needed
+                             ``trk_valid``         ``trk_valid``
+===========================  ====================  ====================  ==================

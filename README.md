@@ -9,9 +9,11 @@ with the compute clock `clk` at 137 MHz and the register port on its own
 clock `cfg_clk`. Revision 1.1 is an ECO of it (level `caulk_zf_eco`), a
 150 MHz grade of revision 1.1 fills the same slot (level `caulk_zf_150`),
 a compact derivative of revision 1.1 fills a slot of 2,840 x 710 um
-(level `caulk_zf_compact`), and a low-power implementation of revision
-1.1 fills the 1.0 slot with 28% less power (level `caulk_zf_lp`). The
-chip carries four copies, one for each azimuthal quadrant.
+(level `caulk_zf_compact`), a low-power implementation of revision
+1.1 fills the 1.0 slot with 28% less power (level `caulk_zf_lp`), and
+revision 1.2 adds a memory built-in self-test on the low-power sources
+in the same slot (level `caulk_zf_mbist`). The chip carries four copies,
+one for each azimuthal quadrant.
 
 ![Routed block, run r12](runs/layout_r12_small.png)
 
@@ -381,9 +383,10 @@ PDK (`$PDK_ROOT/ihp-sg13g2`). Sign-off is the installed command
 `signoff/caulk_zf.limits.toml`; `signoff/caulk_zf_150.toml` (the
 150 MHz grade) with those in `signoff/caulk_zf_150.limits.toml`; and
 `signoff/caulk_zf_compact.toml` (the compact derivative) with those in
-`signoff/caulk_zf_compact.limits.toml`; and `signoff/caulk_zf_lp.toml`
+`signoff/caulk_zf_compact.limits.toml`; `signoff/caulk_zf_lp.toml`
 (the low-power implementation) with those in
-`signoff/caulk_zf_lp.limits.toml`. Only its verdict SIGNOFF PASS
+`signoff/caulk_zf_lp.limits.toml`; and `signoff/caulk_zf_mbist.toml`
+(revision 1.2) with those in `signoff/caulk_zf_mbist.limits.toml`. Only its verdict SIGNOFF PASS
 counts as signed off. The ECO patches are applied with `patch`.
 
 ## Build and test
@@ -392,8 +395,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It writes the patched sources of revision 1.1 (`make eco-src`), then
-runs four flow lanes side by side, each into a log of its own under
+It writes the patched sources of revisions 1.1, 1.4 and 1.2 (`make
+eco-src lp-src mbist-src`), then runs five flow lanes side by side, each
+into a log of its own under
 `build/ci/`: the 1.0 flow from synthesis through placement (`make
 place`), `signoff run --early` on its placed database and the floorplan
 and scan target check (`make check-targets`); the same three steps for
@@ -404,21 +408,25 @@ takes (`make compact-place`, `--early` on
 `build/compact/pnr/3_place.odb`, `make compact-check-targets`); and the
 same for the low-power implementation (`make lp-place`, `--early` on
 `build/lp/pnr/3_place.odb`, `make lp-check-targets`), followed by
-`signoff run signoff/caulk_zf_lp.toml --only lock,design,bench,mutants`.
-Beside them it runs `signoff run signoff/caulk_zf.toml --only
+`signoff run signoff/caulk_zf_lp.toml --only lock,design,bench,mutants`;
+and the same for revision 1.2 (`make mbist-place`, `--early` on
+`build/mbist/pnr/3_place.odb`, `make mbist-check-targets`, `signoff run
+signoff/caulk_zf_mbist.toml --only lock,design,bench,mutants`). Beside
+them it runs `signoff run signoff/caulk_zf.toml --only
 lock,design,bench,coverage,mutants`, the same for revision 1.1
 (`signoff/caulk_zf_eco.toml`), and the lock and design checks of the
 grade and of the compact. It prints each lane's log and fails if any step
-failed. It took 16.3 minutes with an empty HOME on a clean clone of
-commit 585afb7, beside the routed ECO stage of the low-power block on 7
-threads (12.5 minutes for three flow lanes on commit b75e0dd).
+failed. It took 25.7 minutes with an empty HOME on a clean clone of
+commit a616949, beside the routed ECO stage of revision 1.2 on 7 threads
+(16.3 minutes for four flow lanes on commit 585afb7, beside the same
+stage of the low-power block).
 
 The sign-off build is:
 
     make signoff
 
 It removes every build result, writes the patched sources, then runs
-four lanes side by side. The grade's lane, on cores 8 to 14 with 7
+six lanes side by side. The grade's lane, on cores 8 to 14 with 7
 threads, builds the grade from synthesis to GDS (`make g150-final`), its
 views (`make g150-views`) and scan shift power estimate, runs its
 sign-off (`signoff run signoff/caulk_zf_150.toml --record`), its own
@@ -430,7 +438,10 @@ power corners), after the synthesis of the patched RTL, which the ECO
 then shares. The low-power lane, also with 7 threads on any core, does
 the same for the low-power implementation (`make lp-final`, `lp-views`,
 `lp-power-shift`, `signoff run signoff/caulk_zf_lp.toml --record`, `make
-lp-checks` and its power corners). The fourth lane, on cores 0 to 7,
+lp-checks` and its power corners), and the self-test lane for revision
+1.2 (`make mbist-final`, `mbist-views`, `mbist-power-shift`, `signoff
+run signoff/caulk_zf_mbist.toml --record`, `make mbist-checks` and its
+power corners). The sixth lane, on cores 0 to 7,
 builds 1.0 to GDS with 8 threads (`make final`), its views and scan
 shift power estimate, and then splits in two: the sign-off run of 1.0
 (`--record`), its own checks (`make checks`) and power corners on cores
@@ -440,7 +451,12 @@ eco-checks`) and power corners on cores 4 to 7. Every level keeps the
 thread count of its release build, so that it repeats. It fails if any
 sign-off run or own check fails, after all of them have run. The sign-off
 runs of the three derivative lanes take a lock (`flock`) and run one at a
-time. r57 (commit 0a6a48b) ran it through in 211 minutes: the levels
+time. With six levels it has not been run yet. From the five-level run
+below and the 1.2 level's own stage times (about 95 minutes from
+synthesis to GDS, run r66) it is expected to end after about 4 h 20 min,
+the four locked sign-off runs coming one after another once the builds
+have ended, and the six release runs within about five hours of its
+start. r57 (commit 0a6a48b) ran it through in 211 minutes: the levels
 reached GDS after 67 (1.0) to 94 minutes (1.1) with all routing lanes at
 once, the lanes of 1.0, the low-power block, 1.1 and the grade ended
 after 120, 134, 144 and 175 minutes, and the compact's, whose sign-off
@@ -488,9 +504,11 @@ seen to fail on a broken input (doc/verification.rst sections 7, 9 and 11).
 `make eco-checks` runs them all on the 1.1 layout, `make g150-checks`
 on the grade's, with the grade's clock budgets and the pin check,
 `make compact-checks` on the compact's, with its own clock budgets, site
-list and utilization ceilings, and `make lp-checks` on the low-power
+list and utilization ceilings, `make lp-checks` on the low-power
 block's, with 1.0's clock budgets, its own site list, the pin check and
-the count check.
+the count check, and `make mbist-checks` on revision 1.2's, the same with
+its own site list, its utilization ceilings and the four-state
+simulation of revision 1.2.
 
 | Target          | Check                                                          |
 |-----------------|----------------------------------------------------------------|
@@ -499,8 +517,8 @@ the count check.
 | `slice-check`   | every sliced register within 5 um of its scripted site, site list equal to the committed reference |
 | `clock-check`   | clock skew and insertion at each corner and mode against the budgets of the specification (section 9.2, for the grade section 11.4 with the SRAM read skew of each bank, for the compact section 12.8), and the port slack for the chip's residual |
 | `final-targets` | outline, utilization, macros, keep-outs, pins, layers, supplies, scan chains |
-| `pin-check`     | the grade and the low-power block: pin and supply tables equal to those of the 1.1 LEF |
-| `count-check`   | the low-power block: macro writes and reads per bank and clock edges per gate on the workload, RTL and final netlist, against the model and revision 1.1 in lock step |
+| `pin-check`     | the grade, the low-power block and revision 1.2: pin and supply tables equal to those of the 1.1 LEF |
+| `count-check`   | the low-power block and revision 1.2: macro writes and reads per bank and clock edges per gate on the workload, RTL and final netlist, against the model and revision 1.1 in lock step (the self-test's gate at zero edges) |
 
 The SDC sets no slew limit on clock paths, so the project has no clock
 slew script; sign-off judges the clock-pin slew. The block is flat, so
