@@ -699,3 +699,41 @@ every macro's ``BIST_EN`` low, so scan shift and capture never switch a
 macro's input multiplexer. The self-test's gate stands six times in the
 layout, the gate and its clones for columns 0 to 3 and the east half of
 the centre, each with the same enables and ``scan_en`` as test enable.
+
+13.5 Power and supply
+~~~~~~~~~~~~~~~~~~~~~
+
+The power of the func workload on the revision 1.2 block is given in the
+table below, measured as in section 3, beside that of the low-power
+block. The workload starts no self-test.
+
+==============  ==========  ==========  ==========  =======
+Level           Slow        Typical     Fast        Run
+==============  ==========  ==========  ==========  =======
+Low-power       29.10 mW    35.46 mW    43.60 mW    r57
+Revision 1.2    29.95 mW    36.49 mW    44.83 mW    r66
+==============  ==========  ==========  ==========  =======
+
+The macros make the same accesses as in the low-power block (count check
+of run r66), so their power by access count is the low-power block's,
+15.6 mW at typical, against 7.62 mW as sign-off charges them (section
+12.1). The chip's power budget should take the larger figure, 8.0 mW
+more than sign-off's. During a self-test the eight macros make one
+operation in every cycle for 37.4 us, half writes and half reads of the
+first and second backgrounds, and the test's own registers are clocked.
+That mode was not simulated for power. The shift mode's vectorless
+estimate by ``make mbist-power-shift`` is 45.9 mW at typical (39.2 mW for
+the low-power block), because scan shift opens every gate, the self-test
+gate among them.
+
+The static IR drop of the revision 1.2 block is 0.076% on VDD and 0.076%
+on VSS at typical (run r66), as for the low-power block, which leaves the
+chip the rest of the 2% per rail as in section 2.
+
+13.6 Views
+~~~~~~~~~~
+
+The views of revision 1.2 are those of section 8, written by ``make
+mbist-views`` into build/mbist/views/. Its LEF equals that of revision
+1.1, and its Liberty views carry the block's own register paths and the
+port timing of revision 1.1.

@@ -2158,12 +2158,40 @@ same database byte for byte).
   slew once routed.
 
 The level's tree and routed block are compared with the low-power
-block's in the run record (runs/mbist_r63_r65.rst). Its skew after
+block's in the run record (runs/mbist_r63_r67.rst). Its skew after
 routing is 0.381, 0.214 and 0.148 ns at slow, typical and fast against
 1.0's budgets of 0.39, 0.25 and 0.17 ns (run r66), the skew at slow being
 the figure closest to its limit.
 
-14.14 Build and sign-off
+14.14 Power
+-----------
+
+Sign-off's power check on the routed block of run r66 gives 36.49 mW for
+the func workload at typical, against 35.46 mW for the low-power block
+(r57) and the locked goal of 42.4 mW. The split is given in the table
+below.
+
+==================  ==========  ==========  ==========
+Group (mW)          1.4 (r57)   r66         Change
+==================  ==========  ==========  ==========
+Macros              7.62        7.62        0.00
+Sequential          13.72       13.87       +0.15
+Clock               11.25       12.05       +0.80
+Combinational       2.87        2.95        +0.08
+Total               35.46       36.49       +1.03
+==================  ==========  ==========  ==========
+
+The plan expected the self-test to add its leakage and little more,
+since its gate stays closed in the workload and the BIST pins are
+constant. The macros' figure is unchanged, and the count check finds
+the same accesses as the low-power block. The difference lies in the
+clock tree: the trim after the tree took 855 buffers against 384 in the
+low-power block, the macros' clock pins take two buffers each, and the
+``BIST_EN`` registers and the controller's status registers run on
+``clk``. The slow and fast figures are 29.95 and 44.83 mW (``make
+power-corners LEVEL=caulk_zf_mbist``), against 29.10 and 43.60 mW.
+
+14.15 Build and sign-off
 ------------------------
 
 The level builds in ``build/mbist`` with ``flow/mbist.mk``, by the

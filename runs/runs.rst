@@ -26,7 +26,11 @@ a level), and r19 and r20 are its release runs. r21 ran only sign-off's
 mutant check of 1.1 at ``--seed 3`` on r18's sources (25 of 30 caught,
 doc/verification.rst section 8.2), and has no row. The incremental global
 route of the ECO prints no overflow, and its detailed route ended with no
-violation.
+violation. From r63 on, the runs of revision 1.2 carry ``1.2`` in the
+stage column: r63 to r65 are the flow's own figures (r64 after the
+tree's repair and at global route, r65 with the flow's bound on the test
+pins, which sign-off's modes do not time), and r66 and r67 are sign-off's
+on the development build of r66.
 
 From r22 on, the runs of the 150 MHz grade carry ``150`` in the stage
 column. r22 timed the released 1.1 block with the grade's constraints
@@ -140,4 +144,9 @@ r59    0a6a48b  lp release        +0.341    0.00       +0.054    0              
 r60    0a6a48b  1.1 release       +0.497    0.00       +0.061    n/a               0      1,396,491   release_r57.rst
 r61    0a6a48b  150 release       +0.428    0.00       +0.063    0                 0      1,416,460   release_r57.rst
 r62    0a6a48b  compact release   +0.704    0.00       +0.054    0                 0      1,395,687   release_r57.rst
+r63    1c1b89b  1.2 placement     +0.132    0.00       +0.020    n/a               n/a    1,444,765   mbist_r63_r67.rst
+r64    5ed1c0e  1.2 tree          -0.13     -9.24      +0.08     0                 n/a    1,529,018   mbist_r63_r67.rst
+r65    733ff9b  1.2 final         -0.42     -30.14     +0.05     0                 0      1,521,759   mbist_r63_r67.rst
+r66    aaae976  1.2 sign-off      +0.380    0.00       +0.054    0                 0      1,521,795   mbist_r63_r67.rst
+r67    aaae976  1.2 release       +0.380    0.00       +0.054    0                 0      1,521,795   mbist_r63_r67.rst
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================

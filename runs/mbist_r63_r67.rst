@@ -1,9 +1,9 @@
 .. ============================================================================
-.. mbist_r63_r65.rst : runs r63 to r65, the revision 1.2 block built
+.. mbist_r63_r67.rst : runs r63 to r67, the revision 1.2 block built
 .. ============================================================================
 
 =========================================================
-r63 to r65 Revision 1.2, placement, trees and routing
+r63 to r67 Revision 1.2, placement, trees and routing
 =========================================================
 
 1 Runs
@@ -15,8 +15,15 @@ clock tree and global route stages on r63's placement with the macro
 clock fix of commit 5ed1c0e, and its detailed route was ended in its
 first iteration once the tree had been read. r65 built the block from
 synthesis to GDS with ``make mbist-final`` at commit 733ff9b, with the
-self-test gate's centre split, and its views, sign-off run and own checks
-followed. Every stage after placement ran with 7 threads.
+self-test gate's centre split. r66 ran the routed ECO stage and the final
+stage again on r65's route at commit aaae976, and then the level's views
+(``make mbist-views``), sign-off's full run (``signoff run
+signoff/caulk_zf_mbist.toml``), the own checks (``make mbist-checks``),
+the scan shift power estimate and the power corners. r67 is sign-off's
+run with the release bars (``--release``) on r66's build. Every stage
+after placement ran with 7 threads. These are development builds, made
+stage by stage in one build folder, and not the release build, which
+``make signoff`` makes from a clean checkout.
 
 2 r63, synthesis and placement
 ==============================
@@ -210,3 +217,62 @@ Mean insertion, slow         3.044 ns              3.094 ns
 Port setup at slow           0.656 ns at           0.701 ns at           0.494 ns needed
                              ``trk_valid``         ``trk_valid``
 ===========================  ====================  ====================  ==================
+
+7 Sign-off runs r66 and r67
+===========================
+
+Sign-off's full run on r66's build (``signoff run
+signoff/caulk_zf_mbist.toml -j 7``) passed every check that had ended by
+the time this record was written, gate-level simulation, mutants, power,
+IR drop and LVS among them. Its DRC, which at this size runs the kit's
+extra rules on one core each, was still running after 50 minutes, and
+the run had no verdict yet. r67 ran the release bars on the same build
+(``--release``), which leave the extra rules out, in 950 s::
+
+    PASS  gatesim      24 of 24 items passed, 782 s
+    PASS  drc          3 of 3 items passed, 852 s
+    PASS  mutants      2 of 2 items passed, 941 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for caulk_zf_mbist: run once with --record, and commit it
+    SIGNOFF FAIL caulk_zf_mbist (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+Every check of the design passed. The record check asks for a recorded
+run, which ``make signoff`` makes for every level from a clean checkout,
+and which was not run in this session. It stands in signoff/pending
+until then. The figures of r67 against the low-power block's release
+run r59 are given in the table below.
+
+====================================  ====================  ====================
+Figure                                1.4 (r59)             1.2 (r67)
+====================================  ====================  ====================
+Synthesized cells                     45,317                49,592
+Logic cells, placed cells             42,440, 55,506        46,484, 61,268
+Flip-flops                            7,823                 8,860
+Cell area                             943,376 um²           1,061,631 um²
+Utilization after routing             64.4%                 69.9%
+Power at typical (slow, fast)         35.46 mW (29.10,      36.49 mW (29.95,
+                                      43.60)                44.83)
+Setup at slow, func / shift           +0.341 / +2.526 ns    +0.380 / +3.530 ns
+Setup at typical, fast (func)         +2.042, +2.796 ns     +2.083, +2.837 ns
+Hold at slow, typical, fast (func)    +0.185, +0.117,       +0.169, +0.103,
+                                      +0.054 ns             +0.054 ns
+``clk`` skew, slow / typ / fast       0.365 / 0.198 /       0.381 / 0.214 /
+(clock check)                         0.124 ns              0.148 ns
+Clock-pin slew at typical             114 ps                112 ps
+Wire length                           3,373,899 um          3,675,345 um
+Static IR drop, VDD / VSS             0.076% / 0.076%       0.076% / 0.076%
+DRC, LVS, antennas                    clean                 clean
+Stage times, floorplan to GDS         4,960 s (r57)         4,970 s (r65, with
+                                                            r66's ECO stage)
+====================================  ====================  ====================
+
+8 Not run
+=========
+
+The six-level ``make signoff`` and the release runs of all six levels
+were not run, so no release build of revision 1.2 exists, and the time
+and peak memory of the six-level run are estimates (README). The
+power of a running self-test was not simulated. The released levels'
+builds were not made again in full: the scripts that they share with the
+new level were compared stage by stage on r57's databases instead
+(sections 3 and 5).

@@ -29,6 +29,97 @@ smaller slot (runs/layout_r40_compact.png, run r40), and the low-power
 implementation of release 1.4 in the 1.0 outline
 (runs/layout_r50_lp.png, run r50, whose layout r51 rebuilt).
 
+## Release 1.5
+
+Release 1.5 is revision 1.2, the sign-off level `caulk_zf_mbist`: revision
+1.1's function with a memory built-in self-test of the eight histogram
+SRAMs, implemented on the low-power implementation's sources at 137 MHz
+in the 1.0 outline with 1.1's pins and supply stripes, so the chip takes
+it in 1.1's slot (specification section 14, interface specification
+section 8, integration notes section 13). `ID` reads 0x435A0102. With no
+test started every port behaves as revision 1.1's in every cycle.
+
+The self-test runs March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) on
+all eight banks at once through each macro's own BIST port, first with
+the checkerboard background and then with the solid background, and
+leaves every word zero. A write of 1 to `MBIST_CONTROL` (0x200) starts
+it: the track input closes at a track boundary, the test begins once the
+block is idle and takes 5,127 `clk` cycles (37.4 us), and `trk_ready`
+is low for exactly 5,129 cycles on an idle block. `MBIST_STATUS` (0x201)
+gives busy, done, pass and a fail mask, and each bank's `MBIST_RESULT_b`
+and `MBIST_SYNDROME_b` (0x210 + 2b, 0x211 + 2b) give the first failing
+address, background and element, the number of failing reads and the
+failing bits.
+
+The RTL is `mbist/rtl.patch` on top of the low-power patch, and the
+model, testbench and cases are `mbist/model.patch`, `mbist/tb.patch` and
+`mbist/cases.patch`, which `make mbist-src` applies to a copy. The level
+builds in `build/mbist` with the settings of `flow/mbist.mk`, by the
+targets `make mbist-*`: 1.1's synthesis settings, the low-power level's
+clock tree method, the self-test gate cloned per zone with the centre
+split in two halves, and the routed ECO stage's buffers at least
+sg13g2_buf_4. The 1.0 to 1.4 levels keep building as released.
+
+Release 1.5 is not signed off yet. Its level was built and judged on a
+development build (runs r63 to r67): the routed block of run r66 (commit
+aaae976) passed every own check of the level, and sign-off's full run on
+it passed every check that had ended when this was written, the DRC's
+extra rules then still running (runs/mbist_r63_r67.rst). The release
+itself, one `make signoff` of all six levels from a clean checkout with
+the six release runs on its build, has not been run, so no commit is yet
+named as release 1.5, and the time and memory of a six-level `make
+signoff` are not measured. The released levels are unchanged: every
+script change that they also run was checked against r57's build, the
+slice stage of all four released placed levels and the tree and ECO
+stages of the low-power level writing databases equal to r57's byte for
+byte.
+
+Closed in 1.5 so far:
+
+- the specification of revision 1.2: targets beside 1.4's, March C- with
+  its exact cycle count (5,127 cycles, 7 of overhead), structure,
+  `BIST_EN` rule and reset path, clocks of the test's registers, start,
+  wait and end rules, resets, scan and test mode, coverage, timing,
+  size, utilization, clock tree and build (doc/plan.rst section 14); the
+  interface of revision 1.2 (doc/interface.rst sections 1.1 and 8);
+  review rows M1 to M10 (doc/design_review.rst); verification section
+  12; integration notes section 13;
+- the RTL (`mbist/rtl.patch`), the model's self-test with its fault
+  classes, the 1.2 testbench with its own macro view and the `BIST_EN`
+  assertion at every macro, its twelve runs passing on the RTL and both
+  netlists (`FIGURE mbist_test_cycles 5129`), coverage 99.77% of lines
+  and 99.68% of branches, mutants 28 of 30 and 17 of 20;
+- the count check at level `mbist`, the self-test gate and its clones at
+  zero edges in the workload;
+- the level's flow, its views (LEF and Liberty in `views/mbist/`), its
+  site list (`tests/slices/mbist_slice_sites.txt`), its CI lane and its
+  `make signoff` lane.
+
+Open in 1.5:
+
+- the release run itself (see above), and with it a commit for the
+  release and the six-level run's time and memory;
+- a track cannot hold a 3x3 weight of 33 or more, since the peak's tie
+  rule keeps the four neighbours before it below the peak's count, so
+  the bench holds the largest weight, 32 (doc/verification.rst section
+  12.3); the low-power release's survivor is proved equivalent on the
+  1.2 RTL;
+- the self-test synthesizes to 4,275 cells, twice the plan's 2,000, and
+  the routed block fills 69.9% of the core against the ceiling of 70%;
+  its `clk` skew at slow, 0.381 ns against 0.39 ns, is the figure closest
+  to its budget (run r66);
+- the mean `clk` arrival is 0.26, 0.16 and 0.11 ns later than 1.0's at
+  slow, typical and fast (0.05, 0.03 and 0.03 ns later than the
+  low-power block's), so the chip's balance must be set for it;
+- the flow's own bound on the test pins (one `clk` period) misses by
+  0.11 ns on `scan_en` to bank 0's scan enables, a path that sign-off's
+  modes hold by case analysis;
+- five mutant survivors of the 1.2 RTL, all survivors of the low-power
+  release with the reasons of doc/verification.rst section 11.3; the
+  self-test does not cover the macros' functional inputs, which the
+  functional sequence of the integration notes (section 13.2) covers;
+  no test patterns or fault simulation for the scan chains.
+
 ## Release 1.4
 
 Release 1.4 is the low-power implementation of revision 1.1, the sign-off
@@ -300,20 +391,21 @@ the sign-off runs and the own checks. doc/integration.rst gives the chip
 team the pins, supplies, IR-drop shares, power per mode and corner, views
 by mode and corner, clock insertion and test, what 1.1 changes, the
 150 MHz grade's budgets, the compact derivative's slot, pins and
-clocks, and the low-power block's power, macro power by access count and
-clocks.
+clocks, the low-power block's power, macro power by access count and
+clocks, and revision 1.2's self-test procedure, coverage, clocks and
+power.
 
-| Item                                   | 1.0: target and place | 1.1: target and place | 1.2, 150 MHz: target and place | 1.3, compact: target and place | 1.4, low-power: target and place |
-|----------------------------------------|-----------------------|-----------------------|--------------------------------|---------------------------------|---------------------------------|
-| GDS                                    | `make views`, `build/views/caulk_zf.gds` | `make eco-views`, `build/eco/views/caulk_zf.gds` | `make g150-views`, `build/g150/views/caulk_zf.gds` | `make compact-views`, `build/compact/views/caulk_zf.gds` | `make lp-views`, `build/lp/views/caulk_zf.gds` |
-| Abstract LEF                           | `build/views/caulk_zf.lef`, committed in `views/` | `build/eco/views/caulk_zf.lef`, committed in `views/1.1/` | `build/g150/views/caulk_zf.lef`, committed in `views/150/` | `build/compact/views/caulk_zf.lef`, committed in `views/compact/` | `build/lp/views/caulk_zf.lef`, committed in `views/lp/` |
-| Liberty, func at slow, typical, fast   | `build/views/caulk_zf_func_{slow,typ,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` | `build/compact/views/`, committed in `views/compact/` | `build/lp/views/`, committed in `views/lp/` |
-| Liberty, shift at slow and fast        | `build/views/caulk_zf_shift_{slow,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` | `build/compact/views/`, committed in `views/compact/` | `build/lp/views/`, committed in `views/lp/` |
-| Routed netlist                         | `build/views/caulk_zf.v` | `build/eco/views/caulk_zf.v` | `build/g150/views/caulk_zf.v` | `build/compact/views/caulk_zf.v` | `build/lp/views/caulk_zf.v` |
-| SPEF at slow, typical, fast            | `build/views/caulk_zf_{slow,typ,fast}.spef` | `build/eco/views/caulk_zf_{slow,typ,fast}.spef` | `build/g150/views/caulk_zf_{slow,typ,fast}.spef` | `build/compact/views/caulk_zf_{slow,typ,fast}.spef` | `build/lp/views/caulk_zf_{slow,typ,fast}.spef` |
-| SDC of each mode                       | `build/views/caulk_zf_{func,shift}.sdc` | `build/eco/views/caulk_zf_{func,shift}.sdc` | `build/g150/views/caulk_zf_{func,shift}.sdc` | `build/compact/views/caulk_zf_{func,shift}.sdc` | `build/lp/views/caulk_zf_{func,shift}.sdc` |
-| Slice placement script                 | `flow/slices.tcl` | `flow/slices.tcl` (the ECO keeps the sites) | `flow/slices.tcl` (the same sites) | `flow/slices.tcl` (sites of its own, `tests/slices/compact_slice_sites.txt`) | `flow/slices.tcl` (1.0's sites and the added bank registers, `tests/slices/lp_slice_sites.txt`) |
-| Pin and supply tables                  | `make pin-table`, `doc/pins.rst` | the same pins | the same pins, `make g150-pin-check` | `make compact-pin-table`, `doc/pins_compact.rst` | the same pins, `make lp-pin-check` |
+| Item                                   | 1.0: target and place | 1.1: target and place | 1.2, 150 MHz: target and place | 1.3, compact: target and place | 1.4, low-power: target and place | 1.5, self-test: target and place |
+|----------------------------------------|-----------------------|-----------------------|--------------------------------|---------------------------------|---------------------------------|--------------------|
+| GDS                                    | `make views`, `build/views/caulk_zf.gds` | `make eco-views`, `build/eco/views/caulk_zf.gds` | `make g150-views`, `build/g150/views/caulk_zf.gds` | `make compact-views`, `build/compact/views/caulk_zf.gds` | `make lp-views`, `build/lp/views/caulk_zf.gds` | `make mbist-views`, `build/mbist/views/caulk_zf.gds` |
+| Abstract LEF                           | `build/views/caulk_zf.lef`, committed in `views/` | `build/eco/views/caulk_zf.lef`, committed in `views/1.1/` | `build/g150/views/caulk_zf.lef`, committed in `views/150/` | `build/compact/views/caulk_zf.lef`, committed in `views/compact/` | `build/lp/views/caulk_zf.lef`, committed in `views/lp/` | `build/mbist/views/caulk_zf.lef`, committed in `views/mbist/` |
+| Liberty, func at slow, typical, fast   | `build/views/caulk_zf_func_{slow,typ,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` | `build/compact/views/`, committed in `views/compact/` | `build/lp/views/`, committed in `views/lp/` | `build/mbist/views/`, committed in `views/mbist/` |
+| Liberty, shift at slow and fast        | `build/views/caulk_zf_shift_{slow,fast}.lib`, committed in `views/` | `build/eco/views/`, committed in `views/1.1/` | `build/g150/views/`, committed in `views/150/` | `build/compact/views/`, committed in `views/compact/` | `build/lp/views/`, committed in `views/lp/` | `build/mbist/views/`, committed in `views/mbist/` |
+| Routed netlist                         | `build/views/caulk_zf.v` | `build/eco/views/caulk_zf.v` | `build/g150/views/caulk_zf.v` | `build/compact/views/caulk_zf.v` | `build/lp/views/caulk_zf.v` | `build/mbist/views/caulk_zf.v` |
+| SPEF at slow, typical, fast            | `build/views/caulk_zf_{slow,typ,fast}.spef` | `build/eco/views/caulk_zf_{slow,typ,fast}.spef` | `build/g150/views/caulk_zf_{slow,typ,fast}.spef` | `build/compact/views/caulk_zf_{slow,typ,fast}.spef` | `build/lp/views/caulk_zf_{slow,typ,fast}.spef` | `build/mbist/views/caulk_zf_{slow,typ,fast}.spef` |
+| SDC of each mode                       | `build/views/caulk_zf_{func,shift}.sdc` | `build/eco/views/caulk_zf_{func,shift}.sdc` | `build/g150/views/caulk_zf_{func,shift}.sdc` | `build/compact/views/caulk_zf_{func,shift}.sdc` | `build/lp/views/caulk_zf_{func,shift}.sdc` | `build/mbist/views/caulk_zf_{func,shift}.sdc` |
+| Slice placement script                 | `flow/slices.tcl` | `flow/slices.tcl` (the ECO keeps the sites) | `flow/slices.tcl` (the same sites) | `flow/slices.tcl` (sites of its own, `tests/slices/compact_slice_sites.txt`) | `flow/slices.tcl` (1.0's sites and the added bank registers, `tests/slices/lp_slice_sites.txt`) | `flow/slices.tcl` (the low-power sites and the self-test's bank registers, `tests/slices/mbist_slice_sites.txt`) |
+| Pin and supply tables                  | `make pin-table`, `doc/pins.rst` | the same pins | the same pins, `make g150-pin-check` | `make compact-pin-table`, `doc/pins_compact.rst` | the same pins, `make lp-pin-check` | the same pins, `make mbist-pin-check` |
 
 ## Targets and results
 
@@ -323,33 +415,35 @@ in the table below. Figures are sign-off's and the own checks' of run r41
 and r13 and whose grade equals r32's, byte for byte, unless another run
 is named. The low-power column is that of runs r51 and r54 (commit
 1f432e2), whose build equals r50's; r57 to r62 (commit 0a6a48b) gave the
-same figures. The 150 MHz grade is held to the targets of specification
+same figures. The revision 1.2 column is that of runs r66 and r67 on the
+development build of commit aaae976, which no release build has repeated
+yet. The 150 MHz grade is held to the targets of specification
 section 11 and the compact to those of section 12 where they differ,
 which their columns give.
 
-| Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | 1.2, 150 MHz, measured           | 1.3, compact, measured | 1.4, low-power, measured | Run |
-|---------------------------------|---------------------|-----------------------------------|----------------------------------|----------------------------------|------------------------|------------------------| ----- |
-| Track interval, eight hits      | 192 cycles at most  | 136 cycles on RTL, synthesized and final netlist | 136 cycles on patched RTL, synthesized and final netlist | 136 cycles on the 1.1 RTL, the grade's synthesized and final netlist | 136 cycles on the 1.1 RTL, the 1.1 synthesized netlist and the compact's final netlist | 136 cycles on the low-power RTL, synthesized and final netlist | r41 |
-| Latency of a lone track         | 288 cycles at most  | 220 cycles                        | 220 cycles                       | 220 cycles (1,465 ns)            | 220 cycles | 220 cycles | r41 |
-| `clk` setup, slow               | slack 0 or more at 7.30 ns (6.66 ns for 1.2) | +0.497 ns (func), +2.448 ns (shift) | +0.497 ns (func), +2.443 ns (shift) | +0.428 ns (func), +0.751 ns (shift) | +0.704 ns (func), +2.778 ns (shift) | +0.341 ns (func), +2.526 ns (shift) | r41 |
-| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | +0.061 ns (fast)                 | +0.063 ns (fast)                 | +0.054 ns (fast) | +0.054 ns (fast) | r41 |
-| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | 135 ps                           | 114 ps                           | 112 ps | 114 ps | r41 |
-| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2); 1.2: 0.35 / 0.22 / 0.15 ns over the registers (spec. 11.4) | 0.333 / 0.202 / 0.136 ns | 0.333 / 0.201 / 0.135 ns | 0.339 / 0.202 / 0.124 ns | 0.415 / 0.254 / 0.173 ns, against its own 0.63 / 0.39 / 0.26 ns (spec. 12.8) | 0.365 / 0.198 / 0.124 ns (1.0's budgets) | r41 |
-| SRAM read skew, `B_CLK` to `rd_q` | 1.2: 0.60 / 0.38 / 0.25 ns (spec. 11.4) | n/a                  | n/a                              | 0.020 / 0.014 / 0.010 ns, worst bank | n/a | n/a | r41 |
-| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2); 1.2: 3.20 / 2.05 / 1.40 ns | 3.00 / 1.90 / 1.27 ns | 3.00 / 1.90 / 1.27 ns | 2.98 / 1.88 / 1.26 ns | 2.92 / 1.85 / 1.26 ns | 3.25 / 2.03 / 1.35 ns | r41 |
-| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | hold 0.265 ns at fast, at `res_data[48]` (0.191 needed) | setup 0.988 ns at `trk_valid` at slow (0.447 needed), hold 0.363 ns at fast (0.189 needed) | setup 0.738 ns at `trk_valid` at slow (0.438 needed), hold 0.367 ns at fast (0.189 needed) | setup 0.656 ns at `trk_valid` at slow (0.487 needed), hold 0.370 ns at fast (0.203 needed) | r41 |
-| Register paths' ideal-clock margin | 1.2: skew budget plus 0.10 ns, 0.45 ns at slow (spec. 11.4) | n/a | n/a                          | 0.534 ns (r31) | 0.787 ns (r40, which r41 repeats), repaired to 0.55 ns at placement (spec. 12.8) | n/a | r31, r40 |
-| Size                            | about 42,600 synthesized cells (spec. 1); 1.2: counted at first synthesis (spec. 11.5) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | 44,480 synthesized, 41,631 logic cells, 54,007 placed | 44,627 synthesized, 41,348 logic cells, 55,008 placed | the 1.1 netlist: 44,480 synthesized, 41,631 logic cells, 54,021 placed | counted at first synthesis (spec. 13.7): 45,317 synthesized, 42,440 logic cells, 55,506 placed | r41 |
-| ECO goals                       | ceilings of spec. 10.4 | n/a                            | 118 cells added (174), 31 removed (31), 0 resized, 0 moved, 341 nets rerouted (450) | n/a | n/a | n/a | r18 |
-| Frozen layout                   | ports, pins, outline, placement, clock tree | n/a         | unchanged but the listed exceptions | n/a (the pins equal 1.1's, `make g150-pin-check`) | n/a | n/a (the pins equal 1.1's, `make lp-pin-check`) | r41 |
-| Outline                         | 4:1, 52% start (1.2: 53%), at most 2,263,160 um2; 1.3: 2,016,400 um2, 59.6% start, 70% placed, 75% routed | 3008.64 x 752.22 um (2,263,159 um2), 64.1% after routing | the same outline | the same outline, 53.1% start, 65.0% after routing | 2840.00 x 710.00 um (2,016,400 um2, at most 2,016,400), 59.6% start, 69.0% placed (at most 70), 72.4% after routing (at most 75) | the 1.0 outline, 53.1% start, 64.4% after routing | r41 |
-| Sliced register to its site     | 5 um at most        | 0 um for all 872, site list reproduced | 0 um for all 872 | 0 um for all 872, the same site list | 0 um for all 872, its own site list reproduced | 0 um for all 952, its own site list reproduced | r41 |
-| Mutants caught                  | 85% and 70%         | 100% and 85%                      | 100% and 85%                     | 100% and 85% (the 1.1 RTL)       | 100% and 85% (the 1.1 RTL) | 86.7% and 85% (26 of 30, 17 of 20) | r41 |
-| Coverage, lines and branches    | 90%                 | 99.7% and 98.7%                   | 99.7% and 99.6% (patched RTL)    | 99.7% and 99.6%                  | 99.7% and 99.6% | 99.7% and 99.6% (low-power RTL) | r41 |
-| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | 0.121% VDD, 0.103% VSS           | 0.098% VDD, 0.093% VSS | 0.076% VDD, 0.076% VSS | r41 |
-| Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | 45.34 / 55.51 / 68.17 mW | 40.41 / 49.46 / 60.81 mW | 29.10 / 35.46 / 43.60 mW (goal at most 42.4 mW at typical) | r41 |
-| DRC, LVS, antenna               | clean               | clean                             | clean                            | clean                            | clean | clean | r41 |
-| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | r41 to r45; all five levels again r57 to r62 |
+| Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | 1.2, 150 MHz, measured           | 1.3, compact, measured | 1.4, low-power, measured | 1.5, self-test, measured (r66, r67) | Run |
+|---------------------------------|---------------------|-----------------------------------|----------------------------------|----------------------------------|------------------------|------------------------|--------------------| ----- |
+| Track interval, eight hits      | 192 cycles at most  | 136 cycles on RTL, synthesized and final netlist | 136 cycles on patched RTL, synthesized and final netlist | 136 cycles on the 1.1 RTL, the grade's synthesized and final netlist | 136 cycles on the 1.1 RTL, the 1.1 synthesized netlist and the compact's final netlist | 136 cycles on the low-power RTL, synthesized and final netlist | 136 cycles on the 1.2 RTL, synthesized and final netlist | r41 |
+| Latency of a lone track         | 288 cycles at most  | 220 cycles                        | 220 cycles                       | 220 cycles (1,465 ns)            | 220 cycles | 220 cycles | 220 cycles | r41 |
+| `clk` setup, slow               | slack 0 or more at 7.30 ns (6.66 ns for 1.2) | +0.497 ns (func), +2.448 ns (shift) | +0.497 ns (func), +2.443 ns (shift) | +0.428 ns (func), +0.751 ns (shift) | +0.704 ns (func), +2.778 ns (shift) | +0.341 ns (func), +2.526 ns (shift) | +0.380 ns (func), +3.530 ns (shift) | r41 |
+| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | +0.061 ns (fast)                 | +0.063 ns (fast)                 | +0.054 ns (fast) | +0.054 ns (fast) | +0.054 ns (fast) | r41 |
+| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | 135 ps                           | 114 ps                           | 112 ps | 114 ps | 112 ps | r41 |
+| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2); 1.2: 0.35 / 0.22 / 0.15 ns over the registers (spec. 11.4) | 0.333 / 0.202 / 0.136 ns | 0.333 / 0.201 / 0.135 ns | 0.339 / 0.202 / 0.124 ns | 0.415 / 0.254 / 0.173 ns, against its own 0.63 / 0.39 / 0.26 ns (spec. 12.8) | 0.365 / 0.198 / 0.124 ns (1.0's budgets) | 0.381 / 0.214 / 0.148 ns (1.0's budgets) | r41 |
+| SRAM read skew, `B_CLK` to `rd_q` | 1.2: 0.60 / 0.38 / 0.25 ns (spec. 11.4) | n/a                  | n/a                              | 0.020 / 0.014 / 0.010 ns, worst bank | n/a | n/a | n/a | r41 |
+| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2); 1.2: 3.20 / 2.05 / 1.40 ns | 3.00 / 1.90 / 1.27 ns | 3.00 / 1.90 / 1.27 ns | 2.98 / 1.88 / 1.26 ns | 2.92 / 1.85 / 1.26 ns | 3.25 / 2.03 / 1.35 ns | 3.29 / 2.07 / 1.41 ns | r41 |
+| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | hold 0.265 ns at fast, at `res_data[48]` (0.191 needed) | setup 0.988 ns at `trk_valid` at slow (0.447 needed), hold 0.363 ns at fast (0.189 needed) | setup 0.738 ns at `trk_valid` at slow (0.438 needed), hold 0.367 ns at fast (0.189 needed) | setup 0.656 ns at `trk_valid` at slow (0.487 needed), hold 0.370 ns at fast (0.203 needed) | setup 0.701 ns at `trk_valid` at slow (0.494 needed), hold 0.340 ns at fast (0.211 needed) | r41 |
+| Register paths' ideal-clock margin | 1.2: skew budget plus 0.10 ns, 0.45 ns at slow (spec. 11.4) | n/a | n/a                          | 0.534 ns (r31) | 0.787 ns (r40, which r41 repeats), repaired to 0.55 ns at placement (spec. 12.8) | n/a | n/a | r31, r40 |
+| Size                            | about 42,600 synthesized cells (spec. 1); 1.2: counted at first synthesis (spec. 11.5) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | 44,480 synthesized, 41,631 logic cells, 54,007 placed | 44,627 synthesized, 41,348 logic cells, 55,008 placed | the 1.1 netlist: 44,480 synthesized, 41,631 logic cells, 54,021 placed | counted at first synthesis (spec. 13.7): 45,317 synthesized, 42,440 logic cells, 55,506 placed | counted at first synthesis (spec. 14.11): 49,592 synthesized, 46,484 logic cells, 61,268 placed | r41 |
+| ECO goals                       | ceilings of spec. 10.4 | n/a                            | 118 cells added (174), 31 removed (31), 0 resized, 0 moved, 341 nets rerouted (450) | n/a | n/a | n/a | n/a | r18 |
+| Frozen layout                   | ports, pins, outline, placement, clock tree | n/a         | unchanged but the listed exceptions | n/a (the pins equal 1.1's, `make g150-pin-check`) | n/a | n/a (the pins equal 1.1's, `make lp-pin-check`) | n/a (the pins equal 1.1's, `make mbist-pin-check`) | r41 |
+| Outline                         | 4:1, 52% start (1.2: 53%), at most 2,263,160 um2; 1.3: 2,016,400 um2, 59.6% start, 70% placed, 75% routed | 3008.64 x 752.22 um (2,263,159 um2), 64.1% after routing | the same outline | the same outline, 53.1% start, 65.0% after routing | 2840.00 x 710.00 um (2,016,400 um2, at most 2,016,400), 59.6% start, 69.0% placed (at most 70), 72.4% after routing (at most 75) | the 1.0 outline, 53.1% start, 64.4% after routing | the 1.0 outline, 56.6% start, 66.3% placed (at most 67.5), 69.9% after routing (at most 70) | r41 |
+| Sliced register to its site     | 5 um at most        | 0 um for all 872, site list reproduced | 0 um for all 872 | 0 um for all 872, the same site list | 0 um for all 872, its own site list reproduced | 0 um for all 952, its own site list reproduced | 0 um for all 1,168, its own site list reproduced | r41 |
+| Mutants caught                  | 85% and 70%         | 100% and 85%                      | 100% and 85%                     | 100% and 85% (the 1.1 RTL)       | 100% and 85% (the 1.1 RTL) | 86.7% and 85% (26 of 30, 17 of 20) | 93.3% and 85% (28 of 30, 17 of 20) | r41 |
+| Coverage, lines and branches    | 90%                 | 99.7% and 98.7%                   | 99.7% and 99.6% (patched RTL)    | 99.7% and 99.6%                  | 99.7% and 99.6% | 99.7% and 99.6% (low-power RTL) | 99.77% and 99.68% (1.2 RTL) | r41 |
+| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | 0.121% VDD, 0.103% VSS           | 0.098% VDD, 0.093% VSS | 0.076% VDD, 0.076% VSS | 0.076% VDD, 0.076% VSS | r41 |
+| Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | 45.34 / 55.51 / 68.17 mW | 40.41 / 49.46 / 60.81 mW | 29.10 / 35.46 / 43.60 mW (goal at most 42.4 mW at typical) | 29.95 / 36.49 / 44.83 mW (goal at most 42.4 mW at typical) | r41 |
+| DRC, LVS, antenna               | clean               | clean                             | clean                            | clean                            | clean | clean | clean (release bars, r67) | r41 |
+| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | not signed off: r67 (`--release` on r66's build) passed every check but the record, which needs the recorded run of `make signoff` | r41 to r45; all five levels again r57 to r62 |
 
 Sign-off's power check judges the typical corner, at which the figure is
 recorded in runs/signoff.csv; the slow and fast figures come from the
@@ -452,8 +546,10 @@ thread count of its release build, so that it repeats. It fails if any
 sign-off run or own check fails, after all of them have run. The sign-off
 runs of the three derivative lanes take a lock (`flock`) and run one at a
 time. With six levels it has not been run yet. From the five-level run
-below and the 1.2 level's own stage times (about 95 minutes from
-synthesis to GDS, run r66) it is expected to end after about 4 h 20 min,
+below and the 1.2 level's own stage times (4,970 s from floorplan to GDS
+in runs r65 and r66, as the low-power level's 4,960 s in r57, and 16
+minutes for its release run r67) it is expected to end after about
+4 h 20 min,
 the four locked sign-off runs coming one after another once the builds
 have ended, and the six release runs within about five hours of its
 start. r57 (commit 0a6a48b) ran it through in 211 minutes: the levels
@@ -536,14 +632,15 @@ writes where the tree's insertion and skew come from, at slow and fast
 | `model/`              | bit-exact reference model and case generator (Tcl)    |
 | `tests/cases/`        | test inputs and expected results, written by the model |
 | `constraints/`        | SDC by clock and interface, modes `func` and `shift`, the grade file `grade_150.sdc` |
-| `flow/`               | ORFS synthesis settings of 1.0 and of the grade, the compact's and the low-power block's flow settings (`compact.mk`, `lp.mk`), and the project's stages |
+| `flow/`               | ORFS synthesis settings of 1.0 and of the grade, the compact's, the low-power block's and revision 1.2's flow settings (`compact.mk`, `lp.mk`, `mbist.mk`), and the project's stages |
 | `flow/slices.tcl`     | slice placement script of the bank registers          |
-| `signoff/`            | sign-off configurations of the five levels, locked limits, pending list |
+| `signoff/`            | sign-off configurations of the six levels, locked limits, pending list |
 | `design_150.json`     | design description of the 150 MHz grade              |
 | `doc/`                | specification, interface, floorplan, review, verification, integration |
-| `views/`              | committed LEF and Liberty views of 1.0, of 1.1 in `views/1.1/`, of the grade in `views/150/`, of the compact in `views/compact/` and of the low-power block in `views/lp/` |
+| `views/`              | committed LEF and Liberty views of 1.0, of 1.1 in `views/1.1/`, of the grade in `views/150/`, of the compact in `views/compact/`, of the low-power block in `views/lp/` and of revision 1.2 in `views/mbist/` |
 | `eco/`                | revision 1.1: patches, ECO stages, the 1.1 design description |
 | `lp/`                 | low-power implementation: RTL patch, design description |
+| `mbist/`              | revision 1.2: RTL, model, testbench and case patches, design description |
 | `runs/`               | run table, records, sign-off figures and layout picture |
 
 ## State
@@ -551,5 +648,11 @@ writes where the tree's insertion and skew come from, at slow and fast
 Release 1.4 stands at commit 0a6a48b (its build equal to that of
 1f432e2), release 1.3 at commit 9aaa90b, release 1.2 at commit d52ea17,
 release 1.1 at commit 6266a7f and release 1.0 at commit 4395ba6, all five
-signed off (see the release sections). The design review table
-(doc/design_review.rst) gives the state of each finding. signoff/pending is empty.
+signed off (see the release sections). Release 1.5 (revision 1.2, level
+`caulk_zf_mbist`) is built and judged on a development build but not
+signed off: its release run, `make signoff` of all six levels from a
+clean checkout with the six release runs, has not been made.
+signoff/pending holds its one open row, the recorded run that sign-off's
+record check asks for, which goes when that run records the level. The
+design review table (doc/design_review.rst) gives the state of each
+finding.
