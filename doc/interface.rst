@@ -30,26 +30,26 @@ of the eight histogram SRAMs, started and read over the register port
 the revisions differ, the text says so, and the differences are collected
 in the table below.
 
-==========================  ==================  ===================  =============================
-Item                        Revision 1.0        Revision 1.1         Revision 1.2
-==========================  ==================  ===================  =============================
-``ID`` (0x000)              0x435A0100          0x435A0101           0x435A0102
-``MIN_COUNT`` (0x006)       not decoded: reads  bits 2:0             as 1.1
+==========================  ==================  ======================  =============================
+Item                        Revision 1.0        Revision 1.1            Revision 1.2
+==========================  ==================  ======================  =============================
+``ID`` (0x000)              0x435A0100          0x435A0101              0x435A0102
+``MIN_COUNT`` (0x006)       not decoded: reads  bits 2:0                as 1.1
                             zero, writes        ``min_count``, RW,
                             ignored             reset 0 by ``rst_n``
-Result word bit 48          reserved, zero      ``accept``           as 1.1
-Result word bits 63:49      reserved, zero      reserved, zero       reserved, zero
-``MBIST_CONTROL`` (0x200)   not decoded         not decoded          bit 0 ``start``, write 1 to
-                                                                     start a self-test, reads zero
-``MBIST_STATUS`` (0x201)    not decoded         not decoded          ``busy``, ``done``, ``pass``,
-                                                                     ``fail`` mask (8.3)
-``MBIST_RESULT_b``          not decoded         not decoded          per bank b: first failing
-(0x210 + 2b)                                                         read and fail count (8.3)
-``MBIST_SYNDROME_b``        not decoded         not decoded          per bank b: failing bits (8.3)
+Result word bit 48          reserved, zero      ``accept``              as 1.1
+Result word bits 63:49      reserved, zero      reserved, zero          reserved, zero
+``MBIST_CONTROL`` (0x200)   not decoded         not decoded             bit 0 ``start``, write 1 to
+                                                                        start a self-test, reads zero
+``MBIST_STATUS`` (0x201)    not decoded         not decoded             ``busy``, ``done``, ``pass``,
+                                                                        ``fail`` mask (8.3)
+``MBIST_RESULT_b``          not decoded         not decoded             per bank b: first failing
+(0x210 + 2b)                                                            read and fail count (8.3)
+``MBIST_SYNDROME_b``        not decoded         not decoded             per bank b: failing bits (8.3)
 (0x211 + 2b)
-``trk_ready``               3.3                 3.3                  also low from a self-test's
-                                                                     start to its end (8.4)
-==========================  ==================  ===================  =============================
+``trk_ready``               3.3                 3.3                     also low from a self-test's
+                                                                        start to its end (8.4)
+==========================  ==================  ======================  =============================
 
 A block of revision 1.2 with no self-test started behaves at every port
 as revision 1.1 in every cycle, apart from the ``ID`` read.
