@@ -222,12 +222,12 @@ Port setup at slow           0.656 ns at           0.701 ns at           0.494 n
 ===========================
 
 Sign-off's full run on r66's build (``signoff run
-signoff/caulk_zf_mbist.toml -j 7``) passed every check that had ended by
-the time this record was written, gate-level simulation, mutants, power,
-IR drop and LVS among them. Its DRC, which at this size runs the kit's
-extra rules on one core each, was still running after 50 minutes, and
-the run had no verdict yet. r67 ran the release bars on the same build
-(``--release``), which leave the extra rules out, in 950 s::
+signoff/caulk_zf_mbist.toml -j 7``) took 3,045 s and passed 30 checks,
+gate-level simulation, mutants, power, IR drop, LVS and the DRC with the
+kit's extra rules among them (the DRC alone 3,035 s, the extra rules
+running on one core each). It failed the record check alone, as r67
+below. r67 ran the release bars on the same build (``--release``), which
+leave the extra rules out, in 950 s::
 
     PASS  gatesim      24 of 24 items passed, 782 s
     PASS  drc          3 of 3 items passed, 852 s

@@ -62,9 +62,10 @@ sg13g2_buf_4. The 1.0 to 1.4 levels keep building as released.
 
 Release 1.5 is not signed off yet. Its level was built and judged on a
 development build (runs r63 to r67): the routed block of run r66 (commit
-aaae976) passed every own check of the level, and sign-off's full run on
-it passed every check that had ended when this was written, the DRC's
-extra rules then still running (runs/mbist_r63_r67.rst). The release
+aaae976) passed every own check of the level, and sign-off's full run
+on it (r66, the DRC with the kit's extra rules) and its run with the
+release bars (r67) passed every check but the record check, which asks
+for the recorded run of `make signoff` (runs/mbist_r63_r67.rst). The release
 itself, one `make signoff` of all six levels from a clean checkout with
 the six release runs on its build, has not been run, so no commit is yet
 named as release 1.5, and the time and memory of a six-level `make
