@@ -60,6 +60,11 @@ clock tree method, the self-test gate cloned per zone with the centre
 split in two halves, and the routed ECO stage's buffers at least
 sg13g2_buf_4. The 1.0 to 1.4 levels keep building as released.
 
+The func workload takes 36.49 mW at typical against the goal of 42.4 mW
+and the low-power block's 35.46 mW (29.95 mW at slow, 44.83 mW at fast,
+run r66). The macros' share is unchanged, and 0.80 mW of the difference
+lies in the clock tree (specification 14.14).
+
 Release 1.5 is not signed off yet. Its level was built and judged on a
 development build (runs r63 to r67): the routed block of run r66 (commit
 aaae976) passed every own check of the level, and sign-off's full run
@@ -109,6 +114,8 @@ Open in 1.5:
   the routed block fills 69.9% of the core against the ceiling of 70%;
   its `clk` skew at slow, 0.381 ns against 0.39 ns, is the figure closest
   to its budget (run r66);
+- the power lies 1.03 mW above the low-power block's, against the plan's
+  expectation of 0.5 mW, mostly in the clock tree's trim buffers;
 - the mean `clk` arrival is 0.26, 0.16 and 0.11 ns later than 1.0's at
   slow, typical and fast (0.05, 0.03 and 0.03 ns later than the
   low-power block's), so the chip's balance must be set for it;
