@@ -518,10 +518,11 @@ them it runs `signoff run signoff/caulk_zf.toml --only
 lock,design,bench,coverage,mutants`, the same for revision 1.1
 (`signoff/caulk_zf_eco.toml`), and the lock and design checks of the
 grade and of the compact. It prints each lane's log and fails if any step
-failed. It took 25.7 minutes with an empty HOME on a clean clone of
-commit a616949, beside the routed ECO stage of revision 1.2 on 7 threads
-(16.3 minutes for four flow lanes on commit 585afb7, beside the same
-stage of the low-power block).
+failed. It took 15.4 minutes with an empty HOME on a clean clone of
+commit 318a82c on an otherwise idle machine, and 25.7 minutes on commit
+a616949 beside the routed ECO stage of revision 1.2 on 7 threads (16.3
+minutes for four flow lanes on commit 585afb7, beside the same stage of
+the low-power block).
 
 The sign-off build is:
 
