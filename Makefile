@@ -99,7 +99,7 @@ SYNTH_CONFIG := flow/config.mk
 SYNTH_FILES  := flow/config.mk
 SYNTH_RTL     = $(addprefix $(LEVEL_BUILD)/src/,$(MBIST_RTL))
 GRADE_SDC    :=
-GRADE_CHECKS := pin-check count-check
+GRADE_CHECKS := pin-check count-check reset-check
 LEVEL_SETTINGS := flow/mbist.mk
 include $(LEVEL_SETTINGS)
 export REVISION  := 1.2
@@ -373,8 +373,9 @@ check-targets: $(PNR)/3_place.odb
 # revision 1.2 through placement run in five lanes beside the testbench
 # checks, each into a log of its own, which is printed when all have
 # ended. The low-power and 1.2 lanes also run their level's lock, design,
-# testbench and mutant checks. The patched sources are written first, so
-# that no two lanes write them at once.
+# testbench and mutant checks, and the 1.2 lane the reset capture check on
+# its placed block. The patched sources are written first, so that no two
+# lanes write them at once.
 CI_LOGS := $(BUILD)/ci
 
 ci:
@@ -405,6 +406,7 @@ ci:
 	    $(MAKE) --no-print-directory mbist-place || status=1; \
 	    signoff run signoff/caulk_zf_mbist.toml --early $(BUILD)/mbist/pnr/3_place.odb || status=1; \
 	    $(MAKE) --no-print-directory mbist-check-targets || status=1; \
+	    $(MAKE) --no-print-directory mbist-reset-check RESET_ODB=$(BUILD)/mbist/pnr/3_place.odb || status=1; \
 	    signoff run signoff/caulk_zf_mbist.toml --only lock,design,bench,mutants -j 4 || status=1; \
 	    exit $$status' > $(CI_LOGS)/caulk_zf_mbist.log 2>&1 & selftest=$$!; \
 	status=0; \
@@ -421,7 +423,7 @@ ci:
 	    echo "== flow of $$level through placement"; cat $(CI_LOGS)/$$level.log; \
 	done; \
 	for level in caulk_zf caulk_zf_150 caulk_zf_compact caulk_zf_lp caulk_zf_mbist; do \
-	    echo "== $$level"; grep -a -E "^(PASS|FAIL|ERROR|SIGNOFF|check_targets)" $(CI_LOGS)/$$level.log; \
+	    echo "== $$level"; grep -a -E "^(PASS|FAIL|ERROR|SIGNOFF|check_targets|reset_capture:)" $(CI_LOGS)/$$level.log; \
 	done; \
 	exit $$status
 
@@ -690,7 +692,7 @@ count-check: $(SIM_ODB) $(ECO_SRC)/applied
 FINAL_ODB := $(PNR)/6_final.odb
 CHECKS    := $(LEVEL_BUILD)/checks
 
-.PHONY: slice-check clock-check final-targets checks signoff
+.PHONY: slice-check clock-check final-targets reset-check checks signoff
 
 slice-check: $(FINAL_ODB)
 	@mkdir -p $(CHECKS)
@@ -705,6 +707,15 @@ final-targets: $(FINAL_ODB)
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(FINAL_ODB) UTILIZATION_TARGET=$(UTILIZATION) $(OPENROAD) -log $(CHECKS)/final_targets.log \
 	    flow/check_targets.tcl
+
+# A register that the other domain's reset clears may feed one register
+# at most, so that its asynchronous fall is taken once (revision 1.2).
+RESET_ODB ?= $(FINAL_ODB)
+
+reset-check: $(RESET_ODB)
+	@mkdir -p $(CHECKS)
+	RESET_DB=$(RESET_ODB) RESET_REPORT=$(CHECKS)/reset_capture.txt $(OPENROAD) -log $(CHECKS)/reset_capture.log \
+	    tests/crossings/reset_capture.tcl
 
 # Every check runs, and the target fails at the end if one failed. LEVEL
 # eco runs them on the 1.1 block: its database, its chains and the 1.0

@@ -18,8 +18,9 @@ set_output_delay {*}$cfg_clk_edge -min 0.0  $cfg_outputs
 set cfg_registers [all_registers -clock cfg_clk]
 set clk_registers [all_registers -clock clk]
 
-# The layer table's clock gates take their enable straight from the held
-# address, so their gating checks are crossing endpoints as well.
+# Clock gates are endpoints as well, so that a held word that reached a
+# gate's enable would keep the bound. The layer table's gates take a
+# registered word select on clk, so no cfg_clk register reaches one.
 set clk_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set clk_endpoints [concat $clk_registers $clk_gates]
 

@@ -62,9 +62,9 @@
     "plusargs": [
       "+test=workload",
       "+test=lone +mbist=idle",
-      "+test=backpressure +mbist=flight",
-      "+test=registers +mbist=registers",
-      "+test=resets +mbist=resets",
+      "+test=backpressure +mbist=flight,pause",
+      "+test=registers +mbist=ratio,registers",
+      "+test=resets +mbist=resets,capture",
       "+test=resets +seed=2 +mbist=cut",
       "+test=reset_sweep +mbist=faults +part=0",
       "+test=malformed +mbist=faults +part=1",

@@ -71,6 +71,7 @@ reason = "in test mode the reset pins drive every zone's clear directly, bypassi
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
+to     = ["*clk_reset_sync*", "*g_reset_zone*", "*cfg_reset_sync*", "*clk_ready_sync*"]
 modes  = ["func"]
 reason = "asserted asynchronously and released through a two-stage synchronizer on each clock"
 
