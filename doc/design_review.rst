@@ -431,7 +431,8 @@ its datasheet, across the self-test's operation, resets, clocks and
 floorplan. Rows M1 to M5 were each shown by a failing case, and the plan
 was changed as the fix column says. Rows M6 to M10 were found in the
 work: M6 while writing the bench, M7 to M9 in the flow and M10 in the
-RTL.
+RTL. Rows M11 and M12 were found after the level's first routed build,
+each shown by a failing case on its RTL.
 
 The findings are given in the table below.
 
@@ -510,6 +511,26 @@ M10   The bank result registers could not be      low       The specification gi
       longer than other reads would change the              and 14.4)
       timing of revision 1.1 at an address
       that 1.1 answers with zero
+M11   A start made while the stream was paused    high      While a start waits, ``trk_ready`` within   bench ``+test=backpressure
+      within a track never began. The cut                   a track follows the flow control with       +mbist=flight,pause``: a start
+      track held its slot, ``CONTROL.enable``               ``CONTROL.enable`` taken as 1, so the       after a pause within a track,
+      0 kept the rest of it out, and the test               track is finished, gives its result and     ``MBIST_STATUS`` read every
+      waited for every slot to be free, so                  the test begins (interface 8.4,             1,000 cycles with a limit;
+      ``MBIST_STATUS`` read busy for good and               specification 14.6)                         RTL and both netlists
+      the sequence of interface 8.1 never
+      ended
+M12   ``rst_n`` reached the register port's       medium    Only ``cfg_ack`` takes that output.         own reset capture check
+      ``cfg_clk`` flip-flops as data. The                   ``cfg_rdata`` loads on the synchronized     (``make mbist-reset-check``) on
+      synchronizer that shows the ``clk``                   acknowledge and the internal request is     the netlist; bench
+      domain out of reset is cleared                        dropped one edge after ``cfg_ack``          ``+test=resets
+      asynchronously by ``rst_n``, and its                  (interface 5.1). The released levels keep   +mbist=resets,capture``: a read
+      output enabled 34 flip-flops (the clear               the hazard, stated in the integration       with ``rst_n`` swept around the
+      of the internal request, ``cfg_ack`` and              notes (section 6)                           edge that takes its
+      ``cfg_rdata``), so a fall near a                                                                  acknowledge
+      ``cfg_clk`` edge could split them: an
+      acknowledge with the request still held,
+      which answers the next request with the
+      held one's result, or a mixed read word
 ====  ==========================================  ========  ==========================================  ==============================
 
 9 State

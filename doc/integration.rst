@@ -150,7 +150,36 @@ extracted capacitance 12% up, fast 12% down, typical nominal.
 After ``rst_n`` the layer table and ``CONTROL`` are zero. Software loads
 the 64 table words, waits for ``STATUS.init_done`` and then sets
 ``CONTROL.enable``. The table should be written only while
-``STATUS.busy`` is 0.
+``STATUS.busy`` is 0. ``busy`` falls only once every track whose header
+has been transferred has left its slot, so the sender must stop at a
+track boundary, or ``CONTROL.enable`` be cleared between tracks, before
+a table write. A pause within a track keeps ``busy`` at 1 for as long as
+it lasts.
+
+In every level before revision 1.2 (1.0, 1.1, the 150 MHz grade, the
+compact derivative and the low-power implementation) the register port
+front end has a reset hazard. Its synchronizer of the ``clk`` domain's
+state is cleared asynchronously by ``rst_n``, and its output enables 34
+flip-flops of ``cfg_clk``: the clear of the internal request, the set of
+``cfg_ack`` and the load of the 32 bits of ``cfg_rdata``. Where ``rst_n``
+falls alone, during a transfer whose internal acknowledge has crossed
+back, within the spread of the delays from that clear to the 34
+flip-flops before the ``cfg_clk`` edge that takes the acknowledge, the
+flip-flops can disagree. The outcomes are the following.
+
+* ``cfg_ack`` rises while the internal request stays high. The next
+  transfer then cannot start. After the reset the ``clk`` side performs
+  the held request again, and its acknowledge answers the requester's
+  next request, so a following write is lost with no sign and a
+  following read returns the first request's data.
+* ``cfg_ack`` rises with only some bits of ``cfg_rdata`` loaded, so the
+  read returns a word mixed from its own data and the previous read's.
+
+The window is a fraction of a ``cfg_clk`` period once per transfer, and
+its width was not measured. It is avoided by asserting ``cfg_rst_n`` no
+later than ``rst_n``, or by asserting ``rst_n`` alone only while
+``cfg_req`` and ``cfg_ack`` are low. Revision 1.2 captures the fall in
+``cfg_ack`` alone (interface specification, section 5.1).
 
 7 Test
 ======
@@ -611,19 +640,22 @@ A test is started and read over the register port (interface section 8).
 The sequence is given below.
 
 1. Write 0x00000001 to ``MBIST_CONTROL`` (0x200).
-2. Wait at least 37.5 us at 137 MHz, or read ``MBIST_STATUS`` (0x201)
-   until ``done`` (bit 1) is 1. The test takes 5,127 ``clk`` cycles once
-   the block is idle. A track in flight or a result that waits at the
-   result port delays its begin, and ``trk_ready`` stays low from the
+2. Read ``MBIST_STATUS`` (0x201) until ``done`` (bit 1) is 1. The test
+   takes 5,127 ``clk`` cycles (37.4 us at 137 MHz) once the block is idle.
+   A track in flight or a result that waits at the result port delays
+   its begin without bound, and ``pass`` reads 0 until the test has
+   ended, so a fixed wait is not enough. ``trk_ready`` stays low from the
    track boundary to the end.
 3. ``pass`` (bit 2) is 1 when every bank passed. ``fail`` (bits 15:8)
    has a bit for each failing bank b, whose ``MBIST_RESULT_b`` (0x210 +
    2b) gives the address, background and March element of the first
    failing read and the number of failing reads, and whose
    ``MBIST_SYNDROME_b`` (0x211 + 2b) gives the failing bits.
-4. The block resumes the function by itself. Every histogram word is zero
-   after the test, as after the initial clear, and ``CONTROL``, the layer
-   table and ``MIN_COUNT`` keep their values.
+4. The block resumes the function by itself, once ``CONTROL.enable`` is
+   1. Every histogram word is zero after the test, as after the initial
+   clear, and ``CONTROL``, the layer table and ``MIN_COUNT`` keep their
+   values. A start made while the stream is paused within a track takes
+   the rest of that track first, with ``enable`` 0.
 
 The result stays readable until the next test begins or ``rst_n``. A
 start during a test is ignored. ``rst_n`` during a test ends it, and the

@@ -48,11 +48,18 @@ Result word bits 63:49      reserved, zero      reserved, zero          reserved
 ``MBIST_SYNDROME_b``        not decoded         not decoded             per bank b: failing bits (8.3)
 (0x211 + 2b)
 ``trk_ready``               3.3                 3.3                     also low from a self-test's
-                                                                        start to its end (8.4)
+                                                                        start to its end; within a
+                                                                        track also high with
+                                                                        ``enable`` 0 (8.4)
 ==========================  ==================  ======================  =============================
 
 A block of revision 1.2 with no self-test started behaves at every port
-as revision 1.1 in every cycle, apart from the ``ID`` read.
+as revision 1.1 in every cycle, apart from the ``ID`` read and one case
+at the register port. There the internal request is dropped one
+``cfg_clk`` edge after ``cfg_ack`` rises (5.1), so a request that follows
+the previous transfer closely can be acknowledged one ``cfg_clk`` cycle
+later than in revision 1.1. The acknowledge's latency varies by a cycle
+with the phase of the two clocks in every revision.
 
 The low-power implementation of revision 1.1 (specification section 13)
 changes nothing that this document gives. Its ports, register map, ``ID``
@@ -139,9 +146,12 @@ The accepted hits of a track are numbered 0 to 7 in arrival order.
 ``trk_ready`` is driven by a flip-flop and is high only when the initial
 memory clear has finished, ``CONTROL.enable`` is 1 and the two-entry input
 buffer has room. A header waits in the buffer until the next slot in turn
-is free, so with four tracks in flight the stream stops between tracks.
+is free, so with four tracks in flight the stream stops once the buffer
+holds the next header and one more beat, which can be within a track.
 Hit beats wait only for room in the queue of eight hits ahead of the
 transform. ``trk_valid`` may go low between any two beats of a track.
+In revision 1.2 a self-test start that waits lets ``trk_ready`` rise with
+``CONTROL.enable`` 0 within a track (8.4).
 
 4 Result stream
 ===============
@@ -176,6 +186,13 @@ with the tracks it holds until every slot is in use, and then
 ``trk_ready`` falls. A new result can follow a taken one after one idle
 cycle.
 
+While the port stalls, one result waits on the port and one fitted
+result waits behind it. The tracks in the other slots are scanned and
+their centroids found, and then wait for the refit. Once results are
+taken again, the first held result follows the taken one after one idle
+cycle, and each further held result follows after 60 idle cycles, the
+time of one refit.
+
 4.3 Accept bit (revision 1.1)
 -----------------------------
 
@@ -206,11 +223,13 @@ at or after ``req`` and at or before ``ack``     either value
 -------------
 
 The register port is a four-phase handshake on ``cfg_clk``. The requester
-raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable.
-The block raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. The
-requester then drops ``cfg_req`` and the block drops ``cfg_ack``. The
-requester may hold ``cfg_req`` high after ``cfg_ack`` for any time.
-Addresses count 32-bit registers.
+raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable,
+and holds them stable while ``cfg_req`` is high. The block raises
+``cfg_ack``, with ``cfg_rdata`` valid for a read. The requester then drops
+``cfg_req`` and the block drops ``cfg_ack``. The requester may hold
+``cfg_req`` high after ``cfg_ack`` for any time. Addresses count 32-bit
+registers. ``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are both
+low.
 
 The front end registers the request and passes it to ``clk`` with its own
 four-phase handshake through a two-stage synchronizer in each direction.
@@ -218,13 +237,22 @@ Address, write data and read data cross as held words that have no reset,
 qualified by the synchronized handshake. The ``clk`` side copies the
 request words in the cycle after the request is synchronized, makes the
 access from the copy one cycle later and raises the internal acknowledge
-two cycles after the access, once the layer table has taken its part. The internal request is dropped
-as soon as its acknowledge has crossed back, so a reset of ``clk`` after
-``cfg_ack`` cannot start the transfer again. The front end starts a new
-transfer only when the internal acknowledge is low. It takes an internal
-acknowledge only while a second synchronizer on ``cfg_clk``, cleared
-asynchronously by ``rst_n``, shows the ``clk`` domain out of reset. A
-transfer takes about 6 ``clk`` and 6 ``cfg_clk`` cycles.
+two cycles after the access, once the layer table has taken its part.
+The front end starts a new transfer only when the internal acknowledge is
+low. It takes an internal acknowledge only while a second synchronizer on
+``cfg_clk``, cleared asynchronously by ``rst_n``, shows the ``clk`` domain
+out of reset. A transfer takes about 6 ``clk`` and 6 ``cfg_clk`` cycles.
+
+In revisions 1.0 and 1.1 the internal request is dropped, ``cfg_ack`` is
+raised and ``cfg_rdata`` is loaded on the ``cfg_clk`` edge on which the
+internal acknowledge is taken. In revision 1.2 only ``cfg_ack`` takes the
+second synchronizer's output, so that its asynchronous fall under
+``rst_n`` is captured once (6.2). ``cfg_rdata`` loads while the
+synchronized acknowledge is high and ``cfg_ack`` low, and the internal
+request is dropped on the ``cfg_clk`` edge after ``cfg_ack`` rises. In
+every revision the internal request is dropped before ``cfg_ack`` can
+fall, so a reset of ``clk`` after ``cfg_ack`` cannot start the transfer
+again.
 
 5.2 Register map
 ----------------
@@ -241,7 +269,7 @@ Address    Name                  Type  Reset       Function
 0x001      ``CONTROL``           RW    0           bit 0 ``enable``, bit 1 ``clear``
 0x002      ``STATUS``            RO    0           bit 0 ``init_done``, bit 1 ``busy``,
                                                    bits 7:4 ``slot_busy``
-0x003      ``TRACK_COUNT``       RO    0           headers accepted
+0x003      ``TRACK_COUNT``       RO    0           headers taken into a slot
 0x004      ``RESULT_COUNT``      RO    0           results transferred
 0x005      ``DROP_COUNT``        RO    0           hits dropped
 0x006      ``MIN_COUNT``         RW    0           revision 1.1: bits 2:0 ``min_count``;
@@ -259,8 +287,11 @@ Address    Name                  Type  Reset       Function
 ``enable`` lets ``trk_ready`` rise. While ``clear`` is 1 the three counters
 are held at zero. The counters are 32 bits and wrap. ``init_done`` is 1
 once the initial memory clear has finished. ``busy`` is 1 while any slot
-is in use or a beat waits in the input buffer. ``slot_busy`` has a bit for
-each slot that is not free. ``min_count`` sets the ``accept`` bit of the
+is in use or a beat waits in the input buffer. A slot is in use from the
+edge on which its header is taken until its result has been transferred,
+so ``busy`` falls only once every track whose header has been transferred
+has left its slot. ``slot_busy`` has a bit for each slot that is not
+free. ``min_count`` sets the ``accept`` bit of the
 results (4.3). It has its own address, so that the ``CONTROL`` writes that
 pause the stream or clear the counters leave it unchanged. Unused bits of
 the listed registers read as zero. A read returns the register as it stands on the ``clk`` edge on
@@ -269,8 +300,11 @@ which the request is performed.
 5.3 Layer table writes
 ----------------------
 
-The layer table should be written while ``STATUS.busy`` is 0. A write
-takes effect on the ``clk`` edge on which it is performed. A hit whose
+The layer table should be written while ``STATUS.busy`` is 0. To get
+there, the sender stops at a track boundary, or ``CONTROL.enable`` is
+cleared between tracks, and ``busy`` falls once the tracks in flight have
+left. A pause within a track keeps ``busy`` at 1 for as long as it lasts.
+A write takes effect on the ``clk`` edge on which it is performed. A hit whose
 transform ends before that edge uses the old constants, and a hit whose
 transform starts after it uses the new ones. A hit whose transform spans
 the edge may use old and new constants in any mix. The track still gives
@@ -284,7 +318,10 @@ exactly one result with its own ID, and later tracks are not affected.
 
 The minimum reset lengths are given in the table below. Each length covers
 the asynchronous clear of every register of its domain and the
-synchronizer of the other side's handshake.
+synchronizer of the other side's handshake. ``cfg_rst_n`` clears the
+internal request, and the ``clk`` side must see it low on its two-stage
+synchronizer, so its length is given in both clocks and holds at any
+ratio of the two.
 
 =============  ==========================  ====================================
 Reset          Minimum length              Clears
@@ -293,8 +330,8 @@ Reset          Minimum length              Clears
                                            the layer table, the control and
                                            status registers and the clk side
                                            of the register port handshake
-``cfg_rst_n``  8 ``cfg_clk`` cycles        the register port front end and
-                                           ``cfg_ack``
+``cfg_rst_n``  8 ``cfg_clk`` cycles and    the register port front end and
+               3 ``clk`` cycles            ``cfg_ack``
 =============  ==========================  ====================================
 
 6.2 Reset of one domain alone
@@ -307,9 +344,11 @@ Reset          Minimum length              Clears
 * The 2D finder must be reset with ``rst_n``. The first beat offered after
   the reset is taken as a header. A beat of a track that was cut by the
   reset must not be offered again.
-* After release the memories are cleared (256 cycles). ``trk_ready`` stays
-  low until the clear has finished and ``CONTROL.enable`` has been set
-  again. The layer table and ``CONTROL`` are zero after the reset and must
+* After release the memories are cleared. ``STATUS.init_done`` is set on
+  the 266th rising edge of ``clk`` after ``rst_n`` rises, and ``trk_ready``
+  can rise on the 267th, one edge later where ``rst_n`` rises within the
+  setup window of the reset synchronizer. ``trk_ready`` stays low until the
+  clear has finished and ``CONTROL.enable`` has been set again. The layer table and ``CONTROL`` are zero after the reset and must
   be loaded again. In revision 1.1 ``MIN_COUNT`` is zero after the reset
   too.
 * A register request that has not been acknowledged is held and performed
@@ -318,7 +357,9 @@ Reset          Minimum length              Clears
   acknowledge had not yet crossed back. No acknowledge rises while
   ``rst_n`` is asserted. An acknowledge that was already
   given stays high until ``cfg_req`` falls. ``cfg_ack`` is never withdrawn
-  by ``rst_n``.
+  by ``rst_n``. Revisions 1.0 and 1.1 keep these rules except where
+  ``rst_n`` falls within the setup window of the ``cfg_clk`` edge that
+  takes the internal acknowledge (integration notes, section 6).
 * In revision 1.2 a self-test that waits or runs ends (8.5).
 
 ``cfg_rst_n`` alone (``rst_n`` high):
@@ -354,7 +395,9 @@ Counter read while the counter counts         the value on the ``clk`` edge on w
 ``CONTROL.enable`` cleared within a track     the stream stops between two beats and
                                               resumes with the next beat when
                                               ``enable`` is set again; beats already
-                                              in the buffer are processed
+                                              in the buffer are processed; revision
+                                              1.2: a self-test start takes the rest
+                                              of the track first (8.4)
 Reset against a register transfer             as 6.2
 ``rst_n`` within a track                      the track is lost and gives no result;
                                               the next beat offered must be a header
@@ -410,7 +453,9 @@ The normal sequence is given below.
    ``MBIST_RESULT_b`` and ``MBIST_SYNDROME_b`` of each bank b whose bit
    is set in ``fail``.
 4. Set ``CONTROL.enable`` again if it was cleared. The track input reopens
-   by itself at the end of the test.
+   by itself at the end of the test. A start made while ``enable`` is 0
+   within a track takes the rest of that track first (8.4), so the
+   sequence ends without ``enable`` being set.
 
 8.2 Operations
 --------------
@@ -487,9 +532,10 @@ performed, the edge on which a written register would take its value.
   closes at the next track boundary. The stream is at a boundary when
   every header transferred has been followed by its last beat. From edge
   W+2 on, ``trk_ready`` is low after every edge at which the stream is at
-  a boundary, the beat transferred on that edge counted. A track whose
-  header has been transferred is therefore taken whole, and ``trk_ready``
-  falls on the edge that transfers its last beat.
+  a boundary, the beat transferred on that edge counted. Within a track it
+  follows 3.3 with ``CONTROL.enable`` taken as 1, so a track whose header
+  has been transferred is taken whole even when ``enable`` is 0, and
+  ``trk_ready`` falls on the edge that transfers its last beat.
 * The test begins on the first edge B, at W+3 or later, with ``trk_ready``
   low, the input buffer empty, the initial memory clear ended, every slot
   free and ``res_valid`` low in the cycle before it. Tracks in flight
@@ -529,7 +575,8 @@ A start write cut by              the request is performed again once both reset
 acknowledge, with ``cfg_req``     waits or runs; otherwise a second test runs, closing the
 still high after the reset        track input again, and its result stands
 ``test_mode`` 1                   the macros' test mode is held off; no test operation
-                                  reaches a macro
+                                  reaches a macro; ``test_mode`` must be 0 while a test
+                                  waits or runs, otherwise the result is free
 ================================  ===========================================================
 
 ``MBIST_CONTROL.start`` is the one register bit with a side effect, so

@@ -48,6 +48,11 @@ layer table) together with the scan flip-flops that the library gives
 every register. The outline is the one declared at RTL freeze (3,008.64 x
 752.22 um, 52.7% starting utilization).
 
+The track interval is the mean spacing of the results over a stream of
+eight-hit tracks. A track whose histogram is empty skips the refit and
+leaves early, so a single spacing after such a result can be longer than
+the mean.
+
 2 Clocks, resets and modes
 ==========================
 
@@ -292,7 +297,8 @@ and votes wait while it runs.
 Each vote lane read-modify-writes one word of its bank per cycle. A
 candidate votes in 32 columns, which is 32/``LANES`` cycles in each bank.
 The bank time for a track of eight hits (16 candidates) is given in the
-table below.
+table below. It sets the track interval, the mean spacing of the results
+over a stream of such tracks (section 1).
 
 ==============================================  ==========  ==========
 Phase                                           8 lanes     4 lanes
@@ -305,19 +311,23 @@ Target (128 + 16 x 32/``LANES``)                192         256
 ==============================================  ==========  ==========
 
 The latency of a lone track, from the transfer of its last hit to
-``res_valid``, is budgeted in the table below.
+``res_valid``, is given in the table below. Each step ends on the ``clk``
+edge that its row names. The steps were traced on the RTL at both lane
+counts (run r68), and their totals are the latency that the testbench
+measures.
 
 ===============================================  ==========  ==========
-Step                                             8 lanes     4 lanes
+Step, to the edge of                             8 lanes     4 lanes
 ===============================================  ==========  ==========
-Remaining transforms and votes                   72          136
-Drain and scan start                             6           6
-Scan and gather pipeline                         70          70
-Centroid                                         8           8
+Remaining transforms and votes, last vote        78          142
+Drain and scan start, first scan read            5           5
+Scan and gather pipeline, peak to the centroid   69          69
+Centroid, centroid to the refit                  8           8
 Residuals, selection, sums                       20          20
 Numerators and divisions                         37          37
-Output                                           2           2
-Total, against 288                               215         279
+Range check and result word                      2           2
+Output, ``res_valid``                            1           1
+Total, against 288                               220         284
 ===============================================  ==========  ==========
 
 7 Configuration
@@ -1786,7 +1796,12 @@ case patches of the same folder. The 1.0 sources and the 1.1 and 1.4
 patches stay as they are. The block is built at 137 MHz in the 1.0
 outline with revision 1.1's pins and supply stripes, so a chip takes it in
 1.1's slot. With no test started, every port behaves as revision 1.1's in
-every cycle, and only the ``ID`` read differs.
+every cycle, apart from the ``ID`` read and one case at the register
+port. The front end drops its internal request one ``cfg_clk`` edge after
+``cfg_ack`` rises, so that only ``cfg_ack`` captures the asynchronous
+fall of ``rst_n`` (interface section 5.1), and a request that follows the
+previous transfer closely can be acknowledged one ``cfg_clk`` cycle later
+than in 1.1.
 
 14.1 Targets
 ------------
@@ -1970,7 +1985,10 @@ given below, and the edges in interface section 8.4.
 
 * A start closes the track input at a track boundary. A track whose
   header has been transferred is taken whole, and ``trk_ready`` then stays
-  low until the test ends.
+  low until the test ends. While the start waits, ``trk_ready`` within a
+  track follows the flow control with ``CONTROL.enable`` taken as 1, so a
+  track cut by clearing ``enable`` is finished and gives its result, and
+  the test can begin without ``enable`` being set again.
 * The test begins when the initial clear has ended, every slot is free,
   the input buffer is empty and no result waits at the result port.
   Tracks in flight finish and leave as usual. A start during the initial

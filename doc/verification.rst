@@ -669,7 +669,7 @@ at the edge before, on or after an edge on which ``A_BIST_EN`` or
 
 Sign-off allows twelve runs, and every run of revision 1.1 stays, so each
 self-test case runs after the 1.1 test of one run, selected by an added
-plusarg. The ``workload`` run stays revision 1.1's alone, since the power
+plusarg that names one case or several in order. The ``workload`` run stays revision 1.1's alone, since the power
 check and the count check take its activity. The runs are given in the
 table below.
 
@@ -684,14 +684,26 @@ Run                                             Self-test cases after the 1.1 te
                                                 passing and every word zero; the histogram cells of the
                                                 lone tracks against the model; a start while the test
                                                 runs
-``+test=backpressure +mbist=flight``            a start with tracks in flight and a result waiting; a
-                                                start while a test waits; ``rst_n`` while the start waits
-``+test=registers +mbist=registers``            the revision 1.2 register map; every bank's result
-                                                registers read during and after a test; other registers
-                                                during a test; test mode
-``+test=resets +mbist=resets``                  ``rst_n`` alone in mid-test at its minimum length of 8
+``+test=backpressure +mbist=flight,pause``      a start with tracks in flight and a result waiting; a
+                                                start while a test waits; ``rst_n`` while the start
+                                                waits; a start while the stream is paused within a
+                                                track with ``CONTROL.enable`` 0, ``MBIST_STATUS`` read
+                                                every 1,000 cycles within a limit of 12,000 (M11),
+                                                the track finished with its result, the input closed
+                                                after the test until ``enable`` is set
+``+test=registers +mbist=ratio,registers``      register transfers back to back with ``clk`` at 30,
+                                                34.3 and 40 ns against ``cfg_clk`` at 7.3 ns, outside
+                                                the rated clocks, 24 at each ratio, every read and
+                                                write checked; then the revision 1.2 register map;
+                                                every bank's result registers read during and after a
+                                                test; other registers during a test; test mode
+``+test=resets +mbist=resets,capture``          ``rst_n`` alone in mid-test at its minimum length of 8
                                                 cycles, then the workload (M2); a start during the
-                                                initial clear; ``cfg_rst_n`` alone in mid-test
+                                                initial clear; ``cfg_rst_n`` alone in mid-test;
+                                                ``rst_n`` alone swept in 1.1 ns steps around the
+                                                ``cfg_clk`` edge that takes a read's acknowledge, each
+                                                read giving one of the two outcomes of interface 6.2,
+                                                then a write and reads (M12)
 ``+test=resets +seed=2 +mbist=cut``             a start write cut by ``cfg_rst_n`` before its
                                                 acknowledge with ``cfg_req`` still high after the reset
                                                 (M5): repeated while the first test runs and ignored;
@@ -749,7 +761,8 @@ the mutant equivalent and replaced it.
 
 Sign-off's checks of level ``caulk_zf_mbist`` on the 1.2 RTL (``--only
 design,bench,coverage,mutants``, commit 1c1b89b) gave the figures in the
-table below.
+table below. The mends of M11 and M12 and their cases (run r68) left
+them unchanged but for the mutants, as the text below gives.
 
 ==================  ===================================================================
 Check               Result
@@ -770,6 +783,16 @@ against the model, and the mutant is caught by ``+test=lone +mbist=idle``.
 The other five are survivors 13, 20, 100, 101 and 102 of the low-power
 release, whose reasons in section 11.3 still hold: no legal input shows
 them at the ports.
+
+The front end's mend (M12) drops the internal request one ``cfg_clk``
+edge later, so the mutant that starts a transfer without the
+synchronized acknowledge being low (102 in the draw on the mended RTL,
+100 of the low-power release) can start a closely following transfer one
+edge earlier at the rated clocks. With ``clk`` much slower than
+``cfg_clk`` it acknowledges the next request at once with the previous
+read's data. The ``ratio`` case runs that ratio and catches it, so the
+check now gives 28 of 30 and 18 of 20 (run r68), with survivors 16, 24,
+103 and 105, the low-power release's 13, 20, 101 and 102.
 
 Sign-off's full run on the routed block of run r66 (commit aaae976)
 passed the gate-level check: all twelve runs, fault cases included, on
@@ -806,3 +829,33 @@ Low-power RTL run at level ``mbist``     ``gate self_test (mbist.test_gate) is n
 
 On r63's placed database, before the clock tree, the netlist run failed
 on the clone rows alone, since the clones do not yet exist there.
+
+12.6 Reset capture check
+------------------------
+
+A zero-delay simulation cannot show how the asynchronous fall of a reset
+is taken, and sign-off's crossing check does not judge reset-domain
+crossings. Its ``reset`` entry of level ``caulk_zf_mbist`` names the
+reset synchronizers' own clears (``to``), and it passed on the netlist
+before the front end's mend as after it (run r68). The own check ``make
+mbist-reset-check`` (``tests/crossings/reset_capture.tcl``) stands in. It
+reads a database of the level and finds every register that a reset pin
+clears through buffers alone and whose clock comes from the other
+domain's clock pin. The output of such registers may reach the data or
+gate-enable pin of one register at most, outside their own chain, and
+neither reset pin may reach a data pin through logic. Scan data and scan
+enable pins are left out, as in mode ``func``. The check runs in ``make
+mbist-checks`` on the final database and in the CI lane of revision 1.2
+on the placed one. Its results are given in the table below.
+
+=====================================  ==========================================================
+Netlist                                Result
+=====================================  ==========================================================
+1.2 before the mend (scan stage)       fails: ``clk_ready_sync`` taken by 34 registers
+                                       (``cfg_ack``, ``port_req`` and 32 of ``cfg_rdata``)
+1.2 after the mend (scan stage)        passes: taken by ``cfg_ack`` alone
+=====================================  ==========================================================
+
+The released levels share the front end of the netlist before the mend,
+and the check is not run for them.
+

@@ -389,7 +389,19 @@ Open in 1.0:
 - no pattern generation or fault simulation was run for the scan chains
   (doc/integration.rst section 7);
 - the kit's extra DRC rules are left out by the release run at this size;
-  r13 and r18 ran them on the same layouts and they passed.
+  r13 and r18 ran them on the same layouts and they passed;
+- a reset hazard of the register port front end, shared by every level
+  before revision 1.2: where `rst_n` falls alone during a register
+  transfer, within the spread of the delays from the clear of the front
+  end's `clk_ready` synchronizer to its 34 flip-flops before the
+  `cfg_clk` edge that takes the internal acknowledge, `cfg_ack` can rise
+  with the internal request still held, so that the next request is
+  answered with this one's result (a following write is lost with no
+  sign, a following read returns this one's data), or a read can return
+  a word mixed from its own data and the previous read's. The window's
+  width was not measured. Asserting `cfg_rst_n` no later than `rst_n`,
+  or `rst_n` alone only while `cfg_req` and `cfg_ack` are low, avoids it
+  (integration notes section 6).
 
 ## Hand-off
 
@@ -491,6 +503,17 @@ PDK (`$PDK_ROOT/ihp-sg13g2`). Sign-off is the installed command
 (revision 1.2) with those in `signoff/caulk_zf_mbist.limits.toml`. Only its verdict SIGNOFF PASS
 counts as signed off. The ECO patches are applied with `patch`.
 
+Sign-off's crossing check does not judge reset-domain crossings, as its
+own description says, so it cannot see a reset of one domain taken as
+data by the other domain's registers. At level `caulk_zf_mbist` its
+`reset` entry names the reset synchronizers' own clears, and it passed
+on the register port front end before the mend of revision 1.2, which
+took the asynchronous fall of `rst_n` in 34 flip-flops (run r68). The
+project's own reset capture check (`make mbist-reset-check`,
+doc/verification.rst section 12.6) stands in for that part: it fails on
+that front end and passes on the mended one. No pending row is kept for
+it, since nothing fails under the crossing check.
+
 ## Build and test
 
 The test command, which CI runs through `.ci/run`, is:
@@ -512,7 +535,8 @@ same for the low-power implementation (`make lp-place`, `--early` on
 `build/lp/pnr/3_place.odb`, `make lp-check-targets`), followed by
 `signoff run signoff/caulk_zf_lp.toml --only lock,design,bench,mutants`;
 and the same for revision 1.2 (`make mbist-place`, `--early` on
-`build/mbist/pnr/3_place.odb`, `make mbist-check-targets`, `signoff run
+`build/mbist/pnr/3_place.odb`, `make mbist-check-targets`, the reset
+capture check on the placed database, `signoff run
 signoff/caulk_zf_mbist.toml --only lock,design,bench,mutants`). Beside
 them it runs `signoff run signoff/caulk_zf.toml --only
 lock,design,bench,coverage,mutants`, the same for revision 1.1
