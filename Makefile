@@ -116,6 +116,7 @@ SLICE_REFERENCE := tests/slices/mbist_slice_sites.txt
 # buffers that the routed ECO stage inserts take at least sg13g2_buf_4
 # (flow/eco.tcl)
 export ECO_FANOUT_CELL := sg13g2_buf_4
+export ECO_BRANCH_TRIM := 1
 else
 $(error DERIVATIVE is empty, 150, compact, lp or mbist, not $(DERIVATIVE))
 endif

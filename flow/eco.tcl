@@ -221,6 +221,224 @@ if {$tap_balance} {
     puts "eco: tap balance, $tap_buffers buffers"
 }
 
+# ------------------------------------------------------------------------------
+# Branch trim
+# ------------------------------------------------------------------------------
+
+# Within a zone the tree is also balanced on placement estimates. On
+# revision 1.2's routed wires (run r69) the five leaves of one slot word's
+# gate came 0.05 to 0.09 ns after every other sink at slow, bank 3's macro
+# pins 2 ps over the fast budget and one leaf of the self-test gate 0.03 ns
+# before the rest, so the skew was 0.451 / 0.172 ns against 0.39 / 0.17 ns.
+# A level that sets ECO_BRANCH_TRIM (revision 1.2) takes each leaf outside
+# the window that holds the most sinks, 0.02 / 0.01 ns inside the budget,
+# back into it: a late leaf loses the nearest trim buffer above it, and an
+# early leaf gains one sg13g2_buf_2 ahead of its driver, where the other
+# sinks that the change moves stay inside.
+if {[info exists ::env(ECO_BRANCH_TRIM)] && $::env(ECO_BRANCH_TRIM) ne ""} {
+    if {!$tap_balance} {
+        utl::error FLW 84 "branch trim: the level does not balance its taps"
+    }
+    set by_name [clock_arrivals clk]
+    set trim_budget [dict create slow 0.37e-9 fast 0.16e-9]
+    set trim_step   [dict create slow 120e-12 fast 50e-12]
+
+    proc trim_window {by_name corner width} {
+        set times [lsort -real [lmap {name corners} $by_name {dict get $corners $corner}]]
+        set best 0
+        set best_low [lindex $times 0]
+        set last 0
+        for {set first 0} {$first < [llength $times]} {incr first} {
+            set low [lindex $times $first]
+            while {$last < [llength $times] && [lindex $times $last] <= $low + $width} {
+                incr last
+            }
+            if {$last - $first > $best} {
+                set best [expr {$last - $first}]
+                set best_low $low
+            }
+        }
+        return [list $best_low [expr {$best_low + $width}] [expr {[llength $times] - $best}]]
+    }
+
+    proc trim_range {by_name sinks corner} {
+        set values {}
+        foreach sink $sinks {
+            if {[dict exists $by_name $sink $corner]} {
+                lappend values [dict get $by_name $sink $corner]
+            }
+        }
+        if {[llength $values] == 0} {
+            return {}
+        }
+        return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+
+    proc trim_pin_arrival {name corner} {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            utl::error FLW 85 "branch trim: no pin $name"
+        }
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        return [dict get $times clk $corner]
+    }
+
+    set window [dict create]
+    foreach corner {slow fast} {
+        lassign [trim_window $by_name $corner [dict get $trim_budget $corner]] low high outside
+        dict set window $corner [list $low $high]
+        puts [format "eco: trim window %s %.3f to %.3f ns, %d sinks outside" $corner \
+            [expr {$low * 1e9}] [expr {$high * 1e9}] $outside]
+    }
+
+    # leaf drivers: clock buffers whose output reaches a sink directly
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set direct 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+                set direct 1
+            }
+        }
+        if {$driver ne "" && $direct && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            lappend leaves $driver
+        }
+    }
+
+    set removed 0
+    set added 0
+    foreach leaf $leaves {
+        set sinks [clock_sinks_below [[$leaf findITerm X] getNet]]
+        set late 0
+        set early 0
+        foreach corner {slow fast} {
+            set range [trim_range $by_name $sinks $corner]
+            if {$range eq {}} {
+                continue
+            }
+            lassign $range minimum maximum
+            lassign [dict get $window $corner] low high
+            if {$maximum > $high} {
+                set late 1
+            }
+            if {$minimum < $low} {
+                set early 1
+            }
+        }
+        if {$late == $early} {
+            continue
+        }
+
+        if {$late} {
+            # nearest trim buffer above the leaf
+            set trim ""
+            set net [[$leaf findITerm A] getNet]
+            for {set depth 0} {$depth < 16 && $trim eq ""} {incr depth} {
+                set upper ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set upper [$iterm getInst]
+                    }
+                }
+                if {$upper eq "" || [regexp {^clk_(tap|trunk|split|pair)} [$upper getName]]} {
+                    break
+                }
+                if {[regexp {^clk_(leaf_)?delay_} [$upper getName]]} {
+                    set trim $upper
+                    break
+                }
+                set input [$upper findITerm A]
+                if {$input eq "NULL"} {
+                    set input [$upper findITerm CLK]
+                }
+                if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                    break
+                }
+                set net [$input getNet]
+            }
+            if {$trim eq ""} {
+                puts "eco: trim [$leaf getName] late, no trim buffer above it"
+                continue
+            }
+            set moved_sinks [clock_sinks_below [[$trim findITerm X] getNet]]
+            set fits 1
+            set shift [dict create]
+            foreach corner {slow fast} {
+                set delay [expr {[trim_pin_arrival [$trim getName]/X $corner] - [trim_pin_arrival [$trim getName]/A $corner]}]
+                dict set shift $corner $delay
+                set range [trim_range $by_name $moved_sinks $corner]
+                if {$range ne {} && [lindex $range 0] - $delay < [lindex [dict get $window $corner] 0]} {
+                    set fits 0
+                }
+            }
+            if {!$fits} {
+                puts "eco: trim [$leaf getName] late, [$trim getName] would take its branch out early"
+                continue
+            }
+            set input_net [[$trim findITerm A] getNet]
+            set output_net [[$trim findITerm X] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm getInst] ne $trim} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            puts [format "eco: trim [$leaf getName] late, [$trim getName] removed, %.3f / %.3f ns earlier" \
+                [expr {[dict get $shift slow] * 1e9}] [expr {[dict get $shift fast] * 1e9}]]
+            odb::dbInst_destroy $trim
+            odb::dbNet_destroy $output_net
+            foreach sink $moved_sinks {
+                foreach corner {slow fast} {
+                    if {[dict exists $by_name $sink $corner]} {
+                        dict set by_name $sink $corner [expr {[dict get $by_name $sink $corner] - [dict get $shift $corner]}]
+                    }
+                }
+            }
+            incr removed
+        } else {
+            set fits 1
+            foreach corner {slow fast} {
+                set range [trim_range $by_name $sinks $corner]
+                if {$range ne {} && [lindex $range 1] + [dict get $trim_step $corner] > [lindex [dict get $window $corner] 1]} {
+                    set fits 0
+                }
+            }
+            if {!$fits} {
+                puts "eco: trim [$leaf getName] early, a buffer would take it out late"
+                continue
+            }
+            incr added
+            set pin [$leaf findITerm A]
+            lassign [$leaf getLocation] x y
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_trim_delay_$added]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect [$pin getNet]
+            set net [odb::dbNet_create $block clk_trim_delay_${added}_out]
+            $net setSigType CLOCK
+            [$buffer findITerm X] connect $net
+            $pin disconnect
+            $pin connect $net
+            puts "eco: trim [$leaf getName] early, clk_trim_delay_$added added"
+            foreach sink $sinks {
+                foreach corner {slow fast} {
+                    if {[dict exists $by_name $sink $corner]} {
+                        dict set by_name $sink $corner [expr {[dict get $by_name $sink $corner] + [dict get $trim_step $corner]}]
+                    }
+                }
+            }
+        }
+    }
+    read_corner_spefs $pnr_dir/5_2_route.spef
+    puts "eco: branch trim, $removed trim buffers removed, $added added"
+}
+
 # Setup by sizing and pin swaps alone, since a new net has no extracted
 # wires here and would be timed on a wire load model.
 if {$worst_setup < 0} {
