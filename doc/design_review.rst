@@ -432,7 +432,8 @@ floorplan. Rows M1 to M5 were each shown by a failing case, and the plan
 was changed as the fix column says. Rows M6 to M10 were found in the
 work: M6 while writing the bench, M7 to M9 in the flow and M10 in the
 RTL. Rows M11 and M12 were found after the level's first routed build,
-each shown by a failing case on its RTL.
+each shown by a failing case on its RTL, and row M13 in the layout of
+their mend.
 
 The findings are given in the table below.
 
@@ -531,6 +532,13 @@ M12   ``rst_n`` reached the register port's       medium    Only ``cfg_ack`` tak
       acknowledge with the request still held,
       which answers the next request with the
       held one's result, or a mixed read word
+M13   The layout of the mended RTL missed 1.0's   medium    The routed ECO stage trims single           own clock check of runs r69
+      skew budgets at slow and fast (0.451 and              branches after the tap balance: a leaf      and r70
+      0.172 ns). The tree's trim, set on                    outside the window of the most sinks loses
+      placement estimates, left one slot                    its nearest trim buffer or gains one
+      word's gate 0.05 to 0.09 ns after every               (specification 14.13)
+      other sink and bank 3's macro pins 2 ps
+      over the fast budget
 ====  ==========================================  ========  ==========================================  ==============================
 
 9 State
@@ -664,17 +672,17 @@ L7    not changed
 L8    not changed
 L9    not changed. Sign-off's power check of r50 gave 4.84 mW less sequential
       power than 1.1's, at the top of the estimate of specification 13.5
-M1    ``+test=lone +mbist=idle`` passes on the 1.2 RTL and both netlists of r66;
+M1    ``+test=lone +mbist=idle`` passes on the 1.2 RTL and both netlists of r70;
       the count check passes with the self-test gate and its clones at zero
       edges and fails with the gate's enable tied to 1
-M2    ``+test=resets +mbist=resets`` passes with the assertion active through
-      the reset, on the RTL and both netlists of r66
+M2    ``+test=resets +mbist=resets,capture`` passes with the assertion active through
+      the reset, on the RTL and both netlists of r70
 M3    r63 at placement: +2.78 ns into the column read-out stage, +3.57 ns to
       the centre stage, +3.82 ns into ``port_rdata`` at slow; sign-off's slack
-      check passes on r66; ``+test=registers +mbist=registers`` reads every
+      check passes on r70; ``+test=registers +mbist=ratio,registers`` reads every
       bank's result registers
 M4    closed in specification 14.9 and integration notes 13.2; the workload
-      run passes on both netlists of r66
+      run passes on both netlists of r70
 M5    ``+test=resets +seed=2 +mbist=cut`` passes on the RTL and both netlists
 M6    not possible as asked; ``+test=range +mbist=heavy`` holds four tracks of
       weight 32, and sign-off proved the centroid mutant equivalent on the 1.2
@@ -682,9 +690,21 @@ M6    not possible as asked; ``+test=range +mbist=heavy`` holds four tracks of
 M7    closed: r64 to r66 built the tree; the low-power level's tree stage
       repeats r57's byte for byte
 M8    closed by specification 14.12: 66.3% after placement (r63), 69.9% after
-      routing (r66), against 67.5% and 70%
+      routing (r66 and r70), against 67.5% and 70%
 M9    closed: 855 trim buffers and a skew of 0.216 / 0.163 ns at the tree in
-      r65; 0.381 / 0.214 / 0.148 ns routed in r66
+      r65; 0.381 / 0.214 / 0.148 ns routed in r66, 0.366 / 0.213 / 0.147 ns in
+      r70 after the branch trim (M13)
 M10   closed in the interface specification; ``+test=registers
-      +mbist=registers`` passes
+      +mbist=ratio,registers`` passes
+M11   ``+test=backpressure +mbist=flight,pause`` fails on the RTL of r66 (busy after
+      12,302 cycles) and passes after the mend, also at 4 lanes in a scratch build
+      (run r68), and on both netlists of r70
+M12   the reset capture check fails on the netlist before the mend (34 capture
+      points) and passes after it (``cfg_ack`` alone); ``+test=resets
+      +mbist=resets,capture`` passes with every read giving one of the two outcomes
+      (run r68) and on both netlists of r70; the check passes on r70's final
+      database; sign-off's crossing check passes on both RTLs' netlists, since it
+      does not judge reset-domain crossings
+M13   closed: skew 0.366 / 0.213 / 0.147 ns in r70 against 0.451 / 0.243 / 0.172 ns
+      in r69
 ====  ==============================================================================

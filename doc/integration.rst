@@ -692,7 +692,7 @@ reads in it on the low-power sources (specification 13.3).
 
 The clock arrivals and skew of the revision 1.2 block are given in the
 table below beside those of release 1.0 (section 4) and the low-power
-block (run r51), from the clock check of run r66 (``make
+block (run r51), from the clock check of run r70 (``make
 mbist-clock-check``).
 
 ==============================  ================  ================  ================
@@ -700,32 +700,32 @@ Figure                          Slow              Typical           Fast
 ==============================  ================  ================  ================
 ``clk`` mean, 1.0               2.83 ns           1.79 ns           1.21 ns
 ``clk`` mean, low-power         3.044 ns          1.920 ns          1.293 ns
-``clk`` mean, revision 1.2      3.094 ns          1.954 ns          1.321 ns
-``clk`` latest, revision 1.2    3.291 ns          2.072 ns          1.406 ns
-``clk`` skew, revision 1.2      0.381 ns          0.214 ns          0.148 ns
-``cfg_clk`` latest, skew        0.509, 0.014 ns   0.316, 0.011 ns   0.208, 0.010 ns
+``clk`` mean, revision 1.2      3.271 ns          2.062 ns          1.389 ns
+``clk`` latest, revision 1.2    3.489 ns          2.181 ns          1.466 ns
+``clk`` skew, revision 1.2      0.366 ns          0.213 ns          0.147 ns
+``cfg_clk`` latest, skew        0.522, 0.023 ns   0.323, 0.015 ns   0.212, 0.010 ns
 ==============================  ================  ================  ================
 
 The skew and latest insertion lie within 1.0's budgets (0.39, 0.25 and
-0.17 ns, 3.85, 2.40 and 1.65 ns), the skew at slow 9 ps inside. The mean
-``clk`` arrival is 0.26, 0.16 and 0.11 ns later than 1.0's and 0.05,
-0.03 and 0.03 ns later than the low-power block's at slow, typical and
+0.17 ns, 3.85, 2.40 and 1.65 ns), the skew at slow 24 ps inside. The mean
+``clk`` arrival is 0.44, 0.27 and 0.18 ns later than 1.0's and 0.23,
+0.14 and 0.10 ns later than the low-power block's at slow, typical and
 fast, so the chip's balance of the block's mean arrival against the
 neighbours' registers (section 4) must be set for revision 1.2 where it
 replaces revision 1.1 or the low-power block. The port budgets of
-section 4 hold: the clock check finds 0.701 ns of setup at ``trk_valid``
-at slow against 0.494 ns, 0.340 ns of hold at ``scan_out[4]`` at fast
-against 0.211 ns, and on ``cfg_clk`` 0.119 ns of hold at ``cfg_addr[4]``
-at fast against 0.031 ns.
+section 4 hold: the clock check finds 0.672 ns of setup at ``trk_valid``
+at slow against 0.523 ns, 0.341 ns of hold at ``res_ready`` at fast
+against 0.220 ns, and on ``cfg_clk`` 0.099 ns of hold at ``cfg_req`` at
+fast against 0.032 ns.
 
 13.4 Scan chains and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The revision 1.2 block holds 8,860 scan flip-flops in 16 chains,
 stitched by location on its own placement: chain 0 of 86 on ``cfg_clk``,
-and on ``clk`` chains 1 and 7 of 584, chain 9 of 586 and the rest of 585
-(run r66, final target check). A load of the longest chain takes 587
-shift cycles, 23.5 us at 25 MHz. The order of the flip-flops is the
+and on ``clk`` chain 1 of 584 and the rest of 585 (run r70, final target
+check). A load of the longest chain takes 586 shift cycles, 23.4 us at
+25 MHz. The order of the flip-flops is the
 block's own, so it needs test patterns of its own. ``test_mode`` holds
 every macro's ``BIST_EN`` low, so scan shift and capture never switch a
 macro's input multiplexer. The self-test's gate stands six times in the
@@ -743,24 +743,25 @@ block. The workload starts no self-test.
 Level           Slow        Typical     Fast        Run
 ==============  ==========  ==========  ==========  =======
 Low-power       29.10 mW    35.46 mW    43.60 mW    r57
-Revision 1.2    29.95 mW    36.49 mW    44.83 mW    r66
+Revision 1.2    30.42 mW    37.07 mW    45.52 mW    r70
 ==============  ==========  ==========  ==========  =======
 
 The macros make the same accesses as in the low-power block (count check
-of run r66), so their power by access count is the low-power block's,
+of run r70), so their power by access count is the low-power block's,
 15.6 mW at typical, against 7.62 mW as sign-off charges them (section
 12.1). The chip's power budget should take the larger figure, 8.0 mW
 more than sign-off's. During a self-test the eight macros make one
 operation in every cycle for 37.4 us, half writes and half reads of the
 first and second backgrounds, and the test's own registers are clocked.
 That mode was not simulated for power. The shift mode's vectorless
-estimate by ``make mbist-power-shift`` is 45.9 mW at typical (39.2 mW for
+estimate by ``make mbist-power-shift`` is 45.8 mW at typical (39.2 mW for
 the low-power block), because scan shift opens every gate, the self-test
 gate among them.
 
-The static IR drop of the revision 1.2 block is 0.076% on VDD and 0.076%
-on VSS at typical (run r66), as for the low-power block, which leaves the
-chip the rest of the 2% per rail as in section 2.
+The static IR drop of the revision 1.2 block is 0.069% on VDD and
+0.079% on VSS at typical (run r70), against 0.076% on each for the
+low-power block, which leaves the chip the rest of the 2% per rail as in
+section 2.
 
 13.6 Views
 ~~~~~~~~~~

@@ -2153,10 +2153,11 @@ that ceiling less the low-power block's growth, 67.5%. It placed at
 The tree keeps the low-power level's method: the groups balanced at slow
 and fast together against 1.0's skew budgets, the smaller leaf cell where
 it fits, the leaf trim window of 0.10 ns and the taps balanced again on
-the routed wires. Three changes serve revision 1.2, each set by the
+the routed wires. Four changes serve revision 1.2, each set by the
 level alone, so the released levels' trees and ECO stages are unchanged
-(each was run on r57's databases of the low-power level and gave the
-same database byte for byte).
+(the first three were run on r57's databases of the low-power level and
+gave the same database byte for byte, and the released levels never
+enter the fourth).
 
 * A macro's ``*_BIST_CLK`` pins join the ``clk`` net of its ``*_CLK``
   pins, so a macro has four clock pins, and no leaf of its bank's slice
@@ -2174,40 +2175,54 @@ same database byte for byte).
   are timed on a wire load model in that session. They take at least
   sg13g2_buf_4, since a sg13g2_buf_1 of r65 drove 0.11 pF at 0.70 ns of
   slew once routed.
+* The routed ECO stage trims single branches after the tap balance
+  (``ECO_BRANCH_TRIM``). A leaf outside the window that holds the most
+  sinks, 0.02 ns inside the budget at slow and 0.01 ns at fast, loses the
+  nearest trim buffer above it when late, or gains one sg13g2_buf_2 ahead
+  of its driver when early, where every sink that the change moves stays
+  inside. The layout of the mended RTL (run r69) routed one slot word's
+  gate 0.05 to 0.09 ns after every other sink at slow and bank 3's macro
+  pins 2 ps over the fast budget, for a skew of 0.451 and 0.172 ns. The
+  trim removed three trim buffers and added one (run r70).
 
 The level's tree and routed block are compared with the low-power
-block's in the run record (runs/mbist_r63_r67.rst). Its skew after
-routing is 0.381, 0.214 and 0.148 ns at slow, typical and fast against
-1.0's budgets of 0.39, 0.25 and 0.17 ns (run r66), the skew at slow being
-the figure closest to its limit.
+block's in the run records (runs/mbist_r63_r67.rst and
+runs/mbist_r69_r70.rst). Its skew after routing is 0.366, 0.213 and
+0.147 ns at slow, typical and fast against 1.0's budgets of 0.39, 0.25 and
+0.17 ns (run r70).
 
 14.14 Power
 -----------
 
-Sign-off's power check on the routed block of run r66 gives 36.49 mW for
+Sign-off's power check on the routed block of run r70 gives 37.07 mW for
 the func workload at typical, against 35.46 mW for the low-power block
 (r57) and the locked goal of 42.4 mW. The split is given in the table
-below.
+below, with the first routed block of revision 1.2 (r66), before the
+mends of M11 and M12.
 
-==================  ==========  ==========  ==========
-Group (mW)          1.4 (r57)   r66         Change
-==================  ==========  ==========  ==========
-Macros              7.62        7.62        0.00
-Sequential          13.72       13.87       +0.15
-Clock               11.25       12.05       +0.80
-Combinational       2.87        2.95        +0.08
-Total               35.46       36.49       +1.03
-==================  ==========  ==========  ==========
+==================  ==========  ==========  ==========  ==========
+Group (mW)          1.4 (r57)   r66         r70         Change
+==================  ==========  ==========  ==========  ==========
+Macros              7.62        7.62        7.62        0.00
+Sequential          13.72       13.87       13.88       +0.16
+Clock               11.25       12.05       12.63       +1.38
+Combinational       2.87        2.95        2.93        +0.06
+Total               35.46       36.49       37.07       +1.61
+==================  ==========  ==========  ==========  ==========
 
-The plan expected the self-test to add its leakage and little more,
-since its gate stays closed in the workload and the BIST pins are
-constant. The macros' figure is unchanged, and the count check finds
-the same accesses as the low-power block. The difference lies in the
-clock tree: the trim after the tree took 855 buffers against 384 in the
-low-power block, the macros' clock pins take two buffers each, and the
+The change column is r70 against 1.4. The plan expected the self-test to
+add its leakage and little more, since its gate stays closed in the
+workload and the BIST pins are constant. The macros' figure is
+unchanged, and the count check finds the same accesses as the low-power
+block. The difference lies in the clock tree: the trim after the tree
+took 876 buffers in r70 (855 in r66) against 384 in the low-power
+block, the macros' clock pins take two buffers each, and the
 ``BIST_EN`` registers and the controller's status registers run on
-``clk``. The slow and fast figures are 29.95 and 44.83 mW (``make
-power-corners LEVEL=caulk_zf_mbist``), against 29.10 and 43.60 mW.
+``clk``. Between r66 and r70 the clock grew by 0.58 mW with the same
+method on a layout that differs by the mends' few cells, and that step
+was not split further. The slow and fast figures of r70 are 30.42 and
+45.52 mW (``make power-corners LEVEL=caulk_zf_mbist``), against 29.10
+and 43.60 mW.
 
 14.15 Build and sign-off
 ------------------------
@@ -2238,4 +2253,7 @@ Pin check                      pin and supply tables equal views/1.1's LEF
 Access and edge count check    writes, reads and gate edges of the workload
                                on the RTL and the final netlist, the
                                self-test gate and its clones at zero edges
+Reset capture check            a register that the other domain's reset
+                               clears feeds one register at most, and no
+                               reset pin reaches a data pin
 =============================  ==============================================

@@ -794,14 +794,16 @@ read's data. The ``ratio`` case runs that ratio and catches it, so the
 check now gives 28 of 30 and 18 of 20 (run r68), with survivors 16, 24,
 103 and 105, the low-power release's 13, 20, 101 and 102.
 
-Sign-off's full run on the routed block of run r66 (commit aaae976)
-passed the gate-level check: all twelve runs, fault cases included, on
-the synthesized and the final netlist, from random starts and from all
-ones (24 of 24 items, 582 s), with ``FIGURE track_interval_cycles 136``,
-``FIGURE idle_latency_cycles 220`` and ``FIGURE mbist_test_cycles 5129``
-from every start on both netlists. The ``BIST_EN``
-rule held at every macro in every run. The same run passed the bench,
-coverage and mutant checks with the figures above.
+Sign-off's full run on the routed block of run r70, the layout of the
+mends, passed the gate-level check: all twelve runs, the ``pause``,
+``capture`` and ``ratio`` cases and the fault cases included, on the
+synthesized and the final netlist, from random starts and from all ones
+(24 of 24 items), with ``FIGURE track_interval_cycles 136``, ``FIGURE
+idle_latency_cycles 220`` and ``FIGURE mbist_test_cycles 5129`` from
+every start on both netlists. The ``BIST_EN`` rule held at every macro in
+every run. The same run passed the bench, coverage (99.77% and 99.68%)
+and mutant checks (28 of 30 and 18 of 20). Run r66 had passed the same
+checks on the layout before the mends.
 
 12.5 Access and edge count check
 --------------------------------
@@ -814,7 +816,7 @@ in the workload are zero. Rows that hold for netlists alone give the
 gate's clones of the layout (``test_column_0`` to ``test_column_3`` and
 ``test_centre_east``), also at zero. It passed on the 1.2 RTL (bank 0
 with 3,134 writes and 5,342 reads, as the low-power block) and on the
-final netlist of run r66. It failed on the bad inputs given in the table
+final netlists of runs r66 and r70. It failed on the bad inputs given in the table
 below, each run on the RTL.
 
 =======================================  ================================================
@@ -837,7 +839,7 @@ A zero-delay simulation cannot show how the asynchronous fall of a reset
 is taken, and sign-off's crossing check does not judge reset-domain
 crossings. Its ``reset`` entry of level ``caulk_zf_mbist`` names the
 reset synchronizers' own clears (``to``), and it passed on the netlist
-before the front end's mend as after it (run r68). The own check ``make
+before the front end's mend (run r68) as on the mended block (run r70). The own check ``make
 mbist-reset-check`` (``tests/crossings/reset_capture.tcl``) stands in. It
 reads a database of the level and finds every register that a reset pin
 clears through buffers alone and whose clock comes from the other
@@ -854,6 +856,7 @@ Netlist                                Result
 1.2 before the mend (scan stage)       fails: ``clk_ready_sync`` taken by 34 registers
                                        (``cfg_ack``, ``port_req`` and 32 of ``cfg_rdata``)
 1.2 after the mend (scan stage)        passes: taken by ``cfg_ack`` alone
+1.2 after the mend (r70, final)        passes: taken by ``cfg_ack`` alone
 =====================================  ==========================================================
 
 The released levels share the front end of the netlist before the mend,

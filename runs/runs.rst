@@ -30,7 +30,13 @@ violation. From r63 on, the runs of revision 1.2 carry ``1.2`` in the
 stage column: r63 to r65 are the flow's own figures (r64 after the
 tree's repair and at global route, r65 with the flow's bound on the test
 pins, which sign-off's modes do not time), and r66 and r67 are sign-off's
-on the development build of r66.
+on the development build of r66. r68 gathers the runs on the RTL and
+synthesized netlists that decided the mends of revision 1.2 and has no
+row. r69 is the flow's own figures of the mended RTL's first routed
+block, r70 sign-off's full run on the block rebuilt from the ECO stage
+with the branch trim, and r71 sign-off's release bars on r70's build.
+r72 is the ``make signoff`` of all six levels at commit 00c12e8, started
+as the release build of 1.5 (runs/mbist_r69_r72.rst).
 
 From r22 on, the runs of the 150 MHz grade carry ``150`` in the stage
 column. r22 timed the released 1.1 block with the grade's constraints
@@ -149,4 +155,7 @@ r64    5ed1c0e  1.2 tree          -0.13     -9.24      +0.08     0              
 r65    733ff9b  1.2 final         -0.42     -30.14     +0.05     0                 0      1,521,759   mbist_r63_r67.rst
 r66    aaae976  1.2 sign-off      +0.380    0.00       +0.054    0                 0      1,521,795   mbist_r63_r67.rst
 r67    aaae976  1.2 release       +0.380    0.00       +0.054    0                 0      1,521,795   mbist_r63_r67.rst
+r69    2f0af1b  1.2 final         +0.18     0.00       +0.04     0                 0      1,522,813   mbist_r69_r72.rst
+r70    00c12e8  1.2 sign-off      +0.639    0.00       +0.034    0                 0      1,522,751   mbist_r69_r72.rst
+r71    00c12e8  1.2 release       +0.639    0.00       +0.034    0                 0      1,522,751   mbist_r69_r72.rst
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================

@@ -27,7 +27,8 @@ outline (runs/layout_r31_g150.png, run r31, whose layout r32 rebuilt).
 The compact derivative of release 1.3 is placed and routed afresh in its
 smaller slot (runs/layout_r40_compact.png, run r40), and the low-power
 implementation of release 1.4 in the 1.0 outline
-(runs/layout_r50_lp.png, run r50, whose layout r51 rebuilt).
+(runs/layout_r50_lp.png, run r50, whose layout r51 rebuilt), and
+revision 1.2 in the same outline (runs/layout_r70_mbist.png, run r70).
 
 ## Release 1.5
 
@@ -37,19 +38,25 @@ SRAMs, implemented on the low-power implementation's sources at 137 MHz
 in the 1.0 outline with 1.1's pins and supply stripes, so the chip takes
 it in 1.1's slot (specification section 14, interface specification
 section 8, integration notes section 13). `ID` reads 0x435A0102. With no
-test started every port behaves as revision 1.1's in every cycle.
+test started every port behaves as revision 1.1's in every cycle, apart
+from one case at the register port: a request that follows the previous
+transfer closely can be acknowledged one `cfg_clk` cycle later
+(interface section 1.1).
 
 The self-test runs March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) on
 all eight banks at once through each macro's own BIST port, first with
 the checkerboard background and then with the solid background, and
 leaves every word zero. A write of 1 to `MBIST_CONTROL` (0x200) starts
-it: the track input closes at a track boundary, the test begins once the
-block is idle and takes 5,127 `clk` cycles (37.4 us), and `trk_ready`
-is low for exactly 5,129 cycles on an idle block. `MBIST_STATUS` (0x201)
-gives busy, done, pass and a fail mask, and each bank's `MBIST_RESULT_b`
-and `MBIST_SYNDROME_b` (0x210 + 2b, 0x211 + 2b) give the first failing
-address, background and element, the number of failing reads and the
-failing bits.
+it: the track input closes at a track boundary, a track whose header is
+in is taken whole even with `CONTROL.enable` cleared, the test begins
+once the block is idle and takes 5,127 `clk` cycles (37.4 us), and
+`trk_ready` is low for exactly 5,129 cycles on an idle block.
+`MBIST_STATUS` (0x201) gives busy, done, pass and a fail mask, and each
+bank's `MBIST_RESULT_b` and `MBIST_SYNDROME_b` (0x210 + 2b, 0x211 + 2b)
+give the first failing address, background and element, the number of
+failing reads and the failing bits. Unlike the released levels, the
+register port front end takes the asynchronous fall of `rst_n` in one
+flip-flop (`cfg_ack`).
 
 The RTL is `mbist/rtl.patch` on top of the low-power patch, and the
 model, testbench and cases are `mbist/model.patch`, `mbist/tb.patch` and
@@ -57,28 +64,26 @@ model, testbench and cases are `mbist/model.patch`, `mbist/tb.patch` and
 builds in `build/mbist` with the settings of `flow/mbist.mk`, by the
 targets `make mbist-*`: 1.1's synthesis settings, the low-power level's
 clock tree method, the self-test gate cloned per zone with the centre
-split in two halves, and the routed ECO stage's buffers at least
-sg13g2_buf_4. The 1.0 to 1.4 levels keep building as released.
+split in two halves, the routed ECO stage's buffers at least
+sg13g2_buf_4 and its branch trim after the tap balance. The 1.0 to 1.4
+levels keep building as released.
 
-The func workload takes 36.49 mW at typical against the goal of 42.4 mW
-and the low-power block's 35.46 mW (29.95 mW at slow, 44.83 mW at fast,
-run r66). The macros' share is unchanged, and 0.80 mW of the difference
+The func workload takes 37.07 mW at typical against the goal of 42.4 mW
+and the low-power block's 35.46 mW (30.42 mW at slow, 45.52 mW at fast,
+run r70). The macros' share is unchanged, and 1.38 mW of the difference
 lies in the clock tree (specification 14.14).
 
-Release 1.5 is not signed off yet. Its level was built and judged on a
-development build (runs r63 to r67): the routed block of run r66 (commit
-aaae976) passed every own check of the level, and sign-off's full run
-on it (r66, the DRC with the kit's extra rules) and its run with the
-release bars (r67) passed every check but the record check, which asks
-for the recorded run of `make signoff` (runs/mbist_r63_r67.rst). The release
-itself, one `make signoff` of all six levels from a clean checkout with
-the six release runs on its build, has not been run, so no commit is yet
-named as release 1.5, and the time and memory of a six-level `make
-signoff` are not measured. The released levels are unchanged: every
-script change that they also run was checked against r57's build, the
-slice stage of all four released placed levels and the tree and ECO
-stages of the low-power level writing databases equal to r57's byte for
-byte.
+Release 1.5 is not signed off yet. Its level was rebuilt after two
+mends of revision 1.2 (a start after a pause within a track, and the
+front end's capture of `rst_n`, run r68) and judged on a development
+build: the routed block of run r70 (commit 00c12e8) passed every own
+check of the level, and sign-off's full run on it (r70, the DRC with the
+kit's extra rules) and its run with the release bars (r71) passed every
+check but the record check, which asks for the recorded run of `make
+signoff` (runs/mbist_r69_r72.rst). The release build, `make signoff` of
+all six levels from a clean checkout of commit 00c12e8 (run r72), was
+started but had not ended when this was written, so no commit is yet
+named as release 1.5.
 
 Closed in 1.5 so far:
 
@@ -88,41 +93,50 @@ Closed in 1.5 so far:
   wait and end rules, resets, scan and test mode, coverage, timing,
   size, utilization, clock tree and build (doc/plan.rst section 14); the
   interface of revision 1.2 (doc/interface.rst sections 1.1 and 8);
-  review rows M1 to M10 (doc/design_review.rst); verification section
+  review rows M1 to M13 (doc/design_review.rst); verification section
   12; integration notes section 13;
 - the RTL (`mbist/rtl.patch`), the model's self-test with its fault
   classes, the 1.2 testbench with its own macro view and the `BIST_EN`
   assertion at every macro, its twelve runs passing on the RTL and both
   netlists (`FIGURE mbist_test_cycles 5129`), coverage 99.77% of lines
-  and 99.68% of branches, mutants 28 of 30 and 17 of 20;
+  and 99.68% of branches, mutants 28 of 30 and 18 of 20;
+- a start written while `CONTROL.enable` is 0 within a track now begins:
+  the track is finished and gives its result (review row M11, bench case
+  `pause`, which failed on the earlier RTL);
+- the front end's `clk_ready` synchronizer, cleared by `rst_n`, enables
+  `cfg_ack` alone instead of 34 flip-flops (review row M12, own check
+  `make mbist-reset-check`, which failed on the earlier netlist, and
+  bench case `capture`); the bench case `ratio` catches the mutant that
+  starts a transfer without the synchronized acknowledge;
 - the count check at level `mbist`, the self-test gate and its clones at
   zero edges in the workload;
-- the level's flow, its views (LEF and Liberty in `views/mbist/`), its
-  site list (`tests/slices/mbist_slice_sites.txt`), its CI lane and its
-  `make signoff` lane.
+- the flow's own bound on the test pins, which missed by 0.11 ns on
+  `scan_en` in r66, is met in r70 (worst +0.25 ns in the flow's final
+  report);
+- the level's flow, its views (LEF and Liberty in `views/mbist/`, of run
+  r70), its site list (`tests/slices/mbist_slice_sites.txt`), its CI lane
+  and its `make signoff` lane.
 
 Open in 1.5:
 
-- the release run itself (see above), and with it a commit for the
-  release and the six-level run's time and memory;
+- the release itself: r72's end, the six release runs and their record,
+  a commit named as release 1.5, and the six-level run's time and memory;
 - a track cannot hold a 3x3 weight of 33 or more, since the peak's tie
   rule keeps the four neighbours before it below the peak's count, so
   the bench holds the largest weight, 32 (doc/verification.rst section
   12.3); the low-power release's survivor is proved equivalent on the
   1.2 RTL;
-- the self-test synthesizes to 4,275 cells, twice the plan's 2,000, and
-  the routed block fills 69.9% of the core against the ceiling of 70%;
-  its `clk` skew at slow, 0.381 ns against 0.39 ns, is the figure closest
-  to its budget (run r66);
-- the power lies 1.03 mW above the low-power block's, against the plan's
+- the self-test synthesizes to about 4,270 cells, twice the plan's 2,000,
+  and the routed block fills 69.9% of the core against the ceiling of
+  70%; the hold slack at fast is 0.034 ns (run r70);
+- the power lies 1.61 mW above the low-power block's, against the plan's
   expectation of 0.5 mW, mostly in the clock tree's trim buffers;
-- the mean `clk` arrival is 0.26, 0.16 and 0.11 ns later than 1.0's at
-  slow, typical and fast (0.05, 0.03 and 0.03 ns later than the
+- the mean `clk` arrival is 0.44, 0.27 and 0.18 ns later than 1.0's at
+  slow, typical and fast (0.23, 0.14 and 0.10 ns later than the
   low-power block's), so the chip's balance must be set for it;
-- the flow's own bound on the test pins (one `clk` period) misses by
-  0.11 ns on `scan_en` to bank 0's scan enables, a path that sign-off's
-  modes hold by case analysis;
-- five mutant survivors of the 1.2 RTL, all survivors of the low-power
+- sign-off's crossing check does not judge reset-domain crossings, so
+  the own reset capture check stands in for that part (Tools below);
+- four mutant survivors of the 1.2 RTL, all survivors of the low-power
   release with the reasons of doc/verification.rst section 11.3; the
   self-test does not cover the macros' functional inputs, which the
   functional sequence of the integration notes (section 13.2) covers;
@@ -435,35 +449,35 @@ in the table below. Figures are sign-off's and the own checks' of run r41
 and r13 and whose grade equals r32's, byte for byte, unless another run
 is named. The low-power column is that of runs r51 and r54 (commit
 1f432e2), whose build equals r50's; r57 to r62 (commit 0a6a48b) gave the
-same figures. The revision 1.2 column is that of runs r66 and r67 on the
-development build of commit aaae976, which no release build has repeated
-yet. The 150 MHz grade is held to the targets of specification
+same figures. The revision 1.2 column is that of runs r70 and r71 on the
+development build of commit 00c12e8, which no recorded release build has
+repeated yet. The 150 MHz grade is held to the targets of specification
 section 11 and the compact to those of section 12 where they differ,
 which their columns give.
 
-| Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | 1.2, 150 MHz, measured           | 1.3, compact, measured | 1.4, low-power, measured | 1.5, self-test, measured (r66, r67) | Run |
+| Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | 1.2, 150 MHz, measured           | 1.3, compact, measured | 1.4, low-power, measured | 1.5, self-test, measured (r70, r71) | Run |
 |---------------------------------|---------------------|-----------------------------------|----------------------------------|----------------------------------|------------------------|------------------------|--------------------| ----- |
 | Track interval, eight hits      | 192 cycles at most  | 136 cycles on RTL, synthesized and final netlist | 136 cycles on patched RTL, synthesized and final netlist | 136 cycles on the 1.1 RTL, the grade's synthesized and final netlist | 136 cycles on the 1.1 RTL, the 1.1 synthesized netlist and the compact's final netlist | 136 cycles on the low-power RTL, synthesized and final netlist | 136 cycles on the 1.2 RTL, synthesized and final netlist | r41 |
 | Latency of a lone track         | 288 cycles at most  | 220 cycles                        | 220 cycles                       | 220 cycles (1,465 ns)            | 220 cycles | 220 cycles | 220 cycles | r41 |
-| `clk` setup, slow               | slack 0 or more at 7.30 ns (6.66 ns for 1.2) | +0.497 ns (func), +2.448 ns (shift) | +0.497 ns (func), +2.443 ns (shift) | +0.428 ns (func), +0.751 ns (shift) | +0.704 ns (func), +2.778 ns (shift) | +0.341 ns (func), +2.526 ns (shift) | +0.380 ns (func), +3.530 ns (shift) | r41 |
-| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | +0.061 ns (fast)                 | +0.063 ns (fast)                 | +0.054 ns (fast) | +0.054 ns (fast) | +0.054 ns (fast) | r41 |
-| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | 135 ps                           | 114 ps                           | 112 ps | 114 ps | 112 ps | r41 |
-| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2); 1.2: 0.35 / 0.22 / 0.15 ns over the registers (spec. 11.4) | 0.333 / 0.202 / 0.136 ns | 0.333 / 0.201 / 0.135 ns | 0.339 / 0.202 / 0.124 ns | 0.415 / 0.254 / 0.173 ns, against its own 0.63 / 0.39 / 0.26 ns (spec. 12.8) | 0.365 / 0.198 / 0.124 ns (1.0's budgets) | 0.381 / 0.214 / 0.148 ns (1.0's budgets) | r41 |
+| `clk` setup, slow               | slack 0 or more at 7.30 ns (6.66 ns for 1.2) | +0.497 ns (func), +2.448 ns (shift) | +0.497 ns (func), +2.443 ns (shift) | +0.428 ns (func), +0.751 ns (shift) | +0.704 ns (func), +2.778 ns (shift) | +0.341 ns (func), +2.526 ns (shift) | +0.639 ns (func), +3.757 ns (shift) | r41 |
+| Hold, every corner              | slack 0 or more     | +0.062 ns (fast)                  | +0.061 ns (fast)                 | +0.063 ns (fast)                 | +0.054 ns (fast) | +0.054 ns (fast) | +0.034 ns (fast) | r41 |
+| Clock-pin slew, typical         | 150 ps at most      | 135 ps                            | 135 ps                           | 114 ps                           | 112 ps | 114 ps | 119 ps (sign-off's figure) | r41 |
+| `clk` skew, slow / typ / fast   | 0.39 / 0.25 / 0.17 ns (spec. 9.2); 1.2: 0.35 / 0.22 / 0.15 ns over the registers (spec. 11.4) | 0.333 / 0.202 / 0.136 ns | 0.333 / 0.201 / 0.135 ns | 0.339 / 0.202 / 0.124 ns | 0.415 / 0.254 / 0.173 ns, against its own 0.63 / 0.39 / 0.26 ns (spec. 12.8) | 0.365 / 0.198 / 0.124 ns (1.0's budgets) | 0.366 / 0.213 / 0.147 ns (1.0's budgets) | r41 |
 | SRAM read skew, `B_CLK` to `rd_q` | 1.2: 0.60 / 0.38 / 0.25 ns (spec. 11.4) | n/a                  | n/a                              | 0.020 / 0.014 / 0.010 ns, worst bank | n/a | n/a | n/a | r41 |
-| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2); 1.2: 3.20 / 2.05 / 1.40 ns | 3.00 / 1.90 / 1.27 ns | 3.00 / 1.90 / 1.27 ns | 2.98 / 1.88 / 1.26 ns | 2.92 / 1.85 / 1.26 ns | 3.25 / 2.03 / 1.35 ns | 3.29 / 2.07 / 1.41 ns | r41 |
-| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | hold 0.265 ns at fast, at `res_data[48]` (0.191 needed) | setup 0.988 ns at `trk_valid` at slow (0.447 needed), hold 0.363 ns at fast (0.189 needed) | setup 0.738 ns at `trk_valid` at slow (0.438 needed), hold 0.367 ns at fast (0.189 needed) | setup 0.656 ns at `trk_valid` at slow (0.487 needed), hold 0.370 ns at fast (0.203 needed) | setup 0.701 ns at `trk_valid` at slow (0.494 needed), hold 0.340 ns at fast (0.211 needed) | r41 |
+| `clk` insertion, latest         | 3.85 / 2.40 / 1.65 ns (spec. 9.2); 1.2: 3.20 / 2.05 / 1.40 ns | 3.00 / 1.90 / 1.27 ns | 3.00 / 1.90 / 1.27 ns | 2.98 / 1.88 / 1.26 ns | 2.92 / 1.85 / 1.26 ns | 3.25 / 2.03 / 1.35 ns | 3.49 / 2.18 / 1.47 ns | r41 |
+| Port slack for the chip's residual | 15% of the insertion | hold 0.376 ns at fast (0.191 needed) | hold 0.265 ns at fast, at `res_data[48]` (0.191 needed) | setup 0.988 ns at `trk_valid` at slow (0.447 needed), hold 0.363 ns at fast (0.189 needed) | setup 0.738 ns at `trk_valid` at slow (0.438 needed), hold 0.367 ns at fast (0.189 needed) | setup 0.656 ns at `trk_valid` at slow (0.487 needed), hold 0.370 ns at fast (0.203 needed) | setup 0.672 ns at `trk_valid` at slow (0.523 needed), hold 0.341 ns at fast (0.220 needed) | r41 |
 | Register paths' ideal-clock margin | 1.2: skew budget plus 0.10 ns, 0.45 ns at slow (spec. 11.4) | n/a | n/a                          | 0.534 ns (r31) | 0.787 ns (r40, which r41 repeats), repaired to 0.55 ns at placement (spec. 12.8) | n/a | n/a | r31, r40 |
-| Size                            | about 42,600 synthesized cells (spec. 1); 1.2: counted at first synthesis (spec. 11.5) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | 44,480 synthesized, 41,631 logic cells, 54,007 placed | 44,627 synthesized, 41,348 logic cells, 55,008 placed | the 1.1 netlist: 44,480 synthesized, 41,631 logic cells, 54,021 placed | counted at first synthesis (spec. 13.7): 45,317 synthesized, 42,440 logic cells, 55,506 placed | counted at first synthesis (spec. 14.11): 49,592 synthesized, 46,484 logic cells, 61,268 placed | r41 |
+| Size                            | about 42,600 synthesized cells (spec. 1); 1.2: counted at first synthesis (spec. 11.5) | 44,446 synthesized, 41,634 logic cells, 53,913 placed | 44,480 synthesized, 41,631 logic cells, 54,007 placed | 44,627 synthesized, 41,348 logic cells, 55,008 placed | the 1.1 netlist: 44,480 synthesized, 41,631 logic cells, 54,021 placed | counted at first synthesis (spec. 13.7): 45,317 synthesized, 42,440 logic cells, 55,506 placed | counted at first synthesis (spec. 14.11): 49,583 synthesized, 46,504 logic cells, 61,469 placed | r41 |
 | ECO goals                       | ceilings of spec. 10.4 | n/a                            | 118 cells added (174), 31 removed (31), 0 resized, 0 moved, 341 nets rerouted (450) | n/a | n/a | n/a | n/a | r18 |
 | Frozen layout                   | ports, pins, outline, placement, clock tree | n/a         | unchanged but the listed exceptions | n/a (the pins equal 1.1's, `make g150-pin-check`) | n/a | n/a (the pins equal 1.1's, `make lp-pin-check`) | n/a (the pins equal 1.1's, `make mbist-pin-check`) | r41 |
 | Outline                         | 4:1, 52% start (1.2: 53%), at most 2,263,160 um2; 1.3: 2,016,400 um2, 59.6% start, 70% placed, 75% routed | 3008.64 x 752.22 um (2,263,159 um2), 64.1% after routing | the same outline | the same outline, 53.1% start, 65.0% after routing | 2840.00 x 710.00 um (2,016,400 um2, at most 2,016,400), 59.6% start, 69.0% placed (at most 70), 72.4% after routing (at most 75) | the 1.0 outline, 53.1% start, 64.4% after routing | the 1.0 outline, 56.6% start, 66.3% placed (at most 67.5), 69.9% after routing (at most 70) | r41 |
 | Sliced register to its site     | 5 um at most        | 0 um for all 872, site list reproduced | 0 um for all 872 | 0 um for all 872, the same site list | 0 um for all 872, its own site list reproduced | 0 um for all 952, its own site list reproduced | 0 um for all 1,168, its own site list reproduced | r41 |
-| Mutants caught                  | 85% and 70%         | 100% and 85%                      | 100% and 85%                     | 100% and 85% (the 1.1 RTL)       | 100% and 85% (the 1.1 RTL) | 86.7% and 85% (26 of 30, 17 of 20) | 93.3% and 85% (28 of 30, 17 of 20) | r41 |
+| Mutants caught                  | 85% and 70%         | 100% and 85%                      | 100% and 85%                     | 100% and 85% (the 1.1 RTL)       | 100% and 85% (the 1.1 RTL) | 86.7% and 85% (26 of 30, 17 of 20) | 93.3% and 90% (28 of 30, 18 of 20) | r41 |
 | Coverage, lines and branches    | 90%                 | 99.7% and 98.7%                   | 99.7% and 99.6% (patched RTL)    | 99.7% and 99.6%                  | 99.7% and 99.6% | 99.7% and 99.6% (low-power RTL) | 99.77% and 99.68% (1.2 RTL) | r41 |
-| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | 0.121% VDD, 0.103% VSS           | 0.098% VDD, 0.093% VSS | 0.076% VDD, 0.076% VSS | 0.076% VDD, 0.076% VSS | r41 |
-| Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | 45.34 / 55.51 / 68.17 mW | 40.41 / 49.46 / 60.81 mW | 29.10 / 35.46 / 43.60 mW (goal at most 42.4 mW at typical) | 29.95 / 36.49 / 44.83 mW (goal at most 42.4 mW at typical) | r41 |
-| DRC, LVS, antenna               | clean               | clean                             | clean                            | clean                            | clean | clean | clean (release bars, r67) | r41 |
-| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | not signed off: r67 (`--release` on r66's build) passed every check but the record, which needs the recorded run of `make signoff` | r41 to r45; all five levels again r57 to r62 |
+| Static IR drop per rail         | 2% at most          | 0.090% VDD, 0.092% VSS            | 0.090% VDD, 0.092% VSS           | 0.121% VDD, 0.103% VSS           | 0.098% VDD, 0.093% VSS | 0.076% VDD, 0.076% VSS | 0.069% VDD, 0.079% VSS | r41 |
+| Power, func workload, slow / typical / fast | none set | 40.25 / 49.25 / 60.52 mW | 40.28 / 49.28 / 60.56 mW | 45.34 / 55.51 / 68.17 mW | 40.41 / 49.46 / 60.81 mW | 29.10 / 35.46 / 43.60 mW (goal at most 42.4 mW at typical) | 30.42 / 37.07 / 45.52 mW (goal at most 42.4 mW at typical) | r41 |
+| DRC, LVS, antenna               | clean               | clean                             | clean                            | clean                            | clean | clean | clean (release bars, r71) | r41 |
+| Sign-off                        | SIGNOFF PASS        | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | SIGNOFF PASS (`make signoff`, `--release`) | not signed off: r71 (`--release` on r70's build) passed every check but the record, which needs the recorded run of `make signoff` | r41 to r45; all five levels again r57 to r62 |
 
 Sign-off's power check judges the typical corner, at which the figure is
 recorded in runs/signoff.csv; the slow and fast figures come from the
@@ -578,14 +592,15 @@ eco-checks`) and power corners on cores 4 to 7. Every level keeps the
 thread count of its release build, so that it repeats. It fails if any
 sign-off run or own check fails, after all of them have run. The sign-off
 runs of the three derivative lanes take a lock (`flock`) and run one at a
-time. With six levels it has not been run yet. From the five-level run
-below and the 1.2 level's own stage times (4,970 s from floorplan to GDS
-in runs r65 and r66, as the low-power level's 4,960 s in r57, and 16
-minutes for its release run r67) it is expected to end after about
-4 h 20 min,
-the four locked sign-off runs coming one after another once the builds
-have ended, and the six release runs within about five hours of its
-start. r57 (commit 0a6a48b) ran it through in 211 minutes: the levels
+time. With six levels it was started once, as the release build of 1.5
+(run r72, commit 00c12e8), and had not ended when this was written; its
+time and memory are therefore not measured yet. From the five-level run
+below and the 1.2 level's own stage times (5,140 s from floorplan to GDS
+in runs r69 and r70, beside other runs, as the low-power level's 4,960 s
+in r57, and 17 minutes for its release run r71) it is expected to end
+after about 4 h 20 min, the four locked sign-off runs coming one after
+another once the builds have ended, and the six release runs within
+about five hours of its start. r57 (commit 0a6a48b) ran it through in 211 minutes: the levels
 reached GDS after 67 (1.0) to 94 minutes (1.1) with all routing lanes at
 once, the lanes of 1.0, the low-power block, 1.1 and the grade ended
 after 120, 134, 144 and 175 minutes, and the compact's, whose sign-off
@@ -636,8 +651,8 @@ on the grade's, with the grade's clock budgets and the pin check,
 list and utilization ceilings, `make lp-checks` on the low-power
 block's, with 1.0's clock budgets, its own site list, the pin check and
 the count check, and `make mbist-checks` on revision 1.2's, the same with
-its own site list, its utilization ceilings and the four-state
-simulation of revision 1.2.
+its own site list, its utilization ceilings, the four-state simulation
+of revision 1.2 and the reset capture check.
 
 | Target          | Check                                                          |
 |-----------------|----------------------------------------------------------------|
@@ -648,6 +663,7 @@ simulation of revision 1.2.
 | `final-targets` | outline, utilization, macros, keep-outs, pins, layers, supplies, scan chains |
 | `pin-check`     | the grade, the low-power block and revision 1.2: pin and supply tables equal to those of the 1.1 LEF |
 | `count-check`   | the low-power block and revision 1.2: macro writes and reads per bank and clock edges per gate on the workload, RTL and final netlist, against the model and revision 1.1 in lock step (the self-test's gate at zero edges) |
+| `reset-check`   | revision 1.2: a register that the other domain's reset clears feeds one register at most, and no reset pin reaches a data pin (tests/crossings/reset_capture.tcl; in the CI lane on the placed block) |
 
 The SDC sets no slew limit on clock paths, so the project has no clock
 slew script; sign-off judges the clock-pin slew. The block is flat, so
@@ -681,11 +697,13 @@ writes where the tree's insertion and skew come from, at slow and fast
 Release 1.4 stands at commit 0a6a48b (its build equal to that of
 1f432e2), release 1.3 at commit 9aaa90b, release 1.2 at commit d52ea17,
 release 1.1 at commit 6266a7f and release 1.0 at commit 4395ba6, all five
-signed off (see the release sections). Release 1.5 (revision 1.2, level
-`caulk_zf_mbist`) is built and judged on a development build but not
-signed off: its release run, `make signoff` of all six levels from a
-clean checkout with the six release runs, has not been made.
-signoff/pending holds its one open row, the recorded run that sign-off's
-record check asks for, which goes when that run records the level. The
-design review table (doc/design_review.rst) gives the state of each
-finding.
+signed off (see the release sections). Every level before revision 1.2
+carries the register port's reset hazard listed among 1.0's open items.
+Release 1.5 (revision 1.2, level `caulk_zf_mbist`, with the mends of
+review rows M11 to M13) is built and judged on a development build but
+not signed off: its release build, `make signoff` of all six levels from
+a clean checkout of commit 00c12e8 with the six release runs (run r72),
+was started and had not ended when this was written. signoff/pending
+holds its one open row, the recorded run that sign-off's record check
+asks for, which goes when that run's figures are committed. The design
+review table (doc/design_review.rst) gives the state of each finding.
