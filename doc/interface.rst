@@ -187,8 +187,9 @@ with the tracks it holds until every slot is in use, and then
 cycle.
 
 While the port stalls, one result waits on the port and one fitted
-result waits behind it. The tracks in the other slots are scanned and
-their centroids found, and then wait for the refit. Once results are
+result waits behind it. The tracks in the other two slots go on through
+the scan to the centroid unit and the peak search, which hold one track
+each, and then wait. Once results are
 taken again, the first held result follows the taken one after one idle
 cycle, and each further held result follows after 60 idle cycles, the
 time of one refit.

@@ -35,7 +35,9 @@ out, and the test waits for every slot to be free. The new case
 
 After the mend ``trk_ready`` within a track follows the flow control
 with ``enable`` taken as 1 while a start waits, so the rest of the track
-is taken and gives its result. The case also passed with the bench built
+is taken and gives its result. The reference model gives the results and
+the self-test per track and has no stream flow control, so the rule
+changes nothing there. The case also passed with the bench built
 at ``LANES`` 4 (a scratch copy that passes the parameter to ``dut``),
 which sign-off's bench cannot select.
 
@@ -123,9 +125,11 @@ and 2 for the range check and the result word.
 From the same traces: ``STATUS.init_done`` was set on the 266th rising
 ``clk`` edge after ``rst_n`` rose, and ``trk_ready`` rose on the 267th
 with ``CONTROL.enable`` already 1. In the ``backpressure`` run's full
-stall (``res_ready`` low for 3,000 cycles, then high), the first held
-result followed the taken one after one idle cycle and the next three
-after 60 idle cycles each, one refit apart. ``TRACK_COUNT`` counts the
+stall (``res_ready`` low for 3,000 cycles, then high), one result
+waited on the port, one fitted result behind it, one track in the
+centroid unit and one with its peak found. Once results were taken, the
+first held result followed the taken one after one idle cycle and the
+next three after 60 idle cycles each, one refit apart. ``TRACK_COUNT`` counts the
 header pulses of the slot allocation, one per header taken into a slot.
 
 5 Mutants
