@@ -189,10 +189,9 @@ cycle.
 While the port stalls, one result waits on the port and one fitted
 result waits behind it. The tracks in the other two slots go on through
 the scan to the centroid unit and the peak search, which hold one track
-each, and then wait. Once results are
-taken again, the first held result follows the taken one after one idle
-cycle, and each further held result follows after 60 idle cycles, the
-time of one refit.
+each, and then wait. Once results are taken again, the first held result
+follows the taken one after one idle cycle, and each further held result
+follows after 60 idle cycles, the time of one refit.
 
 4.3 Accept bit (revision 1.1)
 -----------------------------
@@ -292,8 +291,8 @@ is in use or a beat waits in the input buffer. A slot is in use from the
 edge on which its header is taken until its result has been transferred,
 so ``busy`` falls only once every track whose header has been transferred
 has left its slot. ``slot_busy`` has a bit for each slot that is not
-free. ``min_count`` sets the ``accept`` bit of the
-results (4.3). It has its own address, so that the ``CONTROL`` writes that
+free. ``min_count`` sets the ``accept`` bit of the results (4.3). It has
+its own address, so that the ``CONTROL`` writes that
 pause the stream or clear the counters leave it unchanged. Unused bits of
 the listed registers read as zero. A read returns the register as it stands on the ``clk`` edge on
 which the request is performed.
@@ -305,11 +304,12 @@ The layer table should be written while ``STATUS.busy`` is 0. To get
 there, the sender stops at a track boundary, or ``CONTROL.enable`` is
 cleared between tracks, and ``busy`` falls once the tracks in flight have
 left. A pause within a track keeps ``busy`` at 1 for as long as it lasts.
-A write takes effect on the ``clk`` edge on which it is performed. A hit whose
-transform ends before that edge uses the old constants, and a hit whose
-transform starts after it uses the new ones. A hit whose transform spans
-the edge may use old and new constants in any mix. The track still gives
-exactly one result with its own ID, and later tracks are not affected.
+A write takes effect on the ``clk`` edge on which it is performed. A hit
+whose transform ends before that edge uses the old constants, and a hit
+whose transform starts after it uses the new ones. A hit whose transform
+spans the edge may use old and new constants in any mix. The track still
+gives exactly one result with its own ID, and later tracks are not
+affected.
 
 6 Resets
 ========
@@ -349,8 +349,8 @@ Reset          Minimum length              Clears
   the 266th rising edge of ``clk`` after ``rst_n`` rises, and ``trk_ready``
   can rise on the 267th, one edge later where ``rst_n`` rises within the
   setup window of the reset synchronizer. ``trk_ready`` stays low until the
-  clear has finished and ``CONTROL.enable`` has been set again. The layer table and ``CONTROL`` are zero after the reset and must
-  be loaded again. In revision 1.1 ``MIN_COUNT`` is zero after the reset
+  clear has finished and ``CONTROL.enable`` has been set again. The layer
+  table and ``CONTROL`` are zero after the reset and must be loaded again. In revision 1.1 ``MIN_COUNT`` is zero after the reset
   too.
 * A register request that has not been acknowledged is held and performed
   after the ``clk`` domain has left reset. This holds also for a request
@@ -359,7 +359,7 @@ Reset          Minimum length              Clears
   ``rst_n`` is asserted. An acknowledge that was already
   given stays high until ``cfg_req`` falls. ``cfg_ack`` is never withdrawn
   by ``rst_n``. Revisions 1.0 and 1.1 keep these rules except where
-  ``rst_n`` falls within the setup window of the ``cfg_clk`` edge that
+  ``rst_n`` falls within a short window before the ``cfg_clk`` edge that
   takes the internal acknowledge (integration notes, section 6).
 * In revision 1.2 a self-test that waits or runs ends (8.5).
 
