@@ -432,8 +432,8 @@ floorplan. Rows M1 to M5 were each shown by a failing case, and the plan
 was changed as the fix column says. Rows M6 to M10 were found in the
 work: M6 while writing the bench, M7 to M9 in the flow and M10 in the
 RTL. Rows M11 and M12 were found after the level's first routed build,
-each shown by a failing case on its RTL, and row M13 in the layout of
-their mend.
+each shown by a failing case on its RTL or netlist, and row M13 in the
+layout of their mend.
 
 The findings are given in the table below.
 
