@@ -150,16 +150,24 @@ r72 is ``make signoff`` in a fresh clone of commit 00c12e8, whose
 signoff/pending is empty, with an empty build folder and the project's
 lock folder beside the clone, started with the memory read once a
 minute and each level's release run to start once its recorded run has
-printed its verdict. It is the release build of 1.5 if it ends with
-SIGNOFF PASS at all six levels. Commit 00c12e8 carries every source,
+printed its verdict, as the release build of 1.5. Commit 00c12e8 carries every source,
 script, setting and configuration of this record; the commits after it
 change documents, records and the pending list only.
 
-When this record was written, 80 minutes after r72's start and beside
-r70 and r71 for most of that time, the five routing lanes had reached
-global route, and the machine's used memory had been at most 37 GB of
-48 GB. Its end, the six release runs and its time are not recorded
-here.
+r72 was stopped by hand after 169 minutes, before the end of the
+session, which would have ended it in any case, since the six-level run
+needs about 4 h 20 min. It had reached GDS at five levels, after 115
+minutes at 1.0, 145 at the low-power block and the grade, 155 at the
+compact and 157 at 1.1, beside r70 and r71 for its first 74 minutes.
+Revision 1.2 had ended its detailed route and was in the ECO stage. The
+recorded sign-off run of 1.0 had passed 19 checks with none failed,
+``rebuilt`` among them (its LEF and five Liberty views equal to those of
+views/ byte for byte at commit 00c12e8, with the changed comment of the
+register port constraints and the branch trim's code in the ECO stage
+that 1.0 also runs), and was in its DRC. No other sign-off run had
+started, and no log showed a failure. The machine's used memory, read
+169 times, was at most 37 GB of 48 GB. r72 is therefore not a release
+build, and the release of 1.5 needs a ``make signoff`` of its own.
 
 7 Not run
 =========

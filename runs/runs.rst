@@ -36,7 +36,8 @@ row. r69 is the flow's own figures of the mended RTL's first routed
 block, r70 sign-off's full run on the block rebuilt from the ECO stage
 with the branch trim, and r71 sign-off's release bars on r70's build.
 r72 is the ``make signoff`` of all six levels at commit 00c12e8, started
-as the release build of 1.5 (runs/mbist_r69_r72.rst).
+as the release build of 1.5 and stopped before its end; it has no row
+(runs/mbist_r69_r72.rst).
 
 From r22 on, the runs of the 150 MHz grade carry ``150`` in the stage
 column. r22 timed the released 1.1 block with the grade's constraints

@@ -82,8 +82,10 @@ kit's extra rules) and its run with the release bars (r71) passed every
 check but the record check, which asks for the recorded run of `make
 signoff` (runs/mbist_r69_r72.rst). The release build, `make signoff` of
 all six levels from a clean checkout of commit 00c12e8 (run r72), was
-started but had not ended when this was written, so no commit is yet
-named as release 1.5.
+started and stopped after 169 minutes, before its end: five levels had
+reached GDS, and 1.0's recorded run had passed 19 checks, its views
+equal to the committed ones, with none failed. No commit is yet named as
+release 1.5.
 
 Closed in 1.5 so far:
 
@@ -119,8 +121,9 @@ Closed in 1.5 so far:
 
 Open in 1.5:
 
-- the release itself: r72's end, the six release runs and their record,
-  a commit named as release 1.5, and the six-level run's time and memory;
+- the release itself: a `make signoff` of all six levels that runs to its
+  end (about 4 h 20 min), the six release runs and their record, a commit
+  named as release 1.5, and the six-level run's time and memory;
 - a track cannot hold a 3x3 weight of 33 or more, since the peak's tie
   rule keeps the four neighbours before it below the peak's count, so
   the bench holds the largest weight, 32 (doc/verification.rst section
@@ -593,8 +596,9 @@ thread count of its release build, so that it repeats. It fails if any
 sign-off run or own check fails, after all of them have run. The sign-off
 runs of the three derivative lanes take a lock (`flock`) and run one at a
 time. With six levels it was started once, as the release build of 1.5
-(run r72, commit 00c12e8), and had not ended when this was written; its
-time and memory are therefore not measured yet. From the five-level run
+(run r72, commit 00c12e8), and stopped after 169 minutes with five levels
+at GDS and the machine's used memory at most 37 GB; its full time is
+therefore not measured yet. From the five-level run
 below and the 1.2 level's own stage times (5,140 s from floorplan to GDS
 in runs r69 and r70, beside other runs, as the low-power level's 4,960 s
 in r57, and 17 minutes for its release run r71) it is expected to end
@@ -703,7 +707,7 @@ Release 1.5 (revision 1.2, level `caulk_zf_mbist`, with the mends of
 review rows M11 to M13) is built and judged on a development build but
 not signed off: its release build, `make signoff` of all six levels from
 a clean checkout of commit 00c12e8 with the six release runs (run r72),
-was started and had not ended when this was written. signoff/pending
+was started and stopped before its end. signoff/pending
 holds its one open row, the recorded run that sign-off's record check
 asks for, which goes when that run's figures are committed. The design
 review table (doc/design_review.rst) gives the state of each finding.
