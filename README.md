@@ -559,8 +559,10 @@ them it runs `signoff run signoff/caulk_zf.toml --only
 lock,design,bench,coverage,mutants`, the same for revision 1.1
 (`signoff/caulk_zf_eco.toml`), and the lock and design checks of the
 grade and of the compact. It prints each lane's log and fails if any step
-failed. It took 15.4 minutes with an empty HOME on a clean clone of
-commit 318a82c on an otherwise idle machine, and 25.7 minutes on commit
+failed. It took 20.0 minutes with an empty HOME on a clean clone of
+commit 381360d on an otherwise idle machine (15.4 minutes on commit
+318a82c, before the 1.2 bench's added cases and the reset capture
+check), and 25.7 minutes on commit
 a616949 beside the routed ECO stage of revision 1.2 on 7 threads (16.3
 minutes for four flow lanes on commit 585afb7, beside the same stage of
 the low-power block).
