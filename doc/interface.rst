@@ -51,6 +51,8 @@ Result word bits 63:49      reserved, zero      reserved, zero          reserved
                                                                         start to its end; within a
                                                                         track also high with
                                                                         ``enable`` 0 (8.4)
+``rst_n`` minimum length    8 ``clk`` cycles    8 ``clk`` cycles        8 ``clk`` cycles and 1
+(6.1)                                                                   ``cfg_clk`` cycle
 ==========================  ==================  ======================  =============================
 
 A block of revision 1.2 with no self-test started behaves at every port
@@ -58,8 +60,9 @@ as revision 1.1 in every cycle, apart from the ``ID`` read and one case
 at the register port. There the internal request is dropped one
 ``cfg_clk`` edge after ``cfg_ack`` rises (5.1), so a request that follows
 the previous transfer closely can be acknowledged one ``cfg_clk`` cycle
-later than in revision 1.1. The acknowledge's latency varies by a cycle
-with the phase of the two clocks in every revision.
+later than in revision 1.1, and ``rst_n`` must also last one ``cfg_clk``
+cycle (6.1). The acknowledge's latency varies by a cycle with the phase of
+the two clocks in every revision.
 
 The low-power implementation of revision 1.1 (specification section 13)
 changes nothing that this document gives. Its ports, register map, ``ID``
@@ -251,8 +254,8 @@ second synchronizer's output, so that its asynchronous fall under
 synchronized acknowledge is high and ``cfg_ack`` low, and the internal
 request is dropped on the ``cfg_clk`` edge after ``cfg_ack`` rises. In
 every revision the internal request is dropped before ``cfg_ack`` can
-fall, so a reset of ``clk`` after ``cfg_ack`` cannot start the transfer
-again.
+fall, so a reset of ``clk`` of at least the length of 6.1 after
+``cfg_ack`` cannot start the transfer again.
 
 5.2 Register map
 ----------------
@@ -321,15 +324,18 @@ The minimum reset lengths are given in the table below. Each length covers
 the asynchronous clear of every register of its domain and the
 synchronizer of the other side's handshake. ``cfg_rst_n`` clears the
 internal request, and the ``clk`` side must see it low on its two-stage
-synchronizer, so its length is given in both clocks and holds at any
-ratio of the two.
+synchronizer, so its length is given in both clocks. In revision 1.2
+``rst_n`` must outlast the ``cfg_clk`` edge that drops the internal
+request after ``cfg_ack`` rises (5.1), so that the ``clk`` side leaves
+reset with the request low, and its length is given in both clocks there.
+Each length holds at any ratio of the two clocks.
 
 =============  ==========================  ====================================
 Reset          Minimum length              Clears
 =============  ==========================  ====================================
-``rst_n``      8 ``clk`` cycles            every ``clk`` register, including
-                                           the layer table, the control and
-                                           status registers and the clk side
+``rst_n``      8 ``clk`` cycles, and in    every ``clk`` register, including
+               revision 1.2 also 1         the layer table, the control and
+               ``cfg_clk`` cycle           status registers and the clk side
                                            of the register port handshake
 ``cfg_rst_n``  8 ``cfg_clk`` cycles and    the register port front end and
                3 ``clk`` cycles            ``cfg_ack``

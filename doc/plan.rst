@@ -312,9 +312,8 @@ Target (128 + 16 x 32/``LANES``)                192         256
 
 The latency of a lone track, from the transfer of its last hit to
 ``res_valid``, is given in the table below. Each step ends on the ``clk``
-edge that its row names. The steps were traced on the RTL at both lane
-counts (run r68), and their totals are the latency that the testbench
-measures.
+edge that its row names, and the totals are the latency that the
+testbench measures at both lane counts.
 
 ===============================================  ==========  ==========
 Step, to the edge of                             8 lanes     4 lanes
@@ -1799,9 +1798,10 @@ outline with revision 1.1's pins and supply stripes, so a chip takes it in
 every cycle, apart from the ``ID`` read and one case at the register
 port. The front end drops its internal request one ``cfg_clk`` edge after
 ``cfg_ack`` rises, so that only ``cfg_ack`` captures the asynchronous
-fall of ``rst_n`` (interface section 5.1), and a request that follows the
-previous transfer closely can be acknowledged one ``cfg_clk`` cycle later
-than in 1.1.
+fall of ``rst_n`` (interface section 5.1). A request that follows the
+previous transfer closely can then be acknowledged one ``cfg_clk`` cycle
+later than in 1.1, and ``rst_n`` must also last one ``cfg_clk`` cycle
+(interface section 6.1).
 
 14.1 Targets
 ------------
@@ -1968,9 +1968,9 @@ registers of the broadcast and the pins asynchronously, so operations
 stop at once. ``*_BIST_EN`` is not cleared by ``rst_n``. It follows the
 controller's register through the column stage and the pin register,
 which have no reset, so the pin falls on the second ``clk`` edge of the
-reset, two edges after the last operation was made. The minimum length of
-``rst_n`` is 8 ``clk`` cycles with ``clk`` running (interface section
-6.1), more than the three that this needs. The rule rests on this
+reset, two edges after the last operation was made. ``rst_n`` lasts at
+least 8 ``clk`` cycles with ``clk`` running (interface section 6.1), more
+than the three that this needs. The rule rests on this
 sequence and not on timing, so the testbench checks it at every macro, on
 the RTL and both netlists and through every reset.
 
@@ -2180,14 +2180,12 @@ enter the fourth).
   sinks, 0.02 ns inside the budget at slow and 0.01 ns at fast, loses the
   nearest trim buffer above it when late, or gains one sg13g2_buf_2 ahead
   of its driver when early, where every sink that the change moves stays
-  inside. The layout of the mended RTL (run r69) routed one slot word's
-  gate 0.05 to 0.09 ns after every other sink at slow and bank 3's macro
-  pins 2 ps over the fast budget, for a skew of 0.451 and 0.172 ns. The
-  trim removed three trim buffers and added one (run r70).
+  inside. On the level's routed block it removes three trim buffers and
+  adds one (run r70).
 
 The level's tree and routed block are compared with the low-power
 block's in the run records (runs/mbist_r63_r67.rst and
-runs/mbist_r69_r70.rst). Its skew after routing is 0.366, 0.213 and
+runs/mbist_r69_r72.rst). Its skew after routing is 0.366, 0.213 and
 0.147 ns at slow, typical and fast against 1.0's budgets of 0.39, 0.25 and
 0.17 ns (run r70).
 

@@ -125,7 +125,8 @@ Run                 Stimulus and checks                                         
                     clear, followed at once by ``CONTROL.enable`` and a
                     header-only track, which must wait for the clear and give
                     the fixed result of 5.5. Every pulse is exactly the
-                    minimum length (8 ``clk`` or 8 ``cfg_clk`` cycles).
+                    minimum length at the bench's clocks (8 ``clk`` or 8
+                    ``cfg_clk`` cycles).
 ``reset_sweep``     A register read or write is cut by a reset at every         I6.2,      R4
                     ``clk`` cycle from ``cfg_req`` rising to ``cfg_ack``        I5.1
                     falling, for ``rst_n`` alone, ``cfg_rst_n`` alone with the
@@ -697,13 +698,13 @@ Run                                             Self-test cases after the 1.1 te
                                                 write checked; then the revision 1.2 register map;
                                                 every bank's result registers read during and after a
                                                 test; other registers during a test; test mode
-``+test=resets +mbist=resets,capture``          ``rst_n`` alone in mid-test at its minimum length of 8
-                                                cycles, then the workload (M2); a start during the
-                                                initial clear; ``cfg_rst_n`` alone in mid-test;
-                                                ``rst_n`` alone swept in 1.1 ns steps around the
-                                                ``cfg_clk`` edge that takes a read's acknowledge, each
-                                                read giving one of the two outcomes of interface 6.2,
-                                                then a write and reads (M12)
+``+test=resets +mbist=resets,capture``          ``rst_n`` alone in mid-test at its minimum length at the
+                                                bench's clocks, 8 ``clk`` cycles, then the workload
+                                                (M2); a start during the initial clear; ``cfg_rst_n``
+                                                alone in mid-test; ``rst_n`` alone swept in 1.1 ns
+                                                steps around the ``cfg_clk`` edge that takes a read's
+                                                acknowledge, each read giving one of the two outcomes
+                                                of interface 6.2, then a write and reads (M12)
 ``+test=resets +seed=2 +mbist=cut``             a start write cut by ``cfg_rst_n`` before its
                                                 acknowledge with ``cfg_req`` still high after the reset
                                                 (M5): repeated while the first test runs and ignored;
@@ -721,6 +722,17 @@ Every run ends with a fault-free test whose result and memory are
 checked. Between fault cases the bench removes the faults and clears the
 memory through its own view, because the model starts each case from a
 zero memory.
+
+The bench runs ``cfg_clk`` at 20 ns, and at 7.3 ns in the ``ratio``
+case, so 8 ``clk`` cycles always outlast one ``cfg_clk`` cycle there, and
+no case shows the part of ``rst_n``'s minimum length that revision 1.2
+adds (interface specification, section 6.1). A scratch simulation of run
+r74, not part of the bench, wrote ``MIN_COUNT`` or ``CONTROL`` and
+pulsed ``rst_n`` alone after ``cfg_ack`` rose, at 20 offsets across the
+next ``cfg_clk`` cycle, with ``clk`` at 7.3 ns and ``cfg_clk`` at ten
+periods from 20 to 150 ns. With ``rst_n`` held 8 ``clk`` cycles, the
+write was performed again after the reset at 90 ns and longer; held also
+one ``cfg_clk`` cycle, no case was wrong (runs/rst_length_r74.rst).
 
 12.2 Faults and the model
 -------------------------

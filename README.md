@@ -41,7 +41,8 @@ section 8, integration notes section 13). `ID` reads 0x435A0102. With no
 test started every port behaves as revision 1.1's in every cycle, apart
 from one case at the register port: a request that follows the previous
 transfer closely can be acknowledged one `cfg_clk` cycle later
-(interface section 1.1).
+(interface section 1.1). For the same reason `rst_n` must last one
+`cfg_clk` cycle as well as 8 `clk` cycles (interface section 6.1).
 
 The self-test runs March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) on
 all eight banks at once through each macro's own BIST port, first with
