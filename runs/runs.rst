@@ -37,7 +37,13 @@ block, r70 sign-off's full run on the block rebuilt from the ECO stage
 with the branch trim, and r71 sign-off's release bars on r70's build.
 r72 is the ``make signoff`` of all six levels at commit 00c12e8, started
 as the release build of 1.5 and stopped before its end; it has no row
-(runs/mbist_r69_r72.rst).
+(runs/mbist_r69_r72.rst). r73 is the ``make signoff`` of all six levels at
+commit 9c40233, started as the release build of 1.5 and stopped before
+revision 1.2's recorded run had ended; its rows are the five other
+levels' recorded runs, and r75 to r79 are their release runs
+(runs/signoff_r73.rst). r74 is a scratch simulation of ``rst_n`` at a
+slow ``cfg_clk`` on the 1.2 RTL and r70's netlist and has no row
+(runs/rst_length_r74.rst).
 
 From r22 on, the runs of the 150 MHz grade carry ``150`` in the stage
 column. r22 timed the released 1.1 block with the grade's constraints
@@ -159,4 +165,14 @@ r67    aaae976  1.2 release       +0.380    0.00       +0.054    0              
 r69    2f0af1b  1.2 final         +0.18     0.00       +0.04     0                 0      1,522,813   mbist_r69_r72.rst
 r70    00c12e8  1.2 sign-off      +0.639    0.00       +0.034    0                 0      1,522,751   mbist_r69_r72.rst
 r71    00c12e8  1.2 release       +0.639    0.00       +0.034    0                 0      1,522,751   mbist_r69_r72.rst
+r73    9c40233  sign-off          +0.497    0.00       +0.062    0                 0      1,395,262   signoff_r73.rst
+r73    9c40233  1.1 sign-off      +0.497    0.00       +0.061    n/a               0      1,396,491   signoff_r73.rst
+r73    9c40233  150 sign-off      +0.428    0.00       +0.063    0                 0      1,416,460   signoff_r73.rst
+r73    9c40233  compact sign-off  +0.704    0.00       +0.054    0                 0      1,395,687   signoff_r73.rst
+r73    9c40233  lp sign-off       +0.341    0.00       +0.054    0                 0      1,403,540   signoff_r73.rst
+r75    9c40233  release           +0.497    0.00       +0.062    0                 0      1,395,262   signoff_r73.rst
+r76    9c40233  lp release        +0.341    0.00       +0.054    0                 0      1,403,540   signoff_r73.rst
+r77    9c40233  1.1 release       +0.497    0.00       +0.061    n/a               0      1,396,491   signoff_r73.rst
+r78    9c40233  150 release       +0.428    0.00       +0.063    0                 0      1,416,460   signoff_r73.rst
+r79    9c40233  compact release   +0.704    0.00       +0.054    0                 0      1,395,687   signoff_r73.rst
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================

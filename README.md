@@ -82,11 +82,17 @@ check of the level, and sign-off's full run on it (r70, the DRC with the
 kit's extra rules) and its run with the release bars (r71) passed every
 check but the record check, which asks for the recorded run of `make
 signoff` (runs/mbist_r69_r72.rst). The release build, `make signoff` of
-all six levels from a clean checkout of commit 00c12e8 (run r72), was
-started and stopped after 169 minutes, before its end: five levels had
-reached GDS, and 1.0's recorded run had passed 19 checks, its views
-equal to the committed ones, with none failed. No commit is yet named as
-release 1.5.
+all six levels from a clean checkout, was started twice and stopped
+before its end both times. The second, at commit 9c40233 (run r73,
+runs/signoff_r73.rst), built all six levels to GDS with the LEF and
+Liberty views of every level equal to the committed ones byte for byte,
+and revision 1.2's routed netlist and DEF equal to r70's. The five other
+levels' lanes ended with SIGNOFF PASS and every own check passed, and
+their release runs (r75 to r79) gave SIGNOFF PASS with nothing pending.
+Revision 1.2's recorded run, the last of the four that take the
+derivative lanes' lock one at a time, started 283 minutes after r73
+and had not ended when r73 was stopped at 307 minutes. No commit is
+yet named as release 1.5.
 
 Closed in 1.5 so far:
 
@@ -111,6 +117,10 @@ Closed in 1.5 so far:
   `make mbist-reset-check`, which failed on the earlier netlist, and
   bench case `capture`); the bench case `ratio` catches the mutant that
   starts a transfer without the synchronized acknowledge;
+- the minimum length of `rst_n` in revision 1.2, 8 `clk` cycles and also
+  one `cfg_clk` cycle, since a shorter reset at a `cfg_clk` slower than
+  about 11 MHz lets the `clk` side perform an acknowledged request again
+  (interface section 6.1, run r74);
 - the count check at level `mbist`, the self-test gate and its clones at
   zero edges in the workload;
 - the flow's own bound on the test pins, which missed by 0.11 ns on
@@ -123,8 +133,17 @@ Closed in 1.5 so far:
 Open in 1.5:
 
 - the release itself: a `make signoff` of all six levels that runs to its
-  end (about 4 h 20 min), the six release runs and their record, a commit
-  named as release 1.5, and the six-level run's time and memory;
+  end, the six release runs and their record, a commit named as release
+  1.5, and the six-level run's full time. From r73 the target is expected
+  to take about 6 hours and the last release run to end about 6 h 20 min
+  after its start, longer than a working session of this machine: the
+  four sign-off runs under the derivative lanes' lock, 49 to 58 minutes
+  each, most of it DRC, come one after another from 127 minutes on, and
+  revision 1.2's, the last, began at 283 minutes. The release build needs
+  a shorter path, such as a target that builds and records revision 1.2
+  alone beside r73's results for the released levels, or more than one
+  sign-off run under the lock where memory allows (three at once with
+  1.2's ECO stage took 40.6 GB of 48 GB);
 - a track cannot hold a 3x3 weight of 33 or more, since the peak's tie
   rule keeps the four neighbours before it below the peak's count, so
   the bench holds the largest weight, 32 (doc/verification.rst section
@@ -563,7 +582,8 @@ grade and of the compact. It prints each lane's log and fails if any step
 failed. It took 20.0 minutes with an empty HOME on a clean clone of
 commit 381360d on an otherwise idle machine (15.4 minutes on commit
 318a82c, before the 1.2 bench's added cases and the reset capture
-check), and 25.7 minutes on commit
+check), 28.0 minutes on commit 55343da beside the six-level `make
+signoff` of run r73, and 25.7 minutes on commit
 a616949 beside the routed ECO stage of revision 1.2 on 7 threads (16.3
 minutes for four flow lanes on commit 585afb7, beside the same stage of
 the low-power block).
@@ -597,17 +617,18 @@ shift power estimate, and then splits in two: the sign-off run of 1.0
 eco-checks`) and power corners on cores 4 to 7. Every level keeps the
 thread count of its release build, so that it repeats. It fails if any
 sign-off run or own check fails, after all of them have run. The sign-off
-runs of the three derivative lanes take a lock (`flock`) and run one at a
-time. With six levels it was started once, as the release build of 1.5
-(run r72, commit 00c12e8), and stopped after 169 minutes with five levels
-at GDS and the machine's used memory at most 37 GB; its full time is
-therefore not measured yet. From the five-level run
-below and the 1.2 level's own stage times (5,140 s from floorplan to GDS
-in runs r69 and r70, beside other runs, as the low-power level's 4,960 s
-in r57, and 17 minutes for its release run r71) it is expected to end
-after about 4 h 20 min, the four locked sign-off runs coming one after
-another once the builds have ended, and the six release runs within
-about five hours of its start. r57 (commit 0a6a48b) ran it through in 211 minutes: the levels
+runs of the four derivative lanes take a lock (`flock`) and run one at a
+time. With six levels it was started twice as the release build of 1.5
+and stopped before its end both times: r72 (commit 00c12e8) after 169
+minutes, and r73 (commit 9c40233) after 307 minutes. In r73 the
+levels reached GDS after 94 (1.0) to 163 minutes (revision 1.2), the
+lanes of 1.0, the low-power block, 1.1, the grade and the compact ended
+after 175, 191, 204, 244 and 293 minutes, and revision 1.2's
+sign-off run, the last under the lock, began at 283 minutes. The
+machine's used memory, read once a minute, was at most 40.6 GB of 48 GB,
+with three sign-off runs and 1.2's ECO stage at once. The target's full
+time is therefore not measured yet; from r73 it is expected to end after about 6
+hours, and the six release runs after about 6 h 20 min. r57 (commit 0a6a48b) ran it through in 211 minutes: the levels
 reached GDS after 67 (1.0) to 94 minutes (1.1) with all routing lanes at
 once, the lanes of 1.0, the low-power block, 1.1 and the grade ended
 after 120, 134, 144 and 175 minutes, and the compact's, whose sign-off
@@ -709,8 +730,10 @@ carries the register port's reset hazard listed among 1.0's open items.
 Release 1.5 (revision 1.2, level `caulk_zf_mbist`, with the mends of
 review rows M11 to M13) is built and judged on a development build but
 not signed off: its release build, `make signoff` of all six levels from
-a clean checkout of commit 00c12e8 with the six release runs (run r72),
-was started and stopped before its end. signoff/pending
+a clean checkout with the six release runs, was started twice (runs r72
+at commit 00c12e8 and r73 at commit 9c40233) and stopped before its end
+both times; in r73 the five released levels passed their recorded and
+release runs, and revision 1.2's recorded run had not ended. signoff/pending
 holds its one open row, the recorded run that sign-off's record check
 asks for, which goes when that run's figures are committed. The design
 review table (doc/design_review.rst) gives the state of each finding.
