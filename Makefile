@@ -28,6 +28,14 @@ SDCS     := $(sort $(wildcard constraints/*.sdc))
 # its own thread count and cores, so that its runs repeat and can stand
 # beside a build of 1.0 on cores 0 to 7. GRADE=150 is the older name of
 # DERIVATIVE=150.
+#
+# MACRO_DIODES = 1 gives a level a diode beside each SRAM signal input and
+# each gate that an SRAM drives (flow/macro_diodes.tcl): the levels
+# caulk_zf, caulk_zf_eco (which keeps those of caulk_zf), caulk_zf_compact
+# and caulk_zf_lp. The 150 MHz grade and revision 1.2 build as before.
+# ROUTE_CHAIN_REMOVAL = 1 removes the buffer chains of the repair at
+# global route (flow/global_route.tcl), at the compact and the low-power
+# level, where that repair strings them.
 GRADE      ?=
 DERIVATIVE ?= $(GRADE)
 SLICE_REFERENCE :=
@@ -39,6 +47,8 @@ SYNTH_RTL     = $(RTL)
 GRADE_SDC    :=
 UTILIZATION  := 52.0
 GRADE_CHECKS :=
+export MACRO_DIODES := 1
+export ROUTE_CHAIN_REMOVAL := 0
 else ifeq ($(DERIVATIVE),150)
 LEVEL_BUILD  := $(BUILD)/g150
 SYNTH_CONFIG := flow/grade_150.mk
@@ -47,6 +57,8 @@ SYNTH_RTL     = $(addprefix $(ECO_SRC)/,$(RTL))
 GRADE_SDC    := constraints/grade_150.sdc
 UTILIZATION  := 53.0
 GRADE_CHECKS := pin-check
+export MACRO_DIODES := 0
+export ROUTE_CHAIN_REMOVAL := 0
 override THREADS := 7
 override CPUS    := 8-14
 export REVISION  := 1.1
@@ -62,6 +74,8 @@ else ifeq ($(DERIVATIVE),compact)
 LEVEL_BUILD  := $(BUILD)/compact
 GRADE_SDC    :=
 GRADE_CHECKS :=
+export MACRO_DIODES := 1
+export ROUTE_CHAIN_REMOVAL := 1
 LEVEL_SETTINGS := flow/compact.mk
 include $(LEVEL_SETTINGS)
 export REVISION  := 1.1
@@ -84,6 +98,8 @@ SYNTH_FILES  := flow/config.mk
 SYNTH_RTL     = $(addprefix $(LP_SRC)/,$(RTL))
 GRADE_SDC    :=
 GRADE_CHECKS := pin-check count-check
+export MACRO_DIODES := 1
+export ROUTE_CHAIN_REMOVAL := 1
 LEVEL_SETTINGS := flow/lp.mk
 include $(LEVEL_SETTINGS)
 export REVISION  := 1.1
@@ -100,6 +116,8 @@ SYNTH_FILES  := flow/config.mk
 SYNTH_RTL     = $(addprefix $(LEVEL_BUILD)/src/,$(MBIST_RTL))
 GRADE_SDC    :=
 GRADE_CHECKS := pin-check count-check reset-check
+export MACRO_DIODES := 0
+export ROUTE_CHAIN_REMOVAL := 0
 LEVEL_SETTINGS := flow/mbist.mk
 include $(LEVEL_SETTINGS)
 export REVISION  := 1.2
@@ -156,13 +174,15 @@ all: place
 
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on a change of content and never on a touched date. A derivative's
-# settings file (LEVEL_SETTINGS) is an input of every stage. The scratch
+# settings file (LEVEL_SETTINGS) is an input of every stage, and a setting
+# that only some stages read is written into their stamps (the fourth
+# argument). The scratch
 # file carries the shell's process number, since the two lanes of make
 # signoff look at the same stamps at once.
 define stamp
 $(STAMPS)/$(1).sha256: $(3) FORCE
 	@mkdir -p $$(@D)
-	@scratch=$$@.new.$$$$$$$$; { sha256sum $(2) $(3) $(LEVEL_SETTINGS); echo "sdc $(SDC)"; } > $$$$scratch; \
+	@scratch=$$@.new.$$$$$$$$; { sha256sum $(2) $(3) $(LEVEL_SETTINGS); echo "sdc $(SDC)"; $(if $(4),echo "$(4)";) } > $$$$scratch; \
 	if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; echo "stamp: $(1) changed"; fi
 endef
 
@@ -171,12 +191,12 @@ $(eval $(call stamp,floorplan,$(SDCS) flow/common.tcl flow/floorplan.tcl,$(NETLI
 $(eval $(call stamp,scan,flow/common.tcl flow/scan.tcl $(STAMPS)/floorplan.sha256,$(PNR)/2_1_floorplan.odb))
 $(eval $(call stamp,pdn,flow/common.tcl flow/pdn.tcl $(STAMPS)/scan.sha256,$(PNR)/2_2_scan.odb))
 $(eval $(call stamp,slices,flow/common.tcl flow/slices.tcl $(STAMPS)/pdn.sha256,$(PNR)/2_3_pdn.odb))
-$(eval $(call stamp,gpl,flow/common.tcl flow/global_place.tcl flow/chains.tcl $(STAMPS)/slices.sha256,$(PNR)/3_1_slices.odb))
+$(eval $(call stamp,gpl,flow/common.tcl flow/global_place.tcl flow/chains.tcl flow/macro_diodes.tcl $(STAMPS)/slices.sha256,$(PNR)/3_1_slices.odb,macro_diodes $(MACRO_DIODES)))
 $(eval $(call stamp,place,flow/common.tcl flow/detail_place.tcl flow/report.tcl flow/image.tcl $(STAMPS)/gpl.sha256,$(PNR)/3_2_gpl.odb))
 $(eval $(call stamp,cts,flow/common.tcl flow/cts.tcl flow/clock_tree.tcl flow/clock_report.tcl $(STAMPS)/place.sha256,$(PNR)/3_place.odb))
-$(eval $(call stamp,grt,flow/common.tcl flow/global_route.tcl $(STAMPS)/cts.sha256,$(PNR)/4_cts.odb))
+$(eval $(call stamp,grt,flow/common.tcl flow/global_route.tcl flow/macro_diodes.tcl $(STAMPS)/cts.sha256,$(PNR)/4_cts.odb,macro_diodes $(MACRO_DIODES) chain_removal $(ROUTE_CHAIN_REMOVAL)))
 $(eval $(call stamp,route,flow/common.tcl flow/routing.tcl flow/detail_route.tcl $(STAMPS)/grt.sha256,$(PNR)/5_1_grt.odb))
-$(eval $(call stamp,eco,flow/common.tcl flow/extraction.tcl flow/extract.tcl flow/routing.tcl flow/eco.tcl $(STAMPS)/route.sha256,$(PNR)/5_2_route.odb))
+$(eval $(call stamp,eco,flow/common.tcl flow/extraction.tcl flow/extract.tcl flow/routing.tcl flow/eco.tcl flow/macro_diodes.tcl $(STAMPS)/route.sha256,$(PNR)/5_2_route.odb,macro_diodes $(MACRO_DIODES)))
 $(eval $(call stamp,final,flow/common.tcl flow/extraction.tcl flow/final.tcl flow/clock_tree.tcl flow/clock_report.tcl $(STAMPS)/eco.sha256,$(PNR)/5_3_eco.odb))
 
 # ------------------------------------------------------------------------------
@@ -383,6 +403,7 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	$(MAKE) --no-print-directory eco-src lp-src mbist-src
 	@bash -c 'status=0; \
+	    $(MAKE) --no-print-directory antenna-probe || status=1; \
 	    $(MAKE) --no-print-directory place || status=1; \
 	    signoff run signoff/caulk_zf.toml --early $(PNR)/3_place.odb || status=1; \
 	    $(MAKE) --no-print-directory check-targets || status=1; \
@@ -424,7 +445,7 @@ ci:
 	    echo "== flow of $$level through placement"; cat $(CI_LOGS)/$$level.log; \
 	done; \
 	for level in caulk_zf caulk_zf_150 caulk_zf_compact caulk_zf_lp caulk_zf_mbist; do \
-	    echo "== $$level"; grep -a -E "^(PASS|FAIL|ERROR|SIGNOFF|check_targets|reset_capture:)" $(CI_LOGS)/$$level.log; \
+	    echo "== $$level"; grep -a -E "^(PASS|FAIL|ERROR|SIGNOFF|check_targets|reset_capture:|antenna-probe:)" $(CI_LOGS)/$$level.log; \
 	done; \
 	exit $$status
 
@@ -718,10 +739,42 @@ reset-check: $(RESET_ODB)
 	RESET_DB=$(RESET_ODB) RESET_REPORT=$(CHECKS)/reset_capture.txt $(OPENROAD) -log $(CHECKS)/reset_capture.log \
 	    tests/crossings/reset_capture.tcl
 
+# The kit's antenna rules on the final GDS, with the SRAMs' own metal and
+# gates, a diode or driver counting only from the metal that joins it
+# (tests/antenna/strict_antenna.py). Sign-off's antenna check reads the
+# SRAMs as abstracts, so this check stands in for that part. It runs at
+# the levels with MACRO_DIODES = 1.
+ANTENNA_GDS ?= $(dir $(FINAL_ODB))6_final.gds
+
+.PHONY: antenna-check antenna-probe
+
+antenna-check: $(ANTENNA_GDS)
+	@mkdir -p $(CHECKS)
+	python3 tests/antenna/strict_antenna.py $(ANTENNA_GDS) caulk_zf $(CHECKS)/antenna --threads $(THREADS)
+
+# The check on its two probe layouts (tests/antenna/antenna_probe.py): it
+# must fail on the one whose input pin carries a large Metal1 plate and
+# pass on the other.
+ANTENNA_PROBE := $(BUILD)/antenna_probe
+
+antenna-probe:
+	@mkdir -p $(ANTENNA_PROBE)
+	python3 tests/antenna/antenna_probe.py $(ANTENNA_PROBE)
+	@if python3 tests/antenna/strict_antenna.py $(ANTENNA_PROBE)/antenna_bad.gds antenna_probe \
+	    $(ANTENNA_PROBE)/bad --threads 1; then \
+	    echo "antenna-probe: FAIL: the check passed the bad probe"; exit 1; fi
+	python3 tests/antenna/strict_antenna.py $(ANTENNA_PROBE)/antenna_good.gds antenna_probe \
+	    $(ANTENNA_PROBE)/good --threads 1
+	@echo "antenna-probe: PASS: the check fails the bad probe and passes the good one"
+
+ifeq ($(MACRO_DIODES),1)
+ANTENNA_CHECKS := antenna-check
+endif
+
 # Every check runs, and the target fails at the end if one failed. LEVEL
 # eco runs them on the 1.1 block: its database, its chains and the 1.0
 # slice sites, which the ECO keeps.
-OWN_CHECKS := scan-sim xcheck-sim slice-check clock-check final-targets $(GRADE_CHECKS)
+OWN_CHECKS := scan-sim xcheck-sim slice-check clock-check final-targets $(GRADE_CHECKS) $(ANTENNA_CHECKS)
 
 # The grade's pins and supplies against those of revision 1.1, table by
 # table as the integration notes give them (the first line names the LEF).

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/extraction.tcl
 source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/macro_diodes.tcl
 
 set ::clock_tree_built 1
 load_stage 5_2_route
@@ -447,6 +448,15 @@ if {$worst_setup < 0} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 
+# A level with MACRO_DIODES = 1 keeps a diode beside each SRAM signal
+# input and each gate that an SRAM drives: a net that the repair split
+# takes the diode that it left beside the pin, or a new one
+# (flow/macro_diodes.tcl).
+set macro_diode_level [expr {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES) == 1}]
+if {$macro_diode_level} {
+    macro_diodes $pnr_dir/5_3_eco_macro_diodes.txt
+}
+
 # Only new and resized cells move in legalisation. The others are locked
 # around it and set back to placed after.
 set locked {}
@@ -462,6 +472,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+if {$macro_diode_level} {
+    global_connect
+    check_macro_diodes
 }
 
 # Every signal wire is removed and laid again from the guides. With only

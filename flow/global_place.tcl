@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/macro_diodes.tcl
 
 load_stage 3_1_slices
 
@@ -64,6 +65,19 @@ if {[info exists ::env(LAYER_TABLE_COLUMNS)]} {
     puts [format "layer table region: %d cells, %.0f um2, in %.2f %.2f %.2f %.2f" [llength $members] \
         $member_area [expr {$band_left / 1000.0}] [expr {$band_bottom / 1000.0}] \
         [expr {$band_right / 1000.0}] [expr {$band_top / 1000.0}]]
+}
+
+# ------------------------------------------------------------------------------
+# Diodes at the SRAMs
+# ------------------------------------------------------------------------------
+
+# A level with MACRO_DIODES = 1 takes a diode beside each SRAM signal
+# input and each gate that an SRAM drives (flow/macro_diodes.tcl), FIRM in
+# the free sites nearest them, ahead of global placement, so that the
+# logic is placed around them. The clock pins get spare diodes here, which
+# join the tree's leaf nets once it is built (flow/global_route.tcl).
+if {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES) == 1} {
+    macro_diodes $pnr_dir/3_2_gpl_macro_diodes.txt 1
 }
 
 # ------------------------------------------------------------------------------

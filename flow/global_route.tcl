@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/macro_diodes.tcl
 
 set ::clock_tree_built 1
 load_stage 4_cts
@@ -36,6 +37,21 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ------------------------------------------------------------------------------
+# Diodes at the SRAMs
+# ------------------------------------------------------------------------------
+
+# A level with MACRO_DIODES = 1 placed its diodes at the SRAMs ahead of
+# global placement (flow/global_place.tcl). The clock pins' spares join
+# the tree's leaf nets here, and a net that a repair since then split gets
+# a diode of its own.
+set macro_diode_level [expr {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES) == 1}]
+if {$macro_diode_level} {
+    macro_diodes $pnr_dir/5_1_grt_macro_diodes.txt
+    global_connect
+    check_macro_diodes
+}
+
+# ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 
@@ -65,8 +81,31 @@ global_route -start_incremental
 # enables came out at 0.68 ns against the pin limit of 0.595 ns.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+# The repair can string dozens of buffers in a row on a refit path, all at
+# one spot, which legalization then spreads past the routing gate. A level
+# with ROUTE_CHAIN_REMOVAL = 1 removes such chains, routes again and
+# repairs the paths by sizing, pin swaps and cloning alone. Removing them
+# inside the incremental route takes the repair after it to 48 GB.
+if {[info exists ::env(ROUTE_CHAIN_REMOVAL)] && $::env(ROUTE_CHAIN_REMOVAL) == 1} {
+    global_route -end_incremental
+    remove_buffer_chains
+    global_route -congestion_iterations 50 -verbose \
+        -congestion_report_file $pnr_dir/5_1_grt_congestion.rpt
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.15 -skip_buffering -repair_tns 100 -max_passes 10
+}
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
+# a buffer that the repair put between a diode and its pin gives the new
+# net a diode of its own
+if {$macro_diode_level} {
+    macro_diodes $pnr_dir/5_1_grt_macro_diodes_repair.txt
+}
 detailed_placement
+if {$macro_diode_level} {
+    global_connect
+    check_macro_diodes
+}
 global_route -end_incremental -congestion_report_file $pnr_dir/5_1_grt_congestion.rpt
 
 # ------------------------------------------------------------------------------
