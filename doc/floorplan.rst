@@ -287,3 +287,43 @@ and test 150 um below, as in 1.0. The power grid, clock structure, bank
 slices and scan chains follow sections 6 to 9, found by query on the new
 macro places. The slice sites of the compact are committed as its
 reference (``tests/slices/compact_slice_sites.txt``).
+
+11 Antenna diodes at the macros
+===============================
+
+The SRAM's LEF gives each input pin its gate area and leaves out the
+macro's own metal, which takes up to 81 of the antenna limit of 200 on
+Metal2 (``ANTENNAMAXAREACAR``). The router's antenna check counts only the
+block's wires, so a net into an SRAM can break the rule in the GDS while
+the check passes. The gates on a net that an SRAM drives are in the same
+position, because the macro's driver joins them only through metal that
+the abstract does not show. The levels ``caulk_zf``, ``caulk_zf_eco``,
+``caulk_zf_compact`` and ``caulk_zf_lp`` therefore carry an
+``sg13g2_antennanp`` diode on every SRAM signal input and beside every
+gate that an SRAM drives (``MACRO_DIODES = 1``, ``flow/macro_diodes.tcl``).
+The 150 MHz grade and revision 1.2 are built without them.
+
+The diodes are placed ahead of global placement, FIRM in the free site
+nearest the pin, in the rows in front of the pin edge beyond its keep-out.
+The bank slices fill most of the first four rows there, so most input
+diodes stand in the fifth and sixth. A diode keeps clear of the widest
+size of each FIRM neighbour, which repair may size up in place. Two pins
+on one net, such as ``A_WEN`` and ``A_MEN``, share a diode. The clock pins
+``A_CLK`` and ``B_CLK`` get a spare diode, unconnected, which joins the
+pin's leaf net once the clock tree is built. A net that a repair splits
+later gets a diode of its own in the global route stage or the routed
+ECO stage, and each of these stages stops if an SRAM pin or a gate that
+an SRAM drives has no diode on its net within 100 um.
+
+The diodes of each level's final layout (run r85) are given in the table
+below. The distance is counted from the pin, or from the gate's centre,
+to the diode's centre, in x plus y.
+
+=====================================  ================  ================  ================
+Item                                   1.0 and 1.1       Compact           Low-power
+=====================================  ================  ================  ================
+SRAM signal inputs                     1,440             1,440             1,440
+Gates that the SRAMs drive             128               128               128
+Diodes at the macros                   1,544             1,546             1,553
+Farthest diode from its SRAM input     61.9 um           61.9 um           82.3 um
+=====================================  ================  ================  ================

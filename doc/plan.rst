@@ -342,7 +342,8 @@ layer table writes are given in the interface specification (section 5).
 
 The outline, macro rows, zones, pins, power grid, clock structure, bank
 slices and scan chains are derived in the floorplan document (Caulk-ZF
-floorplan, sections 1 to 9) from the first synthesis.
+floorplan, sections 1 to 9) from the first synthesis. The antenna diodes
+at the macros are given there too (section 11).
 
 9 Timing budget
 ===============

@@ -258,6 +258,10 @@ Make target         Check                                         Broken input t
                                                                   port hold slack 0.121 ns at fast)
 ``final-targets``   outline, utilization, macros, keep-outs,      a floorplan utilization of 60%
                     pin sides, layers, supply and scan chains
+``antenna-check``   the kit's antenna rules on the final GDS,     the probe layout
+                    with the SRAMs' own metal and gates, a diode  ``antenna_bad.gds`` (ratio 2,979
+                    or driver counting for a layer only where     on Metal1)
+                    the layers up to it join it to the gate
 ==================  ============================================  ====================================
 
 The slice check compares each register's lower-left corner with the
@@ -287,6 +291,24 @@ both       port       share of    15%             15%             15%
            slack      latest
                       insertion
 =========  =========  ==========  ==============  ==============  ==============
+
+The antenna check stands in for the part of the antenna rules that
+sign-off's antenna check cannot see: that check reads the SRAMs as
+abstracts, whose input pins carry their gate area but not the macro's
+own metal (Caulk-ZF floorplan, section 11). The check writes a copy of
+the kit's antenna deck into the build folder at run time, with two
+changes. A diode (or a driver's diffusion) counts for a layer only where
+the layers up to that one join it to the gate, and the deck's net-wide
+diode flag, which protects a net on every layer once any diode lies on
+it, is never set. KLayout runs the copy on the final GDS with the
+macros' layouts merged in. A cumulative metal ratio above the limit of
+200 and up to 220 is listed and passes, and every other item fails, as
+does a run that does not end within 90 minutes, a missing report or an
+item whose ratio cannot be read. ``make antenna-probe`` runs the check
+on two probe layouts, an ``sg13g2_inv_1`` whose input is joined on Metal1
+to a plate of 30 x 24 um or of 4 x 4 um, and requires it to fail on the
+first and pass on the second. CI runs the probe. The check runs at the
+levels that carry diodes at the macros (``MACRO_DIODES = 1``).
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -391,8 +413,8 @@ reset                                     ``hit_slot``, and used only with the r
 revision 1.1: the scan shift simulation through every chain with the new
 lengths, the four-state simulation, the slice check against the 1.0 site
 list and its reference hash, the clock check against the budgets of
-section 7 with the port share covering ``res_data[48]``, and the final
-targets.
+section 7 with the port share covering ``res_data[48]``, the final
+targets and the antenna check on the 1.1 GDS.
 
 9 Speed grade 150 MHz
 =====================
