@@ -43,7 +43,10 @@ revision 1.2's recorded run had ended; its rows are the five other
 levels' recorded runs, and r75 to r79 are their release runs
 (runs/signoff_r73.rst). r74 is a scratch simulation of ``rst_n`` at a
 slow ``cfg_clk`` on the 1.2 RTL and r70's netlist and has no row
-(runs/rst_length_r74.rst).
+(runs/rst_length_r74.rst). r80 to r84 are the flow runs that placed the
+antenna diodes at the macros of 1.0, the compact and the low-power level,
+each stopped at a stage gate, and have no row; r85 is the build that
+passed, with the sign-off runs of its rows (runs/antenna_r80_r85.rst).
 
 From r22 on, the runs of the 150 MHz grade carry ``150`` in the stage
 column. r22 timed the released 1.1 block with the grade's constraints
@@ -175,4 +178,6 @@ r76    9c40233  lp release        +0.341    0.00       +0.054    0              
 r77    9c40233  1.1 release       +0.497    0.00       +0.061    n/a               0      1,396,491   signoff_r73.rst
 r78    9c40233  150 release       +0.428    0.00       +0.063    0                 0      1,416,460   signoff_r73.rst
 r79    9c40233  compact release   +0.704    0.00       +0.054    0                 0      1,395,687   signoff_r73.rst
+r85    65ed139  compact sign-off  +0.248    0.00       +0.036    0                 0      1,402,645   antenna_r80_r85.rst
+r85    65ed139  lp sign-off       +0.398    0.00       +0.021    0                 0      1,417,068   antenna_r80_r85.rst
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================

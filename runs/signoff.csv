@@ -31,19 +31,19 @@ caulk_zf_150,timed_endpoints,47113
 caulk_zf_150,wire_length_um,3.2877e+06
 caulk_zf_compact,bench_idle_latency_cycles,220
 caulk_zf_compact,bench_track_interval_cycles,136
-caulk_zf_compact,cell_area_um2,935523
+caulk_zf_compact,cell_area_um2,942481
 caulk_zf_compact,core_area_um2,1.92709e+06
 caulk_zf_compact,die_area_um2,2.0164e+06
 caulk_zf_compact,excepted_endpoints,15520
 caulk_zf_compact,exceptions,10
-caulk_zf_compact,hold_slack_ns,0.054454
+caulk_zf_compact,hold_slack_ns,0.035622
 caulk_zf_compact,max_delays_ns,7.3
 caulk_zf_compact,period_ns,7.3
-caulk_zf_compact,power_mw,49.4633
-caulk_zf_compact,setup_slack_ns,0.703603
+caulk_zf_compact,power_mw,49.4848
+caulk_zf_compact,setup_slack_ns,0.248142
 caulk_zf_compact,synth_cells,44480
 caulk_zf_compact,timed_endpoints,47110
-caulk_zf_compact,wire_length_um,3.03884e+06
+caulk_zf_compact,wire_length_um,2.91724e+06
 caulk_zf_eco,bench_idle_latency_cycles,220
 caulk_zf_eco,bench_track_interval_cycles,136
 caulk_zf_eco,cell_area_um2,936327
@@ -61,16 +61,16 @@ caulk_zf_eco,timed_endpoints,47111
 caulk_zf_eco,wire_length_um,3.24649e+06
 caulk_zf_lp,bench_idle_latency_cycles,220
 caulk_zf_lp,bench_track_interval_cycles,136
-caulk_zf_lp,cell_area_um2,943376
+caulk_zf_lp,cell_area_um2,956904
 caulk_zf_lp,core_area_um2,2.17811e+06
 caulk_zf_lp,die_area_um2,2.26316e+06
-caulk_zf_lp,excepted_endpoints,15688
+caulk_zf_lp,excepted_endpoints,15686
 caulk_zf_lp,exceptions,10
-caulk_zf_lp,hold_slack_ns,0.054131
+caulk_zf_lp,hold_slack_ns,0.021216
 caulk_zf_lp,max_delays_ns,7.3
 caulk_zf_lp,period_ns,7.3
-caulk_zf_lp,power_mw,35.4647
-caulk_zf_lp,setup_slack_ns,0.340877
+caulk_zf_lp,power_mw,35.8042
+caulk_zf_lp,setup_slack_ns,0.398443
 caulk_zf_lp,synth_cells,45317
-caulk_zf_lp,timed_endpoints,47623
-caulk_zf_lp,wire_length_um,3.3739e+06
+caulk_zf_lp,timed_endpoints,47622
+caulk_zf_lp,wire_length_um,3.20187e+06

@@ -30,6 +30,70 @@ implementation of release 1.4 in the 1.0 outline
 (runs/layout_r50_lp.png, run r50, whose layout r51 rebuilt), and
 revision 1.2 in the same outline (runs/layout_r70_mbist.png, run r70).
 
+## Antenna diodes at the macros
+
+The layouts of the levels `caulk_zf` (1.0), `caulk_zf_eco` (1.1),
+`caulk_zf_compact` (1.3) and `caulk_zf_lp` (1.4) carry an antenna diode
+on every SRAM signal input and beside every gate that an SRAM drives
+(floorplan document, section 11), since the SRAM's abstract hides the
+macro's own metal from the router's antenna check and from sign-off's
+(Tools below). The compact and the low-power level also remove the
+buffer chains that the setup repair at global route strings on their
+refit paths (`ROUTE_CHAIN_REMOVAL`). Function, pins, outline, supply
+stripes and LEF of each level are unchanged, and the Liberty views in
+`views/`, `views/1.1`, `views/compact` and `views/lp` are those of the
+new layouts. The 150 MHz grade and revision 1.2 build as before.
+
+Run r85 (runs/antenna_r80_r85.rst) built the three placed levels with
+the flow of commit 65ed139 and measured them as the table below gives.
+The antenna figures are those of `make antenna-check`; the timing and
+skew figures are the flow's final report and the own clock check.
+
+| Figure (run r85)                       | 1.0 (`caulk_zf`)       | Compact                | Low-power              |
+|----------------------------------------|------------------------|------------------------|------------------------|
+| Diodes at the macros                   | 1,544                  | 1,546                  | 1,553                  |
+| Antenna check, gates over 200          | 0 (0 between 200 and 220) | 0 (0 between 200 and 220) | 0 (0 between 200 and 220) |
+| Setup / hold, flow's final report      | +0.32 / +0.05 ns       | +0.09 / +0.04 ns       | +0.19 / +0.02 ns       |
+| Setup / hold, sign-off                 | not ended              | +0.248 / +0.036 ns     | +0.398 / +0.021 ns     |
+| Power, func workload, typical          | not ended              | 49.48 mW               | 35.80 mW               |
+| `clk` skew, slow / typ / fast          | 0.374 / 0.229 / 0.139 ns | 0.402 / 0.262 / 0.168 ns | 0.452 / 0.288 / 0.191 ns (miss) |
+| Utilization after routing              | 64.6%                  | 72.8%                  | 65.1%                  |
+
+The recorded sign-off runs of r85 (`--record`, runs/signoff.csv) of the
+compact and the low-power level passed 29 checks each, DRC with the
+kit's extra rules and LVS among them, and failed only `rebuilt`, which
+compared the built views with the committed views of the earlier
+layouts. With r85's views committed, `signoff run --only rebuilt` passes
+at both levels, and at 1.0. Neither level therefore has a full run with
+SIGNOFF PASS on this layout yet. The recorded run of 1.0 had passed 27
+checks, with `rebuilt` failing in the same way, and had not ended when
+these figures were committed. Every own check of the three levels passed
+(scan shift, four-state, slice, clock, final targets, pins and counts
+where the level has them, and the antenna check) but the low-power
+level's clock check.
+
+Open after the diodes:
+
+- the low-power level's `clk` skew misses the budgets of specification
+  section 9.2 at every corner (0.452, 0.288 and 0.191 ns against 0.39,
+  0.25 and 0.17 ns; 0.365, 0.198 and 0.124 ns as released), so `make
+  lp-checks` fails its clock check. The latest sinks are the layer
+  table's gated word registers (3.296 ns at slow) and the earliest its
+  word select registers and the peak search's column registers (2.844
+  ns), so the tree's branches to the layer table need balancing again.
+  Sign-off's own clock check passes;
+- the compact's setup slack fell from +0.704 ns as released to +0.248 ns
+  (sign-off), with the chains removed and their paths repaired by sizing
+  alone, and the low-power level's hold slack at fast from +0.054 to
+  +0.021 ns;
+- the 1.1 ECO on r85's 1.0 block, its views, sign-off run and antenna
+  check had not ended when these figures were committed, so `views/1.1`
+  holds the views of the earlier layout and sign-off's `rebuilt` check
+  of `caulk_zf_eco` fails until they are replaced;
+- the 150 MHz grade and revision 1.2, which build without the diodes,
+  were not rebuilt, and the antenna check was not run on them.
+
+
 ## Release 1.5
 
 Release 1.5 is revision 1.2, the sign-off level `caulk_zf_mbist`: revision
@@ -67,7 +131,8 @@ targets `make mbist-*`: 1.1's synthesis settings, the low-power level's
 clock tree method, the self-test gate cloned per zone with the centre
 split in two halves, the routed ECO stage's buffers at least
 sg13g2_buf_4 and its branch trim after the tap balance. The 1.0 to 1.4
-levels keep building as released.
+levels build as released, apart from the antenna diodes at the macros of
+1.0, 1.1, 1.3 and 1.4 (above).
 
 The func workload takes 37.07 mW at typical against the goal of 42.4 mW
 and the low-power block's 35.46 mW (30.42 mW at slow, 45.52 mW at fast,
@@ -182,7 +247,8 @@ through `czf_clock_gate`. It builds in `build/lp` with the settings of
 1.0's stages, with the peak search's gate cloned per zone, the tree
 balanced at slow and fast, smaller leaf drivers where they fit, and the
 trunk's taps balanced again on the routed wires. The 1.0 to 1.3 levels
-keep building as released.
+build as released, apart from the antenna diodes at the macros of 1.0,
+1.1 and 1.3.
 
 The func workload takes 35.46 mW at typical against the goal of 42.4 mW
 and 1.1's 49.28 mW (29.10 mW at slow, 43.60 mW at fast, run r51): the
@@ -259,7 +325,8 @@ centre, the layer table leaves the centre for the bands of columns 0 and
 1, held there by a placement region through global placement, and the
 slot contexts stay whole in the centre. It builds in `build/compact` with
 the settings of `flow/compact.mk`, by the targets `make compact-*`. The
-1.0, 1.1 and 1.2 levels keep building as released.
+1.0, 1.1 and 1.2 levels build as released, apart from the antenna diodes
+at the macros of 1.0 and 1.1.
 
 Release 1.3 is commit 9aaa90b. From a clean checkout of that commit,
 `make signoff` (run r41) built all four levels and gave SIGNOFF PASS at
@@ -321,7 +388,8 @@ so that the chip can take either grade in the same slot (specification
 section 11, integration notes section 10). It builds from the patched
 sources that `make eco-src` writes, with its own synthesis settings and
 flow settings, in `build/g150`, by the targets `make g150-*`. The 1.0
-and 1.1 levels keep building as released.
+and 1.1 levels build as released, apart from the antenna diodes at the
+macros.
 
 Release 1.2 is commit d52ea17. From a clean checkout of that commit,
 `make signoff` (run r32) built 1.0, the 1.1 ECO and the grade, and gave
@@ -412,9 +480,10 @@ lock check included, and every own check passed; the release run
 `signoff run signoff/caulk_zf.toml --release` on that build (run r14)
 gave SIGNOFF PASS with 31 checks and nothing pending
 (runs/release_r13.rst). r13 rebuilt the block of run r12 byte for byte,
-so the figures below, which name r12, are r13's too. The 1.0 block that
-`make signoff` builds today is that of 4395ba6 byte for byte: r15 (commit
-ba0316f) and r18 rebuilt it.
+so the figures below, which name r12, are r13's too. r15 (commit
+ba0316f) and r18 rebuilt the block of 4395ba6 byte for byte. The block
+that `make signoff` builds today carries the antenna diodes at the macros
+(above).
 
 Open in 1.0:
 
@@ -476,7 +545,9 @@ same figures. The revision 1.2 column is that of runs r70 and r71 on the
 development build of commit 00c12e8, which no recorded release build has
 repeated yet. The 150 MHz grade is held to the targets of specification
 section 11 and the compact to those of section 12 where they differ,
-which their columns give.
+which their columns give. The 1.0, 1.1, 1.3 and 1.4 columns are those of
+the released layouts; the figures of their layouts with the antenna
+diodes at the macros are given in the section of that name.
 
 | Target                          | Specification       | 1.0 measured                      | 1.1 measured                     | 1.2, 150 MHz, measured           | 1.3, compact, measured | 1.4, low-power, measured | 1.5, self-test, measured (r70, r71) | Run |
 |---------------------------------|---------------------|-----------------------------------|----------------------------------|----------------------------------|------------------------|------------------------|--------------------| ----- |
@@ -550,6 +621,17 @@ project's own reset capture check (`make mbist-reset-check`,
 doc/verification.rst section 12.6) stands in for that part: it fails on
 that front end and passes on the mended one. No pending row is kept for
 it, since nothing fails under the crossing check.
+
+Sign-off's antenna check reads the SRAMs as abstracts, whose input pins
+carry their gate area but not the macro's own metal, which takes up to
+81 of the limit of 200 (floorplan document, section 11). A net into an
+SRAM can therefore break the kit's antenna rule in the GDS while that
+check passes. The project's own antenna check (`make antenna-check`,
+doc/verification.rst section 7) stands in for that part: it runs the
+kit's antenna deck on the final GDS with the macros' layouts, counting a
+diode or a driver for a layer only where the layers up to it join it to
+the gate, and fails on its bad probe layout. No pending row is kept for
+it, since nothing fails under sign-off's antenna check.
 
 ## Build and test
 
@@ -721,6 +803,15 @@ writes where the tree's insertion and skew come from, at slow and fast
 | `runs/`               | run table, records, sign-off figures and layout picture |
 
 ## State
+
+The layouts of 1.0, 1.1, 1.3 and 1.4 now carry antenna diodes at the
+macros (section Antenna diodes at the macros). The compact's and the
+low-power level's recorded sign-off runs of these layouts (run r85)
+failed only the views check, which passes with their views committed;
+1.0's recorded run had not ended, 1.1's ECO had reached its GDS without
+views or a sign-off run, and the low-power level's own clock check misses
+its skew budgets. The release sections below describe the
+released layouts.
 
 Release 1.4 stands at commit 0a6a48b (its build equal to that of
 1f432e2), release 1.3 at commit 9aaa90b, release 1.2 at commit d52ea17,
