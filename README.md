@@ -642,8 +642,8 @@ The test command, which CI runs through `.ci/run`, is:
 It writes the patched sources of revisions 1.1, 1.4 and 1.2 (`make
 eco-src lp-src mbist-src`), then runs five flow lanes side by side, each
 into a log of its own under
-`build/ci/`: the 1.0 flow from synthesis through placement (`make
-place`), `signoff run --early` on its placed database and the floorplan
+`build/ci/`: the antenna check's probe (`make antenna-probe`) and the
+1.0 flow from synthesis through placement (`make place`), `signoff run --early` on its placed database and the floorplan
 and scan target check (`make check-targets`); the same three steps for
 the 150 MHz grade (`make g150-place`, `--early` on
 `build/g150/pnr/3_place.odb`, `make g150-check-targets`); the same for
