@@ -112,6 +112,7 @@ Level                  Minutes     Gates over 200 (up to 220)    Verdict
 ``caulk_zf``           18.6        0 (0)                         PASS
 ``caulk_zf_compact``   19.0        0 (0)                         PASS
 ``caulk_zf_lp``        17.9        0 (0)                         PASS
+``caulk_zf_eco``       17.5        0 (0)                         PASS
 =====================  ==========  ============================  =========
 
 Three further runs show that the check reads the macros' own gates and
@@ -151,10 +152,11 @@ Cell area              942,481          956,904          um2
 
 With r85's views copied into views/, ``signoff run --only rebuilt``
 passed at 1.0, the compact and the low-power level. 1.0's recorded run
-had passed 27 checks, with ``rebuilt`` failing as at the others, and had
-not ended when this record was committed; 1.1's ECO reached its GDS, on
-which the antenna check was running, and its views and sign-off run had
-not been made.
+passed 29 checks and failed ``rebuilt`` alone, as at the others: setup
++0.747 ns (0.497 as released), hold +0.046 ns (0.062), 49.44 mW (49.25),
+cell area 947,514 um2 (935,098). 1.1's ECO reached its GDS, which keeps
+all 1,544 diodes and passed the antenna check; its views and sign-off run
+were not made.
 
 The own checks of ``make checks`` ran one by one on each final database
 (the antenna check as in section 4). All passed at 1.0 and at the

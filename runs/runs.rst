@@ -178,6 +178,7 @@ r76    9c40233  lp release        +0.341    0.00       +0.054    0              
 r77    9c40233  1.1 release       +0.497    0.00       +0.061    n/a               0      1,396,491   signoff_r73.rst
 r78    9c40233  150 release       +0.428    0.00       +0.063    0                 0      1,416,460   signoff_r73.rst
 r79    9c40233  compact release   +0.704    0.00       +0.054    0                 0      1,395,687   signoff_r73.rst
+r85    65ed139  sign-off          +0.747    0.00       +0.046    0                 0      1,407,678   antenna_r80_r85.rst
 r85    65ed139  compact sign-off  +0.248    0.00       +0.036    0                 0      1,402,645   antenna_r80_r85.rst
 r85    65ed139  lp sign-off       +0.398    0.00       +0.021    0                 0      1,417,068   antenna_r80_r85.rst
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================

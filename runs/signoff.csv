@@ -1,19 +1,19 @@
 name,figure,value
 caulk_zf,bench_idle_latency_cycles,220
 caulk_zf,bench_track_interval_cycles,136
-caulk_zf,cell_area_um2,935098
+caulk_zf,cell_area_um2,947514
 caulk_zf,core_area_um2,2.17811e+06
 caulk_zf,die_area_um2,2.26316e+06
-caulk_zf,excepted_endpoints,15514
+caulk_zf,excepted_endpoints,15516
 caulk_zf,exceptions,10
-caulk_zf,hold_slack_ns,0.062326
+caulk_zf,hold_slack_ns,0.046437
 caulk_zf,max_delays_ns,7.3
 caulk_zf,period_ns,7.3
-caulk_zf,power_mw,49.2497
-caulk_zf,setup_slack_ns,0.496748
+caulk_zf,power_mw,49.4385
+caulk_zf,setup_slack_ns,0.746888
 caulk_zf,synth_cells,44446
-caulk_zf,timed_endpoints,47085
-caulk_zf,wire_length_um,3.22669e+06
+caulk_zf,timed_endpoints,47086
+caulk_zf,wire_length_um,3.16585e+06
 caulk_zf_150,bench_idle_latency_cycles,220
 caulk_zf_150,bench_track_interval_cycles,136
 caulk_zf_150,cell_area_um2,956296

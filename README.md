@@ -52,22 +52,22 @@ skew figures are the flow's final report and the own clock check.
 | Figure (run r85)                       | 1.0 (`caulk_zf`)       | Compact                | Low-power              |
 |----------------------------------------|------------------------|------------------------|------------------------|
 | Diodes at the macros                   | 1,544                  | 1,546                  | 1,553                  |
-| Antenna check, gates over 200          | 0 (0 between 200 and 220) | 0 (0 between 200 and 220) | 0 (0 between 200 and 220) |
+| Antenna check, gates over 200          | 0 (1.1's GDS: 0 too)   | 0                      | 0                      |
 | Setup / hold, flow's final report      | +0.32 / +0.05 ns       | +0.09 / +0.04 ns       | +0.19 / +0.02 ns       |
-| Setup / hold, sign-off                 | not ended              | +0.248 / +0.036 ns     | +0.398 / +0.021 ns     |
-| Power, func workload, typical          | not ended              | 49.48 mW               | 35.80 mW               |
+| Setup / hold, sign-off                 | +0.747 / +0.046 ns     | +0.248 / +0.036 ns     | +0.398 / +0.021 ns     |
+| Power, func workload, typical          | 49.44 mW               | 49.48 mW               | 35.80 mW               |
 | `clk` skew, slow / typ / fast          | 0.374 / 0.229 / 0.139 ns | 0.402 / 0.262 / 0.168 ns | 0.452 / 0.288 / 0.191 ns (miss) |
 | Utilization after routing              | 64.6%                  | 72.8%                  | 65.1%                  |
 
-The recorded sign-off runs of r85 (`--record`, runs/signoff.csv) of the
-compact and the low-power level passed 29 checks each, DRC with the
+The recorded sign-off runs of r85 (`--record`, runs/signoff.csv) of 1.0,
+the compact and the low-power level passed 29 checks each, DRC with the
 kit's extra rules and LVS among them, and failed only `rebuilt`, which
 compared the built views with the committed views of the earlier
 layouts. With r85's views committed, `signoff run --only rebuilt` passes
-at both levels, and at 1.0. Neither level therefore has a full run with
-SIGNOFF PASS on this layout yet. The recorded run of 1.0 had passed 27
-checks, with `rebuilt` failing in the same way, and had not ended when
-these figures were committed. Every own check of the three levels passed
+at all three. None of them therefore has a full run with SIGNOFF PASS on
+this layout yet. The 1.1 ECO on r85's 1.0 block keeps all 1,544 diodes,
+and the antenna check passed on its GDS with no gate over 200; its views
+and sign-off run were not made. Every own check of the three levels passed
 (scan shift, four-state, slice, clock, final targets, pins and counts
 where the level has them, and the antenna check) but the low-power
 level's clock check.
@@ -86,10 +86,11 @@ Open after the diodes:
   (sign-off), with the chains removed and their paths repaired by sizing
   alone, and the low-power level's hold slack at fast from +0.054 to
   +0.021 ns;
-- the 1.1 ECO on r85's 1.0 block, its views, sign-off run and antenna
-  check had not ended when these figures were committed, so `views/1.1`
-  holds the views of the earlier layout and sign-off's `rebuilt` check
-  of `caulk_zf_eco` fails until they are replaced;
+- the 1.1 ECO on r85's 1.0 block has no views and no sign-off run yet, so
+  `views/1.1` holds the views of the earlier layout and sign-off's
+  `rebuilt` check of `caulk_zf_eco` fails until they are replaced;
+- no full sign-off run with SIGNOFF PASS, and no release run, on the new
+  layouts of any of the four levels;
 - the 150 MHz grade and revision 1.2, which build without the diodes,
   were not rebuilt, and the antenna check was not run on them.
 
@@ -805,12 +806,11 @@ writes where the tree's insertion and skew come from, at slow and fast
 ## State
 
 The layouts of 1.0, 1.1, 1.3 and 1.4 now carry antenna diodes at the
-macros (section Antenna diodes at the macros). The compact's and the
-low-power level's recorded sign-off runs of these layouts (run r85)
-failed only the views check, which passes with their views committed;
-1.0's recorded run had not ended, 1.1's ECO had reached its GDS without
-views or a sign-off run, and the low-power level's own clock check misses
-its skew budgets. The release sections below describe the
+macros (section Antenna diodes at the macros). The recorded sign-off
+runs of 1.0, the compact and the low-power level (run r85) failed only the views check, which passes with their views
+committed; 1.1's ECO reached its GDS, which passes the antenna check,
+without views or a sign-off run; and the low-power level's own clock
+check misses its skew budgets. The release sections below describe the
 released layouts.
 
 Release 1.4 stands at commit 0a6a48b (its build equal to that of
