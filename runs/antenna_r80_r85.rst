@@ -155,8 +155,10 @@ passed at 1.0, the compact and the low-power level. 1.0's recorded run
 passed 29 checks and failed ``rebuilt`` alone, as at the others: setup
 +0.747 ns (0.497 as released), hold +0.046 ns (0.062), 49.44 mW (49.25),
 cell area 947,514 um2 (935,098). 1.1's ECO reached its GDS, which keeps
-all 1,544 diodes and passed the antenna check; its views and sign-off run
-were not made.
+all 1,544 diodes and passed the antenna check. Its views are committed
+(``--only rebuilt`` passes), and its recorded sign-off run had passed 11
+checks and failed ``rebuilt``, before the views were copied, when this
+record was committed.
 
 The own checks of ``make checks`` ran one by one on each final database
 (the antenna check as in section 4). All passed at 1.0 and at the

@@ -67,7 +67,8 @@ layouts. With r85's views committed, `signoff run --only rebuilt` passes
 at all three. None of them therefore has a full run with SIGNOFF PASS on
 this layout yet. The 1.1 ECO on r85's 1.0 block keeps all 1,544 diodes,
 and the antenna check passed on its GDS with no gate over 200; its views
-and sign-off run were not made. Every own check of the three levels passed
+are committed in `views/1.1`, and its recorded sign-off run had not ended
+at this commit. Every own check of the three levels passed
 (scan shift, four-state, slice, clock, final targets, pins and counts
 where the level has them, and the antenna check) but the low-power
 level's clock check.
@@ -86,9 +87,11 @@ Open after the diodes:
   (sign-off), with the chains removed and their paths repaired by sizing
   alone, and the low-power level's hold slack at fast from +0.054 to
   +0.021 ns;
-- the 1.1 ECO on r85's 1.0 block has no views and no sign-off run yet, so
-  `views/1.1` holds the views of the earlier layout and sign-off's
-  `rebuilt` check of `caulk_zf_eco` fails until they are replaced;
+- the recorded sign-off run of the 1.1 ECO on r85's 1.0 block had not
+  ended at this commit: it had passed the lock, design, size, structure,
+  bench, placement, crossings, antenna, equivalence, coverage and LVS
+  checks and failed `rebuilt`, whose views (`views/1.1`, from r85) are
+  now committed and pass `--only rebuilt`;
 - no full sign-off run with SIGNOFF PASS, and no release run, on the new
   layouts of any of the four levels;
 - the 150 MHz grade and revision 1.2, which build without the diodes,
@@ -808,9 +811,9 @@ writes where the tree's insertion and skew come from, at slow and fast
 The layouts of 1.0, 1.1, 1.3 and 1.4 now carry antenna diodes at the
 macros (section Antenna diodes at the macros). The recorded sign-off
 runs of 1.0, the compact and the low-power level (run r85) failed only the views check, which passes with their views
-committed; 1.1's ECO reached its GDS, which passes the antenna check,
-without views or a sign-off run; and the low-power level's own clock
-check misses its skew budgets. The release sections below describe the
+committed; 1.1's ECO passes the antenna check and its recorded sign-off
+run had not ended; and the low-power level's own clock check misses its
+skew budgets. The release sections below describe the
 released layouts.
 
 Release 1.4 stands at commit 0a6a48b (its build equal to that of
