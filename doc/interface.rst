@@ -189,12 +189,16 @@ with the tracks it holds until every slot is in use, and then
 ``trk_ready`` falls. A new result can follow a taken one after one idle
 cycle.
 
-While the port stalls, one result waits on the port and one fitted
-result waits behind it. The tracks in the other two slots go on through
-the scan to the centroid unit and the peak search, which hold one track
-each, and then wait. Once results are taken again, the first held result
-follows the taken one after one idle cycle, and each further held result
-follows after 60 idle cycles, the time of one refit.
+While the port stalls, one result waits on the port, and the slot that
+it came from is free again and takes the next track. The four slots then
+hold, in stream order, a fitted result in the refit, a centroid that
+waits for the refit, a peak that waits for the centroid, and a track that
+waits for the scan once its votes are written. The input buffer fills as
+section 3.3 gives. Once results are taken again, the first held result
+follows the taken one after one idle cycle. The spacing of the further
+held results is free: each waits for its own refit, which takes from 2
+cycles (an empty result) to 60 (a solved fit), and the later ones also
+for their scan and centroid.
 
 4.3 Accept bit (revision 1.1)
 -----------------------------
