@@ -107,6 +107,13 @@ export REVISION  := 1.1
 # 1.0's clock budgets (Caulk-ZF specification, section 9.2)
 CLOCK_BUDGET_SET :=
 
+# the routed ECO stage trims single branches after the tap balance
+# (flow/eco.tcl), as at revision 1.2, in a window of 0.33 / 0.14 ns at
+# slow / fast, 0.06 / 0.03 ns inside the budgets, since the full reroute
+# after it moves the sinks
+export ECO_BRANCH_TRIM := 1
+export ECO_TRIM_BUDGET := 0.33 0.14
+
 # 1.0's slice sites with the bank registers that the low-power RTL adds
 SLICE_REFERENCE := tests/slices/lp_slice_sites.txt
 else ifeq ($(DERIVATIVE),mbist)
@@ -196,7 +203,7 @@ $(eval $(call stamp,place,flow/common.tcl flow/detail_place.tcl flow/report.tcl 
 $(eval $(call stamp,cts,flow/common.tcl flow/cts.tcl flow/clock_tree.tcl flow/clock_report.tcl $(STAMPS)/place.sha256,$(PNR)/3_place.odb))
 $(eval $(call stamp,grt,flow/common.tcl flow/global_route.tcl flow/macro_diodes.tcl $(STAMPS)/cts.sha256,$(PNR)/4_cts.odb,macro_diodes $(MACRO_DIODES) chain_removal $(ROUTE_CHAIN_REMOVAL)))
 $(eval $(call stamp,route,flow/common.tcl flow/routing.tcl flow/detail_route.tcl $(STAMPS)/grt.sha256,$(PNR)/5_1_grt.odb))
-$(eval $(call stamp,eco,flow/common.tcl flow/extraction.tcl flow/extract.tcl flow/routing.tcl flow/eco.tcl flow/macro_diodes.tcl $(STAMPS)/route.sha256,$(PNR)/5_2_route.odb,macro_diodes $(MACRO_DIODES)))
+$(eval $(call stamp,eco,flow/common.tcl flow/extraction.tcl flow/extract.tcl flow/routing.tcl flow/eco.tcl flow/macro_diodes.tcl $(STAMPS)/route.sha256,$(PNR)/5_2_route.odb,macro_diodes $(MACRO_DIODES)$(if $(ECO_BRANCH_TRIM), branch_trim $(ECO_BRANCH_TRIM))$(if $(ECO_TRIM_BUDGET), trim_budget $(ECO_TRIM_BUDGET))))
 $(eval $(call stamp,final,flow/common.tcl flow/extraction.tcl flow/final.tcl flow/clock_tree.tcl flow/clock_report.tcl $(STAMPS)/eco.sha256,$(PNR)/5_3_eco.odb))
 
 # ------------------------------------------------------------------------------
@@ -743,7 +750,7 @@ reset-check: $(RESET_ODB)
 # gates, a diode or driver counting only from the metal that joins it
 # (tests/antenna/strict_antenna.py). Sign-off's antenna check reads the
 # SRAMs as abstracts, so this check stands in for that part. It runs at
-# the levels with MACRO_DIODES = 1.
+# every level, with or without MACRO_DIODES.
 ANTENNA_GDS ?= $(dir $(FINAL_ODB))6_final.gds
 
 .PHONY: antenna-check antenna-probe
@@ -752,29 +759,35 @@ antenna-check: $(ANTENNA_GDS)
 	@mkdir -p $(CHECKS)
 	python3 tests/antenna/strict_antenna.py $(ANTENNA_GDS) caulk_zf $(CHECKS)/antenna --threads $(THREADS)
 
-# The check on its two probe layouts (tests/antenna/antenna_probe.py): it
-# must fail on the one whose input pin carries a large Metal1 plate and
-# pass on the other.
+# The check on its two probe layouts (tests/antenna/antenna_probe.py): a
+# victim inverter whose input carries a Metal3 plate, joined to a driving
+# inverter's output only through Metal4 (bad) or on Metal3 (good). The
+# check must fail the bad one on Metal3 and pass the good one, and the
+# kit's deck as it stands must pass the bad one, so that the probe fails
+# only where the strict reading is in force.
 ANTENNA_PROBE := $(BUILD)/antenna_probe
 
 antenna-probe:
-	@mkdir -p $(ANTENNA_PROBE)
+	@rm -rf $(ANTENNA_PROBE) && mkdir -p $(ANTENNA_PROBE)
 	python3 tests/antenna/antenna_probe.py $(ANTENNA_PROBE)
 	@if python3 tests/antenna/strict_antenna.py $(ANTENNA_PROBE)/antenna_bad.gds antenna_probe \
-	    $(ANTENNA_PROBE)/bad --threads 1; then \
-	    echo "antenna-probe: FAIL: the check passed the bad probe"; exit 1; fi
+	    $(ANTENNA_PROBE)/bad --threads 1 > $(ANTENNA_PROBE)/bad.log; then \
+	    cat $(ANTENNA_PROBE)/bad.log; echo "antenna-probe: FAIL: the check passed the bad probe"; exit 1; fi; \
+	cat $(ANTENNA_PROBE)/bad.log; \
+	if ! grep -q '^strict-antenna: fails: .* on Metal3 ' $(ANTENNA_PROBE)/bad.log; then \
+	    echo "antenna-probe: FAIL: the check failed the bad probe, but not on its Metal3 plate"; exit 1; fi
 	python3 tests/antenna/strict_antenna.py $(ANTENNA_PROBE)/antenna_good.gds antenna_probe \
 	    $(ANTENNA_PROBE)/good --threads 1
-	@echo "antenna-probe: PASS: the check fails the bad probe and passes the good one"
+	@if ! python3 tests/antenna/strict_antenna.py $(ANTENNA_PROBE)/antenna_bad.gds antenna_probe \
+	    $(ANTENNA_PROBE)/kit --threads 1 --kit-deck; then \
+	    echo "antenna-probe: FAIL: the kit's deck fails the bad probe too, so the probe does not show the strict reading"; exit 1; fi
+	@echo "antenna-probe: PASS: the check fails the bad probe on Metal3 and passes the good one, and the kit's deck passes the bad one"
 
-ifeq ($(MACRO_DIODES),1)
-ANTENNA_CHECKS := antenna-check
-endif
 
 # Every check runs, and the target fails at the end if one failed. LEVEL
 # eco runs them on the 1.1 block: its database, its chains and the 1.0
 # slice sites, which the ECO keeps.
-OWN_CHECKS := scan-sim xcheck-sim slice-check clock-check final-targets $(GRADE_CHECKS) $(ANTENNA_CHECKS)
+OWN_CHECKS := scan-sim xcheck-sim slice-check clock-check final-targets $(GRADE_CHECKS) antenna-check
 
 # The grade's pins and supplies against those of revision 1.1, table by
 # table as the integration notes give them (the first line names the LEF).

@@ -259,9 +259,9 @@ Make target         Check                                         Broken input t
 ``final-targets``   outline, utilization, macros, keep-outs,      a floorplan utilization of 60%
                     pin sides, layers, supply and scan chains
 ``antenna-check``   the kit's antenna rules on the final GDS,     the probe layout
-                    with the SRAMs' own metal and gates, a diode  ``antenna_bad.gds`` (ratio 2,979
-                    or driver counting for a layer only where     on Metal1)
-                    the layers up to it join it to the gate
+                    with the SRAMs' own metal and gates, a diode  ``antenna_bad.gds`` (ratio 2,981
+                    or driver counting for a layer only where     on Metal3), which the kit's deck
+                    the layers up to it join it to the gate       as it stands passes
 ==================  ============================================  ====================================
 
 The slice check compares each register's lower-left corner with the
@@ -305,10 +305,15 @@ macros' layouts merged in. A cumulative metal ratio above the limit of
 200 and up to 220 is listed and passes, and every other item fails, as
 does a run that does not end within 90 minutes, a missing report or an
 item whose ratio cannot be read. ``make antenna-probe`` runs the check
-on two probe layouts, an ``sg13g2_inv_1`` whose input is joined on Metal1
-to a plate of 30 x 24 um or of 4 x 4 um, and requires it to fail on the
-first and pass on the second. CI runs the probe. The check runs at the
-levels that carry diodes at the macros (``MACRO_DIODES = 1``).
+on two probe layouts of two ``sg13g2_inv_1``. The victim's input (0.24
+um2 of gate) carries a 30 x 24 um Metal3 plate, and the driver's output
+joins that net only through a Metal4 strip in the bad probe, and on
+Metal3 in the good one. The probe requires the check to fail the bad
+layout on Metal3 and to pass the good one, and the kit's deck as it
+stands to pass the bad one, since the driver's diffusion sets its
+net-wide flag: so the bad probe fails only under the strict reading. CI
+runs the probe. The check runs at every level, those without diodes at
+the macros (``MACRO_DIODES = 0``) included.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 

@@ -242,6 +242,14 @@ if {[info exists ::env(ECO_BRANCH_TRIM)] && $::env(ECO_BRANCH_TRIM) ne ""} {
     }
     set by_name [clock_arrivals clk]
     set trim_budget [dict create slow 0.37e-9 fast 0.16e-9]
+    # A level may narrow the window (ECO_TRIM_BUDGET, slow and fast in ns),
+    # where the full reroute below moves its sinks further: on the
+    # low-power level's block with the antenna diodes the window of 0.37 /
+    # 0.16 ns came out 0.416 / 0.181 ns wide after the reroute (run r86).
+    if {[info exists ::env(ECO_TRIM_BUDGET)] && $::env(ECO_TRIM_BUDGET) ne ""} {
+        lassign $::env(ECO_TRIM_BUDGET) slow_budget fast_budget
+        set trim_budget [dict create slow [expr {$slow_budget * 1e-9}] fast [expr {$fast_budget * 1e-9}]]
+    }
     set trim_step   [dict create slow 120e-12 fast 50e-12]
 
     proc trim_window {by_name corner width} {

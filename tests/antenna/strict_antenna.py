@@ -4,7 +4,10 @@
 # ==============================================================================
 """Strict antenna check of a GDS.
 
-Usage: strict_antenna.py GDS TOPCELL OUTDIR [--threads N] [--timeout S]
+Usage: strict_antenna.py GDS TOPCELL OUTDIR [--threads N] [--timeout S] [--kit-deck]
+
+With --kit-deck the kit's antenna deck runs as it stands, for the probe
+that shows what only the strict copy catches.
 """
 
 import argparse
@@ -26,8 +29,11 @@ LIMIT_RATIO = 200.0
 STAND_RATIO = 220.0
 
 
+LABEL = ["strict-antenna"]
+
+
 def fail(message):
-    print(f"strict-antenna: FAIL: {message}")
+    print(f"{LABEL[0]}: FAIL: {message}")
     sys.exit(1)
 
 
@@ -78,6 +84,7 @@ def main():
     parser.add_argument("outdir")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=5400)
+    parser.add_argument("--kit-deck", action="store_true")
     args = parser.parse_args()
 
     pdk_root = os.environ.get("PDK_ROOT")
@@ -90,9 +97,15 @@ def main():
             fail(f"{path} is missing")
 
     os.makedirs(args.outdir, exist_ok=True)
-    deck = os.path.join(args.outdir, "strict_antenna.drc")
-    with open(deck, "w") as handle:
-        handle.write(strict_deck(kit_deck, deck_dir))
+    if args.kit_deck:
+        deck = kit_deck
+    else:
+        deck = os.path.join(args.outdir, "strict_antenna.drc")
+        with open(deck, "w") as handle:
+            handle.write(strict_deck(kit_deck, deck_dir))
+    if args.kit_deck:
+        LABEL[0] = "kit-antenna"
+    label = LABEL[0]
     report = os.path.abspath(os.path.join(args.outdir, "antenna.lyrdb"))
     log = os.path.abspath(os.path.join(args.outdir, "antenna.log"))
     if os.path.exists(report):
@@ -150,18 +163,18 @@ def main():
     for where in failing:
         standing.pop(where, None)
 
-    print(f"strict-antenna: {args.gds}: deck ran in {minutes:.1f} min; "
+    print(f"{label}: {args.gds}: deck ran in {minutes:.1f} min; "
           f"{len(failing)} gates over {STAND_RATIO:.0f} in cumulative metal, {len(other)} items of other rules, "
           f"{len(standing)} gates between {LIMIT_RATIO:.0f} and {STAND_RATIO:.0f}")
     for where, (layer, ratio) in sorted(standing.items(), key=lambda entry: -entry[1][1]):
-        print(f"strict-antenna: stands: {ratio:.1f} on {layer} against {LIMIT_RATIO:.0f}, gate at {where}")
+        print(f"{label}: stands: {ratio:.1f} on {layer} against {LIMIT_RATIO:.0f}, gate at {where}")
     for where, (layer, ratio) in sorted(failing.items(), key=lambda entry: -entry[1][1]):
-        print(f"strict-antenna: fails: {ratio:.1f} on {layer} against {LIMIT_RATIO:.0f}, gate at {where}")
+        print(f"{label}: fails: {ratio:.1f} on {layer} against {LIMIT_RATIO:.0f}, gate at {where}")
     for entry in other:
-        print(f"strict-antenna: fails: {entry}")
+        print(f"{label}: fails: {entry}")
     if failing or other:
         fail(f"{len(failing) + len(other)} antenna faults in {args.gds}")
-    print(f"strict-antenna: PASS: {args.gds}")
+    print(f"{label}: PASS: {args.gds}")
 
 
 if __name__ == "__main__":
