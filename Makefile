@@ -830,12 +830,15 @@ eco-checks: $(ECO_PNR)/6_final.odb
 # cores 0 to 3; and the ECO of 1.1, its views, its sign-off run,
 # recorded, its own checks and power corners on cores 4 to 7. Every level
 # keeps the thread count of its release build, so that it repeats. The
-# sign-off runs of the four derivative lanes take a lock and run one at a
-# time, because five sign-off runs at once, with their DRC and power
-# tools, ran out of the machine's 48 GB in r51 and the kernel ended three
-# of them. Every run and check goes ahead when one fails, and the target
-# fails at the end.
+# six sign-off runs each take one of two slots (flow/signoff_slot.sh), so
+# that at most two stand at once: a sign-off run took up to 14 GB in its
+# DRC step (r88, r89), five at once ran out of the machine's 48 GB in r51
+# and the kernel ended three of them, and with one lock for the four
+# derivatives' runs, beside the unlocked runs of 1.0 and 1.1, the last of
+# them started 283 minutes in (r73). Every run and check goes ahead when
+# one fails, and the target fails at the end.
 LOGS := $(BUILD)/logs
+SIGNOFF_SLOT := flow/signoff_slot.sh $(LOGS) 2
 
 signoff:
 	$(MAKE) clean-flow
@@ -843,38 +846,38 @@ signoff:
 	$(MAKE) --no-print-directory eco-src lp-src mbist-src
 	@taskset -c 8-14 bash -c 'status=0; \
 	    $(MAKE) --no-print-directory g150-final g150-views g150-power-shift || status=1; \
-	    flock $(LOGS)/signoff.lock signoff run signoff/caulk_zf_150.toml --record -j 7 || status=1; \
+	    $(SIGNOFF_SLOT) signoff run signoff/caulk_zf_150.toml --record -j 7 || status=1; \
 	    $(MAKE) --no-print-directory g150-checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_150 THREADS=7 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf_150.log 2>&1 & grade=$$!; \
 	taskset -c 0-14 bash -c 'status=0; \
 	    $(MAKE) --no-print-directory compact-final compact-views compact-power-shift || status=1; \
-	    flock $(LOGS)/signoff.lock signoff run signoff/caulk_zf_compact.toml --record -j 7 || status=1; \
+	    $(SIGNOFF_SLOT) signoff run signoff/caulk_zf_compact.toml --record -j 7 || status=1; \
 	    $(MAKE) --no-print-directory compact-checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_compact THREADS=7 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf_compact.log 2>&1 & compact=$$!; \
 	taskset -c 0-14 bash -c 'status=0; \
 	    $(MAKE) --no-print-directory lp-final lp-views lp-power-shift || status=1; \
-	    flock $(LOGS)/signoff.lock signoff run signoff/caulk_zf_lp.toml --record -j 7 || status=1; \
+	    $(SIGNOFF_SLOT) signoff run signoff/caulk_zf_lp.toml --record -j 7 || status=1; \
 	    $(MAKE) --no-print-directory lp-checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_lp THREADS=7 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf_lp.log 2>&1 & lowpower=$$!; \
 	taskset -c 0-14 bash -c 'status=0; \
 	    $(MAKE) --no-print-directory mbist-final mbist-views mbist-power-shift || status=1; \
-	    flock $(LOGS)/signoff.lock signoff run signoff/caulk_zf_mbist.toml --record -j 7 || status=1; \
+	    $(SIGNOFF_SLOT) signoff run signoff/caulk_zf_mbist.toml --record -j 7 || status=1; \
 	    $(MAKE) --no-print-directory mbist-checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_mbist THREADS=7 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf_mbist.log 2>&1 & selftest=$$!; \
 	status=0; \
 	taskset -c 0-7 $(MAKE) --no-print-directory final views power-shift > $(LOGS)/build_caulk_zf.log 2>&1 || status=1; \
 	taskset -c 0-3 bash -c 'status=0; \
-	    signoff run signoff/caulk_zf.toml --record -j 4 || status=1; \
+	    $(SIGNOFF_SLOT) signoff run signoff/caulk_zf.toml --record -j 4 || status=1; \
 	    $(MAKE) --no-print-directory checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf THREADS=4 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf.log 2>&1 & first=$$!; \
 	taskset -c 4-7 bash -c 'status=0; \
 	    $(MAKE) --no-print-directory eco-final eco-views CPUS=4-7 || status=1; \
-	    signoff run signoff/caulk_zf_eco.toml --record -j 4 || status=1; \
+	    $(SIGNOFF_SLOT) signoff run signoff/caulk_zf_eco.toml --record -j 4 || status=1; \
 	    $(MAKE) --no-print-directory eco-checks || status=1; \
 	    $(MAKE) --no-print-directory power-corners LEVEL=caulk_zf_eco THREADS=4 || status=1; \
 	    exit $$status' > $(LOGS)/signoff_caulk_zf_eco.log 2>&1 & second=$$!; \

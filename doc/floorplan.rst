@@ -301,7 +301,10 @@ the abstract does not show. The levels ``caulk_zf``, ``caulk_zf_eco``,
 ``caulk_zf_compact`` and ``caulk_zf_lp`` therefore carry an
 ``sg13g2_antennanp`` diode on every SRAM signal input and beside every
 gate that an SRAM drives (``MACRO_DIODES = 1``, ``flow/macro_diodes.tcl``).
-The 150 MHz grade and revision 1.2 are built without them.
+The 150 MHz grade and revision 1.2 are built without them, since the
+project's antenna check (Caulk-ZF verification, section 7), which runs at
+every level, passes on their final GDS: the grade's has no gate over 220
+and eight between 205.4 and 211.2 on Metal4 (run r89).
 
 The diodes are placed ahead of global placement, FIRM in the free site
 nearest the pin, in the rows in front of the pin edge beyond its keep-out.
@@ -315,8 +318,8 @@ later gets a diode of its own in the global route stage or the routed
 ECO stage, and each of these stages stops if an SRAM pin or a gate that
 an SRAM drives has no diode on its net within 100 um.
 
-The diodes of each level's final layout (run r85) are given in the table
-below. The distance is counted from the pin, or from the gate's centre,
+The diodes of each level's final layout (run r85; the low-power level's
+layout of run r88 keeps the same) are given in the table below. The distance is counted from the pin, or from the gate's centre,
 to the diode's centre, in x plus y.
 
 =====================================  ================  ================  ================

@@ -1714,6 +1714,20 @@ that leave the smaller share of the budget at the worse corner over all
 sinks. The released levels do not set ``CLOCK_BALANCE_CORNERS``, and
 their stages run as released.
 
+With the antenna diodes at the macros (Caulk-ZF floorplan, section 11)
+the routed block of run r85 missed the budgets after the tap balance, at
+0.452 ns at slow and 0.191 ns at fast. The layer table's word registers
+spread over about 900 um below gates that stand in column 0; their leaves
+were early on placement estimates, took leaf trim buffers, and came last
+on the routed wires. The routed ECO stage of the level therefore also
+trims single branches after the tap balance (``ECO_BRANCH_TRIM``, as
+revision 1.2 does, section 14.13), in a window narrowed to 0.33 ns at
+slow and 0.14 ns at fast (``ECO_TRIM_BUDGET``), since the full reroute
+after the stage moves the sinks: with the window of 0.37 and 0.16 ns the
+block came out 0.416 and 0.181 ns wide (run r86). With the narrower
+window the stage removes 19 trim buffers and adds 28, and the skew is
+0.381, 0.235 and 0.162 ns at slow, typical and fast (runs r87 and r88).
+
 Power recovery by cell sizing (``repair_timing -recover_power``) was tried
 on a tree of r48. It cut the combinational group by 1.4% at the tool's
 default activity, which is about 0.05 mW of the workload's 2.83 mW, and

@@ -46,7 +46,12 @@ slow ``cfg_clk`` on the 1.2 RTL and r70's netlist and has no row
 (runs/rst_length_r74.rst). r80 to r84 are the flow runs that placed the
 antenna diodes at the macros of 1.0, the compact and the low-power level,
 each stopped at a stage gate, and have no row; r85 is the build that
-passed, with the sign-off runs of its rows (runs/antenna_r80_r85.rst).
+passed, with the sign-off runs of its rows (runs/antenna_r80_r85.rst). r86 and r87 ran the low-power level's routed ECO stage by hand on
+r85's routed block with the branch trim and have no row; r88 is its build
+by make with the settings of r87, r89 the 150 MHz grade rebuilt from
+synthesis, r90 revision 1.2 rebuilt from synthesis and r91 the sign-off
+run of 1.1 on r85's ECO, all development builds with recorded sign-off
+runs (runs/antenna_r86_r91.rst).
 
 From r22 on, the runs of the 150 MHz grade carry ``150`` in the stage
 column. r22 timed the released 1.1 block with the grade's constraints
@@ -181,4 +186,6 @@ r79    9c40233  compact release   +0.704    0.00       +0.054    0              
 r85    65ed139  sign-off          +0.747    0.00       +0.046    0                 0      1,407,678   antenna_r80_r85.rst
 r85    65ed139  compact sign-off  +0.248    0.00       +0.036    0                 0      1,402,645   antenna_r80_r85.rst
 r85    65ed139  lp sign-off       +0.398    0.00       +0.021    0                 0      1,417,068   antenna_r80_r85.rst
+r88    1d8c277  lp sign-off       +0.362    0.00       +0.020    0                 0      1,417,112   antenna_r86_r91.rst
+r89    1d8c277  150 sign-off      +0.428    0.00       +0.063    0                 0      1,416,460   antenna_r86_r91.rst
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================

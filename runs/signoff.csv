@@ -61,16 +61,16 @@ caulk_zf_eco,timed_endpoints,47111
 caulk_zf_eco,wire_length_um,3.24649e+06
 caulk_zf_lp,bench_idle_latency_cycles,220
 caulk_zf_lp,bench_track_interval_cycles,136
-caulk_zf_lp,cell_area_um2,956904
+caulk_zf_lp,cell_area_um2,956947
 caulk_zf_lp,core_area_um2,2.17811e+06
 caulk_zf_lp,die_area_um2,2.26316e+06
 caulk_zf_lp,excepted_endpoints,15686
 caulk_zf_lp,exceptions,10
-caulk_zf_lp,hold_slack_ns,0.021216
+caulk_zf_lp,hold_slack_ns,0.019999
 caulk_zf_lp,max_delays_ns,7.3
 caulk_zf_lp,period_ns,7.3
-caulk_zf_lp,power_mw,35.8042
-caulk_zf_lp,setup_slack_ns,0.398443
+caulk_zf_lp,power_mw,35.823
+caulk_zf_lp,setup_slack_ns,0.361689
 caulk_zf_lp,synth_cells,45317
 caulk_zf_lp,timed_endpoints,47622
-caulk_zf_lp,wire_length_um,3.20187e+06
+caulk_zf_lp,wire_length_um,3.20228e+06

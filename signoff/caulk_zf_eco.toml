@@ -21,7 +21,9 @@ start  = "build/pnr/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     # cells that the patch leaves without loads: the old cones of the read
-    # word bits 2:0 and the tie cell of res_data[48]
+    # word bits 2:0 (with the repair buffers of the 1.0 block as built by
+    # the flow with the antenna diodes, commit 65ed139 on) and the tie cell
+    # of res_data[48]
     "cfg_regs._1121_", "cfg_regs._1122_", "cfg_regs._1123_",
     "cfg_regs._1124_", "cfg_regs._1125_", "cfg_regs._1126_",
     "cfg_regs._1127_", "cfg_regs._1128_", "cfg_regs._1129_",
@@ -30,8 +32,8 @@ except = [
     "cfg_regs._1137_", "cfg_regs._1138_", "cfg_regs._1139_",
     "cfg_regs._1140_", "cfg_regs._1141_", "cfg_regs._1142_",
     "cfg_regs._1143_", "cfg_regs._1144_", "cfg_regs._1145_",
-    "cfg_regs.place15199", "cfg_regs.wire20392", "cfg_regs.wire20393",
-    "cfg_regs.wire21318", "res_out._344__1025", "trk_in._1522_",
+    "cfg_regs.place15173", "cfg_regs.wire18920", "cfg_regs.wire19017",
+    "cfg_regs.wire20468", "res_out._344__1025", "trk_in._1522_",
     "trk_in._1523_",
 
     # new flip-flops hung on 1.0 clk leaf nets with a free slot

@@ -37,66 +37,59 @@ The layouts of the levels `caulk_zf` (1.0), `caulk_zf_eco` (1.1),
 on every SRAM signal input and beside every gate that an SRAM drives
 (floorplan document, section 11), since the SRAM's abstract hides the
 macro's own metal from the router's antenna check and from sign-off's
-(Tools below). The compact and the low-power level also remove the
-buffer chains that the setup repair at global route strings on their
-refit paths (`ROUTE_CHAIN_REMOVAL`). Function, pins, outline, supply
-stripes and LEF of each level are unchanged, and the Liberty views in
-`views/`, `views/1.1`, `views/compact` and `views/lp` are those of the
-new layouts. The 150 MHz grade and revision 1.2 build as before.
+(Tools below). The 150 MHz grade (`caulk_zf_150`) and revision 1.2
+(`caulk_zf_mbist`) carry none, since the project's antenna check, which
+`make signoff` runs at every level, passes on their final GDS. The
+compact and the low-power level also remove the buffer chains that the
+setup repair at global route strings on their refit paths
+(`ROUTE_CHAIN_REMOVAL`), and the low-power level's routed ECO stage trims
+single clock branches after its tap balance in a window of 0.33 ns at
+slow and 0.14 ns at fast (`ECO_BRANCH_TRIM`, `ECO_TRIM_BUDGET`;
+specification section 13.8). Function, pins, outline, supply stripes and
+LEF of each level are unchanged. The Liberty views in `views/`,
+`views/1.1`, `views/compact` and `views/lp` are those of the layouts with
+the diodes; those in `views/150` and `views/mbist` are unchanged.
 
-Run r85 (runs/antenna_r80_r85.rst) built the three placed levels with
-the flow of commit 65ed139 and measured them as the table below gives.
-The antenna figures are those of `make antenna-check`; the timing and
-skew figures are the flow's final report and the own clock check.
+The figures of the layouts as they stand are given in the table below:
+1.0 and the compact from run r85 (commit 65ed139,
+runs/antenna_r80_r85.rst), the low-power level from run r88 (commit
+1d8c277) and the grade from run r89 (runs/antenna_r86_r91.rst). These are
+development builds with recorded sign-off runs (`--record`,
+runs/signoff.csv); no `make signoff` from a clean checkout has been run on
+them.
 
-| Figure (run r85)                       | 1.0 (`caulk_zf`)       | Compact                | Low-power              |
-|----------------------------------------|------------------------|------------------------|------------------------|
-| Diodes at the macros                   | 1,544                  | 1,546                  | 1,553                  |
-| Antenna check, gates over 200          | 0 (1.1's GDS: 0 too)   | 0                      | 0                      |
-| Setup / hold, flow's final report      | +0.32 / +0.05 ns       | +0.09 / +0.04 ns       | +0.19 / +0.02 ns       |
-| Setup / hold, sign-off                 | +0.747 / +0.046 ns     | +0.248 / +0.036 ns     | +0.398 / +0.021 ns     |
-| Power, func workload, typical          | 49.44 mW               | 49.48 mW               | 35.80 mW               |
-| `clk` skew, slow / typ / fast          | 0.374 / 0.229 / 0.139 ns | 0.402 / 0.262 / 0.168 ns | 0.452 / 0.288 / 0.191 ns (miss) |
-| Utilization after routing              | 64.6%                  | 72.8%                  | 65.1%                  |
+| Figure                                 | 1.0 (r85)              | Compact (r85)          | Low-power (r88)        | 150 MHz grade (r89)    |
+|----------------------------------------|------------------------|------------------------|------------------------|------------------------|
+| Diodes at the macros                   | 1,544                  | 1,546                  | 1,553                  | none                   |
+| Antenna check, gates over 220          | 0 (1.1's GDS: 0 too)   | 0                      | 0                      | 0, and 8 gates from 205.4 to 211.2 on Metal4 |
+| Setup / hold, sign-off                 | +0.747 / +0.046 ns     | +0.248 / +0.036 ns     | +0.362 / +0.020 ns     | +0.428 / +0.063 ns     |
+| Power, func workload, typical          | 49.44 mW               | 49.48 mW               | 35.82 mW               | 55.51 mW               |
+| `clk` skew, slow / typ / fast          | 0.374 / 0.229 / 0.139 ns | 0.402 / 0.262 / 0.168 ns | 0.381 / 0.235 / 0.162 ns | 0.339 / 0.202 / 0.124 ns |
+| Utilization after routing              | 64.6%                  | 72.8%                  | 65.1%                  | 65.0%                  |
+| Sign-off, recorded run                 | 29 passed, `rebuilt` failed on the earlier views (passes `--only rebuilt` since) | the same | SIGNOFF PASS | SIGNOFF PASS |
 
-The recorded sign-off runs of r85 (`--record`, runs/signoff.csv) of 1.0,
-the compact and the low-power level passed 29 checks each, DRC with the
-kit's extra rules and LVS among them, and failed only `rebuilt`, which
-compared the built views with the committed views of the earlier
-layouts. With r85's views committed, `signoff run --only rebuilt` passes
-at all three. None of them therefore has a full run with SIGNOFF PASS on
-this layout yet. The 1.1 ECO on r85's 1.0 block keeps all 1,544 diodes,
-and the antenna check passed on its GDS with no gate over 200; its views
-are committed in `views/1.1`, and its recorded sign-off run had not ended
-at this commit. Every own check of the three levels passed
-(scan shift, four-state, slice, clock, final targets, pins and counts
-where the level has them, and the antenna check) but the low-power
-level's clock check.
+The grade's build of r89 equals its released layout: its views are equal
+to `views/150` byte for byte, and its figures to those of the release.
+The low-power level's skew was 0.452 / 0.288 / 0.191 ns in r85, over the
+budgets of 0.39 / 0.25 / 0.17 ns (specification section 9.2); with the
+branch trim it is inside them, with 9, 15 and 8 ps to spare, and its
+sign-off hold slack at fast is +0.020 ns (+0.054 ns as released).
 
 Open after the diodes:
 
-- the low-power level's `clk` skew misses the budgets of specification
-  section 9.2 at every corner (0.452, 0.288 and 0.191 ns against 0.39,
-  0.25 and 0.17 ns; 0.365, 0.198 and 0.124 ns as released), so `make
-  lp-checks` fails its clock check. The latest sinks are the layer
-  table's gated word registers (3.296 ns at slow) and the earliest its
-  word select registers and the peak search's column registers (2.844
-  ns), so the tree's branches to the layer table need balancing again.
-  Sign-off's own clock check passes;
+- no `make signoff` from a clean checkout, and no release run, on the
+  layouts with the diodes at any level: the runs above are development
+  builds, and 1.0 and the compact have no full run with SIGNOFF PASS on
+  their layouts (their recorded runs failed only `rebuilt`, which
+  compared the earlier views);
+- the recorded sign-off run of 1.1 on r85's ECO and revision 1.2's run on
+  its rebuilt layout are given in runs/antenna_r86_r91.rst as far as
+  they went at this commit;
+- `make signoff` now runs at most two sign-off runs at once
+  (`flow/signoff_slot.sh`) and the antenna check at every level, and has
+  not yet been run in that form;
 - the compact's setup slack fell from +0.704 ns as released to +0.248 ns
-  (sign-off), with the chains removed and their paths repaired by sizing
-  alone, and the low-power level's hold slack at fast from +0.054 to
-  +0.021 ns;
-- the recorded sign-off run of the 1.1 ECO on r85's 1.0 block had not
-  ended at this commit: it had passed the lock, design, size, structure,
-  bench, placement, crossings, antenna, equivalence, coverage and LVS
-  checks and failed `rebuilt`, whose views (`views/1.1`, from r85) are
-  now committed and pass `--only rebuilt`;
-- no full sign-off run with SIGNOFF PASS, and no release run, on the new
-  layouts of any of the four levels;
-- the 150 MHz grade and revision 1.2, which build without the diodes,
-  were not rebuilt, and the antenna check was not run on them.
-
+  and the low-power level's hold slack at fast from +0.054 to +0.020 ns.
 
 ## Release 1.5
 
@@ -631,11 +624,13 @@ carry their gate area but not the macro's own metal, which takes up to
 81 of the limit of 200 (floorplan document, section 11). A net into an
 SRAM can therefore break the kit's antenna rule in the GDS while that
 check passes. The project's own antenna check (`make antenna-check`,
-doc/verification.rst section 7) stands in for that part: it runs the
-kit's antenna deck on the final GDS with the macros' layouts, counting a
-diode or a driver for a layer only where the layers up to it join it to
-the gate, and fails on its bad probe layout. No pending row is kept for
-it, since nothing fails under sign-off's antenna check.
+doc/verification.rst section 7) stands in for that part at every level:
+it runs the kit's antenna deck on the final GDS with the macros'
+layouts, counting a diode or a driver for a layer only where the layers
+up to it join it to the gate. Its probe (`make antenna-probe`) shows it
+failing on a layout that the kit's deck as it stands passes, a gate
+whose Metal3 plate joins its driver only through Metal4. No pending row
+is kept for it, since nothing fails under sign-off's antenna check.
 
 ## Build and test
 
@@ -702,9 +697,14 @@ shift power estimate, and then splits in two: the sign-off run of 1.0
 1.1 views, the sign-off run of 1.1 (`--record`), its own checks (`make
 eco-checks`) and power corners on cores 4 to 7. Every level keeps the
 thread count of its release build, so that it repeats. It fails if any
-sign-off run or own check fails, after all of them have run. The sign-off
-runs of the four derivative lanes take a lock (`flock`) and run one at a
-time. With six levels it was started twice as the release build of 1.5
+sign-off run or own check fails, after all of them have run. The six
+sign-off runs each take one of two slots (`flow/signoff_slot.sh`), so
+that at most two stand at once: a sign-off run took up to 14 GB in its
+DRC step (runs r88 and r89). The own checks of every level include the
+antenna check (about 20 minutes a level). This form of the target has not
+been run yet. Before it, the sign-off runs of the four derivative lanes
+took one lock and ran one at a time, beside the unlocked runs of 1.0 and
+1.1. In that form, with six levels, it was started twice as the release build of 1.5
 and stopped before its end both times: r72 (commit 00c12e8) after 169
 minutes, and r73 (commit 9c40233) after 307 minutes. In r73 the
 levels reached GDS after 94 (1.0) to 163 minutes (revision 1.2), the
@@ -808,13 +808,15 @@ writes where the tree's insertion and skew come from, at slow and fast
 
 ## State
 
-The layouts of 1.0, 1.1, 1.3 and 1.4 now carry antenna diodes at the
-macros (section Antenna diodes at the macros). The recorded sign-off
-runs of 1.0, the compact and the low-power level (run r85) failed only the views check, which passes with their views
-committed; 1.1's ECO passes the antenna check and its recorded sign-off
-run had not ended; and the low-power level's own clock check misses its
-skew budgets. The release sections below describe the
-released layouts.
+The layouts of 1.0, 1.1, 1.3 and 1.4 carry antenna diodes at the
+macros, and the project's antenna check runs at all six levels
+(section Antenna diodes at the macros). Development builds of the
+low-power level (r88) and the 150 MHz grade (r89) gave SIGNOFF PASS in
+recorded runs, with their own checks; 1.0 and the compact (r85) passed
+every check but the views check, which passes with their views
+committed. No `make signoff` from a clean checkout has been run on the
+layouts with the diodes, so none of them is released. The release
+sections below describe the released layouts.
 
 Release 1.4 stands at commit 0a6a48b (its build equal to that of
 1f432e2), release 1.3 at commit 9aaa90b, release 1.2 at commit d52ea17,
