@@ -304,7 +304,8 @@ gate that an SRAM drives (``MACRO_DIODES = 1``, ``flow/macro_diodes.tcl``).
 The 150 MHz grade and revision 1.2 are built without them, since the
 project's antenna check (Caulk-ZF verification, section 7), which runs at
 every level, passes on their final GDS: the grade's has no gate over 220
-and eight between 205.4 and 211.2 on Metal4 (run r89).
+and eight between 205.4 and 211.2 on Metal4 (run r89), revision 1.2's
+none over 220 and eight between 200.2 and 200.4 on Metal4 (run r90).
 
 The diodes are placed ahead of global placement, FIRM in the free site
 nearest the pin, in the rows in front of the pin edge beyond its keep-out.

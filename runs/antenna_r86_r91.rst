@@ -80,7 +80,12 @@ design area (1,416,460 um2) and views equal those of its release (r32,
 r73).
 
 r90: revision 1.2's views equal ``views/mbist`` byte for byte (sign-off's
-``rebuilt`` check). Its antenna check: see section 5.
+``rebuilt`` check). Its final GDS passed ``make mbist-antenna-check`` in
+25.6 minutes with no gate over 220 and eight gate polygons from 200.2 to
+200.4 on Metal4, so it needs no diodes either.
+
+r88: the low-power GDS passed the antenna check in 21.7 minutes with no
+gate over 200.
 
 4 Sign-off runs
 ===============
@@ -95,6 +100,10 @@ r89    ``caulk_zf_150``    SIGNOFF PASS, 30 passed; N/A: frozen, levels, faults,
 r88: utilization 65.06%, static IR drop 0.093%, no DRC violation; the
 run renewed the level's rows of runs/signoff.csv (setup +0.398 ns, hold
 +0.021 ns and 35.80 mW in r85). Its shift-mode setup slack is +2.512 ns.
+``make lp-checks`` passed every own check (scan shift, four-state,
+slice, clock, final targets, pins, gated edge counts and the antenna
+check), and the power corners gave 29.38 mW at slow and 44.05 mW at
+fast.
 
 r89: the run wrote the same figures as the release's rows. Own checks:
 scan shift, four-state, slice, clock, final targets and pins passed, and
@@ -113,7 +122,21 @@ of each run's process tree: 13.6 GB (r89) and 14.2 GB (r88), both in the
 DRC step with the kit's extra rules, with up to 31 GB used on the
 machine while both ran beside revision 1.2's ECO stage.
 
-5 Results still running at this record
-======================================
+5 Sign-off of 1.1 and revision 1.2
+==================================
 
-Added as they ended; see the commit that adds each.
+r91 (second start): SIGNOFF PASS caulk_zf_eco, 31 passed, N/A: levels,
+faults, record. 1.1's own checks on hard links of its final files (scan
+shift, four-state, slice, clock, final targets) passed; its antenna
+check passed in r85 on the same GDS.
+
+r90: the recorded run passed 30 checks and failed only ``record``: the
+row ``caulk_zf_mbist:record`` of signoff/pending, kept for the missing
+recorded run, had nothing failing under it once this run wrote the
+level's figures (setup +0.639 ns, hold +0.034 ns, 37.07 mW, those of
+r70). The row is removed. Own checks: scan shift, four-state, slice,
+clock, final targets, pins and reset capture passed. The gated edge
+count check was started by hand as ``make mbist-count-check`` without
+``SIM_ODB``, so it read the placed database, which lacks the seven clone
+gates that the tree stage adds, and failed on them; it was not run again
+on the final database and stays open.

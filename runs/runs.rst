@@ -188,4 +188,6 @@ r85    65ed139  compact sign-off  +0.248    0.00       +0.036    0              
 r85    65ed139  lp sign-off       +0.398    0.00       +0.021    0                 0      1,417,068   antenna_r80_r85.rst
 r88    1d8c277  lp sign-off       +0.362    0.00       +0.020    0                 0      1,417,112   antenna_r86_r91.rst
 r89    1d8c277  150 sign-off      +0.428    0.00       +0.063    0                 0      1,416,460   antenna_r86_r91.rst
+r90    5de8f42  1.2 sign-off      +0.639    0.00       +0.034    0                 0      1,522,751   antenna_r86_r91.rst
+r91    5de8f42  1.1 sign-off      +0.752    0.00       +0.046    n/a               0      1,408,890   antenna_r86_r91.rst
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================

@@ -46,19 +46,19 @@ caulk_zf_compact,timed_endpoints,47110
 caulk_zf_compact,wire_length_um,2.91724e+06
 caulk_zf_eco,bench_idle_latency_cycles,220
 caulk_zf_eco,bench_track_interval_cycles,136
-caulk_zf_eco,cell_area_um2,936327
+caulk_zf_eco,cell_area_um2,948726
 caulk_zf_eco,core_area_um2,2.17811e+06
 caulk_zf_eco,die_area_um2,2.26316e+06
-caulk_zf_eco,excepted_endpoints,15522
+caulk_zf_eco,excepted_endpoints,15524
 caulk_zf_eco,exceptions,10
-caulk_zf_eco,hold_slack_ns,0.061216
+caulk_zf_eco,hold_slack_ns,0.046437
 caulk_zf_eco,max_delays_ns,7.3
 caulk_zf_eco,period_ns,7.3
-caulk_zf_eco,power_mw,49.2836
-caulk_zf_eco,setup_slack_ns,0.497425
+caulk_zf_eco,power_mw,49.4739
+caulk_zf_eco,setup_slack_ns,0.752059
 caulk_zf_eco,synth_cells,44480
-caulk_zf_eco,timed_endpoints,47111
-caulk_zf_eco,wire_length_um,3.24649e+06
+caulk_zf_eco,timed_endpoints,47112
+caulk_zf_eco,wire_length_um,3.1851e+06
 caulk_zf_lp,bench_idle_latency_cycles,220
 caulk_zf_lp,bench_track_interval_cycles,136
 caulk_zf_lp,cell_area_um2,956947
@@ -74,3 +74,19 @@ caulk_zf_lp,setup_slack_ns,0.361689
 caulk_zf_lp,synth_cells,45317
 caulk_zf_lp,timed_endpoints,47622
 caulk_zf_lp,wire_length_um,3.20228e+06
+caulk_zf_mbist,bench_idle_latency_cycles,220
+caulk_zf_mbist,bench_mbist_test_cycles,5129
+caulk_zf_mbist,bench_track_interval_cycles,136
+caulk_zf_mbist,cell_area_um2,1.06259e+06
+caulk_zf_mbist,core_area_um2,2.17811e+06
+caulk_zf_mbist,die_area_um2,2.26316e+06
+caulk_zf_mbist,excepted_endpoints,17736
+caulk_zf_mbist,exceptions,10
+caulk_zf_mbist,hold_slack_ns,0.034285
+caulk_zf_mbist,max_delays_ns,7.3
+caulk_zf_mbist,period_ns,7.3
+caulk_zf_mbist,power_mw,37.0659
+caulk_zf_mbist,setup_slack_ns,0.63945
+caulk_zf_mbist,synth_cells,49583
+caulk_zf_mbist,timed_endpoints,54408
+caulk_zf_mbist,wire_length_um,3.67939e+06

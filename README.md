@@ -39,7 +39,9 @@ on every SRAM signal input and beside every gate that an SRAM drives
 macro's own metal from the router's antenna check and from sign-off's
 (Tools below). The 150 MHz grade (`caulk_zf_150`) and revision 1.2
 (`caulk_zf_mbist`) carry none, since the project's antenna check, which
-`make signoff` runs at every level, passes on their final GDS. The
+`make signoff` runs at every level, passes on their final GDS (runs r89
+and r90: no gate over 220, eight gates from 205.4 to 211.2 and from
+200.2 to 200.4 on Metal4). The
 compact and the low-power level also remove the buffer chains that the
 setup repair at global route strings on their refit paths
 (`ROUTE_CHAIN_REMOVAL`), and the low-power level's routed ECO stage trims
@@ -61,7 +63,7 @@ them.
 | Figure                                 | 1.0 (r85)              | Compact (r85)          | Low-power (r88)        | 150 MHz grade (r89)    |
 |----------------------------------------|------------------------|------------------------|------------------------|------------------------|
 | Diodes at the macros                   | 1,544                  | 1,546                  | 1,553                  | none                   |
-| Antenna check, gates over 220          | 0 (1.1's GDS: 0 too)   | 0                      | 0                      | 0, and 8 gates from 205.4 to 211.2 on Metal4 |
+| Antenna check, gates over 220          | 0, none over 200 (1.1's GDS: the same) | 0, none over 200 | 0, none over 200 | 0, and 8 gates from 205.4 to 211.2 on Metal4 |
 | Setup / hold, sign-off                 | +0.747 / +0.046 ns     | +0.248 / +0.036 ns     | +0.362 / +0.020 ns     | +0.428 / +0.063 ns     |
 | Power, func workload, typical          | 49.44 mW               | 49.48 mW               | 35.82 mW               | 55.51 mW               |
 | `clk` skew, slow / typ / fast          | 0.374 / 0.229 / 0.139 ns | 0.402 / 0.262 / 0.168 ns | 0.381 / 0.235 / 0.162 ns | 0.339 / 0.202 / 0.124 ns |
@@ -82,9 +84,10 @@ Open after the diodes:
   builds, and 1.0 and the compact have no full run with SIGNOFF PASS on
   their layouts (their recorded runs failed only `rebuilt`, which
   compared the earlier views);
-- the recorded sign-off run of 1.1 on r85's ECO and revision 1.2's run on
-  its rebuilt layout are given in runs/antenna_r86_r91.rst as far as
-  they went at this commit;
+- revision 1.2's gated edge count check (r90) was run on the wrong
+  database by hand (the default, not the final one) and failed on the
+  clone gates that only the tree adds; it was not run again on the final
+  database (runs/antenna_r86_r91.rst);
 - `make signoff` now runs at most two sign-off runs at once
   (`flow/signoff_slot.sh`) and the antenna check at every level, and has
   not yet been run in that form;
@@ -809,10 +812,15 @@ writes where the tree's insertion and skew come from, at slow and fast
 ## State
 
 The layouts of 1.0, 1.1, 1.3 and 1.4 carry antenna diodes at the
-macros, and the project's antenna check runs at all six levels
-(section Antenna diodes at the macros). Development builds of the
+macros, and the project's antenna check passes at all six levels on
+their development builds (section Antenna diodes at the macros). Development builds of the
 low-power level (r88) and the 150 MHz grade (r89) gave SIGNOFF PASS in
-recorded runs, with their own checks; 1.0 and the compact (r85) passed
+recorded runs, and every own check passed; the recorded run of 1.1 on
+r85's ECO (r91) gave SIGNOFF PASS and its own checks but the antenna
+check (run in r85) passed; revision 1.2, rebuilt (r90, its views equal
+to the committed ones), passed 30 checks in its recorded run and failed
+only `record`, because signoff/pending still held the row for its
+missing recorded run, which is now removed; 1.0 and the compact (r85) passed
 every check but the views check, which passes with their views
 committed. No `make signoff` from a clean checkout has been run on the
 layouts with the diodes, so none of them is released. The release
