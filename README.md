@@ -837,7 +837,8 @@ not signed off: its release build, `make signoff` of all six levels from
 a clean checkout with the six release runs, was started twice (runs r72
 at commit 00c12e8 and r73 at commit 9c40233) and stopped before its end
 both times; in r73 the five released levels passed their recorded and
-release runs, and revision 1.2's recorded run had not ended. signoff/pending
-holds its one open row, the recorded run that sign-off's record check
-asks for, which goes when that run's figures are committed. The design
+release runs, and revision 1.2's recorded run had not ended. Revision
+1.2's figures are now recorded from the development build of r90, so
+signoff/pending is empty; release 1.5 still needs the release build and
+its release runs. The design
 review table (doc/design_review.rst) gives the state of each finding.
