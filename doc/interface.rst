@@ -295,9 +295,11 @@ Address    Name                  Type  Reset       Function
 are held at zero. The counters are 32 bits and wrap. ``init_done`` is 1
 once the initial memory clear has finished. ``busy`` is 1 while any slot
 is in use or a beat waits in the input buffer. A slot is in use from the
-edge on which its header is taken until its result has been transferred,
-so ``busy`` falls only once every track whose header has been transferred
-has left its slot. ``slot_busy`` has a bit for each slot that is not
+edge on which its header is taken until one edge after its result has
+entered the result port's registers (4.2), so ``busy`` falls only once
+every track whose header has been transferred has left its slot. A
+result that waits on the port under back-pressure holds no slot and does
+not keep ``busy`` at 1. ``slot_busy`` has a bit for each slot that is not
 free. ``min_count`` sets the ``accept`` bit of the results (4.3). It has
 its own address, so that the ``CONTROL`` writes that
 pause the stream or clear the counters leave it unchanged. Unused bits of
