@@ -57,8 +57,12 @@ The figures of the layouts as they stand are given in the table below:
 runs/antenna_r80_r85.rst), the low-power level from run r88 (commit
 1d8c277) and the grade from run r89 (runs/antenna_r86_r91.rst). These are
 development builds with recorded sign-off runs (`--record`,
-runs/signoff.csv); no `make signoff` from a clean checkout has been run on
-them.
+runs/signoff.csv). `make signoff` from a clean checkout of commit f1289d3
+(run r92, runs/signoff_r92.rst) built all six levels equal to those
+development builds byte for byte (routed DEF, netlist, SDC, LEF and
+Liberty), so the runs of the table judged the layouts that a clean
+checkout builds; r92 was stopped by the end of the working session
+before its end (below).
 
 | Figure                                 | 1.0 (r85)              | Compact (r85)          | Low-power (r88)        | 150 MHz grade (r89)    |
 |----------------------------------------|------------------------|------------------------|------------------------|------------------------|
@@ -68,7 +72,7 @@ them.
 | Power, func workload, typical          | 49.44 mW               | 49.48 mW               | 35.82 mW               | 55.51 mW               |
 | `clk` skew, slow / typ / fast          | 0.374 / 0.229 / 0.139 ns | 0.402 / 0.262 / 0.168 ns | 0.381 / 0.235 / 0.162 ns | 0.339 / 0.202 / 0.124 ns |
 | Utilization after routing              | 64.6%                  | 72.8%                  | 65.1%                  | 65.0%                  |
-| Sign-off, recorded run                 | 29 passed, `rebuilt` failed on the earlier views (passes `--only rebuilt` since) | the same | SIGNOFF PASS | SIGNOFF PASS |
+| Sign-off, recorded run                 | SIGNOFF PASS (r92, clean checkout), release run SIGNOFF PASS (r93) | 29 passed, `rebuilt` failed on the earlier views (r85; passes `--only rebuilt` since) | SIGNOFF PASS (r88) | SIGNOFF PASS (r89, and r92 from a clean checkout) |
 
 The grade's build of r89 equals its released layout: its views are equal
 to `views/150` byte for byte, and its figures to those of the release.
@@ -79,18 +83,26 @@ sign-off hold slack at fast is +0.020 ns (+0.054 ns as released).
 
 Open after the diodes:
 
-- no `make signoff` from a clean checkout, and no release run, on the
-  layouts with the diodes at any level: the runs above are development
-  builds, and 1.0 and the compact have no full run with SIGNOFF PASS on
-  their layouts (their recorded runs failed only `rebuilt`, which
-  compared the earlier views);
+- no `make signoff` from a clean checkout has run to its end on the
+  layouts with the diodes. r92, the first run of the target in its
+  present form (two sign-off slots, the antenna check at every level),
+  was stopped at the end of the session, before the recorded runs of the
+  compact and revision 1.2 had ended and before those of the low-power
+  level and 1.1 had started. In r92, 1.0 passed its recorded run, every
+  own check (the antenna check included) and its release run (r93), and
+  the grade its recorded run (runs/signoff_r92.rst). The target needs
+  about 9 hours on this machine, longer than a working session: with five
+  routing lanes at once the last level's views came at 286 minutes, and
+  each recorded run holds one of the two sign-off slots for about 100
+  minutes, over an hour of it in one single-threaded DRC deck of the
+  kit's extra rules while the machine is mostly idle;
+- the compact has no full run with SIGNOFF PASS on its layout (its
+  recorded run r85 failed only `rebuilt`, which compared the earlier
+  views);
 - revision 1.2's gated edge count check (r90) was run on the wrong
   database by hand (the default, not the final one) and failed on the
   clone gates that only the tree adds; it was not run again on the final
   database (runs/antenna_r86_r91.rst);
-- `make signoff` now runs at most two sign-off runs at once
-  (`flow/signoff_slot.sh`) and the antenna check at every level, and has
-  not yet been run in that form;
 - the compact's setup slack fell from +0.704 ns as released to +0.248 ns
   and the low-power level's hold slack at fast from +0.054 to +0.020 ns.
 
@@ -156,8 +168,11 @@ levels' lanes ended with SIGNOFF PASS and every own check passed, and
 their release runs (r75 to r79) gave SIGNOFF PASS with nothing pending.
 Revision 1.2's recorded run, the last of the four that take the
 derivative lanes' lock one at a time, started 283 minutes after r73
-and had not ended when r73 was stopped at 307 minutes. No commit is
-yet named as release 1.5.
+and had not ended when r73 was stopped at 307 minutes. The third, r92
+at commit f1289d3 (runs/signoff_r92.rst), on the layouts with the
+antenna diodes, built revision 1.2 equal to r90's development build
+byte for byte and was stopped at the session's end before revision
+1.2's recorded run had started. No commit is yet named as release 1.5.
 
 Closed in 1.5 so far:
 
@@ -199,16 +214,16 @@ Open in 1.5:
 
 - the release itself: a `make signoff` of all six levels that runs to its
   end, the six release runs and their record, a commit named as release
-  1.5, and the six-level run's full time. From r73 the target is expected
-  to take about 6 hours and the last release run to end about 6 h 20 min
-  after its start, longer than a working session of this machine: the
-  four sign-off runs under the derivative lanes' lock, 49 to 58 minutes
-  each, most of it DRC, come one after another from 127 minutes on, and
-  revision 1.2's, the last, began at 283 minutes. The release build needs
-  a shorter path, such as a target that builds and records revision 1.2
-  alone beside r73's results for the released levels, or more than one
-  sign-off run under the lock where memory allows (three at once with
-  1.2's ECO stage took 40.6 GB of 48 GB);
+  1.5, and the six-level run's full time. From r92 the target in its
+  present form, with two sign-off slots, takes about 9 hours, longer
+  than a working session of this machine: revision 1.2's views come at
+  286 minutes, and each recorded run holds a slot for about 100 minutes,
+  over an hour of it in one single-threaded DRC deck (r73, with one lock
+  for the four derivatives, was expected to take about 6 hours). The
+  release build needs a shorter path, such as more sign-off slots where
+  memory allows (r92 used at most 38.1 GB of 48 GB with two sign-off runs
+  in their DRC steps and two ECO stages), or a build that the sign-off
+  runs judge in a later session;
 - a track cannot hold a 3x3 weight of 33 or more, since the peak's tie
   rule keeps the four neighbours before it below the peak's count, so
   the bench holds the largest weight, 32 (doc/verification.rst section
@@ -822,8 +837,13 @@ to the committed ones), passed 30 checks in its recorded run and failed
 only `record`, because signoff/pending still held the row for its
 missing recorded run, which is now removed; 1.0 and the compact (r85) passed
 every check but the views check, which passes with their views
-committed. No `make signoff` from a clean checkout has been run on the
-layouts with the diodes, so none of them is released. The release
+committed. `make signoff` from a clean checkout (r92) built all six
+levels equal to those development builds byte for byte; 1.0 passed its
+recorded run, its own checks and its release run (r93) there, and the
+grade its recorded run, but r92 was stopped at the session's end before
+the other levels' recorded runs had ended. The target needs about 9
+hours, longer than a working session (section Antenna diodes at the
+macros). None of the layouts with the diodes is released. The release
 sections below describe the released layouts.
 
 Release 1.4 stands at commit 0a6a48b (its build equal to that of
