@@ -53,8 +53,8 @@ synthesis, r90 revision 1.2 rebuilt from synthesis and r91 the sign-off
 run of 1.1 on r85's ECO, all development builds with recorded sign-off
 runs (runs/antenna_r86_r91.rst). r92 is a ``make signoff`` from a clean
 checkout that was stopped at the end of a session, with a row for each
-level whose recorded sign-off run ended; r93 is the release run of 1.0 on
-its build, which had not ended (runs/signoff_r92.rst).
+level whose recorded sign-off run ended; r93 and r94 are the release
+runs of 1.0 and the grade on its build (runs/signoff_r92.rst).
 
 From r22 on, the runs of the 150 MHz grade carry ``150`` in the stage
 column. r22 timed the released 1.1 block with the grade's constraints
@@ -194,4 +194,7 @@ r89    1d8c277  150 sign-off      +0.428    0.00       +0.063    0              
 r90    5de8f42  1.2 sign-off      +0.639    0.00       +0.034    0                 0      1,522,751   antenna_r86_r91.rst
 r91    5de8f42  1.1 sign-off      +0.752    0.00       +0.046    n/a               0      1,408,890   antenna_r86_r91.rst
 r92    f1289d3  sign-off          +0.747    0.00       +0.046    0                 0      1,407,678   signoff_r92.rst
+r92    f1289d3  150 sign-off      +0.428    0.00       +0.063    0                 0      1,416,460   signoff_r92.rst
+r93    f1289d3  release           +0.747    0.00       +0.046    0                 0      1,407,678   signoff_r92.rst
+r94    f1289d3  150 release       +0.428    0.00       +0.063    0                 0      1,416,460   signoff_r92.rst
 =====  =======  ================  ========  =========  ========  ================  =====  ==========  =====================

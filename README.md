@@ -72,7 +72,7 @@ before its end (below).
 | Power, func workload, typical          | 49.44 mW               | 49.48 mW               | 35.82 mW               | 55.51 mW               |
 | `clk` skew, slow / typ / fast          | 0.374 / 0.229 / 0.139 ns | 0.402 / 0.262 / 0.168 ns | 0.381 / 0.235 / 0.162 ns | 0.339 / 0.202 / 0.124 ns |
 | Utilization after routing              | 64.6%                  | 72.8%                  | 65.1%                  | 65.0%                  |
-| Sign-off, recorded run                 | SIGNOFF PASS (r92, clean checkout), release run SIGNOFF PASS (r93) | 29 passed, `rebuilt` failed on the earlier views (r85; passes `--only rebuilt` since) | SIGNOFF PASS (r88) | SIGNOFF PASS (r89, and r92 from a clean checkout) |
+| Sign-off, recorded run                 | SIGNOFF PASS (r92, clean checkout), release run SIGNOFF PASS (r93) | 29 passed, `rebuilt` failed on the earlier views (r85; passes `--only rebuilt` since) | SIGNOFF PASS (r88) | SIGNOFF PASS (r89, and r92 from a clean checkout), release run SIGNOFF PASS (r94) |
 
 The grade's build of r89 equals its released layout: its views are equal
 to `views/150` byte for byte, and its figures to those of the release.
@@ -90,7 +90,8 @@ Open after the diodes:
   compact and revision 1.2 had ended and before those of the low-power
   level and 1.1 had started. In r92, 1.0 passed its recorded run, every
   own check (the antenna check included) and its release run (r93), and
-  the grade its recorded run (runs/signoff_r92.rst). The target needs
+  the grade its recorded run, its own checks and its release run (r94)
+  (runs/signoff_r92.rst). The target needs
   about 9 hours on this machine, longer than a working session: with five
   routing lanes at once the last level's views came at 286 minutes, and
   each recorded run holds one of the two sign-off slots for about 100
@@ -840,7 +841,8 @@ every check but the views check, which passes with their views
 committed. `make signoff` from a clean checkout (r92) built all six
 levels equal to those development builds byte for byte; 1.0 passed its
 recorded run, its own checks and its release run (r93) there, and the
-grade its recorded run, but r92 was stopped at the session's end before
+grade its recorded run, its own checks and its release run (r94), but
+r92 was stopped at the session's end before
 the other levels' recorded runs had ended. The target needs about 9
 hours, longer than a working session (section Antenna diodes at the
 macros). None of the layouts with the diodes is released. The release
